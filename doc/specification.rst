@@ -311,6 +311,15 @@ high the tile-load gate is held open for ``u_cfg``. A port accepts no transfer
 until both halves of the crossing behind it are out of reset:
 ``host_tready`` stays low, and the handshakes stay idle.
 
+The PHY outputs reach their reset values at fixed lclk edges. Take E1 as
+the first rising edge of lclk after ``lclk_rst_n`` falls. ``rst_l`` rises
+after E2, so ``phy_tx_valid``, ``phy_tx_first``, ``phy_lane_en`` and
+``blk_start`` are 0 from E3, and ``phy_tx_data`` is 0 from E4, because the
+beat register has no reset and takes the multiplexer's cleared beat one edge
+later. They stay there until the first edge after ``rst_l`` falls again. In
+silicon, a fall within a setup time of E1 can move each of these edges one
+cycle later.
+
 ``rst_h_l`` clears the parser and a packet that is still arriving, but not a
 packet that ``u_cfg`` has already checked and is carrying out. An SDP load
 handed to ``u_sdp`` writes both of its entries, and the writes of a topology
@@ -479,9 +488,22 @@ resets         ``u_*rst_*``           pin     each    the three resets          
 =============  =====================  ======  ======  ==========================  ================================
 
 The pointers, requests and acknowledges cross through ``mstg_sync``, two
-flops with a synchronous reset to 0. Each crossing keeps a bound of one destination period, set by
+flops with a synchronous reset to 0. Each crossing is bounded by
 ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``, and is
-listed in the sign-off configuration with its scheme. The pointers, requests
+listed in the sign-off configuration with its scheme.
+
+A Gray pointer can step on two consecutive edges of its own clock. If one bit
+of a step arrived after a bit of the next step, the synchronizer could sample
+a code that is neither pointer, and the FIFO would misjudge full or empty.
+The FIFO crossings are therefore bounded by the shorter period of their two
+clocks, 825 ps in both directions, so every bit of a step lands before the
+next step is launched. The handshakes keep a bound of one destination period
+(825 ps into lclk, 10 ns into auxclk). Their request and acknowledge are
+levels that change only after the other side has answered, and the held
+word stays unchanged through all four phases, so no two transitions of a
+handshake can overtake each other. The reset pins are bounded by one period
+of each destination clock, since a reset stays asserted for its minimum
+length. The pointers, requests
 and acknowledges are synchronizers, the FIFO words and held data are qualified
 by them, and the reset synchronizers are resets.
 
@@ -690,8 +712,20 @@ delayed. A flow stage of its own after the clock trees repairs hold with the
 shift constraints alone, at the functional repair's margin of 10 ps. A margin
 of 20 ps would also take in some 4,000 scan paths that the functional repair
 left between 10 and 20 ps, and ran out of buffers. The buffers that it adds sit
-on crossing paths whose functional bound is one destination period, far above
-their delay.
+on crossing paths whose functional bound is far above their delay.
+
+Routing took about 11 ps of that margin on some scan paths (the scan input
+``scan_in[5]`` into ``u_sdp.image_header[45]`` missed hold by 1.5 ps at FF on
+the first layout of the frozen RTL). The back end therefore has two ECO rounds
+on the routed database, each on the flow's own extraction of the database that
+it starts from. The first repairs hold with the shift constraints, and the
+second repairs slew, setup and hold with the functional constraints, so the
+functional round has the last word on functional timing. Both keep a hold
+margin of 8 ps, since a round's repair reached its 5 ps margin and lost about
+4 ps to the new wires and to sign-off's extraction. The SRAM inputs keep
+15 ps, so that at least 10 ps remains at FF, because the SRAMs' timing view is
+typical only. A report of shift-mode timing on the final database follows the
+two rounds.
 
 In shift mode every port counts from the scan clock's mean arrival, about
 220 ps at SS, while the PHY row is clocked at 60 to 140 ps. A PHY output would

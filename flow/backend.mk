@@ -1,6 +1,6 @@
 # mstg back end from the placed database: scan chains, clock trees, routing, ECO, GDS and sign-off
 
-.PHONY: stitch cts shift-hold route eco final signoff
+.PHONY: stitch cts shift-hold route eco-shift eco final signoff
 
 ROUTE_THREADS ?= 6
 BACKEND_FAST_LIBS := $(subst _SS_,_FF_,$(FLOW_LIBS))
@@ -43,12 +43,14 @@ ROUTE_LAYER_ADJUSTMENTS := M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2
 ROUTE_OVERFLOW_LIMIT := 0
 export ROUTE_LAYER_ADJUSTMENTS ROUTE_OVERFLOW_LIMIT
 
-# ECO: sign-off's parasitics are read when a run has left them
-SIGNOFF_OUT := build/signoff/mstg
-ECO_SPEF := $(wildcard $(SIGNOFF_OUT)/parasitics/*.spef)
+# ECO rounds on the routed database, shift mode first, each on the flow's own extraction
+# Hold repair reached its 5 ps margin and then lost about 4 ps to the new wires and to sign-off's
+# extraction, so it aims at 8 ps, and at 15 ps on SRAM inputs, whose timing view is typical only.
 ECO_SETUP_MARGIN := 5
-ECO_HOLD_MARGIN := 5
-export SIGNOFF_OUT ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+ECO_HOLD_MARGIN := 8
+ECO_SRAM_HOLD_MARGIN := 15
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SRAM_HOLD_MARGIN
+SIGNOFF_OUT := build/signoff/mstg
 
 # Final views
 FINAL_FILL_CELLS := $(foreach tag,L R SL,FILLERxp5_ASAP7_75t_$(tag) FILLER_ASAP7_75t_$(tag))
@@ -70,8 +72,10 @@ $(FLOW_OUT)/stamps/shift_hold: $(FLOW_OUT)/7_cts.odb flow-force
 	$(call stamp,$< flow/shift_hold.tcl flow/common.tcl $(SHIFT_SDC) flow/sdc/mstg.shift.sdc /opt/signoff/sdc.tcl,$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(PLACE_PAD) $(SHIFT_HOLD_MARGIN))
 $(FLOW_OUT)/stamps/route: $(FLOW_OUT)/7_shift.odb flow-force
 	$(call stamp,$< flow/route.tcl flow/common.tcl $(FLOW_SDC_FILES),$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_OVERFLOW_LIMIT) $(PLACE_PAD))
-$(FLOW_OUT)/stamps/eco: $(FLOW_OUT)/8_route.odb flow-force
-	$(call stamp,$< flow/eco.tcl flow/common.tcl $(FLOW_SDC_FILES) $(ECO_SPEF),$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(PLACE_PAD))
+$(FLOW_OUT)/stamps/eco_shift: $(FLOW_OUT)/8_route.odb flow-force
+	$(call stamp,$< $(FLOW_OUT)/8_route.spef flow/eco_shift.tcl flow/eco_common.tcl flow/common.tcl $(SHIFT_SDC) flow/sdc/mstg.shift.sdc /opt/signoff/sdc.tcl,$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(ECO_HOLD_MARGIN) $(ECO_SRAM_HOLD_MARGIN) $(PLACE_PAD))
+$(FLOW_OUT)/stamps/eco: $(FLOW_OUT)/8_shift.odb flow-force
+	$(call stamp,$< $(FLOW_OUT)/8_shift.spef flow/eco.tcl flow/eco_report.tcl flow/eco_common.tcl flow/common.tcl $(FLOW_SDC_FILES) $(SHIFT_SDC) flow/sdc/mstg.shift.sdc,$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SRAM_HOLD_MARGIN) $(PLACE_PAD) $(CTS_SRAM_LEAD) $(CTS_PAD_LIMIT) $(CTS_PAD_BUFFER))
 $(FLOW_OUT)/stamps/final: $(FLOW_OUT)/9_eco.odb flow-force
 	$(call stamp,$< flow/final.tcl flow/common.tcl,$(FINAL_FILL_CELLS) $(FINAL_GDS) $(shell klayout -v))
 
@@ -93,9 +97,14 @@ $(FLOW_OUT)/7_shift.odb: $(FLOW_OUT)/stamps/shift_hold | $(BACKEND_FAST_LIBS)
 $(FLOW_OUT)/8_route.odb: $(FLOW_OUT)/stamps/route
 	$(call run_backend,route,$(ROUTE_THREADS))
 	@grep -E "^route:" $(FLOW_OUT)/logs/route.log
+$(FLOW_OUT)/8_shift.odb: $(FLOW_OUT)/stamps/eco_shift
+	$(call run_backend,eco_shift,$(ROUTE_THREADS))
+	@grep -E "^eco shift:" $(FLOW_OUT)/logs/eco_shift.log
 $(FLOW_OUT)/9_eco.odb: $(FLOW_OUT)/stamps/eco
 	$(call run_backend,eco,$(ROUTE_THREADS))
 	@grep -E "^eco:" $(FLOW_OUT)/logs/eco.log
+	$(call run_backend,eco_report,$(ROUTE_THREADS))
+	@grep -E "^eco report:" $(FLOW_OUT)/logs/eco_report.log
 $(FLOW_OUT)/final.gds: $(FLOW_OUT)/stamps/final
 	$(call run_backend,final,$(FLOW_THREADS))
 	@grep -E "^final:" $(FLOW_OUT)/logs/final.log
@@ -104,6 +113,7 @@ stitch: $(FLOW_OUT)/6_stitch.odb
 cts: $(FLOW_OUT)/7_cts.odb
 shift-hold: $(FLOW_OUT)/7_shift.odb
 route: $(FLOW_OUT)/8_route.odb
+eco-shift: $(FLOW_OUT)/8_shift.odb
 eco: $(FLOW_OUT)/9_eco.odb
 final: $(FLOW_OUT)/final.gds
 

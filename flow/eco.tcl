@@ -1,73 +1,16 @@
-# ECO round on the routed mstg: setup and hold repair of what is left, routed again incrementally
-source [file join [file dirname [info script]] common.tcl]
+# Functional ECO round on the routed mstg: SRAM clock pins, slew, setup and hold, routed again incrementally
+source [file join [file dirname [info script]] eco_common.tcl]
 
-# Libraries at SS and FF, the SRAMs' typical view at both
-suppress_message STA 1212
-suppress_message STA 1140
-define_corners ss ff
-foreach lib $::env(FLOW_LIBS) {
-  read_liberty -corner ss $lib
-}
-foreach lib $::env(BACKEND_FAST_LIBS) {
-  read_liberty -corner ff $lib
-}
-read_db $::env(FLOW_OUT)/8_route.odb
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_dont_use $::env(FLOW_DONT_USE)
-set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
-
-set block [ord::get_db_block]
+# The round starts from the shift-mode round's database and that round's own extraction, so the flow
+# reads no parasitics that it did not write itself.
+eco_read_stage $::env(FLOW_OUT)/8_shift.odb $::env(FLOW_OUT)/8_shift.spef $::env(FLOW_SDC)
 set reports $::env(FLOW_OUT)/reports
 file mkdir $reports
+eco_report_corners "eco" "routed"
+eco_sram_hold_report "eco" "routed"
 
-proc report_corners {stage} {
-  foreach corner {ss ff} {
-    set scene [sta::find_scene $corner]
-    puts [format "eco: %s %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $stage $corner \
-      [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
-      [expr {[sta::worst_slack_scene $scene min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
-  }
-}
-
-# Parasitics
-# Sign-off's own extraction is read where a run has left one for each corner since this routing. It belongs
-# to the last final database, so nets that this round's start lacks keep the extraction that the routing
-# stage wrote. The database is never extracted here before it is written, since extraction drops the
-# router's patches.
-set spef_dir $::env(SIGNOFF_OUT)/parasitics
-set routed [file mtime $::env(FLOW_OUT)/8_route.odb]
-foreach {corner name} {ss SS ff FF} {
-  read_spef -corner $corner $::env(FLOW_OUT)/8_route.spef
-  if {[file exists $spef_dir/$name.spef] && [file mtime $spef_dir/$name.spef] > $routed} {
-    puts "eco: $corner parasitics from $spef_dir/$name.spef"
-    read_spef -corner $corner $spef_dir/$name.spef
-  } else {
-    puts "eco: $corner parasitics from the routing stage's extraction"
-  }
-}
-report_corners "routed"
-
-# Connections before the round
-proc connections {} {
-  set found [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    dict set found [$net getName] [lsort $pins]
-  }
-  return $found
-}
-set before [connections]
-set placed [dict create]
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
+set before [eco_connections]
+set placed [eco_placement]
 global_route -start_incremental
 
 # SRAM clock pins under the gates
@@ -179,100 +122,11 @@ foreach buffer [[ord::get_db_block] getInsts] {
 # parasitics (38 SE pins at 358 ps against 320 at SS in the run signoff_03_old).
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+eco_sram_hold_uncertainty [file join [file dirname $::env(FLOW_SDC)] mstg.func.sdc] $::env(ECO_SRAM_HOLD_MARGIN) $::env(ECO_HOLD_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
+eco_sram_hold_uncertainty_off
 
-# Only new and resized cells move in legalization, so the rest of the routing stays valid.
-set changed_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    incr changed_cells
-  }
-}
-set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# Wires of every net whose pins changed or moved are removed, so the router connects them afresh.
-set after [connections]
-set rerouted 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set touched [expr {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]}]
-  if {!$touched} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set was [dict get $placed [$inst getName]]
-      if {[lindex $was 1] ne [$inst getLocation] || [lindex $was 2] ne [$inst getOrient]} {
-        set touched 1
-        break
-      }
-    }
-  }
-  if {$touched} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
-  }
-}
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-puts "eco: $changed_cells cells added or resized, $rerouted nets to route again"
-
-# Routing of the changed nets
-# Pin access is computed again first, since cells that this round added, resized or moved have no access
-# points yet, and the router stops on such a pin (DRT-1231). If it still stops, the round drops every
-# signal wire, keeps the guides, and routes the block again.
-if {$rerouted} {
-  pin_access
-  if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]} {
-    if {![string match *DRT-1231* $message]} {
-      error $message
-    }
-    puts "eco: the incremental route stopped on a pin without an access point, so every signal net is routed again"
-    foreach net [$block getNets] {
-      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-  }
-  if {![design_is_routed]} {
-    error "eco: some nets are not routed"
-  }
-  set violations 0
-  if {[file exists $reports/eco_drc.rpt]} {
-    set file [open $reports/eco_drc.rpt]
-    foreach line [split [read $file] "\n"] {
-      if {[string match "*violation type:*" $line]} {
-        incr violations
-      }
-    }
-    close $file
-  }
-  puts "eco: detailed route left $violations violations"
-}
-check_placement -verbose
-global_connect
-check_supplies
-write_stage $::env(FLOW_OUT)/9_eco.odb
-
-if {$rerouted} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  write_spef $::env(FLOW_OUT)/9_eco.spef
-  foreach corner {ss ff} {
-    read_spef -corner $corner $::env(FLOW_OUT)/9_eco.spef
-  }
-}
-report_corners "after the round"
+eco_route_changes "eco" $before $placed $reports/eco_drc.rpt
+eco_write_and_extract $::env(FLOW_OUT)/9_eco.odb $::env(FLOW_OUT)/9_eco.spef
+eco_report_corners "eco" "after the round"
+eco_sram_hold_report "eco" "after the round"

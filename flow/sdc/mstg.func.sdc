@@ -85,8 +85,9 @@ set_false_path -hold -from [get_ports {lclk_rst_n hclk_rst_n auxclk_rst_n}]
 # Crossings between the functional clocks
 # hclk to lclk (ingress FIFO): Gray pointers and FIFO words, bounded by one lclk period.
 set_max_delay 825 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks lclk]
-# lclk to hclk (response FIFO): bounded by one hclk period.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks lclk] -to [get_clocks hclk]
+# lclk to hclk (response FIFO words, both FIFOs' lclk-side Gray pointers): bounded by one lclk period, not
+# the hclk period, because a pointer can step on consecutive lclk edges and its bits must not pass the next step.
+set_max_delay 825 -ignore_clock_latency -from [get_clocks lclk] -to [get_clocks hclk]
 # lclk to auxclk (topology handshake): held data and toggle request, bounded by one auxclk period.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks lclk] -to [get_clocks auxclk]
 # auxclk to lclk (counter handshake): held data and toggle acknowledge, bounded by one lclk period.

@@ -1,0 +1,7 @@
+# Shift-mode timing of the database that the functional ECO round wrote, on its extraction
+source [file join [file dirname [info script]] eco_common.tcl]
+
+eco_read_stage $::env(FLOW_OUT)/9_eco.odb $::env(FLOW_OUT)/9_eco.spef $::env(SHIFT_SDC)
+eco_report_corners "eco report" "shift mode after both rounds"
+eco_sram_hold_report "eco report" "shift mode after both rounds"
+report_checks -path_delay min -corner ff -group_path_count 3 -format end
