@@ -49,7 +49,9 @@ export ROUTE_LAYER_ADJUSTMENTS ROUTE_OVERFLOW_LIMIT
 ECO_SETUP_MARGIN := 5
 ECO_HOLD_MARGIN := 8
 ECO_SRAM_HOLD_MARGIN := 15
-export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SRAM_HOLD_MARGIN
+ECO_SHIFT_HOLD_BUFFER := BUFx2_ASAP7_75t_R
+ECO_SHIFT_HOLD_ROUNDS := 6
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SRAM_HOLD_MARGIN ECO_SHIFT_HOLD_BUFFER ECO_SHIFT_HOLD_ROUNDS
 SIGNOFF_OUT := build/signoff/mstg
 
 # Final views
@@ -73,7 +75,7 @@ $(FLOW_OUT)/stamps/shift_hold: $(FLOW_OUT)/7_cts.odb flow-force
 $(FLOW_OUT)/stamps/route: $(FLOW_OUT)/7_shift.odb flow-force
 	$(call stamp,$< flow/route.tcl flow/common.tcl $(FLOW_SDC_FILES),$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_OVERFLOW_LIMIT) $(PLACE_PAD))
 $(FLOW_OUT)/stamps/eco_shift: $(FLOW_OUT)/8_route.odb flow-force
-	$(call stamp,$< $(FLOW_OUT)/8_route.spef flow/eco_shift.tcl flow/eco_common.tcl flow/common.tcl $(SHIFT_SDC) flow/sdc/mstg.shift.sdc /opt/signoff/sdc.tcl,$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(ECO_HOLD_MARGIN) $(ECO_SRAM_HOLD_MARGIN) $(PLACE_PAD))
+	$(call stamp,$< $(FLOW_OUT)/8_route.spef flow/eco_shift.tcl flow/eco_common.tcl flow/common.tcl $(SHIFT_SDC) flow/sdc/mstg.shift.sdc /opt/signoff/sdc.tcl,$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(ECO_HOLD_MARGIN) $(ECO_SHIFT_HOLD_BUFFER) $(ECO_SHIFT_HOLD_ROUNDS) $(PLACE_PAD))
 $(FLOW_OUT)/stamps/eco: $(FLOW_OUT)/8_shift.odb flow-force
 	$(call stamp,$< $(FLOW_OUT)/8_shift.spef flow/eco.tcl flow/eco_report.tcl flow/eco_common.tcl flow/common.tcl $(FLOW_SDC_FILES) $(SHIFT_SDC) flow/sdc/mstg.shift.sdc,$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SRAM_HOLD_MARGIN) $(PLACE_PAD) $(CTS_SRAM_LEAD) $(CTS_PAD_LIMIT) $(CTS_PAD_BUFFER))
 $(FLOW_OUT)/stamps/final: $(FLOW_OUT)/9_eco.odb flow-force
