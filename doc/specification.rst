@@ -718,14 +718,19 @@ Routing took about 11 ps of that margin on some scan paths (the scan input
 ``scan_in[5]`` into ``u_sdp.image_header[45]`` missed hold by 1.5 ps at FF on
 the first layout of the frozen RTL). The back end therefore has two ECO rounds
 on the routed database, each on the flow's own extraction of the database that
-it starts from. The first repairs hold with the shift constraints, and the
-second repairs slew, setup and hold with the functional constraints, so the
-functional round has the last word on functional timing. Both keep a hold
+it starts from. The first puts a delay buffer in front of each register pin
+whose shift-mode hold slack is under the margin, and repeats until none is
+left. It does not use ``repair_timing``, which sees only the 10 ns of
+shift-mode setup in that session, and which in a trial buffered a register
+output that also drives a functional path (19 ps of functional setup lost).
+The second round repairs slew, setup and hold with the functional
+constraints, so it has the last word on functional timing. Both keep a hold
 margin of 8 ps, since a round's repair reached its 5 ps margin and lost about
-4 ps to the new wires and to sign-off's extraction. The SRAM inputs keep
-15 ps, so that at least 10 ps remains at FF, because the SRAMs' timing view is
-typical only. A report of shift-mode timing on the final database follows the
-two rounds.
+4 ps to the new wires and to sign-off's extraction. The SRAM inputs are
+repaired to 17 ps in the functional round, so that at least 10 ps remains at
+FF by sign-off's extraction, because the SRAMs' timing view is typical only. Their paths are the same in both
+modes. A report of shift-mode timing on the final database follows the two
+rounds.
 
 In shift mode every port counts from the scan clock's mean arrival, about
 220 ps at SS, while the PHY row is clocked at 60 to 140 ps. A PHY output would

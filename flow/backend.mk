@@ -45,10 +45,11 @@ export ROUTE_LAYER_ADJUSTMENTS ROUTE_OVERFLOW_LIMIT
 
 # ECO rounds on the routed database, shift mode first, each on the flow's own extraction
 # Hold repair reached its 5 ps margin and then lost about 4 ps to the new wires and to sign-off's
-# extraction, so it aims at 8 ps, and at 15 ps on SRAM inputs, whose timing view is typical only.
+# extraction, so it aims at 8 ps. SRAM inputs, whose timing view is typical only, keep 10 ps at sign-off:
+# an aim of 15 ps left 10.9 ps by the flow's extraction in a trial, and sign-off's reads some 1.6 ps less.
 ECO_SETUP_MARGIN := 5
 ECO_HOLD_MARGIN := 8
-ECO_SRAM_HOLD_MARGIN := 15
+ECO_SRAM_HOLD_MARGIN := 17
 ECO_SHIFT_HOLD_BUFFER := BUFx2_ASAP7_75t_R
 ECO_SHIFT_HOLD_ROUNDS := 6
 export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SRAM_HOLD_MARGIN ECO_SHIFT_HOLD_BUFFER ECO_SHIFT_HOLD_ROUNDS

@@ -122,9 +122,22 @@ foreach buffer [[ord::get_db_block] getInsts] {
 # parasitics (38 SE pins at 358 ps against 320 at SS in the run signoff_03_old).
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
+
+# The SRAM inputs' own margin, in a second pass, so that the log gives what it took
+proc instance_count {} {
+  return [llength [[ord::get_db_block] getInsts]]
+}
+proc setup_wns {corner} {
+  return [expr {[sta::worst_slack_scene [sta::find_scene $corner] max] * 1e12}]
+}
+set count [instance_count]
+set setup [setup_wns ss]
 eco_sram_hold_uncertainty [file join [file dirname $::env(FLOW_SDC)] mstg.func.sdc] $::env(ECO_SRAM_HOLD_MARGIN) $::env(ECO_HOLD_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
 eco_sram_hold_uncertainty_off
+puts [format "eco: SRAM input hold margin took %d buffers, setup WNS at SS %.1f ps before and %.1f ps after" \
+  [expr {[instance_count] - $count}] $setup [setup_wns ss]]
 
 eco_route_changes "eco" $before $placed $reports/eco_drc.rpt
 eco_write_and_extract $::env(FLOW_OUT)/9_eco.odb $::env(FLOW_OUT)/9_eco.spef
