@@ -307,3 +307,71 @@ the layout with them was built.
      - minor
      - Rows stay, with their figures, until a run clears them.
      - ``signoff/pending``
+
+Review of the closing layout
+----------------------------
+
+The constraints, the ECO stage and the testbench that the first layout of
+the frozen RTL used were reviewed by reading, before its closing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4.1
+     - The functional constraints bound every path from lclk to hclk by
+       1,250 ps, one hclk period. The lclk-side Gray pointers (the ingress
+       FIFO's read pointer and the response FIFO's write pointer) can step
+       on consecutive lclk edges, 825 ps apart, so one bit of a step could
+       land after a bit of the next step, and the hclk synchronizer could
+       sample a code that is neither pointer.
+     - serious
+     - Paths from lclk to hclk are bounded by 825 ps, the shorter period.
+       The specification gives the rule and why the handshakes keep one
+       destination period (levels that wait for an answer, data held
+       through all four phases). The flow's own constraints keep one hclk
+       period for ``scan_en``, which they time against lclk.
+     - sign-off timing of the closing run (the register paths from lclk to
+       hclk had about 520 ps to spare under the new bound on the first
+       layout of the frozen RTL)
+   * - R4.2
+     - The ECO stage read sign-off's SPEF whenever its file was newer than
+       the routed database. A clean ``make signoff`` never has that file, and
+       a rebuild after a sign-off run does, so one commit could give two
+       layouts.
+     - serious
+     - Each ECO round reads only the extraction that the flow made of the
+       database that the round starts from, and no stage reads sign-off's
+       output or a file date.
+     - the closing run from a clean checkout
+   * - R4.3
+     - Two surviving mutants are not equivalent: ``tx_valid`` left out of
+       the lclk reset, and a stream region's SRAM clock inverted. Neither
+       the reset edges of the PHY outputs nor a stream's latency were
+       checked cycle-exact.
+     - minor
+     - The specification gives the lclk edges after ``lclk_rst_n`` falls
+       from which each PHY output holds its reset value, and a stream's start
+       latency to the edge. The testbench checks the PHY outputs at those
+       edges in every run in which ``lclk_rst_n`` falls, and the level of
+       each stream in twelve ``QSTATUS`` reads right after it is turned on.
+     - every run (reset edges), ``test=workload`` (start latency); both
+       mutants are caught in the mutants check of the closing run
+   * - R4.4
+     - ``test=reset_min`` samples 14 phases 4 ns apart, which does not reach
+       every cycle of a transfer between clocks (a topology write spans
+       several auxclk cycles).
+     - serious
+     - Each reset alone and all three together, at the minimum length, are
+       swept over each cycle of the slower clock of one transfer of each
+       crossing, twice a cycle (88 points a reset, 352 in all), and the next
+       transfer and every port are then checked. Sign-off takes at most 12
+       runs, so the sweeps are part of the four reset runs. They found no
+       fault in the RTL.
+     - ``test=reset_lclk``, ``test=reset_hclk``, ``test=reset_aux`` (each
+       reset alone), ``test=reset_min`` (all three)

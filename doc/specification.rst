@@ -105,8 +105,9 @@ the swap is pending are refused and counted. Each stream's slots carry queue
 words while its fractional credit lasts and its queue has a word, and stuffing
 otherwise.
 
-Queue reads are issued ahead, and each stream keeps two prefetched words in
-registers beside the select. The SDP beat is also held in a register on the
+Queue reads are issued ahead, and each stream keeps up to three prefetched
+words in registers beside the select, since a read takes three edges from its
+issue to the head register. The SDP beat is also held in a register on the
 ungated branch, one slot ahead. On a strobe the block's eight beats leave
 through the one-hot six-way AND-OR select (four streams, SDP, header and
 stuffing) into the PHY port registers of ``u_phy_port``. A free slot selects
@@ -164,6 +165,18 @@ edge after gate control has seen the write. For example, a write to ``M`` of
 stream 2 at edge k sets ``wr_take[2]`` at k+1. The gate of stream 2 then
 passes edge k+2 even if the stream is stopped at high water, and stream 2
 takes the value at that edge. The next write can come at edge k+4.
+
+A stream's start is cycle-exact, and the testbench checks it through
+``QSTATUS``. When the write that turns stream s on is at edge k, the stream
+takes it at k+2 and its accumulator makes its first step at k+3. The word of
+the position made in running cycle j (j = 0 at k+3) is counted in
+``q_wptr[s]`` at edge k+9+j, six edges after its step. A read queued right
+behind the write takes the bus at k+4 and reads the registers as they are
+after k+5, and each further read comes four edges later. With no slot and no
+strobe, the multiplexer reads ahead one word an edge until it holds three, so
+the level is the words written less the words read ahead. For example,
+stream 0 of the workload run (8 bpc, M/N 7/8) reads 0, 0, 0, 0, 1, 2, 3, 5,
+6, 6, 8 and 9 in twelve such reads.
 
 *Configuration outputs of u_cfg.* These are registers of ``u_cfg``.
 

@@ -64,9 +64,15 @@ module mstg_tb;
     return $realtime / 1ns;
   endfunction
 
+  // The reset sweeps name the point that they are at, so that a failure says which reset, crossing and cycle it follows
+  string sweep_where = "";
+
   function automatic void fail(input string message);
     fail_count++;
-    if (fail_count <= 30) $display("BENCH FAIL at %t: %s", $realtime, message);
+    if (fail_count <= 30) begin
+      if (sweep_where != "") $display("BENCH FAIL at %t: %s [after %s]", $realtime, message, sweep_where);
+      else $display("BENCH FAIL at %t: %s", $realtime, message);
+    end
   endfunction
 
   function automatic void bench_error(input string message);
@@ -133,13 +139,13 @@ module mstg_tb;
 
   function automatic bit near_edge(input longint time_ps);
     longint l_phase = (time_ps - lclk_low_ps) % lclk_period_ps;
-    longint h_phase = (time_ps - 762) % 1250;
-    longint a_phase = (time_ps - 7311) % 10000;
+    longint h_phase = (time_ps - 137) % 625;
+    longint a_phase = (time_ps - 2311) % 5000;
     if (l_phase < 0) l_phase += lclk_period_ps;
-    if (h_phase < 0) h_phase += 1250;
-    if (a_phase < 0) a_phase += 10000;
-    return l_phase < 4 || l_phase > lclk_period_ps - 4 || h_phase < 4 || h_phase > 1246 ||
-           a_phase < 4 || a_phase > 9996;
+    if (h_phase < 0) h_phase += 625;
+    if (a_phase < 0) a_phase += 5000;
+    return l_phase < 4 || l_phase > lclk_period_ps - 4 || h_phase < 4 || h_phase > 621 ||
+           a_phase < 4 || a_phase > 4996;
   endfunction
 
   function automatic longint now_ps();
@@ -397,22 +403,39 @@ module mstg_tb;
 
   // PHY checker
 
+  // The PHY outputs reach their reset values at fixed edges (specification, Resets). With E1 the first rising edge
+  // after lclk_rst_n falls, phy_tx_valid, phy_tx_first and phy_lane_en are 0 from E3 and phy_tx_data from E4, and
+  // until then the outputs go on as before. This block sees at each edge what the registers took at the edge before,
+  // so at l_fall = n it sees the values of edge E(n-1). When the PHY was running in step with the model as the pin
+  // fell (phy_synced), the model goes on through E2 and is cleared before it judges the values of E3.
+  localparam int PHY_CTRL_ZERO_FALL = 4;
+  localparam int PHY_DATA_ZERO_FALL = 5;
+  bit phy_synced = 1'b0;
+  bit fall_live = 1'b0;
+
   always @(posedge lclk) begin
     l_cycle++;
     if (!lclk_rst_n) begin
-      l_fall = l_pin ? 1 : l_fall + 1;
+      if (l_pin) begin
+        l_fall = 1;
+        fall_live = phy_synced;
+      end else begin
+        l_fall = l_fall + 1;
+      end
       l_rise = 0;
+      phy_synced = 1'b0;
     end else begin
       l_rise = l_pin ? l_rise + 1 : 1;
+      if (l_rise > PHY_DATA_ZERO_FALL) phy_synced = 1'b1;
     end
     l_pin = lclk_rst_n;
-    if (!lclk_rst_n && l_fall == 1) link_reset();
+    if (!lclk_rst_n && l_fall == (fall_live ? PHY_CTRL_ZERO_FALL : 1)) link_reset();
     if (phy_checking) phy_check();
     rate_model_step();
   end
 
   function automatic void phy_check();
-    bit in_reset = !lclk_rst_n || l_rise <= 4;
+    bit in_reset = (!lclk_rst_n && (!fall_live || l_fall >= PHY_CTRL_ZERO_FALL)) || (lclk_rst_n && l_rise <= 4);
     int beat = -1;
     if (!in_reset) begin
       if (block_starts.size() > 0 && block_starts[0] == l_cycle) begin
@@ -422,10 +445,15 @@ module mstg_tb;
       if (l_cycle - current_block < 8) beat = l_cycle - current_block;
     end
     if (in_reset) begin
-      if (lclk_rst_n || l_fall >= 5) begin
-        if (phy_tx_valid !== 1'b0 || phy_tx_first !== 1'b0 || phy_tx_data !== 64'h0 || phy_lane_en !== 4'h0)
-          fail($sformatf("PHY outputs not 0 in lclk reset: valid %b first %b data %h lanes %h",
-                         phy_tx_valid, phy_tx_first, phy_tx_data, phy_lane_en));
+      string edge_name = lclk_rst_n ? $sformatf("edge %0d after lclk_rst_n rose", l_rise - 1)
+                                    : $sformatf("edge E%0d after lclk_rst_n fell", l_fall - 1);
+      if (lclk_rst_n || l_fall >= PHY_CTRL_ZERO_FALL) begin
+        if (phy_tx_valid !== 1'b0 || phy_tx_first !== 1'b0 || phy_lane_en !== 4'h0)
+          fail($sformatf("PHY controls not 0 at %s: valid %b first %b lanes %h", edge_name, phy_tx_valid,
+                         phy_tx_first, phy_lane_en));
+      end
+      if (lclk_rst_n || l_fall >= PHY_DATA_ZERO_FALL) begin
+        if (phy_tx_data !== 64'h0) fail($sformatf("phy_tx_data not 0 at %s: %h", edge_name, phy_tx_data));
       end
     end else begin
       if (beat >= 0) begin
@@ -840,11 +868,18 @@ module mstg_tb;
 
   expect_t rsp_expect[$];
   int host_beats = 0;
+  // Times of port events that anchor the reset sweeps: the hclk edge that took the last host beat, the auxclk edge
+  // that took the last byte of a sideband message, and the release of the last reset pin
+  longint host_take_ps = 0;
+  longint aux_msg_ps = 0;
+  int messages_taken = 0;
+  longint last_release_ps = 0;
   bit host_hold = 1'b0;
   int last_first_beat_rise = 0;
   logic [63:0] last_rsp_data = '0;
   logic [47:0] tile_next[STREAMS][256];
   int qstatus_min_of[int];
+  bit sb_zero_of[int];
   int qstatus_max_of[int];
 
   always @(negedge hclk) begin
@@ -1258,6 +1293,11 @@ module mstg_tb;
         if (offset == 0) data = {8'(sb_reply_count), 8'(sb_dropped_count), 8'(sb_crc8_count), 8'(sb_crc4_count)};
         else data = 32'(8'(sb_answered_count));
         if (now_ns() < sb_settled_ns()) mask = 32'h0;
+        // A read that lands while auxclk_rst_n holds the counter copy cleared reads 0
+        if (sb_zero_of.exists(tx_done)) begin
+          data = '0;
+          mask = 32'hFFFF_FFFF;
+        end
       end
       item.value = read_response(4'h0, tag, address, data);
     end
@@ -1470,6 +1510,7 @@ module mstg_tb;
           break;
         end
         host_beats++;
+        host_take_ps = now_ps();
         // A beat taken while a reset pin is low belongs to a packet that the reset drops
         if (!lclk_rst_n || !hclk_rst_n) taken = 1'b0;
         if (i == 0) begin
@@ -1653,6 +1694,95 @@ module mstg_tb;
     reg_write(stream_reg(s, OFS_CTRL), stream_bpc_sent[s] << 8);
   endfunction
 
+  // Stream start latency, cycle-exact at QSTATUS.
+  //
+  // Words that a stream started at h = v = 0 with acc = 0 has made in its first `cycles` running cycles, by the
+  // interface's rules: a pixel in each cycle in which acc + M >= N, each position a pixel, a line flush, or a marker.
+  function automatic int start_words(input int bpc, input int m, input int n, input int htotal, input int hactive,
+                                     input int vtotal, input int vactive, input int cycles);
+    int depth = clamp_bpc(bpc);
+    longint acc = 0;
+    int h = 0;
+    int v = 0;
+    int bits = 0;
+    int words = 0;
+    for (int j = 0; j < cycles; j++) begin
+      acc += m;
+      if (acc >= n) begin
+        acc -= n;
+        if (v < vactive) begin
+          if (h < hactive) begin
+            int held_bits = bits;
+            bits += 3 * depth;
+            words += bits / 64 - held_bits / 64;
+          end else if (h == hactive) begin
+            if (bits % 64 != 0) words++;
+          end else if (h == hactive + 1) begin
+            words++;
+          end else if (h == hactive + 2 && v == vactive - 1) begin
+            words++;
+          end
+        end
+        h++;
+        if (h >= htotal) begin
+          h = 0;
+          bits = 0;
+          v++;
+          if (v >= vtotal) v = 0;
+        end
+      end
+    end
+    return words;
+  endfunction
+
+  // A CTRL write that turns a stream on is taken by u_cfg's bus at edge k. Register reads queued behind it in the
+  // ingress FIFO sample reg_rdata at k+6, k+10, k+14 ..., that is they see the registers as they are after edge
+  // k+5+4i (the address at k+4+4i, read data two edges later, the next read when the bus and the response register
+  // are free). The stream counts in q_wptr, after edge k+e, the words of its first e-START_LAG running cycles.
+  // With no slot and no strobe the multiplexer only prefetches: q_rptr issues one read an edge, up to three words in
+  // hand, so q_rptr after edge e is min(3, q_wptr after edge e-1). QSTATUS reads q_wptr - q_rptr.
+  localparam int START_READ_FIRST = 5;
+  localparam int START_READ_STEP = 4;
+  localparam int START_LAG = 8;
+  localparam int START_READS = 12;
+  localparam int PREFETCH_WORDS = 3;
+
+  function automatic int start_level(input int s, input int e, input int lag);
+    int now = start_words(stream_bpc_sent[s], reg_m[s], reg_n[s], reg_htotal[s], reg_hactive[s], reg_vtotal[s],
+                          reg_vactive[s], e - lag);
+    int earlier = start_words(stream_bpc_sent[s], reg_m[s], reg_n[s], reg_htotal[s], reg_hactive[s], reg_vtotal[s],
+                             reg_vactive[s], e - 1 - lag);
+    return now - (earlier < PREFETCH_WORDS ? earlier : PREFETCH_WORDS);
+  endfunction
+
+  // Turns an idle stream on (off, queue and prefetch empty, no strobe or no slot of its own) and checks its queue level
+  // in each of the START_READS reads that follow the write. The check must tell the latency from one cycle more or
+  // less, or it says so.
+  task automatic stream_on_timed(input int s);
+    bit early_seen = 1'b0;
+    bit late_seen = 1'b0;
+    bit saved = host_back_to_back;
+    host_wait(tx_queued);
+    for (int i = 0; i < START_READS; i++) begin
+      int e = START_READ_FIRST + START_READ_STEP * i;
+      if (start_level(s, e, START_LAG - 1) != start_level(s, e, START_LAG)) early_seen = 1'b1;
+      if (start_level(s, e, START_LAG + 1) != start_level(s, e, START_LAG)) late_seen = 1'b1;
+    end
+    if (!early_seen || !late_seen)
+      bench_error($sformatf("stream %0d: the start latency check cannot tell one cycle %s", s,
+                            early_seen ? "later" : "earlier"));
+    host_back_to_back = 1'b1;
+    stream_on(s);
+    for (int i = 0; i < START_READS; i++) begin
+      int level = start_level(s, START_READ_FIRST + START_READ_STEP * i, START_LAG);
+      reg_read(stream_reg(s, OFS_QSTATUS));
+      qstatus_min_of[tx_queued] = level;
+      qstatus_max_of[tx_queued] = level;
+    end
+    host_wait(tx_queued);
+    host_back_to_back = saved;
+  endtask
+
   function automatic void read_qstatus(input int s, input int minimum);
     reg_read(stream_reg(s, OFS_QSTATUS));
     qstatus_min_of[tx_queued] = minimum;
@@ -1770,6 +1900,7 @@ module mstg_tb;
           aux_abort = 1'b0;
         end
       end
+      last_release_ps = now_ps();
       -> reset_done;
     end
   end
@@ -1845,6 +1976,8 @@ module mstg_tb;
     if (!in_reset && aux_rx_valid === 1'b1) begin
       rx_bytes.push_back(aux_rx_data);
       if (aux_rx_last === 1'b1) begin
+        aux_msg_ps = now_ps();
+        messages_taken++;
         message_done(rx_bytes);
         rx_bytes.delete();
       end
@@ -2282,7 +2415,8 @@ module mstg_tb;
     sdp_load(5, 3, 1'b1, 1'b0, 32'h0505_0505);
     for (int s = 0; s < STREAMS; s++) stream_setup(s, bpcs[s], rate_m[s], rate_n[s], 26, 20, 6, 4);
     reg_write(REG_LANES, 32'hF);
-    for (int s = 0; s < STREAMS; s++) stream_on(s);
+    // Each stream's start, cycle-exact at QSTATUS
+    for (int s = 0; s < STREAMS; s++) stream_on_timed(s);
     fence();
 
     // Queues fill to high water before the slots are given out
@@ -3408,6 +3542,257 @@ module mstg_tb;
     end
   endtask
 
+  // Reset sweeps (R4.4)
+  //
+  // Each reset alone and all three together, each pin at its minimum length (40 ns lclk_rst_n, 8 ns hclk_rst_n,
+  // 40 ns auxclk_rst_n), asserted in each cycle of the slower clock of one transfer of each crossing, from its launch
+  // to its acknowledge. A transfer is started from the ports, and its anchor is the port event that launches it: the
+  // hclk edge that takes a host beat (ingress word), the same edge for the response that the beat asks for (response
+  // word, launched some hclk cycles later), the hclk edge that takes a topology packet's last beat (topology write),
+  // and the auxclk edge that takes the last byte of a sideband message that a counter counts (counter update). Point i
+  // asserts the reset i cycles of the slower clock after the anchor, at an offset inside the cycle that moves from
+  // point to point. The windows reach past the acknowledge by a cycle or more, so they hold if the fast side moves.
+  //
+  // After each point the bench checks the transfer (whole or not at all, never twice; exactly once where the reset
+  // does not touch the crossing), every port while the reset acts (the PHY, host and AUX monitors), and then one more
+  // transfer of the same crossing end to end, with the host port's next access.
+
+  localparam int SWEEP_L = 1;
+  localparam int SWEEP_H = 2;
+  localparam int SWEEP_A = 4;
+  localparam int SWEEP_ALL = 7;
+  localparam longint HCLK_PS = 1250;
+  localparam longint AUX_PS = 10000;
+  // A one-beat read: its beat is in the ingress FIFO from the anchor, its pointer is back in hclk about 5 cycles later,
+  // and its response leaves the response FIFO and its read pointer is back in lclk by about 13 cycles.
+  localparam int SWEEP_FIFO_CYCLES = 16;
+  // A topology record of four writes: the first leaves about one auxclk cycle after the anchor, and each takes about
+  // 6 auxclk cycles from request to the source seeing the acknowledge fall. The window covers the first two writes.
+  localparam int SWEEP_TOPO_CYCLES = 14;
+  localparam int SWEEP_TOPO_RECORD = 5;
+  // The counter handshake runs without a pause; a count made at the anchor leaves with the next transfer that starts,
+  // within one transfer, and lands within another.
+  localparam int SWEEP_COUNT_CYCLES = 14;
+  // Each cycle is met twice, half a cycle apart, and the offset inside the cycle moves by 37% of it from point to point
+  localparam int SWEEP_PASSES = 2;
+  int sweep_points = 0;
+
+  function automatic longint sweep_offset(input int i, input int pass, input longint period);
+    longint offset = (period / 10 + i * (period * 37 / 100) + pass * (period / 2)) % period;
+    return offset < 50 ? offset + 50 : offset;
+  endfunction
+
+  function automatic string sweep_name(input int kind);
+    case (kind)
+      SWEEP_L: return "lclk_rst_n";
+      SWEEP_H: return "hclk_rst_n";
+      SWEEP_A: return "auxclk_rst_n";
+      default: return "all three resets";
+    endcase
+  endfunction
+
+  function automatic longint max_time(input longint a, input longint b);
+    return a > b ? a : b;
+  endfunction
+
+  // First rising auxclk edge after a time; auxclk first rises at 7311 ps and then every 10 ns
+  function automatic longint aux_edge_after(input longint time_ps);
+    if (time_ps < 7311) return 7311;
+    return 7311 + ((time_ps - 7311) / AUX_PS + 1) * AUX_PS;
+  endfunction
+
+  // Asserts the resets of the point at the given time, waits until every port is open again, and names the point
+  task automatic sweep_fire(input int kind, input longint at_ps, input string what, input int cycle);
+    while (near_edge(at_ps)) at_ps++;
+    if (at_ps <= now_ps()) begin
+      bench_error($sformatf("sweep point %s cycle %0d: its time has passed", what, cycle));
+      at_ps = now_ps() + 1;
+    end
+    #((at_ps - now_ps()) * 1ps);
+    sweep_where = $sformatf("%s at %0.3f ns, in cycle %0d of the %s", sweep_name(kind), now_ns(), cycle, what);
+    if (verbose) $display("%t: sweep point: %s", $realtime, sweep_where);
+    // Under auxclk_rst_n alone the host port stays open, and the counter copy is cleared from the fourth lclk edge
+    // after the fall until the handshake, out of reset on both sides, brings the next word: a read sent as the pin
+    // falls lands inside that time and reads 0
+    if (kind == SWEEP_A) begin
+      reg_read(REG_SB_COUNT0);
+      sb_zero_of[tx_queued] = 1'b1;
+    end
+    reset_pulse(kind[0], kind[1], kind[2], 40.0, 8.0, 40.0);
+    sweep_points++;
+    // The logic leaves reset 4 or 5 edges after its pin rises, and the ports open within 8 cycles of the slowest
+    // clock of the crossing after that (interface, Resets): 13 auxclk cycles after the last pin rose
+    while (now_ps() < last_release_ps + 13 * AUX_PS) @(posedge hclk);
+  endtask
+
+  // The host port's next access: a write and reads back, exact
+  task automatic sweep_next_access(input int i);
+    reg_write(REG_LANES, 32'(1 + i % 15));
+    reg_read(REG_LANES);
+    reg_read(REG_ID);
+    reg_read(REG_STATUS);
+    wait_responses();
+  endtask
+
+  // Ingress and response words: a one-beat read of LANES, with three more reads right behind it. The response FIFO's
+  // write half sits behind the tile-load gate, so it sees the read pointer of the first response only while the gate
+  // is open; the reads behind keep it open until then, which bounds the first response's acknowledge (about 10 hclk
+  // cycles after the anchor). Where the reset clears a FIFO a response may be lost, but never doubled (a second
+  // response with its tag is unexpected) nor wrong; under auxclk_rst_n alone every one must come.
+  task automatic sweep_fifo(input int kind);
+    for (int n = 0; n < SWEEP_PASSES * SWEEP_FIFO_CYCLES; n++) begin
+      int i = n % SWEEP_FIFO_CYCLES;
+      int taken_before;
+      wait_responses();
+      repeat (3) @(posedge hclk);
+      taken_before = host_beats;
+      host_back_to_back = 1'b1;
+      reg_read(REG_LANES);
+      reg_read(REG_ID);
+      reg_read(REG_STATUS);
+      reg_read(REG_LANES);
+      wait (host_beats != taken_before);
+      fork
+        begin
+          host_wait(tx_queued);
+          host_back_to_back = 1'b0;
+        end
+      join_none
+      sweep_fire(kind, host_take_ps + i * HCLK_PS + sweep_offset(i, n / SWEEP_FIFO_CYCLES, HCLK_PS),
+                 "hclk cycles after a read beat (ingress word, then its response word)", i);
+      sweep_next_access(i);
+      sweep_where = "";
+    end
+  endtask
+
+  // A new record value, every byte changed, with a length of 26 or 27 so that LINK_ADDRESS shows bytes 0 to 27 and
+  // ENUM_PATH_RESOURCES bytes 28 to 31
+  function automatic void sweep_record(inout topology table_value, input int i);
+    for (int b = 1; b < 32; b++) table_value.record[SWEEP_TOPO_RECORD][b] = ~table_value.record[SWEEP_TOPO_RECORD][b] ^ 8'(random32() & 8'h7E);
+    table_value.record[SWEEP_TOPO_RECORD][0] = 8'(26 + i % 2);
+  endfunction
+
+  // What a record written by a packet of four 64-bit writes may hold after a reset met the packet. Under hclk_rst_n
+  // alone the packet is dropped whole while it arrives, or carried out whole once u_cfg has checked it. Under
+  // lclk_rst_n (alone or with the others) u_cfg stops the packet: the writes before the one in the handshake have
+  // landed, that one may have, and none after it is sent, so the record holds new words up to some beat and old ones
+  // after. Under auxclk_rst_n alone u_cfg goes on, and only the word in the handshake may be lost: every beat is new
+  // but at most one. Each write lands whole or not at all in every case.
+  function automatic void topology_allowed(input int kind, input topology old_value, input topology new_value,
+                                           input int record);
+    topology states[$];
+    for (int j = 0; j <= 4; j++) begin
+      topology next = new_value.copy();
+      for (int beat = 0; beat < 4; beat++) begin
+        bit keep_old = 1'b0;
+        if (kind == SWEEP_H) keep_old = j < 4;
+        else if (kind == SWEEP_A) keep_old = beat == j;
+        else keep_old = beat >= j;
+        if (keep_old) for (int b = 0; b < 8; b++) next.record[record][8*beat+b] = old_value.record[record][8*beat+b];
+      end
+      states.push_back(next);
+    end
+    topo_states = states;
+    topo_state_ids = {};
+    foreach (states[i]) topo_state_ids.push_back(topo_writes);
+    topology_dedupe();
+  endfunction
+
+  task automatic sweep_topology_check(input int i);
+    link_address(1'(i));
+    enum_path(SWEEP_TOPO_RECORD, 1'(i));
+  endtask
+
+  task automatic sweep_topology(input int kind, inout topology table_value);
+    for (int n = 0; n < SWEEP_PASSES * SWEEP_TOPO_CYCLES; n++) begin
+      int i = n % SWEEP_TOPO_CYCLES;
+      topology old_value = table_value.copy();
+      int taken_before = host_beats;
+      sweep_record(table_value, i);
+      write_record(table_value, SWEEP_TOPO_RECORD);
+      wait (host_beats == taken_before + 5);
+      // Cycle 0 is the auxclk cycle in which the packet's last beat is taken
+      sweep_fire(kind, max_time(aux_edge_after(host_take_ps) - AUX_PS + i * AUX_PS + sweep_offset(i, n / SWEEP_TOPO_CYCLES, AUX_PS),
+                                host_take_ps + 200), "auxclk cycles after a topology packet (its writes from the first)", i);
+      // The record may hold only what topology_allowed gives
+      fence();
+      topology_settle();
+      topology_allowed(kind, old_value, table_value, SWEEP_TOPO_RECORD);
+      sweep_topology_check(i);
+      // The next packet lands whole and alone
+      sweep_record(table_value, i + 1);
+      write_record(table_value, SWEEP_TOPO_RECORD);
+      fence();
+      topology_settle();
+      if (topo_states.size() != 1) fail($sformatf("%0d topology states left after a whole record was written", topo_states.size()));
+      sweep_topology_check(i + 1);
+      sweep_next_access(i);
+      sweep_where = "";
+    end
+  endtask
+
+  // Counter update: a sideband header with a bad CRC4, counted as it ends. SB_COUNT0 must then show the count that
+  // the reset leaves (the copy cleared and refilled, or the counters cleared), and the next count must come through.
+  task automatic sweep_counter(input int kind);
+    for (int n = 0; n < SWEEP_PASSES * SWEEP_COUNT_CYCLES; n++) begin
+      int i = n % SWEEP_COUNT_CYCLES;
+      logic [7:0] message[$];
+      int taken_before;
+      read_sb_counts();
+      wait_responses();
+      sb_message(message, {8'h01}, 1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0);
+      message = message[0:2];
+      taken_before = messages_taken;
+      aux_enqueue(message, 0);
+      wait (messages_taken != taken_before);
+      sweep_fire(kind, aux_msg_ps + i * AUX_PS + sweep_offset(i, n / SWEEP_COUNT_CYCLES, AUX_PS),
+                 "auxclk cycles after a counted sideband error (counter update)", i);
+      read_sb_counts();
+      wait_responses();
+      sb_message(message, {8'h01}, 1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0);
+      message = message[0:2];
+      aux_enqueue(message, 0);
+      aux_wait();
+      read_sb_counts();
+      sweep_next_access(i);
+      sweep_where = "";
+    end
+  endtask
+
+  // One reset kind over the four crossings. Under hclk_rst_n or auxclk_rst_n alone stream 2, which no reset run uses
+  // before, runs through the sweep with slots of its own, and must go on untouched.
+  task automatic reset_sweep(input int kind);
+    int shares[STREAMS] = '{32'h0, 32'h0, 32'h0800, 32'h0};
+    topology table_value = random_topology();
+    int start_points = sweep_points;
+    watchdog_us = now_ns() / 1000.0 + 400.0;
+    traffic_on = 1'b0;
+    rsp_ready_mode = 1;
+    aux_ready_mode = 1;
+    host_gap_pct = 0;
+    host_back_to_back = 1'b0;
+    wait_responses();
+    for (int p = 0; p < 8; p++) table_value.record[p][0] = 8'd0;
+    table_value.record[SWEEP_TOPO_RECORD][0] = 8'd27;
+    // No request is made while the table is loaded, so the model starts from the value loaded rather than from every
+    // state that the run may have left (a cut packet leaves many, and each write would double them)
+    topology_settle();
+    topo_known = 1'b0;
+    load_topology(table_value);
+    if (kind == SWEEP_H || kind == SWEEP_A) begin
+      table_t entries = allocate(free_table(), 2, 1, 12);
+      tile_load(2, 257, TILE_RANDOM);
+      stream_setup_on(2, 10, 1, 2, 26, 20, 6, 4);
+      allocate_streams(entries, shares, STROBE_EVERY8);
+    end
+    phy_run(STROBE_EVERY8);
+    sweep_fifo(kind);
+    sweep_topology(kind, table_value);
+    sweep_counter(kind);
+    if (kind == SWEEP_H || kind == SWEEP_A) wait_words(2, 40);
+    $display("reset sweep, %s: %0d points", sweep_name(kind), sweep_points - start_points);
+  endtask
+
   // Main
 
   initial begin
@@ -3464,7 +3849,10 @@ module mstg_tb;
   initial begin
     #(2ps);
     if (test_name == "reset_lclk") begin
-      test_reset_lclk();
+      // +sweep_only leaves out the run's own phases, to look at the sweep alone
+      if ($test$plusargs("sweep_only")) bringup(1'b1);
+      else test_reset_lclk();
+      reset_sweep(SWEEP_L);
       run_end();
     end
   end
@@ -3472,7 +3860,10 @@ module mstg_tb;
   initial begin
     #(2ps);
     if (test_name == "reset_hclk") begin
-      test_reset_hclk();
+      // +sweep_only leaves out the run's own phases, to look at the sweep alone
+      if ($test$plusargs("sweep_only")) bringup(1'b1);
+      else test_reset_hclk();
+      reset_sweep(SWEEP_H);
       run_end();
     end
   end
@@ -3480,7 +3871,10 @@ module mstg_tb;
   initial begin
     #(2ps);
     if (test_name == "reset_aux") begin
-      test_reset_aux();
+      // +sweep_only leaves out the run's own phases, to look at the sweep alone
+      if ($test$plusargs("sweep_only")) bringup(1'b1);
+      else test_reset_aux();
+      reset_sweep(SWEEP_A);
       run_end();
     end
   end
@@ -3488,7 +3882,10 @@ module mstg_tb;
   initial begin
     #(2ps);
     if (test_name == "reset_min") begin
-      test_reset_min();
+      // +sweep_only leaves out the run's own phases, to look at the sweep alone
+      if ($test$plusargs("sweep_only")) bringup(1'b1);
+      else test_reset_min();
+      reset_sweep(SWEEP_ALL);
       run_end();
     end
   end
