@@ -117,6 +117,13 @@ foreach buffer [[ord::get_db_block] getInsts] {
     [get_full_name $sram_pin] $step $arrival $earliest]
 }
 
+# The shift round's delay buffers stay as they are, since this round does not see shift mode
+set shift_buffers [get_cells -quiet eco_shift_hold_*]
+if {[llength $shift_buffers]} {
+  set_dont_touch $shift_buffers
+}
+puts "eco: [llength $shift_buffers] delay buffers of the shift round kept"
+
 # Repair
 # Slew is repaired here too, since a few long scan enable nets read over the Liberty limit only with routed
 # parasitics (38 SE pins at 358 ps against 320 at SS in the run signoff_03_old).

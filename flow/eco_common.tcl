@@ -18,14 +18,16 @@ proc eco_read_libraries {} {
 proc eco_read_stage {odb spef sdc} {
   eco_read_libraries
   read_db $odb
+  # Parasitics come before the constraints, as at sign-off, so that the port budgets pick their reference
+  # register from routed latencies.
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
   set ::clock_tree_built 1
   read_sdc $sdc
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   set_dont_use $::env(FLOW_DONT_USE)
   set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
-  foreach corner {ss ff} {
-    read_spef -corner $corner $spef
-  }
 }
 
 proc eco_report_corners {prefix stage} {
@@ -62,26 +64,28 @@ proc eco_sram_pins {} {
 
 # Hold margin at the SRAM inputs
 # The SRAMs have a typical view only, so their inputs keep more hold slack than the rest. A clock
-# uncertainty on a pin replaces the clock's own, so the pins get the constraints' hold uncertainty plus
-# the difference between the two margins, and one repair_timing serves both. The uncertainty is read from
-# the mode's own constraint file, which the repair constraints source.
+# uncertainty on a pin replaces the clock's own, for setup as well as hold, so the pins get lclk's setup
+# uncertainty unchanged and its hold uncertainty plus the difference between the two margins. Both are
+# read from the mode's own constraint file, which the repair constraints source.
 proc eco_sram_hold_uncertainty {sdc sram_margin margin} {
   set file [open $sdc]
   set text [read $file]
   close $file
-  if {![regexp -line {^set_clock_uncertainty -hold ([0-9.]+) } $text -> base]} {
-    error "eco: no hold uncertainty in $sdc"
+  if {![regexp -line {^set_clock_uncertainty -hold ([0-9.]+) } $text -> hold] ||
+      ![regexp -line {^set_clock_uncertainty -setup ([0-9.]+) \[get_clocks lclk\]} $text -> setup]} {
+    error "eco: no lclk setup or hold uncertainty in $sdc"
   }
   lassign [eco_sram_pins] clocks inputs
-  set_clock_uncertainty -hold [expr {$base + $sram_margin - $margin}] $clocks
-  puts [format "eco: hold uncertainty %.1f ps at %d SRAM clock pins (%.1f ps elsewhere) for the repair" \
-    [expr {$base + $sram_margin - $margin}] [llength $clocks] $base]
+  set_clock_uncertainty -setup $setup $clocks
+  set_clock_uncertainty -hold [expr {$hold + $sram_margin - $margin}] $clocks
+  puts [format "eco: hold uncertainty %.1f ps at %d SRAM clock pins (%.1f ps elsewhere), setup %.2f ps as lclk's" \
+    [expr {$hold + $sram_margin - $margin}] [llength $clocks] $hold $setup]
 }
 
 # Reports after the repair see the constraints' own uncertainty again
 proc eco_sram_hold_uncertainty_off {} {
   lassign [eco_sram_pins] clocks inputs
-  unset_clock_uncertainty -hold $clocks
+  unset_clock_uncertainty -setup -hold $clocks
 }
 
 proc eco_sram_hold_report {prefix stage} {
@@ -213,13 +217,15 @@ proc eco_route_changes {prefix before placed report} {
   return $rerouted
 }
 
-# Database first, then the extraction, which drops the router's patches from the database in memory
+# Database first, then the extraction, which drops the router's patches from the database in memory.
+# The database takes its name last, so that it never stands beside an older extraction.
 proc eco_write_and_extract {odb spef} {
-  write_stage $odb
+  write_db $odb.partial
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   write_spef $spef.partial
   file rename -force $spef.partial $spef
+  file rename -force $odb.partial $odb
   foreach corner {ss ff} {
     read_spef -corner $corner $spef
   }
