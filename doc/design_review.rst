@@ -375,3 +375,91 @@ the frozen RTL used were reviewed by reading, before its closing run.
        fault in the RTL.
      - ``test=reset_lclk``, ``test=reset_hclk``, ``test=reset_aux`` (each
        reset alone), ``test=reset_min`` (all three)
+
+Review of the ECO rounds and crossing bounds
+--------------------------------------------
+
+The new crossing bounds, the PHY outputs' reset edges, a stream's start
+latency and the two ECO rounds were reviewed by reading, before the closing
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R5.1
+     - A clock uncertainty on a pin replaces the clock's own for setup as
+       well as hold, so the SRAM hold pass timed every SRAM input with no
+       setup uncertainty and could spend up to 24.75 ps of setup that does
+       not exist.
+     - serious
+     - The SRAM clock pins get lclk's setup uncertainty with the raised hold
+       uncertainty, and both are removed after the pass.
+     - the functional round's log line of the pass (buffers and setup at SS
+       before and after); sign-off setup
+   * - R5.2
+     - The shift round buffered D pins of paths within one functional clock,
+       whose hold is the same in both modes, with no functional setup in
+       view (a pin at +10 ps setup and +6 ps shift hold would lose some
+       30 ps at SS).
+     - moderate
+     - The shift round buffers only pins that shift mode alone times:
+       paths from a port, and paths between registers of two functional
+       clocks. The functional round repairs the rest.
+     - the shift round's log (pins buffered, paths left to the functional
+       round); sign-off setup and hold in both modes
+   * - R5.3
+     - The functional round could remove, resize or reroute the shift
+       round's buffers, and nothing failed when shift-mode hold was lost.
+     - moderate
+     - The functional round keeps the shift buffers (``dont_touch``), and the
+       shift-mode report after both rounds stops the flow on a hold miss and
+       removes the round's database.
+     - the shift-mode report of the closing run, and its planted failing case
+       (``ECO_REPORT_MIN_HOLD`` above the slack)
+   * - R5.4
+     - A round wrote its database before its extraction, so a run that died
+       between the two left a new database beside an old SPEF, and a failing
+       shift-mode report left the functional round's database standing.
+     - moderate
+     - The database takes its name after the SPEF, and a failing report
+       removes the database. The thread count stays out of the stamps; a run
+       at another count is another run and is named so in its record.
+     - the closing run
+   * - R5.5
+     - The PHY outputs' reset edges were counted from the pin's fall, but the
+       clear reaches the synchronizer after the reset net's delay, so the
+       edges can move one cycle either way, and ``blk_start`` is not a port.
+     - minor
+     - E1 is the first edge at which the synchronizer sees the clear; the
+       specification gives the window and the first edge at which the
+       outputs can change after release.
+     - ``test=reset_lclk`` (in simulation E1 is the first edge after the fall)
+   * - R5.6
+     - The reason given for the reset pins' bound did not explain it.
+     - minor
+     - The bound keeps the clear within one cycle of every synchronizer's
+       clock, as the edge counts assume.
+     - the specification
+   * - R5.7
+     - The RTL keeps three prefetched words a stream, while the
+       specification said two, and the start latency did not say that the
+       level counts a word as read when its read is issued.
+     - minor
+     - Both corrected in the specification.
+     - ``test=workload`` (start latency at ``QSTATUS``)
+   * - R5.8
+     - The ECO sessions read the constraints before the parasitics, so the
+       port budgets took their reference register from latencies without
+       wires, unlike sign-off.
+     - minor
+     - The parasitics are read first. The reference register can still
+       differ from sign-off's, which picks it one corner at a time, so the
+       flow's port-path hold reads up to 20 ps worse than sign-off's at FF
+       and the shift round pads more than sign-off needs.
+     - the shift round's log against sign-off's shift-mode hold report

@@ -173,8 +173,9 @@ the position made in running cycle j (j = 0 at k+3) is counted in
 ``q_wptr[s]`` at edge k+9+j, six edges after its step. A read queued right
 behind the write takes the bus at k+4 and reads the registers as they are
 after k+5, and each further read comes four edges later. With no slot and no
-strobe, the multiplexer reads ahead one word an edge until it holds three, so
-the level is the words written less the words read ahead. For example,
+strobe, the multiplexer reads ahead one word an edge until three words are in
+hand or in flight, and the level counts a word as read when its read is
+issued. For example,
 stream 0 of the workload run (8 bpc, M/N 7/8) reads 0, 0, 0, 0, 1, 2, 3, 5,
 6, 6, 8 and 9 in twelve such reads.
 
@@ -325,13 +326,17 @@ until both halves of the crossing behind it are out of reset:
 ``host_tready`` stays low, and the handshakes stay idle.
 
 The PHY outputs reach their reset values at fixed lclk edges. Take E1 as
-the first rising edge of lclk after ``lclk_rst_n`` falls. ``rst_l`` rises
-after E2, so ``phy_tx_valid``, ``phy_tx_first``, ``phy_lane_en`` and
-``blk_start`` are 0 from E3, and ``phy_tx_data`` is 0 from E4, because the
+the first rising edge of lclk at which ``u_lrst_lclk`` sees its cleared
+flops, which in simulation is the first edge after ``lclk_rst_n`` falls.
+``rst_l`` rises after E2, so ``phy_tx_valid``, ``phy_tx_first`` and
+``phy_lane_en`` are 0 from E3, and ``phy_tx_data`` is 0 from E4, because the
 beat register has no reset and takes the multiplexer's cleared beat one edge
-later. They stay there until the first edge after ``rst_l`` falls again. In
-silicon, a fall within a setup time of E1 can move each of these edges one
-cycle later.
+later. On release they keep these values up to the second edge after
+``rst_l`` falls, because their inputs are ``u_slot_mux`` registers, which
+leave reset at the first. In silicon the clear reaches the synchronizer
+after the reset net's delay (bounded by one lclk period), and the
+synchronizer's clock arrives 150 to 250 ps after the edge at the pin, so a
+fall near an lclk edge can move E1 by one cycle either way.
 
 ``rst_h_l`` clears the parser and a packet that is still arriving, but not a
 packet that ``u_cfg`` has already checked and is carrying out. An SDP load
@@ -515,8 +520,9 @@ next step is launched. The handshakes keep a bound of one destination period
 levels that change only after the other side has answered, and the held
 word stays unchanged through all four phases, so no two transitions of a
 handshake can overtake each other. The reset pins are bounded by one period
-of each destination clock, since a reset stays asserted for its minimum
-length. The pointers, requests
+of each destination clock, so that the clear reaches every synchronizer
+within one cycle of its clock, as the edge counts under *Minimum reset
+lengths* and the PHY outputs' reset edges assume. The pointers, requests
 and acknowledges are synchronizers, the FIFO words and held data are qualified
 by them, and the reset synchronizers are resets.
 
