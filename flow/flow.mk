@@ -82,8 +82,10 @@ export CLOCK_PLAN_PHY CLOCK_PLAN_GATE CLOCK_PLAN_UNGATED CLOCK_PLAN_GATED CLOCK_
 # Stage stamps
 # A stamp holds the hash of a stage's input database or netlist, scripts and settings, and is rewritten
 # only when that hash changes, so a stage reruns when the content of its inputs changes and not their dates.
+# A missing input stops make before the hash, which would otherwise pass without it.
 define stamp
 	@mkdir -p $(dir $@)
+	@cat $(1) > /dev/null
 	@{ cat $(1); echo '$(2)'; } | sha256sum > $@.next
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "flow: $(notdir $@) changed"; fi
 endef
