@@ -1,6 +1,6 @@
 # mstg back end from the placed database: scan chains, clock trees, routing, ECO, GDS and sign-off
 
-.PHONY: stitch cts shift-hold route eco-shift eco eco-report final signoff
+.PHONY: stitch cts shift-hold route eco-shift eco eco-report eco-report-case final signoff
 
 ROUTE_THREADS ?= 6
 BACKEND_FAST_LIBS := $(subst _SS_,_FF_,$(FLOW_LIBS))
@@ -117,6 +117,15 @@ $(FLOW_OUT)/9_eco.odb: $(FLOW_OUT)/stamps/eco
 eco-report:
 	$(call run_backend,eco_report,$(ROUTE_THREADS))
 	@grep -E "^eco report:" $(FLOW_OUT)/logs/eco_report.log
+
+# The report must stop on a hold figure under its limit: here a limit of 1 ns, which no path meets
+eco-report-case: $(FLOW_OUT)/9_eco.odb
+	@cp $(FLOW_OUT)/logs/eco_report.log $(FLOW_OUT)/logs/eco_report.kept
+	@if $(MAKE) --no-print-directory eco-report ECO_REPORT_MIN_HOLD=1000 > $(FLOW_OUT)/logs/eco_report_case.out 2>&1; then \
+	  mv $(FLOW_OUT)/logs/eco_report.kept $(FLOW_OUT)/logs/eco_report.log; echo "eco report passed with a hold limit of 1 ns"; exit 1; fi
+	@cp $(FLOW_OUT)/logs/eco_report.log $(FLOW_OUT)/logs/eco_report_case.log
+	@mv $(FLOW_OUT)/logs/eco_report.kept $(FLOW_OUT)/logs/eco_report.log
+	@grep -E "^eco report: shift-mode hold at" $(FLOW_OUT)/logs/eco_report_case.log
 $(FLOW_OUT)/final.gds: $(FLOW_OUT)/stamps/final
 	$(call run_backend,final,$(FLOW_THREADS))
 	@grep -E "^final:" $(FLOW_OUT)/logs/final.log

@@ -10,6 +10,8 @@ report_checks -path_delay min -corner ff -group_path_count 3 -format end
 foreach corner {ss ff} {
   set slack [expr {[sta::worst_slack_scene [sta::find_scene $corner] min] * 1e12}]
   if {$slack < $::env(ECO_REPORT_MIN_HOLD)} {
-    error [format "eco report: shift-mode hold at %s is %.1f ps, under %.1f ps" $corner $slack $::env(ECO_REPORT_MIN_HOLD)]
+    set message [format "eco report: shift-mode hold at %s is %.1f ps, under %.1f ps" $corner $slack $::env(ECO_REPORT_MIN_HOLD)]
+    puts $message
+    error $message
   }
 }
