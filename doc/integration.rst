@@ -8,6 +8,11 @@ chains, and nine SRAM macros. What the block does at its ports is given in
 *Bingley-MSTG interface*, and its structure in *Bingley-MSTG specification*.
 These notes cover what the chip needs to place, connect, time and verify it.
 
+Figures that only the release run can give are left as marked places of the
+form **[release: figure]**, which name the figure and where it is read. The
+lead fills them from the release run; every other fact here comes from the
+specification, the interface and the flow's files.
+
 Hand-off views
 --------------
 
@@ -17,138 +22,358 @@ The views are built from the final database of a flow run with
 
    make final
    make handoff
+   make handoff-check
 
 and land in ``$(FLOW_OUT)/handoff`` (``build/flow/handoff`` by default). The
-same target builds the views of another run when ``FLOW_OUT`` names its
-folder. ``make handoff`` never reruns the flow. It reads ``final.odb``,
-``final.gds`` and ``final.v`` as the final stage left them, and rebuilds a
-view when that database or the view's script is newer than the view.
+same targets build and check the views of another run when ``FLOW_OUT`` names
+its folder. ``make handoff`` never reruns the flow. It reads ``final.odb``,
+``final.gds``, ``final.v`` and ``scan/mstg.scan_chains.txt`` as the flow left
+them, and rebuilds a view when that database or the view's script is newer than
+the view.
 
-=====================  =====================================================================
-File                   Content
-=====================  =====================================================================
-``mstg.gds``           layout, with the standard cells as instances of the kit's GDS
-``mstg.v``             scan netlist, flat, without tap and filler cells
-``mstg.lef``           abstract, with every pin and an obstruction over each layer in use
-``mstg.spef``          parasitics extracted from the final layout (OpenRCX, platform rules)
-``mstg_ss.lib``        timing model in the functional mode at SS
-``mstg_ff.lib``        timing model in the functional mode at FF
-``mstg.func.sdc``      constraints of the functional mode
-``mstg.shift.sdc``     constraints of scan shift
-``phy_timing.rst``     PHY-interface timing at SS and FF (every port also in ``phy_timing.csv``)
-``trunk_report.txt``   lclk insertion and skew for each region, and the gate enables' slack
-``MANIFEST``           the SHA-256 of each file, the script that wrote it and the commit
-=====================  =====================================================================
+=========================  ==========  ================================================================================
+File                       Corner      Content
+=========================  ==========  ================================================================================
+``mstg.gds``               any         routed layout; standard cells as instances of the kit's GDS, SRAMs as empty cells
+``mstg.lef``               any         abstract: outline, every pin on its edge and layer, M1 to M7 blocked over the outline
+``mstg.v``                 any         scan netlist, flat, without tap and filler cells
+``mstg.scan_chains.txt``   any         chain list: chain, ``scan_in`` and ``scan_out`` port, clock, length, inversions,
+                                       then every flop of every chain in order
+``mstg_ss.spef``           SS          parasitics of the final routing (OpenRCX)
+``mstg_ff.spef``           FF          the same extraction as ``mstg_ss.spef`` (see below)
+``mstg_ss.lib``            SS          timing model of the functional mode
+``mstg_ff.lib``            FF          timing model of the functional mode
+``mstg_ss.func.sdc``       SS          constraints of the functional mode
+``mstg_ff.func.sdc``       FF          constraints of the functional mode
+``mstg_ss.shift.sdc``      SS          constraints of scan shift
+``mstg_ff.shift.sdc``      FF          constraints of scan shift
+``phy_timing.rst``         SS and FF   PHY-interface timing table (every port also in ``phy_timing.csv``)
+``trunk_report.txt``       SS and FF   lclk insertion and skew of each region and the gate enables' slack, both modes
+``MANIFEST``                           the database's and each file's SHA-256, the script that wrote it and the commit
+=========================  ==========  ================================================================================
 
 Each view that OpenROAD writes comes from a session of its own with four
-threads. The extraction runs once, and the timing models, the constraints and
-the PHY table read its SPEF. A timing model is written with one corner loaded,
-because with both corners in one session the FF model would take the SS
-clock to output and hide hold. The trunk report is measured afresh on the same
-database by the project's own trunk report script, and a miss of its targets
-shows as a FAIL line in the file that is handed over.
+threads, and every session reads sign-off's views of the kit's libraries: the
+kit's sequential libraries with the condition taken off the clock gates'
+falling-only arcs, without which a gate that ``scan_en`` holds open passes no
+clock edge. Views that are built (GDS, netlist, SPEF, Liberty) are not kept in
+the repository; ``MANIFEST`` ties them to their database.
+
+GDS and netlist
+  ``mstg.gds`` and ``mstg.v`` are the final stage's ``final.gds`` and
+  ``final.v``. The layout's top cell is ``mstg``, 186.408 x 156.06 µm, with a
+  text label on each pin. The kit has no GDS for the three SRAM macros, so the
+  flow merges them as empty cells of their own names, ``fakeram_256x64`` (the
+  four tile SRAMs), ``fakeregfile_128x64`` (the four queue SRAMs) and
+  ``fakeram7_64x256`` (the SDP SRAM). DRC and LVS treat them as black boxes at
+  the chip level too. Their LEF and Liberty come from the kit.
+
+Scan chain list
+  ``mstg.scan_chains.txt`` is traced from ``mstg.v`` and written only when the
+  netlist agrees with the list that scan stitching wrote, chain by chain, in
+  ports, clock, length and flop order.
+
+Parasitics
+  The platform has one set of extraction rules (``rcx_patterns.rules``) and no
+  rules of a corner of its own, so the flow extracts the final routing once.
+  ``mstg_ss.spef`` and ``mstg_ff.spef`` are that extraction written twice, each
+  under a first comment line that says so; the FF file carries no fast-corner
+  wire RC. Vias take the resistance of the platform's ``setRC.tcl`` that the
+  flow gives the cut layers, as sign-off's extraction does, so the files time
+  the block as sign-off's own parasitics do (the read-back compares them).
+
+Timing models
+  Each model is written in a session with its corner alone loaded, from the
+  functional constraints with the clock ports' driving cell taken off, so its
+  arcs count from an ideal edge at the block's clock pins and the chip's own
+  clock driver is counted once, by the chip. See *Timing* for how they relate
+  to the PHY-interface table.
+
+Constraints
+  One file a mode and corner, written by ``write_sdc`` from the project's
+  constraints on the final layout, with propagated clocks and the corner's
+  parasitics. They are complete in themselves and source no other file.
+
+Generated tables
+  ``phy_timing.rst`` and ``trunk_report.txt`` are measured afresh on the final
+  database. A miss of the trunk report's targets shows as a FAIL line in the
+  file that is handed over. ``make handoff-record RUN=NAME`` copies the two
+  tables of a released layout, and the read-back's record, into ``runs/`` under
+  a first line that names the generator, the commit and the run.
 
 The SRAMs have a typical view only, which both models and every timing figure
-use with a 10% derate. Figures that depend on SRAM timing are therefore
-estimates. The README states whether the database behind a hand-off has been
-signed off.
+use with a 10% derate. Figures that depend on SRAM timing or power are
+therefore estimates (see *Estimates*). The README states whether the database
+behind a hand-off has been signed off.
+
+Read-back
+~~~~~~~~~
+
+``make handoff-check`` reads each view once in the tool that will use it and
+writes ``$(FLOW_OUT)/handoff_check/summary.txt``, with one PASS or FAIL line a
+view, and ``record.txt`` beside it, with what was read and what it gave. It
+fails on any FAIL and on anything that it cannot read. ``make
+handoff-check-cases`` gives each check a bad input from
+``tests/cases/handoff_*`` and passes only when the check fails on it.
+
+==========================  ================================================================================
+View                        Read by, and judged against
+==========================  ================================================================================
+``MANIFEST``                the SHA-256 of every file and of the database
+``mstg.gds``                KLayout: one top cell ``mstg`` over the die, a label on each pin's layer inside
+                            its shape (side and layer as in the database), wiring on M2 to M7 and nothing on
+                            M8 or M9, every master's instance count as in the database, the SRAM cells
+``mstg.lef``                OpenROAD and KLayout: a ``CLASS BLOCK`` macro of the die's size, every pin of the
+                            database with its direction, use, layer and shape, each signal pin on the edge and
+                            layer of its interface, obstructions over the outline on M1 to M7, nothing above
+``mstg.v``                  the scan shift simulation (``make scan-shift`` of ``tests/own.mk``, pointed at the
+                            hand-off netlist): every chain shifts through, PHY outputs held at 0 in shift
+``mstg.scan_chains.txt``    every row against a trace of the hand-off netlist
+``mstg_*.lib``              OpenSTA (``sta``): the model alone in a top module, lclk and the PHY budgets of
+                            the corner's functional constraints; each PHY port's setup and hold slack may
+                            not be below the PHY-interface table's by over 2 ps, nor above it by more than
+                            the early/late spread that one delay an arc drops
+``mstg_*.spef``             OpenROAD: read on the final database, as many nets annotated and the same worst
+                            slacks as with sign-off's parasitics of the corner
+``mstg_*.sdc``              OpenROAD: the final database timed at the file's corner as sign-off times it,
+                            worst setup and hold against sign-off's reports of the same layout within 0.1 ps,
+                            each reference pin the one that sign-off picks at that corner, and the project's
+                            constraint file the one that sign-off read
+``phy_timing.rst``          every PHY port at both corners, the window and the PHY row's arrival range
+``trunk_report.txt``        four sessions, nine regions and six gate enables in each
+==========================  ================================================================================
+
+The read-back of the constraints needs sign-off's output of the same layout
+(``build/signoff/mstg`` by default, ``HANDOFF_SIGNOFF`` otherwise): its
+``report.json`` must name the same ``final.odb`` and the same constraint
+sources, and its ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` give the
+slack. Its parasitics are read where present, the hand-off SPEF otherwise.
+The tolerance is 0.1 ps, the rounding of sign-off's reports (ns to four
+places): the session is set up as sign-off's, with the same libraries,
+parasitics and analysis settings, so the same constraints give the same
+figures.
+
+The read-back of the release layout gave **[release: the summary lines of
+make handoff-check]**.
 
 Physical integration
 --------------------
 
-The outline, the pin positions and the power pins are in ``mstg.lef``.
+The outline, the pin positions and the power pins are in ``mstg.lef``: die
+186.408 x 156.06 µm, core 182.088 x 151.74 µm with a margin of 2.16 µm.
 Signals route on M1 to M7 inside the block, so the abstract blocks each of
-those layers over the whole area that the block's wiring takes, and the chip
-routes over the block on M8 and above only. The power pins ``VDD`` and ``VSS`` are the block's M6 straps. The chip
-connects to them from above.
+those layers over the whole outline, and the chip routes over the block on M8
+and above only.
 
-=========  =====  ================================================  =====
-Interface  Edge   Pins                                              Layer
-=========  =====  ================================================  =====
-PHY        south  ``phy_*``, ``lclk``, ``lclk_rst_n``               M5
-host       north  ``host_*``, ``hclk``, ``hclk_rst_n``              M5
-AUX        west   ``aux_*``, ``auxclk``, ``auxclk_rst_n``           M4
-scan       west   ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``  M4
-=========  =====  ================================================  =====
+=========  =====  ================================================  =====  =====
+Interface  Edge   Pins                                              Layer  Count
+=========  =====  ================================================  =====  =====
+PHY        south  ``phy_*``, ``lclk``, ``lclk_rst_n``               M5     73
+host       north  ``host_*``, ``hclk``, ``hclk_rst_n``              M5     144
+AUX        west   ``aux_*``, ``auxclk``, ``auxclk_rst_n``           M4     23
+scan       west   ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``  M4     17
+=========  =====  ================================================  =====  =====
 
-The block's grid is held to a static drop of 3% of 0.63 V on each rail,
-measured from its own M6 pins. The drop of the chip's grid down to those pins
-adds to it, so the chip must budget its own share on top.
+That is 257 signal pins, each one shape on the die edge, and nothing on the
+east edge. ``lclk`` sits at the centre of the south edge.
 
-The kit has no GDS for the three SRAM macros, ``fakeram_256x64`` (four tile
-SRAMs), ``fakeregfile_128x64`` (four queue SRAMs) and ``fakeram7_64x256``
-(the SDP SRAM). Their cells in ``mstg.gds`` are empty, and DRC and LVS treat
-them as black boxes at the chip level too. Their LEF and Liberty come from the
-kit.
+Power
+~~~~~
+
+The power pins ``VDD`` and ``VSS`` are the block's M6 straps, horizontal
+across the core at a pitch of 5.4 µm. The grid below them has M1 and M2 rails
+along the rows, M5 straps across the core, and M5 straps over each SRAM that
+connect to its M4 power rails. The chip connects to the M6 straps from above.
+
+The block's grid is held to a static drop of 3% of 0.63 V (18.9 mV) on each
+rail at SS, measured from its own M6 pins. The drop of the chip's grid down to
+those pins adds to it, so the chip must budget its own share on top.
+
+=====================================  =====================================================================================
+Figure                                 Value
+=====================================  =====================================================================================
+static drop, VDD, at SS                **[release: IR drop of VDD, sign-off's ir check]**, limit 18.9 mV
+static drop, VSS, at SS                **[release: IR drop of VSS, sign-off's ir check]**, limit 18.9 mV
+block power, workload run at SS        **[release: power of the workload run and the SRAMs' share of it, sign-off's power check]**
+tile SRAM (``fakeram_256x64``)         1.5 mW each in the drop analysis, four: 6 mW
+queue SRAM (``fakeregfile_128x64``)    1.5 mW each in the drop analysis, four: 6 mW
+SDP SRAM (``fakeram7_64x256``)         3 mW in the drop analysis, one
+=====================================  =====================================================================================
+
+The SRAM figures of the drop analysis, 15 mW together, are the ones that the
+specification states for the macros, and their share of the block's power
+comes from their typical-only Liberty. The static drop and the block's power
+both rest on them, so both are estimates.
 
 Timing
 ------
 
 The three clocks are asynchronous to each other.
 
-==========  =======  =====  =================
-Clock       Period   Edge   Source
-==========  =======  =====  =================
-``lclk``    825 ps   south  PHY transmit PLL
-``hclk``    1250 ps  north  instrument fabric
-``auxclk``  10 ns    west   board reference
-==========  =======  =====  =================
+==========  =======  =====  =================  ============================
+Clock       Period   Edge   Source             Mode
+==========  =======  =====  =================  ============================
+``lclk``    825 ps   south  PHY transmit PLL   func
+``hclk``    1250 ps  north  instrument fabric  func
+``auxclk``  10 ns    west   board reference    func
+scan clock  10 ns    all    tester             shift, on all three ports
+==========  =======  =====  =================  ============================
 
-Use ``mstg.func.sdc`` for normal operation and ``mstg.shift.sdc`` for scan
-shift. Both are written by ``write_sdc`` from the project's constraints on the
-final layout, with propagated clocks and extracted parasitics. They are
-complete in themselves and source no other file. Times are in ps and loads in
-fF. ``write_sdc`` keeps no comments, so the reason for each exception is given
-only in the project's own constraint files. The crossings between the clocks
-and the paths from the three reset inputs are bounded by one destination
-period with ``set_max_delay -ignore_clock_latency`` and have no hold
-requirement.
-
-The PHY ports are timed from the edge at the block's ``lclk`` pin, as the PHY
-times the interface from its own transmit clock. Inputs are sampled 536 ps
-after that edge and outputs are valid within 536 ps of it. The chip must
-therefore bring ``lclk`` from the PHY to the block's pin with the wire
-between them counted in the PHY's own timing. ``phy_timing.rst`` gives each
-port's register, its clock arrival, its data arrival and its setup and hold
-slack at SS and FF. The PHY port registers sit on an early branch of the
-lclk tree, which the specification places 60 to 140 ps after the pin. The
-trunk report gives the window that the layout reaches.
+Setup uncertainty is 3% of each period and hold uncertainty 8 ps, with on-chip
+variation derates of x 0.95 and x 1.05 on cells and nets and x 0.90 and x 1.10
+on the SRAMs. Use the ``func`` constraints for normal operation and the
+``shift`` constraints for scan shift, each of the corner at which the block is
+timed. Times are in ps and loads in fF. ``write_sdc`` keeps no comments, so the
+reason for each exception is given only in the project's own constraint files.
+The crossings between the clocks and the paths from the three reset inputs are
+bounded by ``set_max_delay -ignore_clock_latency`` and have no hold
+requirement: 825 ps between ``lclk`` and ``hclk`` in both directions, 825 ps
+into ``lclk`` from ``auxclk``, 10 ns into ``auxclk``, and one period of each
+destination clock from the resets.
 
 The host, AUX and scan ports are timed from the mean clock arrival at the
 registers of their clock. In the written constraints this is a
-``-reference_pin`` on the clock pin of the register nearest that mean, so a
-timing run on the block's netlist with these constraints sees the same
-budgets at every corner. The
-budgets are 625 ps for the host port and 4.5 ns for the AUX port, in and out.
+``-reference_pin`` on the clock pin of the register nearest that mean, which
+sign-off picks again at each corner. The register nearest the mean at SS is
+not the nearest at FF, so each corner has its own file, and the two files of a
+mode differ only in those registers. The budgets are 625 ps for the host port
+and 4.5 ns for the AUX port, in and out, and in shift mode 5 ns for every port.
+
+The PHY interface
+~~~~~~~~~~~~~~~~~
+
+The PHY ports are timed from the edge at the block's ``lclk`` pin, as the PHY
+times the interface from its own transmit clock. The chip must therefore bring
+``lclk`` from the PHY to the block's pin with the wire between them counted in
+the PHY's own timing.
+
+===============================================================================  =========  ================================================
+Ports                                                                            Direction  Window from the rising edge at the lclk pin
+===============================================================================  =========  ================================================
+``phy_blk_start``                                                                in         arrives 0 to 536 ps after the edge
+``phy_tx_data[63:0]``, ``phy_tx_valid``, ``phy_tx_first``, ``phy_lane_en[3:0]``  out        changes from 0 ps after the edge and is valid by
+                                                                                            289 ps, 536 ps before the next edge
+===============================================================================  =========  ================================================
+
+``phy_timing.rst`` is read as follows. Its summary gives, at SS and FF, the
+least setup and hold slack over the 71 PHY ports and the PHY row's clock
+arrival range: the earliest early and the latest late arrival of the rising
+lclk edge at the clock pins of the 71 PHY port registers, with the derates.
+Each corner's table then gives a row a port (the 64 data bits as the bits with
+the least setup slack, the least hold slack and the most setup slack), with:
+
+- *Register*: the PHY port register that launches the output or captures the
+  strobe;
+- *Clock early* and *Clock late*: the arrival of the lclk edge at that
+  register's clock pin, in ps after the edge at the lclk pin;
+- *Data early* and *Data late*: the arrival at the output pin on the hold and
+  the setup path, or, for ``phy_blk_start``, at the register's D pin (the late
+  one with the 536 ps input delay in it);
+- *Budget*: the external delay of the port, 536 ps;
+- *Setup* and *Hold*: the slack, with the setup uncertainty of 24.75 ps and the
+  hold uncertainty of 8 ps.
+
+``phy_timing.csv`` gives every port at both corners with the same columns.
+Times count from an ideal edge at the input of the lclk port's driving cell in
+the constraints (a ``BUFx4_ASAP7_75t_L``, as sign-off models the port), so the
+figures contain that cell's few ps; the chip's own driver takes its place.
+
+=====================================  ======================================================
+Figure                                 Release value
+=====================================  ======================================================
+PHY row clock arrival, SS              **[release: PHY row range, phy_timing.rst summary]**
+PHY row clock arrival, FF              **[release: PHY row range, phy_timing.rst summary]**
+least PHY setup slack, SS and FF       **[release: least setup slack and port, phy_timing.rst]**
+least PHY hold slack, SS and FF        **[release: least hold slack and port, phy_timing.rst]**
+=====================================  ======================================================
+
+The specification places the PHY row 60 to 140 ps after the pin at SS. The
+trunk report judges that window at SS only; at FF the whole tree is faster and
+the row arrives earlier, which the FF figures show without a verdict.
+
+Timing models and the PHY table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The timing models cover the functional mode. Their arcs count from the
 block's clock pins, and the clock ports carry no driving cell in them, so the
 chip's own clock driver is counted once, by the chip. The PHY, host and AUX
-arcs already contain the block's clock insertion.
+arcs already contain the block's clock insertion, and each clock pin carries
+its earliest and latest insertion as ``min_clock_tree_path`` and
+``max_clock_tree_path``, so the chip must time the model with propagated
+clocks.
+
+A model holds one delay an arc, from the late arrivals of the clock and the
+data. Through the model, the PHY outputs' setup slack agrees with the PHY table
+to within a few ps, but the strobe input's setup and the hold slack of every
+PHY port are optimistic: by the early-to-late spread of the clock and the path
+that one delay drops. The read-back measures how much, and no port may be
+pessimistic against the table by more than 2 ps or optimistic beyond that
+spread. On the release the model is optimistic by up to **[release: the
+most optimistic setup and hold, with their ports, from the mstg_ss.lib and
+mstg_ff.lib lines of the read-back]**. For the PHY interface the chip should
+therefore take hold, and the strobe's setup, from ``phy_timing.rst`` and not
+from the models.
+
+Clock tree
+~~~~~~~~~~
+
+``trunk_report.txt`` gives, at SS and FF in both modes, each region of the
+lclk tree with its sinks, its gate's clock pin arrival, the earliest and
+latest arrival from the lclk pin and the skew under it, and every gate
+enable's setup and hold slack. The regions are the PHY row, the six regional
+gates (``g_gate[0]`` to ``g_gate[3]`` for the streams, ``u_gate_load`` for
+the tile load and ``u_gate_sdp`` for the SDP inserter), the ungated slot
+multiplexer branch (``ungated below clock_mux``) and the crossing branch
+(``ungated below crossings_pad_...``). The limits (insertion 350 ps, skew
+under a gate 80 ps, PHY row 60 to 140 ps) are judged at SS, where the
+specification sets them; FF figures are reported without a verdict.
+
+=======================================  ================================================
+Figure                                   Release value
+=======================================  ================================================
+latest lclk insertion, SS                **[release: trunk_report.txt, ss func]**
+skew under the regional gates, SS        **[release: trunk_report.txt, ss func]**
+least gate enable setup and hold slack   **[release: trunk_report.txt, all four sessions]**
+=======================================  ================================================
 
 Scan
 ----
 
 All flops except the 28 of the reset synchronizers are scan flops on eight
-chains. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and a chain
-never mixes clocks. The scan netlist ``mstg.v`` holds the order.
+chains. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and a chain never
+mixes clocks. ``mstg.scan_chains.txt`` holds the order.
 
-======  ========  ===============================================
-Chains  Clock     Flops
-======  ========  ===============================================
-0 to 5  lclk      the link domain
-6       hclk      ``u_host_if`` and the FIFOs' hclk halves
-7       auxclk    ``u_sideband`` and the handshakes' auxclk halves
-======  ========  ===============================================
+======  ========  ================================================  ==========================================
+Chains  Clock     Flops                                             Length and inversions
+======  ========  ================================================  ==========================================
+0 to 5  lclk      the link domain                                   **[release: lengths, mstg.scan_chains.txt]**
+6       hclk      ``u_host_if`` and the FIFOs' hclk halves          **[release: length, mstg.scan_chains.txt]**
+7       auxclk    ``u_sideband`` and the handshakes' auxclk halves  **[release: length, mstg.scan_chains.txt]**
+======  ========  ================================================  ==========================================
 
-``scan_en`` at 1 selects the scan inputs and holds every clock gate open
-through the gates' SE pins, so every flop shifts. The tester drives one 10 ns
-scan clock into all three clock ports. ``scan_en`` must be 0 in normal
-operation. In shift mode every port counts from the scan clock's mean
-arrival, and the PHY outputs are held at 0 while ``scan_en`` is 1, so they
-carry no path in that mode. In a capture cycle they show what the chains
-loaded, so the PHY must be in its own test mode or held in reset during a scan
-test. The path from ``scan_en`` to the PHY outputs is not timed.
+Every scan flop is an ``SDFH``, which drives the next SI from QN, so each flop
+inverts, and any inverter between flops adds one. ``scan_out[n]`` gives the
+bit shifted in as many edges earlier as the chain has flops, inverted when the
+chain's inversions are odd. The list gives each chain's inversions, and each
+flop's position and the inversions from ``scan_in`` to the bit that it holds.
+On the release: **[release: inversions of each chain, mstg.scan_chains.txt]**.
+
+Shift and capture:
+
+- ``scan_en`` at 1 selects the scan inputs and holds every clock gate open
+  through the gates' SE pins, so every flop shifts. ``scan_en`` must be 0 in
+  normal operation.
+- The tester drives one 10 ns scan clock into all three clock ports. The
+  longest chain takes **[release: longest chain length]** edges to load.
+- In shift mode every port counts from the scan clock's mean arrival, with
+  budgets of 5 ns in and out.
+- The PHY outputs (``phy_tx_data``, ``phy_tx_valid``, ``phy_tx_first`` and
+  ``phy_lane_en``) are held at 0 while ``scan_en`` is 1, so they carry no path
+  in that mode and the PHY sees no data while the chains shift. When
+  ``scan_en`` returns to 0 they show the PHY port registers at once: in a
+  capture cycle what the chains loaded, so the PHY must be in its own test mode
+  or held in reset during a scan test. The path from ``scan_en`` to the PHY
+  outputs is not timed.
 
 Resets
 ------
@@ -158,14 +383,47 @@ asynchronous, and may be asserted at any time. Inside the block each reset is
 synchronized into every clock domain that it touches, so the chip needs no
 synchronizer of its own and no timing relation between a reset and any clock.
 
-================  =====================  =============================================================
-Reset             Synchronized into      Clears
-================  =====================  =============================================================
-``lclk_rst_n``    lclk, hclk, auxclk     the link domain and both halves of every crossing
-``hclk_rst_n``    hclk, lclk             the host interface, both FIFOs and the parser
-``auxclk_rst_n``  auxclk, lclk           the sideband responder, both handshakes and the counter copy
-================  =====================  =============================================================
+================  =====================  ==================================  =============================================================
+Reset             Synchronized into      Minimum length                      Clears
+================  =====================  ==================================  =============================================================
+``lclk_rst_n``    lclk, hclk, auxclk     40 ns (4 auxclk, 32 hclk, 49 lclk)  the link domain and both halves of every crossing
+``hclk_rst_n``    hclk, lclk             8 ns (6 hclk, 10 lclk)              the host interface, both FIFOs and the parser
+``auxclk_rst_n``  auxclk, lclk           40 ns (4 auxclk, 49 lclk)           the sideband responder, both handshakes and the counter copy
+================  =====================  ==================================  =============================================================
 
 Each reset must stay low for its minimum length, and every clock that it
-clears must run throughout. The lengths are given in *Bingley-MSTG
+clears must run throughout. A reset reaches a domain's logic at most 4 of its
+clock cycles after the pin falls, and the logic leaves reset 4 cycles after
+the pin rises. What each reset does at the ports is given in *Bingley-MSTG
 interface*, section *Resets*.
+
+Estimates
+---------
+
+The SRAMs' Liberty is typical only and is timed at SS and FF with a 10%
+derate. These figures rest on it and are estimates:
+
+- the setup and hold slack of every path into or out of an SRAM, at SS and
+  FF, in sign-off and in both timing models;
+- the arcs of the timing models that pass through an SRAM;
+- the SRAMs' power (their Liberty's, and the 15 mW stated for the drop
+  analysis), and so the block's power and the static drop.
+
+The PHY interface, the clock tree figures and the scan chains involve no
+SRAM. The FF parasitics are the one extraction of the platform's rules, so FF
+figures carry no fast-corner wire RC either.
+
+What is open
+------------
+
+- The release figures marked above, and the read-back of the release layout.
+- The chip reaches the M6 power straps through M7, which the block uses for
+  signals and the abstract blocks over the whole outline. Where the chip drops
+  its vias onto the straps, and whether the block keeps M7 free there, is not
+  yet agreed.
+- The SRAM macros have no GDS in the kit: the chip's DRC and LVS must take
+  them as black boxes or merge the memory provider's GDS.
+- The timing models have no early delays, so their hold figures are
+  optimistic (see *Timing models and the PHY table*).
+- The block is signed off only when the README says so: **[release: sign-off
+  verdict and open items of the release run]**.

@@ -4,11 +4,12 @@ set corner $::env(HANDOFF_CORNER)
 # One corner a session: with both loaded, the fast model takes the slow corner's clock to output
 suppress_message STA 1212
 define_corners $corner
-foreach lib [expr {$corner eq "ss" ? $::env(FLOW_LIBS) : $::env(BACKEND_FAST_LIBS)}] {
+# The libraries are sign-off's views of the kit's (flow/handoff.mk, HANDOFF_LIBS_SS and HANDOFF_LIBS_FF).
+foreach lib $::env(HANDOFF_LIBS_[string toupper $corner]) {
   read_liberty -corner $corner $lib
 }
 read_db $::env(HANDOFF_DB)
-read_spef $::env(HANDOFF_OUT)/mstg.spef
+read_spef $::env(HANDOFF_OUT)/mstg_$corner.spef
 
 # Constraints with the clock ports undriven
 # write_timing_model would add the clock ports' driving cell to every arc, and set_drive cannot replace
