@@ -398,10 +398,14 @@ run.
        setup uncertainty and could spend up to 24.75 ps of setup that does
        not exist.
      - serious
-     - The SRAM clock pins get lclk's setup uncertainty with the raised hold
-       uncertainty, and both are removed after the pass.
-     - the functional round's log line of the pass (buffers and setup at SS
-       before and after); sign-off setup
+     - The pass no longer uses a clock uncertainty. The closing run's first
+       layout then showed that ``repair_timing`` itself put an SRAM pin's
+       hold buffer on a register output shared with a stream's longest path
+       (15 ps of setup lost). The SRAM inputs are now left out of
+       ``repair_timing -hold`` and get delay buffers in front of each pin,
+       only as many as the pin's setup slack at SS covers.
+     - the functional round's log (buffers, pins, pins held back by setup);
+       sign-off setup and hold
    * - R5.2
      - The shift round buffered D pins of paths within one functional clock,
        whose hold is the same in both modes, with no functional setup in

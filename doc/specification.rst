@@ -737,19 +737,28 @@ Routing took about 11 ps of that margin on some scan paths (the scan input
 ``scan_in[5]`` into ``u_sdp.image_header[45]`` missed hold by 1.5 ps at FF on
 the first layout of the frozen RTL). The back end therefore has two ECO rounds
 on the routed database, each on the flow's own extraction of the database that
-it starts from. The first puts a delay buffer in front of each register pin
-whose shift-mode hold slack is under the margin, and repeats until none is
-left. It does not use ``repair_timing``, which sees only the 10 ns of
-shift-mode setup in that session, and which in a trial buffered a register
-output that also drives a functional path (19 ps of functional setup lost).
-The second round repairs slew, setup and hold with the functional
-constraints, so it has the last word on functional timing. Both keep a hold
-margin of 8 ps, since a round's repair reached its 5 ps margin and lost about
-4 ps to the new wires and to sign-off's extraction. The SRAM inputs are
-repaired to 17 ps in the functional round, so that at least 10 ps remains at
-FF by sign-off's extraction, because the SRAMs' timing view is typical only. Their paths are the same in both
-modes. A report of shift-mode timing on the final database follows the two
-rounds.
+it starts from. The first puts delay buffers in front of each register pin
+whose shift-mode hold slack is under the margin, where shift mode alone times
+the path (from a port, or between registers of two functional clocks), as
+many as the deficit needs with each buffer's delay taken low. It does not use
+``repair_timing``, which sees only the 10 ns of shift-mode setup in that
+session, and which in a trial buffered a register output that also drives a
+functional path (19 ps of functional setup lost). Paths within one
+functional clock have the same hold in both modes and are left to the second
+round, which repairs slew, setup and hold with the functional constraints and
+so has the last word on functional timing. Both keep a hold margin of 8 ps,
+since a round's repair reached its 5 ps margin and lost about 4 ps to the new
+wires and to sign-off's extraction.
+
+The SRAM inputs, whose paths are also the same in both modes, are left out of
+the second round's ``repair_timing`` and get a chain of delay buffers in front
+of each pin instead, sized for 17 ps at FF, so that at least 10 ps remains by
+sign-off's extraction, because the SRAMs' timing view is typical only. A pin
+gets only as many buffers as its setup slack at SS covers. ``repair_timing``
+had put an SRAM address's hold buffer on a register output that also starts a
+stream's longest path, which lost 15 ps of setup. A report of shift-mode
+timing on the final database follows the two rounds, and stops the flow on a
+hold miss.
 
 In shift mode every port counts from the scan clock's mean arrival, about
 220 ps at SS, while the PHY row is clocked at 60 to 140 ps. A PHY output would

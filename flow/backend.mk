@@ -50,14 +50,16 @@ export ROUTE_LAYER_ADJUSTMENTS ROUTE_OVERFLOW_LIMIT
 ECO_SETUP_MARGIN := 5
 ECO_HOLD_MARGIN := 8
 ECO_SRAM_HOLD_MARGIN := 17
-# The shift round's delay buffer, with its delay taken a little under what the routed layout gave (12 ps
-# at FF for BUFx2_ASAP7_75t_R on a short net)
-ECO_SHIFT_HOLD_BUFFER := BUFx2_ASAP7_75t_R
-ECO_SHIFT_BUFFER_DELAY_FF := 10
-ECO_SHIFT_BUFFER_DELAY_SS := 20
 ECO_REPORT_MIN_HOLD := 0
-export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SRAM_HOLD_MARGIN ECO_SHIFT_HOLD_BUFFER ECO_SHIFT_BUFFER_DELAY_FF ECO_SHIFT_BUFFER_DELAY_SS
-export ECO_REPORT_MIN_HOLD
+
+# The delay buffer of both rounds' hold repair, its delay taken low for hold and high for setup
+# (BUFx2_ASAP7_75t_R gave 12 ps at FF and 26 to 49 ps at SS on the routed layout)
+ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_R
+ECO_HOLD_BUFFER_FF := 10
+ECO_HOLD_BUFFER_SS := 20
+ECO_HOLD_BUFFER_SETUP_SS := 50
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SRAM_HOLD_MARGIN ECO_REPORT_MIN_HOLD
+export ECO_HOLD_BUFFER ECO_HOLD_BUFFER_FF ECO_HOLD_BUFFER_SS ECO_HOLD_BUFFER_SETUP_SS
 SIGNOFF_OUT := build/signoff/mstg
 
 # Final views
@@ -81,9 +83,9 @@ $(FLOW_OUT)/stamps/shift_hold: $(FLOW_OUT)/7_cts.odb flow-force
 $(FLOW_OUT)/stamps/route: $(FLOW_OUT)/7_shift.odb flow-force
 	$(call stamp,$< flow/route.tcl flow/common.tcl $(FLOW_SDC_FILES),$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_OVERFLOW_LIMIT) $(PLACE_PAD))
 $(FLOW_OUT)/stamps/eco_shift: $(FLOW_OUT)/8_route.odb flow-force
-	$(call stamp,$< $(FLOW_OUT)/8_route.spef flow/eco_shift.tcl flow/eco_common.tcl flow/common.tcl $(SHIFT_SDC) flow/sdc/mstg.shift.sdc /opt/signoff/sdc.tcl,$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(ECO_HOLD_MARGIN) $(ECO_SHIFT_HOLD_BUFFER) $(ECO_SHIFT_BUFFER_DELAY_FF) $(ECO_SHIFT_BUFFER_DELAY_SS) $(PLACE_PAD))
+	$(call stamp,$< $(FLOW_OUT)/8_route.spef flow/eco_shift.tcl flow/eco_common.tcl flow/common.tcl $(SHIFT_SDC) flow/sdc/mstg.shift.sdc /opt/signoff/sdc.tcl,$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(ECO_HOLD_MARGIN) $(ECO_SRAM_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_HOLD_BUFFER_FF) $(ECO_HOLD_BUFFER_SS) $(PLACE_PAD))
 $(FLOW_OUT)/stamps/eco: $(FLOW_OUT)/8_shift.odb flow-force
-	$(call stamp,$< $(FLOW_OUT)/8_shift.spef flow/eco.tcl flow/eco_report.tcl flow/eco_common.tcl flow/common.tcl $(FLOW_SDC_FILES) $(SHIFT_SDC) flow/sdc/mstg.shift.sdc,$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SRAM_HOLD_MARGIN) $(ECO_REPORT_MIN_HOLD) $(PLACE_PAD) $(CTS_SRAM_LEAD) $(CTS_PAD_LIMIT) $(CTS_PAD_BUFFER))
+	$(call stamp,$< $(FLOW_OUT)/8_shift.spef flow/eco.tcl flow/eco_report.tcl flow/eco_common.tcl flow/common.tcl $(FLOW_SDC_FILES) $(SHIFT_SDC) flow/sdc/mstg.shift.sdc,$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SRAM_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_HOLD_BUFFER_FF) $(ECO_HOLD_BUFFER_SS) $(ECO_HOLD_BUFFER_SETUP_SS) $(ECO_REPORT_MIN_HOLD) $(PLACE_PAD) $(CTS_SRAM_LEAD) $(CTS_PAD_LIMIT) $(CTS_PAD_BUFFER))
 $(FLOW_OUT)/stamps/final: $(FLOW_OUT)/9_eco.odb flow-force
 	$(call stamp,$< flow/final.tcl flow/common.tcl,$(FINAL_FILL_CELLS) $(FINAL_GDS) $(shell klayout -v))
 

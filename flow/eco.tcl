@@ -129,22 +129,23 @@ puts "eco: [llength $shift_buffers] delay buffers of the shift round kept"
 # parasitics (38 SE pins at 358 ps against 320 at SS in the run signoff_03_old).
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
 
-# The SRAM inputs' own margin, in a second pass, so that the log gives what it took
-proc instance_count {} {
-  return [llength [[ord::get_db_block] getInsts]]
+# Hold, by delay buffers in front of each failing pin
+# repair_timing put a scan input's hold buffer on a register output that also starts a stream's longest path,
+# and that path lost 15 ps of setup (first layout of the run signoff_05_closing), since the repair reads its
+# new nets by wire load. The SRAM inputs keep a wider margin, since their timing view is typical only.
+proc hold_margin {pin} {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    return $::env(ECO_SRAM_HOLD_MARGIN)
+  }
+  return $::env(ECO_HOLD_MARGIN)
 }
-proc setup_wns {corner} {
-  return [expr {[sta::worst_slack_scene [sta::find_scene $corner] max] * 1e12}]
+proc every_pin {path} {
+  return 1
 }
-set count [instance_count]
-set setup [setup_wns ss]
-eco_sram_hold_uncertainty [file join [file dirname $::env(FLOW_SDC)] mstg.func.sdc] $::env(ECO_SRAM_HOLD_MARGIN) $::env(ECO_HOLD_MARGIN)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
-eco_sram_hold_uncertainty_off
-puts [format "eco: SRAM input hold margin took %d buffers, setup WNS at SS %.1f ps before and %.1f ps after" \
-  [expr {[instance_count] - $count}] $setup [setup_wns ss]]
+set setup_before [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}]
+eco_hold_buffers "eco" every_pin hold_margin 1
+puts [format "eco: setup WNS at SS %.1f ps before the hold buffers" $setup_before]
 
 eco_route_changes "eco" $before $placed $reports/eco_drc.rpt
 eco_write_and_extract $::env(FLOW_OUT)/9_eco.odb $::env(FLOW_OUT)/9_eco.spef

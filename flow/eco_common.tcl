@@ -62,32 +62,6 @@ proc eco_sram_pins {} {
   return [list $clocks $inputs]
 }
 
-# Hold margin at the SRAM inputs
-# The SRAMs have a typical view only, so their inputs keep more hold slack than the rest. A clock
-# uncertainty on a pin replaces the clock's own, for setup as well as hold, so the pins get lclk's setup
-# uncertainty unchanged and its hold uncertainty plus the difference between the two margins. Both are
-# read from the mode's own constraint file, which the repair constraints source.
-proc eco_sram_hold_uncertainty {sdc sram_margin margin} {
-  set file [open $sdc]
-  set text [read $file]
-  close $file
-  if {![regexp -line {^set_clock_uncertainty -hold ([0-9.]+) } $text -> hold] ||
-      ![regexp -line {^set_clock_uncertainty -setup ([0-9.]+) \[get_clocks lclk\]} $text -> setup]} {
-    error "eco: no lclk setup or hold uncertainty in $sdc"
-  }
-  lassign [eco_sram_pins] clocks inputs
-  set_clock_uncertainty -setup $setup $clocks
-  set_clock_uncertainty -hold [expr {$hold + $sram_margin - $margin}] $clocks
-  puts [format "eco: hold uncertainty %.1f ps at %d SRAM clock pins (%.1f ps elsewhere), setup %.2f ps as lclk's" \
-    [expr {$hold + $sram_margin - $margin}] [llength $clocks] $hold $setup]
-}
-
-# Reports after the repair see the constraints' own uncertainty again
-proc eco_sram_hold_uncertainty_off {} {
-  lassign [eco_sram_pins] clocks inputs
-  unset_clock_uncertainty -setup -hold $clocks
-}
-
 proc eco_sram_hold_report {prefix stage} {
   lassign [eco_sram_pins] clocks inputs
   foreach corner {ss ff} {
@@ -104,6 +78,60 @@ proc eco_sram_hold_report {prefix stage} {
     }
     puts [format "%s: %s %s SRAM input hold WNS %.1f ps at %s" $prefix $stage $corner $worst $worst_pin]
   }
+}
+
+# Hold by delay buffers
+# Each pin under its hold margin gets a chain of delay buffers in front of it alone, so no other load of its
+# driver is delayed. The chain is sized from the deficit at each corner with a buffer's delay taken low,
+# because a net whose pins change loses its routed parasitics until it is routed again, and the timer would
+# read the old wire as gone. With a setup check, a pin takes only as many buffers as its setup slack at SS
+# covers with a buffer's delay taken high, since nothing repairs setup after these buffers.
+# accept: a command prefix that gets the path and returns 1 for a pin that this round repairs
+# margin_of: a command prefix that gets the pin and returns its hold margin in ps
+proc eco_hold_buffers {prefix accept margin_of check_setup} {
+  set label [string map {" " _} $prefix]
+  set needed [dict create]
+  set widest [expr {max($::env(ECO_HOLD_MARGIN), $::env(ECO_SRAM_HOLD_MARGIN))}]
+  foreach corner {ss ff} {
+    set delay [expr {$corner eq "ss" ? $::env(ECO_HOLD_BUFFER_SS) : $::env(ECO_HOLD_BUFFER_FF)}]
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $widest \
+        -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "" || $iterm eq "NULL" || ![{*}$accept $path]} continue
+      set margin [{*}$margin_of $pin]
+      set slack [get_property $path slack]
+      if {$slack >= $margin} continue
+      set count [expr {int(ceil(($margin - $slack) / $delay))}]
+      set name [get_full_name $pin]
+      if {![dict exists $needed $name] || [lindex [dict get $needed $name] 1] < $count} {
+        dict set needed $name [list $pin $count]
+      }
+    }
+  }
+
+  set added 0
+  set held 0
+  dict for {name entry} $needed {
+    lassign $entry pin count
+    if {$check_setup} {
+      set setup [get_property [lindex [find_timing_paths -path_delay max -corner ss -to $pin] 0] slack]
+      set room [expr {max(0, int(floor(($setup - $::env(ECO_SETUP_MARGIN)) / $::env(ECO_HOLD_BUFFER_SETUP_SS))))}]
+      if {$room < $count} {
+        puts [format "%s: %s needs %d delay buffers, and its setup slack at SS (%.1f ps) takes %d" \
+          $prefix $name $count $setup $room]
+        set count $room
+        incr held
+      }
+    }
+    for {set step 0} {$step < $count} {incr step} {
+      incr added
+      insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $pin \
+        -buffer_name ${label}_hold_$added -net_name ${label}_hold_net_$added
+    }
+  }
+  puts "$prefix: $added delay buffers in front of [dict size $needed] pins, $held pins held back by setup"
+  return $added
 }
 
 # Snapshot of every net's pins and every cell's master and place, before a round
