@@ -399,11 +399,13 @@ run.
        not exist.
      - serious
      - The pass no longer uses a clock uncertainty. The closing run's first
-       layout then showed that ``repair_timing`` itself put an SRAM pin's
-       hold buffer on a register output shared with a stream's longest path
-       (15 ps of setup lost). The SRAM inputs are now left out of
-       ``repair_timing -hold`` and get delay buffers in front of each pin,
-       only as many as the pin's setup slack at SS covers.
+       layout then showed that ``repair_timing -hold`` itself put a scan
+       input's hold buffer on a register output shared with a stream's
+       longest path (15 ps of setup lost), because it reads its new nets by
+       wire load. Both rounds now repair hold with delay buffers in front of
+       each failing pin alone, the functional round only as many as the
+       pin's setup slack at SS covers, with 17 ps at SRAM inputs and 8 ps
+       elsewhere.
      - the functional round's log (buffers, pins, pins held back by setup);
        sign-off setup and hold
    * - R5.2

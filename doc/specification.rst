@@ -750,15 +750,16 @@ so has the last word on functional timing. Both keep a hold margin of 8 ps,
 since a round's repair reached its 5 ps margin and lost about 4 ps to the new
 wires and to sign-off's extraction.
 
-The SRAM inputs, whose paths are also the same in both modes, are left out of
-the second round's ``repair_timing`` and get a chain of delay buffers in front
-of each pin instead, sized for 17 ps at FF, so that at least 10 ps remains by
-sign-off's extraction, because the SRAMs' timing view is typical only. A pin
-gets only as many buffers as its setup slack at SS covers. ``repair_timing``
-had put an SRAM address's hold buffer on a register output that also starts a
-stream's longest path, which lost 15 ps of setup. A report of shift-mode
-timing on the final database follows the two rounds, and stops the flow on a
-hold miss.
+The second round repairs hold the same way, with a chain of delay buffers in
+front of each failing pin, but a pin gets only as many buffers as its setup
+slack at SS covers with each buffer's delay taken high. ``repair_timing``
+had put a scan input's hold buffer on a register output that also starts a
+stream's longest path, which lost 15 ps of setup, because it reads its new
+nets by wire load. The SRAM inputs, whose paths are also the same in both
+modes, are sized for 17 ps at FF, so that at least 10 ps remains by
+sign-off's extraction, because the SRAMs' timing view is typical only. A
+report of shift-mode timing on the final database follows the two rounds, and
+stops the flow on a hold miss.
 
 In shift mode every port counts from the scan clock's mean arrival, about
 220 ps at SS, while the PHY row is clocked at 60 to 140 ps. A PHY output would
