@@ -68,3 +68,8 @@ output_ns = [0.0, 4.5]
 [[goal]]
 figure = "bench_link_gbps"
 min = 77.5
+
+# Outline frozen with the RTL: 1.2:1 at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 29091
