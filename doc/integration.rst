@@ -8,10 +8,8 @@ chains, and nine SRAM macros. What the block does at its ports is given in
 *Bingley-MSTG interface*, and its structure in *Bingley-MSTG specification*.
 These notes cover what the chip needs to place, connect, time and verify it.
 
-Figures that only the release run can give are left as marked places of the
-form **[release: figure]**, which name the figure and where it is read. The
-lead fills them from the release run; every other fact here comes from the
-specification, the interface and the flow's files.
+Figures of the released layout come from the run ``signoff_06_release`` and
+from ``make handoff`` and ``make handoff-check`` on that layout.
 
 Hand-off views
 --------------
@@ -153,8 +151,10 @@ places): the session is set up as sign-off's, with the same libraries,
 parasitics and analysis settings, so the same constraints give the same
 figures.
 
-The read-back of the release layout gave **[release: the summary lines of
-make handoff-check]**.
+The read-back of the release layout gave 15 PASS lines and no FAIL
+(``handoff check: 15 passed, 0 failed``), every timing figure equal to
+sign-off's within 0.1 ps. The record is
+``runs/signoff_06_release_handoff_check.txt``.
 
 Physical integration
 --------------------
@@ -192,9 +192,9 @@ those pins adds to it, so the chip must budget its own share on top.
 =====================================  =====================================================================================
 Figure                                 Value
 =====================================  =====================================================================================
-static drop, VDD, at SS                **[release: IR drop of VDD, sign-off's ir check]**, limit 18.9 mV
-static drop, VSS, at SS                **[release: IR drop of VSS, sign-off's ir check]**, limit 18.9 mV
-block power, workload run at SS        **[release: power of the workload run and the SRAMs' share of it, sign-off's power check]**
+static drop, VDD, at SS                4.59 mV (0.73%), limit 18.9 mV
+static drop, VSS, at SS                3.67 mV (0.58%), limit 18.9 mV
+block power, workload run at SS        63.5 mW, of which the SRAMs' stated figures are 45.1 mW (an estimate)
 tile SRAM (``fakeram_256x64``)         1.5 mW each in the drop analysis, four: 6 mW
 queue SRAM (``fakeregfile_128x64``)    1.5 mW each in the drop analysis, four: 6 mW
 SDP SRAM (``fakeram7_64x256``)         3 mW in the drop analysis, one
@@ -281,10 +281,10 @@ figures contain that cell's few ps; the chip's own driver takes its place.
 =====================================  ======================================================
 Figure                                 Release value
 =====================================  ======================================================
-PHY row clock arrival, SS              **[release: PHY row range, phy_timing.rst summary]**
-PHY row clock arrival, FF              **[release: PHY row range, phy_timing.rst summary]**
-least PHY setup slack, SS and FF       **[release: least setup slack and port, phy_timing.rst]**
-least PHY hold slack, SS and FF        **[release: least hold slack and port, phy_timing.rst]**
+PHY row clock arrival, SS              64.6 to 91.3 ps (71 registers)
+PHY row clock arrival, FF              42.5 to 62.4 ps
+least PHY setup slack, SS and FF       +26.2 ps (``phy_tx_data[60]``), +118.0 ps (``phy_lane_en[0]``)
+least PHY hold slack, SS and FF        +73.4 ps, +16.3 ps (both ``phy_blk_start``)
 =====================================  ======================================================
 
 The specification places the PHY row 60 to 140 ps after the pin at SS. The
@@ -308,11 +308,11 @@ to within a few ps, but the strobe input's setup and the hold slack of every
 PHY port are optimistic: by the early-to-late spread of the clock and the path
 that one delay drops. The read-back measures how much, and no port may be
 pessimistic against the table by more than 2 ps or optimistic beyond that
-spread. On the release the model is optimistic by up to **[release: the
-most optimistic setup and hold, with their ports, from the mstg_ss.lib and
-mstg_ff.lib lines of the read-back]**. For the PHY interface the chip should
-therefore take hold, and the strobe's setup, from ``phy_timing.rst`` and not
-from the models.
+spread. On the release the model is optimistic by up to 9.5 ps in setup
+(``phy_blk_start``) and 40.4 ps in hold (``phy_tx_data[21]``) at SS, and by
+5.4 ps and 22.4 ps at FF. For the PHY interface the chip should therefore take
+hold, and the strobe's setup, from ``phy_timing.rst`` and not from the
+models.
 
 Clock tree
 ~~~~~~~~~~
@@ -331,9 +331,9 @@ specification sets them; FF figures are reported without a verdict.
 =======================================  ================================================
 Figure                                   Release value
 =======================================  ================================================
-latest lclk insertion, SS                **[release: trunk_report.txt, ss func]**
-skew under the regional gates, SS        **[release: trunk_report.txt, ss func]**
-least gate enable setup and hold slack   **[release: trunk_report.txt, all four sessions]**
+latest lclk insertion, SS                288.0 ps (gated sink, derated)
+skew under the regional gates, SS        27.7 to 38.8 ps
+least gate enable setup and hold slack   +62.7 ps setup, +111.3 ps hold
 =======================================  ================================================
 
 Scan
@@ -344,11 +344,11 @@ chains. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and a chain never
 mixes clocks. ``mstg.scan_chains.txt`` holds the order.
 
 ======  ========  ================================================  ==========================================
-Chains  Clock     Flops                                             Length and inversions
+Chains  Clock     Flops                                             Length
 ======  ========  ================================================  ==========================================
-0 to 5  lclk      the link domain                                   **[release: lengths, mstg.scan_chains.txt]**
-6       hclk      ``u_host_if`` and the FIFOs' hclk halves          **[release: length, mstg.scan_chains.txt]**
-7       auxclk    ``u_sideband`` and the handshakes' auxclk halves  **[release: length, mstg.scan_chains.txt]**
+0 to 5  lclk      the link domain                                   1305, 1304, 1305, 1305, 1304, 1305
+6       hclk      ``u_host_if`` and the FIFOs' hclk halves          1270
+7       auxclk    ``u_sideband`` and the handshakes' auxclk halves  2454
 ======  ========  ================================================  ==========================================
 
 Every scan flop is an ``SDFH``, which drives the next SI from QN, so each flop
@@ -356,7 +356,7 @@ inverts, and any inverter between flops adds one. ``scan_out[n]`` gives the
 bit shifted in as many edges earlier as the chain has flops, inverted when the
 chain's inversions are odd. The list gives each chain's inversions, and each
 flop's position and the inversions from ``scan_in`` to the bit that it holds.
-On the release: **[release: inversions of each chain, mstg.scan_chains.txt]**.
+On the release each chain has as many inversions as flops, so chains 0, 2, 3 and 5 (1305 flops) invert and the others do not.
 
 Shift and capture:
 
@@ -364,7 +364,7 @@ Shift and capture:
   through the gates' SE pins, so every flop shifts. ``scan_en`` must be 0 in
   normal operation.
 - The tester drives one 10 ns scan clock into all three clock ports. The
-  longest chain takes **[release: longest chain length]** edges to load.
+  longest chain takes 2454 edges to load.
 - In shift mode every port counts from the scan clock's mean arrival, with
   budgets of 5 ns in and out.
 - The PHY outputs (``phy_tx_data``, ``phy_tx_valid``, ``phy_tx_first`` and
@@ -425,5 +425,6 @@ What is open
   them as black boxes or merge the memory provider's GDS.
 - The timing models have no early delays, so their hold figures are
   optimistic (see *Timing models and the PHY table*).
-- The block is signed off only when the README says so: **[release: sign-off
-  verdict and open items of the release run]**.
+- The released layout is signed off: ``make signoff`` gave SIGNOFF PASS with
+  nothing pending (run ``signoff_06_release``), and the release run's verdict
+  is recorded in ``runs/release_1_0.rst``.

@@ -14,3 +14,5 @@ shift_hold_01_margin20,cts,,,,,,,58073,shift-mode hold repair at a 20 ps margin 
 signoff_02_rebuilt,signoff,6.7,0.0,-64.0,0,0,9553,58073,lock (against in shift) rtl (FSM recoding) structure (bit 61) and shift-mode hold fail; DRC routing LVS clocks pass; gate 2 skew 85.3 ps
 signoff_03_old,signoff,-69.6,-726.6,4.1,0,0,9648,58008,shift hold lock and responder registers now pass; setup misses on the rate_ahead write path; 38 SE pins over the slew limit; host_rsp_tdata[61] unmatched; gate skew 29 to 61 ps
 signoff_04_rate,signoff,23.9,0.0,1.0,0,0,9578,57857,24 passed; only host_rsp_tdata[61] left open in the RTL match; trunk report shares SRAM hold and scan shift pass; gate skew 29 to 60 ps
+signoff_05_closing,signoff,1.4,0.0,6.5,0,0,9644,57857,SIGNOFF PASS (lock not compared); two ECO rounds; repair_timing's hold buffer on a shared register output cost 14.8 ps of setup
+signoff_06_release,signoff,15.9,0.0,6.3,0,0,9635,57857,SIGNOFF PASS with the lock; hold by delay buffers in front of each pin (33 shift and 990 functional of which 984 at SRAM inputs); all own checks pass

@@ -1,17 +1,17 @@
 name,figure,value
 mstg,bench_link_gbps,77.576
-mstg,bench_workload_end_ns,10378.9
-mstg,bench_workload_start_ns,5310.1
-mstg,cell_area_um2,9577.53
+mstg,bench_workload_end_ns,10535.7
+mstg,bench_workload_start_ns,5466.9
+mstg,cell_area_um2,9635.16
 mstg,core_area_um2,27630
 mstg,die_area_um2,29090.8
 mstg,excepted_endpoints,572
 mstg,exceptions,19
-mstg,hold_slack_ns,0.000982
+mstg,hold_slack_ns,0.006314
 mstg,max_delays_ns,12.075
 mstg,period_ns,0.825
-mstg,power_mw,63.7809
-mstg,setup_slack_ns,0.023871
+mstg,power_mw,63.5008
+mstg,setup_slack_ns,0.015945
 mstg,synth_cells,63708
 mstg,timed_endpoints,48242
-mstg,wire_length_um,401230
+mstg,wire_length_um,413359

@@ -44,8 +44,8 @@ REGIONS = 9
 
 # The constraints check: sign-off's reports give slack in ns to four decimals, so two figures that the
 # timer found equal can read 0.05 ps apart; the written file timed as sign-off times must agree to that
-# rounding. Its budgets from a mean clock arrival must name the register that sign-off's helper picks at
-# that corner, which the check session asks the helper for.
+# rounding. Its budgets from a mean clock arrival must name the register that sign-off's at_mean_arrival picks at
+# that corner, which the check session asks at_mean_arrival for.
 REPORT_TOLERANCE_PS = 0.1
 # The model check: a timing model holds one delay an arc, taken from the late arrivals of the clock and the
 # data, and counts from an ideal edge at the clock pin, where the PHY table counts from the edge of the
@@ -342,7 +342,7 @@ class Checker:
                 references = [line.split()[1:] for line in output.splitlines() if line.startswith("reference ")]
                 for clock, pin, picked, late, early in references:
                     if pin != picked:
-                        errors.append(f"the budgets from the mean arrival of {clock} count from {pin}, sign-off's helper "
+                        errors.append(f"the budgets from the mean arrival of {clock} count from {pin}, sign-off's at_mean_arrival "
                                       f"picks {picked} at {corner.upper()} ({float(late):+.1f} ps late, {float(early):+.1f} ps early)")
                 results[(mode, corner)] = (spefs, timed, errors, seconds, log, len(references))
                 self.note(f"mstg_{corner}.{mode}.sdc", f"scripts/handoff_timing_check.tcl on {self.options.db} "

@@ -70,8 +70,8 @@ foreach spef $spefs {
 # Reference pins
 # The written constraints time the host, AUX and scan ports from a -reference_pin: the register that was
 # nearest its clock's mean arrival at the file's corner when they were written. Sign-off picks that register
-# in each of its sessions with its helper. For each clock this prints "reference CLOCK PIN PICKED LATE EARLY":
-# the written pin, the pin that the helper picks in this session, and how much later the written pin's late
+# in each of its sessions with its at_mean_arrival procedure. For each clock this prints "reference CLOCK PIN PICKED LATE EARLY":
+# the written pin, the pin that at_mean_arrival picks in this session, and how much later the written pin's late
 # and early clock edges arrive, in ps; every budget that counts from the clock moves by that much.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1

@@ -11,58 +11,64 @@ topology table. The block is one flat ASAP7 level, `mstg`, with nine SRAMs.
 
 ![mstg after routing](runs/mstg_layout.png)
 
-The block is **not signed off**. The layout of commit 2928074 (run
-`runs/signoff_04_rate.rst`) leaves one item open at sign-off: the register
-`u_host_if.host_rsp_tdata[61]` has no partner in sign-off's register match
-with the RTL, because synthesis took the response FIFO's constant bit 61 for
-a constant. Every other check passes in both modes at SS, TT and FF, as do the
-project's own checks. Commit 2b68d03 sets the response code in the host
-interface instead; its layout had not been signed off when these figures
-were written, so the item stands in `signoff/pending`.
+This is **release 1.0** of the block, and the block is **signed off**. One
+`make signoff` from a clean checkout gave SIGNOFF PASS in both modes at SS,
+TT and FF with every project check passing (run
+`runs/signoff_06_release.rst`, layout built from commit 0da2ff0 and judged at
+commit bb61ead, whose flow, constraints, testbench and sign-off configuration
+are those of this release). `signoff/pending` is empty. The hand-off views of
+that layout are built by `make handoff` and read back by
+`make handoff-check`, and the release run (`signoff run signoff/mstg.toml
+--release`) is recorded in `runs/release_1_0.rst`.
 
 ## RTL freeze and outline
 
 The RTL is frozen at commit 2b68d03. Later RTL changes need a reason from a
-report, a review or a failing test. The last changes before the freeze each
-came from a report: the PHY outputs held at 0 in shift mode (shift-mode
-output hold, and review R3), synthesis without FSM recoding and the response
-code set in the host interface (sign-off's register match), and the stream's
-rate terms one cycle after a write (setup, `runs/signoff_03_old.rst`).
+report, a review or a failing test, and none was made. The last changes before
+the freeze each came from a report: the PHY outputs held at 0 in shift mode
+(shift-mode output hold, and review R3), synthesis without FSM recoding and
+the response code set in the host interface (sign-off's register match), and
+the stream's rate terms one cycle after a write (setup,
+`runs/signoff_03_old.rst`).
 
 The outline is frozen with it: core 182.088 x 151.74 µm (562 rows of
 3,372 sites) and die 186.408 x 156.06 µm with a 2.16 µm margin, which 53%
 utilization and 1.2:1 gave for the netlist of the frozen RTL's predecessor
 (9,133.7 µm² of cells after the scan swap and 5,488.6 µm² of SRAMs). It is
-set by `FP_CORE_SIZE` in `flow/flow.mk`.
+set by `FP_CORE_SIZE` in `flow/flow.mk`, and the locked limits hold its die
+area (29,091 µm²) as a goal.
 
 ## Targets and results
 
-Figures are from the commit and run named beside each; `runs/` holds the run
-records. "Layout" means the routed layout of commit 2928074, built with
-`make final` (six threads) and judged by `make signoff` in run
-`signoff_04_rate`.
+Every figure is from run `signoff_06_release` (`runs/`): the layout of
+commit 0da2ff0 built with `make final` at six threads, and judged from a
+clean checkout of commit bb61ead with `make signoff SIGNOFF_FLAGS=--record`,
+which runs sign-off and then the project's own checks on the same layout.
 
-| Target | Specification | Measured | Run | Commit |
-|---|---|---|---|---|
-| Sign-off, both modes, SS and FF | SIGNOFF PASS | OPEN on one item (`rtl:registers`, bit 61 of the response), 24 checks passed | `signoff_04_rate` | 2928074 |
-| Setup slack, func | at least 0 | +23.9 ps at SS, +111.4 ps at FF | same | 2928074 |
-| Hold slack, func and shift | at least 0 | +1.0 ps at FF (both modes), +12.3 ps in shift at SS | same | 2928074 |
-| PHY outputs, 536 ps from the lclk pin | met | setup +28.0 ps at SS, hold +162.2 ps | same, `make sram-hold` | 2928074 |
-| lclk insertion | at most 350 ps | latest gated sink 306.1 ps (derated, SS) | `make trunk-report` on the layout | 2928074 |
-| PHY port registers | 60 to 140 ps | 64.7 to 92.7 ps (derated, SS) | same | 2928074 |
-| Skew under each regional gate | at most 80 ps | 29.1 to 59.6 ps | same | 2928074 |
-| Gated share of lclk flops | at least 70% | 77.5% | `make shares` | 2928074 |
-| SLVT share of instances | at most 28% | 2.9% | same | 2928074 |
-| Static IR drop | at most 3% a rail | 0.58% (estimate, SRAM power from the stated figures) | `signoff_04_rate` | 2928074 |
-| Clock slew at TT | at most 60 ps | 34.8 ps | same | 2928074 |
-| DRC, routing, LVS | no class of error beyond a stock block's | pass (0 judged markers, 0 router markers, no open or short) | same | 2928074 |
-| Scan | 8 chains, none mixing clocks | 8 chains shift through; PHY outputs at 0 on all 2,966 shift edges | `make scan-shift` | 2928074 |
-| Link rate (`bench_link_gbps`) | at least 77.5 Gb/s | 77.576 Gb/s | `signoff_04_rate`, run `test=workload` | 2928074 |
-| Testbench | every run passes, RTL and netlists | 12 of 12 runs; gate simulations 24 of 24 | same | 2928074 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 20 of 20 | same | 2928074 |
-| Coverage | 90% of lines and of branches | 100% and 100% | same | 2928074 |
-| Logic cells | nearest 50,000 with 4 or 5 streams | first synthesis 56,123 at 4 streams and 63,841 at 5, so `STREAMS` = 4; now 57,857 | `make synth` | c34c30c, 2928074 |
-| Power, workload at SS | reported | 63.8 mW (45 mW of it the SRAMs' stated figures, an estimate) | `signoff_04_rate` | 2928074 |
+| Target | Specification | Measured |
+|---|---|---|
+| Sign-off, both modes, SS and FF | SIGNOFF PASS | PASS, 28 checks passed, lock compared, nothing pending |
+| Setup slack, func | at least 0 | +15.9 ps at SS, +118.0 ps at FF |
+| Hold slack, func and shift | at least 0 | +8.4 ps (func) and +6.3 ps (shift) at FF, +26.5 ps at SS |
+| SRAM input hold at FF | 10 ps kept (closure review) | 14.3 ps or more by the flow's extraction (`make sram-hold`); sign-off's worst listed hold, +8.4 ps, is not at an SRAM |
+| PHY outputs, 536 ps from the lclk pin | met | setup +26.2 ps at SS, hold +16.3 ps at FF (PHY-interface table) |
+| lclk insertion | at most 350 ps | latest gated sink 288.0 ps (derated, SS) |
+| PHY port registers | 60 to 140 ps | 64.6 to 91.3 ps (derated, SS) |
+| Skew under each regional gate | at most 80 ps | 27.7 to 38.8 ps |
+| Gated share of lclk flops | at least 70% | 77.5% |
+| SLVT share of instances | at most 28% | 3.0% |
+| Static IR drop | at most 3% a rail | 0.73% (estimate, SRAM power from the stated figures) |
+| Clock slew at TT | at most 60 ps | 59.6 ps (at the lclk reset synchronizer's first flop) |
+| DRC, routing, LVS | no class of error beyond a stock block's | pass (0 judged markers, 0 router markers, no open or short) |
+| Die area (goal) | at most 29,091 µm² | 29,091 µm² |
+| Scan | 8 chains, none mixing clocks | 8 chains shift through; PHY outputs at 0 on all 2,966 shift edges |
+| Four-state check | no control output unknown after reset | pass |
+| Link rate (`bench_link_gbps`) | at least 77.5 Gb/s | 77.576 Gb/s |
+| Testbench | every run passes, RTL and netlists | 12 of 12 runs; gate simulations 24 of 24 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 20 of 20 |
+| Coverage | 90% of lines and of branches | 100% and 100% |
+| Logic cells | nearest 50,000 with 4 or 5 streams | first synthesis 56,123 at 4 streams and 63,841 at 5, so `STREAMS` = 4; now 57,857 |
+| Power, workload at SS | reported | 63.5 mW (45 mW of it the SRAMs' stated figures, an estimate) |
 
 The SRAMs have typical-only Liberty, timed with a 10% derate, so every figure
 that involves them is an estimate.
@@ -90,14 +96,18 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make report` | the flow through placement and its timing report |
-| `make stitch cts shift-hold route eco final` | scan chains, clock trees, shift-mode hold repair, routing, the ECO round and the final views with GDS |
-| `make signoff` | everything above from a clean checkout, then `signoff run signoff/mstg.toml` and the project's own checks (trunk report, shares, SRAM hold, scan shift); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make own-cases` | each own check on its planted failing case |
+| `make stitch cts shift-hold route` | scan chains, clock trees, shift-mode hold repair on estimates, routing |
+| `make eco-shift eco final` | the ECO rounds on the routed database (shift-mode hold, then slew, setup and hold with the functional constraints, then a shift-mode report that stops the flow on a hold miss) and the final views with GDS |
+| `make signoff` | everything above from a clean checkout, then `signoff run signoff/mstg.toml` and the project's own checks (trunk report, shares, SRAM hold, scan shift, four-state check); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make own-cases`, `make eco-report-case` | each own check on its planted failing case, and the shift-mode report on a 1 ns limit |
 | `make handoff` | the hand-off views of the final database (see *Bingley-MSTG integration notes*) |
+| `make handoff-check`, `make handoff-check-cases` | each view read back in the tool that uses it, and the read-back on ten planted faults |
+| `make handoff-record RUN=NAME` | the PHY-interface table, the trunk report and the read-back record copied into `runs/` |
 
 Stages run with six threads by default (`FLOW_THREADS`, `ROUTE_THREADS`), and
-the figures above come from that count. A full `make signoff` takes about
-two hours on this machine.
+the figures above come from that count. A run at another count is another
+run. A full `make signoff` takes about two hours on this machine (flow
+80 minutes, sign-off 25, own checks 10).
 
 ## Layout of the repository
 
@@ -107,34 +117,34 @@ two hours on this machine.
 | `tb/`, `model/` | the self-checking testbench `mstg_tb` and its reference model |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and the constraints of both modes in `flow/sdc/` |
 | `signoff/` | the sign-off configuration and the specification's locked limits |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 | `scripts/`, `tests/` | the project's own checks and their test cases |
 | `runs/` | run records and the run table |
 
 ## Open items
 
-- `rtl:registers`: bit 61 of the response register has no partner in the
-  layout of commit 2928074 (see above). The fix is commit 2b68d03, whose
-  layout is not yet signed off.
-- A sign-off of the layout of commit 2b68d03 (the frozen RTL) was under way
-  when this landed. Its first 20 checks passed except hold in shift mode,
-  which misses by 1.5 ps at FF on one endpoint (`scan_in[5]` into the SI pin
-  of `u_sdp.image_header[45]`). Its `rtl` check had not finished, and none of
-  its figures were recorded.
-- Hold at FF is met by 1.0 ps only (an SDP SRAM write data input), with the
-  SRAM's typical-only view.
-- Four mutants survive in the draw of `signoff_04_rate`, and the bar (26 of
-  30) is met. Two change nothing that the ports show as far as we can tell (a
-  FIFO live flag already implied by its reset synchronizers, a queue write
-  enable stuck at 1 that writes only free entries). One clocks a stream's
-  region on the other edge, which the specification's port behaviour can't
-  tell apart. One leaves `tx_valid` out of the lclk reset, which can differ
-  only in the cycle in which the reset reaches the PHY row, since the beat's
-  valid bit is reset in that cycle too. No test was found for them.
+Nothing is open at sign-off. These are the known weaknesses and limits of
+what was checked:
+
+- Clock slew at TT is 59.6 ps against sign-off's 60 ps, at the clock pin of
+  `u_lrst_lclk.meta_reg`. It has been so since the first layout of the frozen
+  RTL, and the tree stage was not changed for it.
+- Hold at FF is met by 8.4 ps in the functional mode and 6.3 ps in shift mode
+  (output ports `host_rsp_tdata[*]`, which the ECO rounds do not buffer).
+  The SRAM inputs' 10 ps aim is shown by the flow's extraction (14.3 ps or
+  more), not by sign-off's, which lists only each group's five worst paths.
+- Two mutants survive (28 of 30 caught). Both look equivalent as far as we
+  can tell: `~wlive` stuck at 0 in the ingress FIFO's full flag acts only in
+  cycles where reset already holds the flag at 1, and stream 1's queue write
+  enable stuck at 1 writes only the entry at `q_wptr`, which is not readable
+  yet and which the real write overwrites at the edge that counts it.
+- The reset sweeps reach every cycle of one transfer of each crossing, twice
+  a cycle, in the four reset runs. Sign-off takes at most 12 runs, so they
+  are not runs of their own.
 - The DRC deck runs on a sample of the die's windows (61 of 304), as
   sign-off draws them.
 - The testbench does not cover the MTP count's wrap (3.5 ms of link time, over
   the bench's time limit) or two refusals in one cycle, which one host port
   cannot cause.
-- The hand-off views were built and checked on an earlier layout, not yet on
-  the layout of the figures above.
+- The SRAMs are empty cells in the GDS and black boxes at LVS, because the
+  kit has no layout for them.
