@@ -18,8 +18,10 @@ TT and FF with every project check passing (run
 commit bb61ead, whose flow, constraints, testbench and sign-off configuration
 are those of this release). `signoff/pending` is empty. The hand-off views of
 that layout are built by `make handoff` and read back by
-`make handoff-check`, and the release run (`signoff run signoff/mstg.toml
---release`) is recorded in `runs/release_1_0.rst`.
+`make handoff-check` (15 of 15 views pass), and the release run
+(`signoff run signoff/mstg.toml --release`) on that build gave SIGNOFF PASS
+with 29 checks passed, the recorded figures among them
+(`runs/release_1_0.rst`).
 
 ## RTL freeze and outline
 
