@@ -30,6 +30,9 @@ The shift round, on the routing stage's extraction (shift constraints with ``sca
   eco shift: after the round ss setup WNS 4153.4 ps, TNS 0.0 ps, hold WNS 25.1 ps, TNS 0.0 ps
   eco shift: after the round ff setup WNS 4387.1 ps, TNS 0.0 ps, hold WNS 2.9 ps, TNS 0.0 ps
 
+On the same database ``make eco-report-case`` ran the report with a hold limit of 1 ns, and it stopped as
+it must (``eco report: shift-mode hold at ss is 26.5 ps, under 1000.0 ps``).
+
 The 28 pins are the scan inputs into four chains' first flops and the synchronizers and held words of the
 crossings (24 D pins, 4 SI pins). The 2.9 ps left at FF is an SRAM input, which the functional round takes.
 The functional round, on the shift round's extraction (functional constraints with ``scan_en`` free)::
