@@ -665,3 +665,170 @@ kit's Liberty tables.
      - minor
      - Both given in *Path budgets*.
      - the trunk report's SRAM gate table at FF
+
+Review of release 1.1
+---------------------
+
+The release commit of release 1.1 was read, with its run record and hand-off
+record. No flow was run for this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R8.1
+     - The ECO's SRAM clock padding followed only pad buffers up from a
+       branch's hook, so a branch whose gate hangs below one of the tree
+       stage's repeaters found no regional gate and was skipped without a
+       log line (stream 0's two SRAM branches in run
+       ``signoff_07_recovery``).
+     - moderate
+     - The ECO traces up through every buffer to the regional gate. A
+       branch on the multiplexer branch gets a log line of its own, and a
+       branch that reaches neither stops the round with the branch named.
+     - ``make eco-branch-case`` (a repeater planted above stream 1's tile
+       gate is traced through, and a branch cut from its clock stops the
+       round); on release 1.1's database the trace finds ``g_gate[0]``
+       above stream 0's branches; the ECO log of run ``signoff_08_spares``
+       (not yet run)
+   * - R8.2
+     - The SRAM clock lead fell short of the plan: the tile SRAMs led their
+       regions by 11 to 23 ps at SS against 27 to 43 ps, stream 0's queue
+       write pin by -1.8 ps and the SDP SRAM by -23.0 ps, and 1,075 buffers
+       stood in front of SRAM inputs against the plan's 400 to 600.
+     - moderate
+     - A pin buffer beside each SRAM clock pin keeps the leaf net light, and
+       the tree stage pads SRAM branches only to 25 ps before their target
+       so that the ECO pads them with routed parasitics (*Bingley-MSTG
+       specification*, *SRAM clock gates*). Stream 0 and the SDP SRAM cannot
+       reach the plan, for the reasons given there.
+     - the trunk report's SRAM gate table and ``make sram-hold`` (buffers in
+       front of SRAM inputs) of run ``signoff_08_spares`` (not yet run)
+   * - R8.3
+     - The signed layout of release 1.1 was assembled from stages of three
+       commits (cfd4beb, ae3b510 and 7f42b14), so its commit alone does not
+       rebuild it, and a metal-only fix needs its exact database.
+     - moderate
+     - The release layout is built by one ``make signoff`` from an empty
+       build folder at one commit, and built a second time from empty at the
+       same thread count and compared (``make compare-layout``).
+     - run ``signoff_08_spares`` (not yet run)
+   * - R8.4
+     - The run record named no worst path.
+     - minor
+     - ``make worst-paths`` (part of ``make signoff``) reports the five worst
+       setup endpoints at SS and the five worst hold endpoints at FF in each
+       mode, with start, end, unit, slack and the parts of each path. The
+       run record gives them with what would be tried next.
+     - ``make worst-paths-case`` (100 ps more setup uncertainty takes 100 ps
+       off the worst setup slack in both modes); the run record of
+       ``signoff_08_spares`` (not yet run)
+
+Review of the spare cells and decoupling
+----------------------------------------
+
+The plan of the spare cells, the decap cells and the SRAM pin buffers
+(*Bingley-MSTG specification*, *Spare cells*, *Decoupling* and *SRAM clock
+gates*) was reviewed before the flow that builds them was committed, by
+reading it with the flow scripts, by sessions on copies of release 1.1's
+databases, and from the logs of a first run of the changed flow up to its
+ECO round.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R9.1
+     - The pin buffer was argued from the wire's resistance into the pin,
+       while in release 1.1 each SRAM pin hung 3 to 5 µm from a repeater of
+       the slew mending. On the first layout with pin buffers the tree stage
+       padded five branches on placement estimates, the routed wires read
+       them later, and every gated SRAM pin ended 0.5 to 26 ps past its
+       target, with leads of -14.5 to 38.4 ps.
+     - serious
+     - The paragraph now gives the measured cause. The tree stage pads an
+       SRAM branch only to 25 ps before its target, and the ECO pads the
+       rest with routed parasitics. Stream 0 and the SDP SRAM are named as
+       short of the plan, with the reasons. Finer pad steps were not tried.
+     - the ECO's SRAM pad lines, the trunk report's SRAM gate table and
+       ``make sram-hold`` of run ``signoff_08_spares`` (not yet run)
+   * - R9.2
+     - One PHY group for a 132 µm row stood 126 µm from the farthest
+       register, and its ``SDFHx1`` takes 69 to 116 ps from clock to output
+       at SS, over a PHY output's budget.
+     - serious
+     - At least two groups a unit, one at each half of the row, and the
+       PHY row's spare flops are ``SDFHx4_ASAP7_75t_SL``.
+     - the spare stage's log (PHY registers 23 µm from a group at the
+       median). A trial fix timed against the output budget was not run.
+   * - R9.3
+     - The host groups sat over the ingress FIFO's storage, 86 to 114 µm
+       from ``u_host_if``'s own logic, and gate control had no group.
+     - moderate
+     - Gate control is a unit of its own, and the host interface counts only
+       ``u_host_if``'s registers.
+     - the spare stage's log (each unit's registers to the nearest group:
+       host 22 µm at the median and 48 at most, gate control 27 and 57)
+   * - R9.4
+     - A group could not make a new counter bit above about six bits, and
+       the three-input cells asked for exist only in barred xp sizes.
+     - moderate
+     - ``NAND3x1`` and ``NOR3x1`` in every group, and the specification
+       says which fixes take one group and which take two.
+     - the specification. Mapping sample fixes onto groups with timing was
+       not done.
+   * - R9.5
+     - No fix was shown to be possible in metal alone, and OpenROAD counts
+       decap cells as fill, so an ECO that begins with ``remove_fillers``
+       deletes them and fails sign-off's frozen base layers.
+     - moderate
+     - The specification and the integration notes say never to call
+       ``remove_fillers`` in a fix, and how sign-off judges a fix with its
+       ``[frozen]`` table. A rehearsal fix was not made.
+     - the integration notes; a rehearsal stays open
+   * - R9.6
+     - The spare flops moved the multiplexer branch's latest register from
+       252 to 261 ps and the SDP region 20 ps later (332.6 ps derated at
+       the tree stage, against 350 ps).
+     - moderate
+     - None in the plan: the spare flops stay in their regions' windows,
+       and the figures are held to the specification's targets.
+     - the trunk report of run ``signoff_08_spares`` (not yet run) against
+       release 1.1's
+   * - R9.7
+     - The decaps left one free site beside a cell where the placer keeps
+       two, went in before the routing stage's repair (whose legalization
+       then moved cells up to 14 µm), and their capacitance was not given.
+     - minor
+     - Two free sites on each side, and the decaps go in after the repair's
+       legalization. Their capacitance stays unknown, as the kit gives no
+       Liberty view, and the specification says so.
+     - the routing stage's log of run ``signoff_08_spares`` (not yet run)
+   * - R9.8
+     - The spare flops' clock power was not stated (about 0.05 mW).
+     - minor
+     - Stated in *Spare cells*.
+     - the spares group of ``scripts/power_compare.py`` on run
+       ``signoff_08_spares`` (not yet run)
+   * - R9.9
+     - The chain list and the *Scan* section did not count the spare flops,
+       and what a fix that stitches one must regenerate was not said.
+     - minor
+     - The chain list gives the count, and both sections say it.
+     - the hand-off chain view and its check
+   * - R9.10
+     - The tie sentence was wrong (six, six and five spares), and the
+       specification did not name the cells that serve no function.
+     - minor
+     - Corrected.
+     - the specification

@@ -500,16 +500,39 @@ The ICG cannot drive an SRAM clock pin, whose 25 fF give 136 ps of transition
 at SS. The tree stage therefore places each SRAM gate beside the root driver
 of its region (the regional gate, or the multiplexer branch's buffer), on the
 root net itself, with a leaf buffer (``BUFx12f_ASAP7_75t_SL``) beside it that
-drives the wire to the SRAM. The stage stops if a gate stands more than 12 µm
-from its root driver. A gate beside the SRAM, fed by a branch buffer from the
-root, put the pin 24 ps later and the branch buffer's long wire at 67 ps of
-slew (run ``cts_03_sram_gates``). The enable then runs from the access flop
-beside the SRAM to the gate, which only adds to its hold.
+drives the wire towards the SRAM, and a pin buffer of the same cell 3 µm from
+the SRAM's clock pin that drives the pin. The stage stops if a gate stands
+more than 12 µm from its root driver. A gate beside the SRAM, fed by a branch
+buffer from the root, put the pin 24 ps later and the branch buffer's long
+wire at 67 ps of slew (run ``cts_03_sram_gates``). The enable then runs from
+the access flop beside the SRAM to the gate, which only adds to its hold.
+
+In release 1.1 the leaf buffer drove the wire towards the pin, and the tree
+stage's slew mending put 22 repeaters on those wires and sized eight leaf
+buffers up, so each SRAM pin hung 3 to 5 µm from a repeater and each repeater
+stage cost 16 to 27 ps. The pin buffer keeps the leaf net light, and the
+mending then leaves it alone. The tile SRAMs came 11 to 23 ps ahead of their
+regions' earliest registers at SS (run ``signoff_07_recovery``), against the
+27 to 43 ps of hold that *Planned arrivals* expects to gain. On the first
+layout with pin buffers, the tree stage padded five branches by one or two
+steps of about 15 ps on placement estimates, the routed wires then read them
+6 to 19 ps later, and the ECO round, which can only add pads, found every
+gated SRAM pin 0.5 to 26 ps past its target. The tree stage therefore pads
+an SRAM branch only to 25 ps before its target (``CTS_SRAM_PAD_BIAS``) and
+leaves the rest to the ECO round with the routed parasitics.
+
+Two SRAMs cannot reach the planned lead. The tree builder moves the regional
+gate of stream 0 to the west side, some 107 µm from the trunk's tap and
+behind two repeaters, so its SRAM gates (beside it) and its registers start
+late together and its SRAMs lead by about 20 ps. The SDP region's registers
+spread over some 100 ps (205 to 301 ps derated in release 1.1), so within
+80 ps of skew the SDP SRAM's pin can at best come level with the earliest
+register.
 
 The enables are late core flops into early gates, which is the case that
 *Path budgets* checks for the regional gates. Here the flop and the gate sit
 in one region. The gate's clock arrives about 80 ps before the SRAM pin (the
-gate, the leaf buffer and its wire), early in the region, while the flop
+gate, the leaf and pin buffers and the wire), early in the region, while the flop
 launches anywhere in the region's window, so setup has nearly a cycle and
 hold has the region's delay below the gate. The rows are in *Path budgets*.
 
@@ -785,6 +808,31 @@ static drop limit is 3% of 0.63 V, or 18.9 mV, on each rail at SS. The SRAMs
 count 15 mW together (1.5 mW for each tile and queue SRAM and 3 mW for the SDP
 SRAM), and the cells count what the workload run's activity gives.
 
+Decoupling
+~~~~~~~~~~
+
+The clock drivers and the PHY port registers switch at every lclk edge, and
+the clock trees draw their current within a few tens of picoseconds of it.
+Decap cells (``DECAPx1`` to ``DECAPx10``) therefore go into the free sites
+beside each clock driver, each regional and SRAM gate, and each PHY port
+register, within 3 µm in its own row or the rows above and below, up to the
+driver's own width. They are placed in the routing stage after the repair's
+legalization and before detailed routing, so that the repair buffers take the
+sites beside their pins first and the router sees the decaps' M1 shapes. Each
+gap keeps two free sites on both sides, as many as the placer's padding
+leaves between two cells. Releases 1.0 and 1.1 had no decap cells, because
+filling them after routing put M1 shapes beside the finished wiring.
+
+On the tree-stage database of release 1.1 (run ``signoff_07_recovery``)
+this gives 3,143 decap cells of 480 µm², beside 1,624 of the 1,668 clock
+drivers and PHY registers. The kit has no Liberty view of the decap cells,
+so their capacitance and leakage are not known to the flow or to sign-off,
+and sign-off's power counts nothing for them. We have not worked out their
+capacitance from the kit's netlists, nor the droop that it saves. Their area
+is 1.7% of the core. The remaining free sites take plain fillers at the end
+of the flow. OpenROAD counts decap cells as fill, so an ECO must never call
+``remove_fillers``, which would delete them.
+
 Scan
 ----
 
@@ -827,7 +875,8 @@ the head of the ungated share of the smallest region (the SDP inserter's). The
 hclk chain and the two auxclk chains follow a serpentine through the flops of
 their clock, and the auxclk serpentine is cut in the middle.
 
-The RTL declares the scan ports and ties ``scan_out`` low until the chains are
+The spare flops (see *Spare cells*) are left off the chains, and the chain
+list gives their count. The RTL declares the scan ports and ties ``scan_out`` low until the chains are
 stitched. A short Verilator run on the scan netlist shifts a pattern through
 every chain.
 
@@ -894,6 +943,110 @@ session with ``scan_en`` at 1 by case analysis leaves every gated register
 untimed, while sign-off times them. The flow's shift-mode hold repair
 therefore reads the shift constraints with ``scan_en`` left free, which times
 the D and SI paths of every scan flop.
+
+Spare cells
+-----------
+
+A fix after the masks should change only metal and vias, so the base layers
+hold spare cells beside the logic of every unit. The fixes that we expect are
+small: a changed condition in a state machine or a clock-gate enable, a
+compare against another constant, a multiplexer select, a counter or register
+bit, or a status bit of the wrong polarity. A spare group holds the cells
+below.
+
+=========================  =====  ==============================================
+Cell                       Count  For
+=========================  =====  ==============================================
+``INVx2``                  2      an inverted bit, a select's complement
+``BUFx2``                  1      a repeater or a delay
+``NAND2x1``, ``NOR2x1``    2, 2   a new term of a condition
+``NAND3x1``, ``NOR3x1``    1, 1   a term of three inputs
+``AOI21x1``, ``OAI21x1``   1, 1   an AND-OR of three inputs
+``AOI22x1``, ``OAI22x1``   1, 1   two terms of two inputs
+``XOR2x2``, ``XNOR2x2``    1, 1   a compare bit, a polarity fix
+``AO22x1``                 1      a two-way multiplexer, with an ``INVx2``
+``TIEHIx1``                1      a constant 1 (a tie below gives 0)
+``SDFHx1``                 2      a register or counter bit
+=========================  =====  ==============================================
+
+The kit's AOI and OAI cells with a three-input term (``AOI31``, ``AOI33`` and
+their OAI twins) exist only in the xp sizes that the flow bars, so
+``NAND3x1`` and ``NOR3x1`` stand in for them. A group is these 19 cells and
+three ``TIELOx1`` cells, which tie the inputs of seven, seven and five spares
+low. Outputs are left open, so a fix cuts a spare's inputs off its tie net
+and connects the spare in metal. The cells take the threshold flavour that
+most cells of their part of the unit have, which is LVT throughout in this
+build.
+
+One group makes a changed enable of three inputs (two gates), a compare of a
+4-bit field against a new constant (four or five gates), an inverted status
+bit or a new select (one or two gates). A new bit on a counter of more than
+about six bits, or a compare of more than about eight, takes a second group
+as well. Groups stand 20 to 40 µm apart in a unit, and each hop between them
+costs some 65 ps at SS (``NAND2x1`` into 10 fF), so such a fix suits paths
+with slack to spare.
+
+The spare flops are ``SDFHx1`` like the other flops of the units, with D, SE
+and SI tied low, and they are left off the scan chains. The chains and the
+shift timing therefore stay as they are, and a fix that takes a spare flop
+can also put it on a chain in metal, since it is already a scan flop. That
+changes the chain's length and its inversion, so the chain list, the scan
+shift test and the hand-off chain view are then regenerated. The PHY row's
+spare flops are ``SDFHx4_ASAP7_75t_SL``, the row's fastest kind, because
+a PHY output has only 67 to 97 ps for its buffer and wire and an ``SDFHx1``
+alone takes 69 to 116 ps from clock to output at SS. Each spare flop's clock
+pin is on its unit's clock: the regional gate of its stream, of the SDP
+inserter or of the tile-load path, the multiplexer's ungated branch, the PHY
+row branch, hclk or auxclk. The trees are built with the spare flops as sinks,
+so they are balanced with their region and a fix needs no clock wiring. A
+spare flop in a gated region counts as gated, and the trunk report and the
+gated share count the spare flops in their region.
+
+Groups are given to the units by their share of the standard cells, 48 in
+all and at least two a unit, so that the PHY row has one at each half.
+Synthesis numbered most gates, so the spare stage finds a unit's cells by
+query. Each register belongs to the unit of its clock region. Gate control
+(``u_gate_ctl``) is a unit apart from the multiplexer, because its gate
+enables are the likeliest fix on the ungated branch, and the host interface
+counts only ``u_host_if``'s own registers, so that its groups follow its
+logic rather than the ingress FIFO's storage. Each numbered gate takes the
+unit of most of its neighbours on nets of up to 16 pins, repeated until no
+gate changes. The crossings' registers, the FIFOs' hclk storage among them,
+and 871 gates belong to no unit. A unit's cells are then split at the median
+of the longer side into one part a group, and each group is placed at the
+cell nearest its part's centre.
+
+==============  ==============  ======  =======  ==========================  ======================
+Unit            Standard cells  Groups  Spares   Clock of the spare flops    Registers to a group
+==============  ==============  ======  =======  ==========================  ======================
+stream 0 to 3   6,391 to 6,639  5 each  95 each  gate of the stream          12 to 14 µm, 53 at most
+multiplexer     7,366           6       114      multiplexer branch          21 µm, 86 at most
+gate control    97              2       38       multiplexer branch          27 µm, 57 at most
+PHY row         307             2       38       PHY row branch              23 µm, 90 at most
+SDP inserter    4,996           4       76       SDP gate                    16 µm, 64 at most
+tile load       8,248           7       133      tile-load gate (``u_cfg``)  17 µm, 38 at most
+host interface  693             2       38       hclk                        22 µm, 48 at most
+sideband        11,695          9       171      auxclk                      13 µm, 106 at most
+all             59,295          52      988      104 flops
+==============  ==============  ======  =======  ==========================  ======================
+
+The last column gives the median and the largest distance from a unit's
+named registers to the nearest spare. That is 988 spares and 156 tie cells,
+1.6% of the placed standard cells (1.8% with the ties), and 136 µm² of
+spares and 7 µm² of ties. The placed utilization goes from 52.9% to 53.4% of
+the frozen core. The figures are the spare stage's on the placed database of
+release 1.1, which the flow's placement still gives. Of the 104 spare flops,
+62 sit behind regional gates.
+
+The spares are created after placement's repair and legalization, and
+legalized alone with every other cell locked, so a group spreads over about
+3 by 3 µm beside its anchor. They and their tie nets are ``dont_touch``, so no
+later stage removes, resizes or reuses them. The tree stage frees the flops
+while the trees are built, because the tree builder stops on a ``dont_touch``
+sink, and sets them again after its repair. The spare flops' clock pins toggle
+with their region, which comes to some 0.05 mW at SS. Apart from the decap
+cells and the fill, the spares and their ties are the only cells of the block
+that serve no function.
 
 Budgets
 -------
