@@ -1,6 +1,6 @@
 # mstg back end from the placed database: scan chains, clock trees, routing, ECO, GDS and sign-off
 
-.PHONY: stitch cts shift-hold route eco-shift eco eco-report eco-report-case final signoff
+.PHONY: spares stitch cts shift-hold route eco-shift eco eco-report eco-report-case eco-branch-case final signoff
 
 ROUTE_THREADS ?= 6
 BACKEND_FAST_LIBS := $(subst _SS_,_FF_,$(FLOW_LIBS))
@@ -24,9 +24,11 @@ CTS_PAD_BUFFER := BUFx4_ASAP7_75t_SL
 # SRAM clock pin without a gate, the pads, the leaf buffer that drives the wire from the gate to the SRAM,
 # and how far the gate may stand from its root driver (um)
 CTS_SRAM_SKEW := 65
+CTS_SRAM_PAD_BIAS := 25
 CTS_SRAM_BUFFER := BUFx12f_ASAP7_75t_SL
 CTS_SRAM_PAD_BUFFER := BUFx2_ASAP7_75t_L
 CTS_SRAM_LEAF_BUFFER := BUFx12f_ASAP7_75t_SL
+CTS_SRAM_PIN_BUFFER := BUFx12f_ASAP7_75t_SL
 CTS_SRAM_GATE_REACH := 12
 CTS_BUFFERS := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 CTS_PHY_CLUSTER := 8
@@ -41,7 +43,7 @@ CTS_HOLD_MARGIN := 10
 
 export ROUTE_THREADS BACKEND_FAST_LIBS
 export CTS_PLAN_PHY CTS_PLAN_GATE CTS_PLAN_UNGATED CTS_PLAN_QUEUE_READ CTS_PLAN_GATED CTS_PLAN_GATED_SRAM
-export CTS_SRAM_SKEW CTS_SRAM_BUFFER CTS_SRAM_PAD_BUFFER CTS_SRAM_LEAF_BUFFER CTS_SRAM_GATE_REACH
+export CTS_SRAM_SKEW CTS_SRAM_PAD_BIAS CTS_SRAM_BUFFER CTS_SRAM_PAD_BUFFER CTS_SRAM_LEAF_BUFFER CTS_SRAM_PIN_BUFFER CTS_SRAM_GATE_REACH
 export CTS_PAD_LIMIT CTS_TRUNK_PITCH CTS_TRUNK_BUFFER CTS_BRANCH_BUFFER CTS_PAD_BUFFER
 export CTS_PHY_CLUSTER CTS_PHY_LEAF_BUFFER CTS_BUFFERS CTS_MAX_SLEW CTS_REACH CTS_REACH_BUFFER CTS_SETUP_MARGIN CTS_HOLD_MARGIN
 
@@ -51,9 +53,11 @@ SHIFT_HOLD_MARGIN := 10
 export SHIFT_SDC SHIFT_HOLD_MARGIN
 
 # Routing
+# Decap cells are placed beside each clock driver and PHY register within DECAP_REACH um, before global routing
+DECAP_REACH := 3
 ROUTE_LAYER_ADJUSTMENTS := M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2
 ROUTE_OVERFLOW_LIMIT := 0
-export ROUTE_LAYER_ADJUSTMENTS ROUTE_OVERFLOW_LIMIT
+export ROUTE_LAYER_ADJUSTMENTS ROUTE_OVERFLOW_LIMIT DECAP_REACH
 
 # ECO rounds on the routed database, shift mode first, each on the flow's own extraction
 # Hold repair reached its 5 ps margin and then lost about 4 ps to the new wires and to sign-off's
@@ -80,25 +84,25 @@ FINAL_GDS := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_2201
 export FINAL_FILL_CELLS FINAL_GDS PLATFORM_DIR
 
 # The project's own checks after sign-off, as make targets
-OWN_CHECKS := trunk-report clock-slew shares sram-hold scan-shift xcheck
+OWN_CHECKS := trunk-report clock-slew shares sram-hold scan-shift worst-paths xcheck
 
 # Stage stamps, hashed as in the flow
-$(FLOW_OUT)/stamps/stitch: $(FLOW_OUT)/5_place.odb flow-force
+$(FLOW_OUT)/stamps/stitch: $(FLOW_OUT)/5_spares.odb flow-force
 	$(call stamp,$< flow/scan_stitch.tcl flow/common.tcl,$(PLACE_PAD) $(OPENROAD_VERSION))
 $(FLOW_OUT)/stamps/cts: $(FLOW_OUT)/6_stitch.odb flow-force
 	$(call stamp,$< flow/cts.tcl flow/cts_reach.tcl flow/common.tcl $(FLOW_SDC_FILES),$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(PLACE_PAD) \
 	  $(CTS_PLAN_PHY) $(CTS_PLAN_GATE) $(CTS_PLAN_UNGATED) $(CTS_PLAN_QUEUE_READ) $(CTS_PLAN_GATED) $(CTS_PLAN_GATED_SRAM) \
-	  $(CTS_SRAM_SKEW) $(CTS_SRAM_BUFFER) $(CTS_SRAM_PAD_BUFFER) $(CTS_SRAM_LEAF_BUFFER) $(CTS_SRAM_GATE_REACH) \
+	  $(CTS_SRAM_SKEW) $(CTS_SRAM_PAD_BIAS) $(CTS_SRAM_BUFFER) $(CTS_SRAM_PAD_BUFFER) $(CTS_SRAM_LEAF_BUFFER) $(CTS_SRAM_PIN_BUFFER) $(CTS_SRAM_GATE_REACH) \
 	  $(CTS_PAD_LIMIT) $(CTS_TRUNK_PITCH) $(CTS_TRUNK_BUFFER) $(CTS_BRANCH_BUFFER) $(CTS_PAD_BUFFER) \
 	  $(CTS_PHY_CLUSTER) $(CTS_PHY_LEAF_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SLEW) $(CTS_REACH) $(CTS_REACH_BUFFER) $(CTS_SETUP_MARGIN) $(CTS_HOLD_MARGIN))
 $(FLOW_OUT)/stamps/shift_hold: $(FLOW_OUT)/7_cts.odb flow-force
 	$(call stamp,$< flow/shift_hold.tcl flow/common.tcl $(SHIFT_SDC) flow/sdc/mstg.shift.sdc /opt/signoff/sdc.tcl,$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(PLACE_PAD) $(SHIFT_HOLD_MARGIN))
 $(FLOW_OUT)/stamps/route: $(FLOW_OUT)/7_shift.odb flow-force
-	$(call stamp,$< flow/route.tcl flow/common.tcl $(FLOW_SDC_FILES),$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_OVERFLOW_LIMIT) $(PLACE_PAD))
+	$(call stamp,$< flow/route.tcl flow/decap.tcl flow/common.tcl $(FLOW_SDC_FILES),$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_OVERFLOW_LIMIT) $(PLACE_PAD) $(DECAP_REACH))
 $(FLOW_OUT)/stamps/eco_shift: $(FLOW_OUT)/8_route.odb flow-force
 	$(call stamp,$< $(FLOW_OUT)/8_route.spef flow/eco_shift.tcl flow/eco_common.tcl flow/common.tcl $(SHIFT_SDC) flow/sdc/mstg.shift.sdc /opt/signoff/sdc.tcl,$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(ECO_HOLD_MARGIN) $(ECO_SRAM_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_HOLD_BUFFER_FF) $(ECO_HOLD_BUFFER_SS) $(PLACE_PAD))
 $(FLOW_OUT)/stamps/eco: $(FLOW_OUT)/8_shift.odb flow-force
-	$(call stamp,$< $(FLOW_OUT)/8_shift.spef flow/eco.tcl flow/eco_report.tcl flow/eco_common.tcl flow/common.tcl $(FLOW_SDC_FILES) $(SHIFT_SDC) flow/sdc/mstg.shift.sdc,$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SRAM_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_HOLD_BUFFER_FF) $(ECO_HOLD_BUFFER_SS) $(ECO_HOLD_BUFFER_SETUP_SS) $(ECO_REPORT_MIN_HOLD) $(PLACE_PAD) $(CTS_SRAM_SKEW) $(CTS_PLAN_GATED_SRAM) $(CTS_PAD_LIMIT) $(CTS_SRAM_PAD_BUFFER))
+	$(call stamp,$< $(FLOW_OUT)/8_shift.spef flow/eco.tcl flow/eco_report.tcl flow/eco_sram.tcl flow/eco_common.tcl flow/common.tcl $(FLOW_SDC_FILES) $(SHIFT_SDC) flow/sdc/mstg.shift.sdc,$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SRAM_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_HOLD_BUFFER_FF) $(ECO_HOLD_BUFFER_SS) $(ECO_HOLD_BUFFER_SETUP_SS) $(ECO_REPORT_MIN_HOLD) $(PLACE_PAD) $(CTS_SRAM_SKEW) $(CTS_PLAN_GATED_SRAM) $(CTS_PAD_LIMIT) $(CTS_SRAM_PAD_BUFFER))
 $(FLOW_OUT)/stamps/final: $(FLOW_OUT)/9_eco.odb flow-force
 	$(call stamp,$< flow/final.tcl flow/common.tcl,$(FINAL_FILL_CELLS) $(FINAL_GDS) $(shell klayout -v))
 
@@ -141,10 +145,18 @@ eco-report-case: $(FLOW_OUT)/9_eco.odb
 	@cp $(FLOW_OUT)/logs/eco_report.log $(FLOW_OUT)/logs/eco_report_case.log
 	@mv $(FLOW_OUT)/logs/eco_report.kept $(FLOW_OUT)/logs/eco_report.log
 	@grep -E "^eco report: shift-mode hold at" $(FLOW_OUT)/logs/eco_report_case.log
+# The ECO's SRAM branch tracing on planted branches: through a repeater, and a branch cut from its clock
+eco-branch-case: $(FLOW_OUT)/7_cts.odb
+	@mkdir -p $(FLOW_OUT)/logs
+	@CASE_DB=$< $(OPENROAD) -exit -no_init tests/cases/eco_sram_branch.tcl > $(FLOW_OUT)/logs/eco_branch_case.log 2>&1 \
+	  || { tail -5 $(FLOW_OUT)/logs/eco_branch_case.log; exit 1; }
+	@grep -E "^case:" $(FLOW_OUT)/logs/eco_branch_case.log
+
 $(FLOW_OUT)/final.gds: $(FLOW_OUT)/stamps/final
 	$(call run_backend,final,$(FLOW_THREADS))
 	@grep -E "^final:" $(FLOW_OUT)/logs/final.log
 
+spares: $(FLOW_OUT)/5_spares.odb
 stitch: $(FLOW_OUT)/6_stitch.odb
 cts: $(FLOW_OUT)/7_cts.odb
 shift-hold: $(FLOW_OUT)/7_shift.odb

@@ -24,6 +24,16 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
+# Spare flops are freed while the trees are built, since the tree builder stops on a dont_touch sink.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match *.spare_g* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+    lappend spare_flops $inst
+  }
+}
+puts "cts: [llength $spare_flops] spare flops on their units' clocks"
+
 proc microns {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
@@ -413,8 +423,26 @@ proc sram_target {region} {
 }
 
 # Each SRAM gate stands beside its region's root driver, with a leaf buffer beside it that drives the wire to
-# the SRAM. The ICG cannot drive the SRAM's 25 fF clock pin within the slew limit (136 ps at SS), and a
-# branch buffer from the root to a gate beside the SRAM cost 24 ps more at the pin (run cts_03_sram_gates).
+# a pin buffer beside the SRAM's clock pin. The ICG cannot drive the SRAM's 25 fF clock pin within the slew
+# limit (136 ps at SS), and a branch buffer from the root to a gate beside the SRAM cost 24 ps more at the
+# pin (run cts_03_sram_gates). A leaf buffer that drove the pin itself over 70 to 150 um of wire left the
+# tile SRAMs only 11 to 23 ps ahead of their regions (run signoff_07_recovery), most of it the wire's
+# resistance into the pin's 25 fF.
+proc pin_site {iterm} {
+  set box [$iterm getBBox]
+  set macro [[$iterm getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set gap [microns 3]
+  if {$x - [$macro xMin] < [$macro xMax] - $x} {
+    set x [expr {[$macro xMin] - $gap - [microns 1]}]
+  } else {
+    set x [expr {[$macro xMax] + $gap}]
+  }
+  set row [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+  return [list $x [expr {$y - $y % $row}]]
+}
+
 set hooks {}
 set sram_gates {}
 foreach entry $sram_pins {
@@ -441,7 +469,9 @@ foreach entry $sram_pins {
     set gated [[$gate findITerm GCLK] getNet]
     $gated setSigType CLOCK
     $sram disconnect
-    $sram connect [clock_buffer ${label}_leaf $::env(CTS_SRAM_LEAF_BUFFER) $gated $x $y ${label}_gated]
+    set wire [clock_buffer ${label}_leaf $::env(CTS_SRAM_LEAF_BUFFER) $gated $x $y ${label}_wire]
+    lassign [pin_site $sram] px py
+    $sram connect [clock_buffer ${label}_pin $::env(CTS_SRAM_PIN_BUFFER) $wire $px $py ${label}_gated]
     set hook [$gate getName]/CLK
     lappend sram_gates [list $gate $driver]
   }
@@ -450,9 +480,15 @@ foreach entry $sram_pins {
 source [file join [file dirname [info script]] cts_reach.tcl]
 # Each target is taken after the mending above, which moves the regions' registers too.
 estimate_parasitics -placement
+# The routed wires read these branches later than the placement estimate does (up to 26 ps on padded
+# branches), and the ECO round can only add pads. So the branch is padded here only to CTS_SRAM_PAD_BIAS
+# below its target, and the ECO round pads the rest with routed parasitics.
 foreach hook $hooks {
   lassign $hook input pin region label
   set target [sram_target $region]
+  if {$region ne "mux"} {
+    set target [expr {$target - $::env(CTS_SRAM_PAD_BIAS)}]
+  }
   set step 0
   while {1} {
     estimate_parasitics -placement
@@ -508,4 +544,7 @@ foreach corner {ss ff} {
 report_design_area
 global_connect
 check_supplies
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
+}
 write_stage $::env(FLOW_OUT)/7_cts.odb

@@ -105,28 +105,12 @@ set window_of [dict create]
 foreach hook [sram_hooks] {
   lassign $hook input sram_pin label
 
-  # The regional gate above the hook, through its pad buffers; the queue read clocks hang on the ungated
-  # branch and stay as the tree stage left them
-  set gate ""
-  set net [$input getNet]
-  while {$gate eq ""} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} break
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      set gate $driver
-    } elseif {[regexp {^BUF} $master] && [string match *_pad_* [$driver getName]]} {
-      set net [[$driver findITerm A] getNet]
-    } else {
-      break
-    }
+  # The queue read clocks hang on the ungated branch and stay as the tree stage left them
+  set gate [eco_sram_branch_root $input]
+  if {$gate eq "multiplexer"} {
+    puts [format "eco: SRAM clock %-52s on the multiplexer branch, not padded" [get_full_name $sram_pin]]
+    continue
   }
-  if {$gate eq ""} continue
   if {![dict exists $window_of [$gate getName]]} {
     set arrivals [lmap pin [register_clock_pins [[$gate findITerm GCLK] getNet]] {late_nominal $pin}]
     dict set window_of [$gate getName] [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]

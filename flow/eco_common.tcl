@@ -285,3 +285,30 @@ proc eco_write_and_extract {odb spef} {
     read_spef -corner $corner $spef
   }
 }
+
+# The regional gate above an SRAM clock branch's hook, through pad buffers and the tree stage's repeaters.
+# A branch on the multiplexer branch gives "multiplexer". Anything else stops the round with the branch
+# named, since a branch that is not padded must not pass unseen.
+proc eco_sram_branch_root {input} {
+  set net [$input getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {[$driver getName] eq "clock_mux"} {
+      return multiplexer
+    }
+    if {![regexp {^BUF} $master]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  error "eco: the SRAM clock branch at [[$input getInst] getName]/[[$input getMTerm] getName] hangs below\
+    [$net getName], which no regional gate or multiplexer branch drives through buffers"
+}

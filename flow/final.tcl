@@ -5,7 +5,8 @@ set out $::env(FLOW_OUT)
 
 # Fill
 # Plain filler cells of every threshold flavour, since each row segment takes the implant of its neighbours.
-# Decap cells are left out: they put M1 shapes beside the finished wiring.
+# Decap cells go in before routing (routing stage), since here they would put M1 shapes beside the finished
+# wiring.
 filler_placement $::env(FINAL_FILL_CELLS)
 check_placement -verbose
 global_connect
@@ -14,7 +15,7 @@ check_supplies
 # Database, DEF and netlist
 write_stage $out/final.odb
 write_def $out/final.def
-write_verilog -remove_cells {TAPCELL* FILLER*} $out/final.v
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/final.v
 
 # GDS
 # KLayout reads the DEF with the platform's layer map, and the cells stay instances of the kit's GDS.

@@ -64,6 +64,11 @@ PLACE_DENSITY := 0.62
 PLACE_PAD := 1
 PLACE_REPAIR_TNS := 100
 
+# Spares: groups over the units by their share of the cells, at least SPARE_MIN_GROUPS a unit
+SPARE_GROUPS := 48
+SPARE_MIN_GROUPS := 2
+SPARE_PHY_FLOP := SDFHx4_ASAP7_75t_SL
+
 # Planned lclk arrivals for timing before the tree (ps)
 CLOCK_PLAN_PHY := 100
 CLOCK_PLAN_GATE := 135
@@ -81,7 +86,7 @@ export FLOW_LIBS FLOW_LEFS FLOW_SDC FLOW_DONT_USE
 export SYNTH_PERIOD_PS SYNTH_SEQ_LIB SYNTH_STD_LIBS SYNTH_MACRO_LIBS
 export FP_UTILIZATION FP_ASPECT FP_CORE_SIZE FP_CORE_MARGIN FP_NORTH_BAND FP_SOUTH_BAND FP_SDP_LOGIC FP_PIN_CHANNEL FP_SDP_PIN_CHANNEL FP_MACRO_HALO FP_PIN_CORNER FP_TAP_DISTANCE
 export PDN_STRAP_PITCH PDN_SRAM_STRAP_PITCH
-export ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS PLACE_DENSITY PLACE_PAD PLACE_REPAIR_TNS
+export ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS PLACE_DENSITY PLACE_PAD PLACE_REPAIR_TNS SPARE_GROUPS SPARE_MIN_GROUPS SPARE_PHY_FLOP
 export CLOCK_PLAN_PHY CLOCK_PLAN_GATE CLOCK_PLAN_UNGATED CLOCK_PLAN_GATED CLOCK_PLAN_SRAM_GATE CLOCK_PLAN_GATED_SRAM
 export CLOCK_PLAN_READ_GATE CLOCK_PLAN_QUEUE_READ
 
@@ -115,6 +120,8 @@ $(FLOW_OUT)/stamps/global_place: $(FLOW_OUT)/3_scan.odb flow-force
 	$(call stamp,$< flow/global_place.tcl flow/clock_plan.tcl flow/common.tcl $(FLOW_SDC_FILES),$(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(PLACE_DENSITY) $(PLACE_PAD) $(CLOCK_PLAN))
 $(FLOW_OUT)/stamps/place: $(FLOW_OUT)/4_global_place.odb flow-force
 	$(call stamp,$< flow/place.tcl flow/clock_plan.tcl flow/common.tcl $(FLOW_SDC_FILES),$(PLACE_REPAIR_TNS) $(PLACE_PAD) $(CLOCK_PLAN))
+$(FLOW_OUT)/stamps/spares: $(FLOW_OUT)/5_place.odb flow-force
+	$(call stamp,$< flow/spares.tcl flow/common.tcl,$(SPARE_GROUPS) $(SPARE_MIN_GROUPS) $(SPARE_PHY_FLOP) $(PLACE_PAD))
 $(FLOW_OUT)/stamps/report: $(FLOW_OUT)/5_place.odb flow-force
 	$(call stamp,$< flow/report.tcl flow/clock_plan.tcl flow/common.tcl $(FLOW_SDC_FILES),$(CLOCK_PLAN))
 
@@ -142,6 +149,9 @@ $(FLOW_OUT)/4_global_place.odb: $(FLOW_OUT)/stamps/global_place
 	$(call run_openroad,global_place)
 $(FLOW_OUT)/5_place.odb: $(FLOW_OUT)/stamps/place
 	$(call run_openroad,place)
+$(FLOW_OUT)/5_spares.odb: $(FLOW_OUT)/stamps/spares
+	$(call run_openroad,spares)
+	@grep -E "^spares: [0-9]+ spares" $(FLOW_OUT)/logs/spares.log
 $(FLOW_OUT)/reports/place_timing.rpt: $(FLOW_OUT)/stamps/report
 	$(call run_openroad,report)
 	@grep -E "^report:" $(FLOW_OUT)/logs/report.log

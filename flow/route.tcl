@@ -59,6 +59,9 @@ global_route -end_incremental -congestion_report_file $reports/route_congestion_
 check_placement -verbose
 estimate_parasitics -global_routing
 report_corners "after repair"
+
+# Decap cells go in after the repair's legalization, so that its buffers take the sites beside their pins first
+source [file join [file dirname [info script]] decap.tcl]
 global_connect
 check_supplies
 write_guides $::env(FLOW_OUT)/route.guide

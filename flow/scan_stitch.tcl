@@ -1,6 +1,6 @@
 # Scan chains of mstg, stitched by placement on the placed database
 source [file join [file dirname [info script]] common.tcl]
-read_db $::env(FLOW_OUT)/5_place.odb
+read_db $::env(FLOW_OUT)/5_spares.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -43,11 +43,16 @@ proc centre {inst} {
 # Scan flops by clock and region
 # A unit is one flop, or a synchronizer's two stages in order. The second stage then takes its SI from the
 # first stage's QN, so the first stage drives nothing outside its synchronizer and never ends a chain.
+# Spare flops stay off the chains, with SE and SI tied low.
 set by_name [dict create]
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    dict set by_name [$inst getName] $inst
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match *.spare_g* [$inst getName]]} {
+    incr spare_flops
+    continue
   }
+  dict set by_name [$inst getName] $inst
 }
 set first_stage {^(.*_sync)\.meta((\\?\[[0-9]+\\?\])?)_reg$}
 set second_stages [dict create]
@@ -351,8 +356,8 @@ foreach entry $chains {
 if {$stitched != [dict size $by_name]} {
   error "scan stitch: $stitched flops on chains, of [dict size $by_name] scan flops"
 }
-puts [format "scan stitch: %d flops on %d chains, %d synchronizers kept whole, %.0f um of scan wire by placement" \
-  $stitched $chain $synchronizers [expr {double($scan_wire) / [$block getDbUnitsPerMicron]}]]
+puts [format "scan stitch: %d flops on %d chains, %d synchronizers kept whole, %.0f um of scan wire by placement, %d spare flops left off" \
+  $stitched $chain $synchronizers [expr {double($scan_wire) / [$block getDbUnitsPerMicron]}] $spare_flops]
 
 set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
 detailed_placement

@@ -19,8 +19,10 @@ def group_of(instance, cell):
     if cell.startswith("ICG"):
         return "clock gates"
     if instance.startswith(("clkbuf", "clkload", "clock_")) or "_pad_" in instance \
-            or instance.endswith(("_clock", "_leaf")) or instance.startswith("clock_reach"):
+            or instance.endswith(("_clock", "_leaf", "_pin")) or instance.startswith("clock_reach"):
         return "clock buffers"
+    if ".spare_g" in instance:
+        return "spares"
     if cell.startswith(("SDF", "DFF")):
         return "flops"
     if instance.startswith(("eco_hold", "eco_second_hold", "eco_shift_hold", "hold")):

@@ -1,6 +1,7 @@
 # The project's own measurements on the layout and the scan netlist, included from the top Makefile
 
 .PHONY: own own-cases trunk-report trunk-report-case shares shares-case sram-hold sram-hold-case scan-shift scan-shift-case scan-phy-case
+.PHONY: worst-paths worst-paths-case
 
 OWN_DB ?= $(FLOW_OUT)/final.odb
 OWN_SCAN_NETLIST ?= $(FLOW_OUT)/final.v
@@ -11,8 +12,8 @@ OWN_SESSIONS := ss_func ss_shift ff_func ff_shift
 own_session = OWN_DB=$(OWN_DB) OWN_REPORT=$(2).txt OWN_CORNER=$(3) OWN_MODE=$(4) OWN_CASE=$(5) \
   $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) scripts/$(1).tcl > $(2).log 2>&1
 
-own: trunk-report clock-slew shares sram-hold scan-shift
-own-cases: trunk-report-case clock-slew-case shares-case sram-hold-case scan-shift-case scan-phy-case phy-table-case
+own: trunk-report clock-slew shares sram-hold scan-shift worst-paths
+own-cases: trunk-report-case clock-slew-case shares-case sram-hold-case scan-shift-case scan-phy-case phy-table-case worst-paths-case
 
 # Trunk report: the region table at SS in func, the SRAM gates and the gate enables in both modes at both corners
 # The sessions read sign-off's views of the sequential libraries, as the hand-off's do, because with the
@@ -109,3 +110,46 @@ scan-phy-case: | $(FLOW_LIBS)
 	  grep -q "^SCAN FAIL: $$miss" $(OWN_OUT)/scan_phy_case/run.log || { cat $(OWN_OUT)/scan_phy_case/case.log; echo "scan shift: no FAIL for $$miss"; exit 1; }; \
 	done
 	@grep -E "FAIL" $(OWN_OUT)/scan_phy_case/case.log
+
+# Worst paths: the five worst setup endpoints at SS and hold endpoints at FF in each mode, on sign-off's
+# parasitics of the corner and its views of the sequential libraries
+# Each session times one corner in one mode, as sign-off does, because sign-off's constraint helper lets
+# a session set a port's reference-pin input delay only once.
+WORST_PATHS_SESSIONS := ss_func ss_shift ff_func ff_shift
+
+# One session: $(1) report without .txt, $(2) corner, $(3) mode, $(4) case file
+worst_paths_session = OWN_SPEF=$(SIGNOFF_OUT)/parasitics/$$(echo $(2) | tr a-z A-Z).spef $(trunk_libs) \
+  $(call own_session,worst_paths,$(1),$(2),$(3),$(4))
+
+worst-paths: | $(HANDOFF_LIBS_SS) $(HANDOFF_LIBS_FF)
+	@mkdir -p $(OWN_OUT)/worst_paths
+	@rm -f $(OWN_OUT)/worst_paths/*.txt $(OWN_OUT)/worst_paths/*.rpt
+	@status=0; for session in $(WORST_PATHS_SESSIONS); do \
+	  $(call worst_paths_session,$(OWN_OUT)/worst_paths/$$session,$${session%_*},$${session#*_},) || status=1; \
+	  test -s $(OWN_OUT)/worst_paths/$$session.txt || { echo "worst paths: the $$session session wrote no report"; grep -v STA-1212 $(OWN_OUT)/worst_paths/$$session.log | tail -5; status=1; }; \
+	done; \
+	cat $(addprefix $(OWN_OUT)/worst_paths/,$(addsuffix .txt,$(WORST_PATHS_SESSIONS))) > $(OWN_OUT)/worst_paths.txt 2>/dev/null; \
+	grep -hE "^(worst paths [a-z]+ [a-z]+:|FAIL)" $(OWN_OUT)/worst_paths.txt; exit $$status
+
+# With 100 ps more setup uncertainty on every clock, the worst setup slack at SS in each mode must fall by
+# that much
+WORST_PATHS_CASE ?= tests/cases/worst_paths_uncertainty.tcl
+WORST_PATHS_CASE_FALL := 100
+worst_paths_worst = sed -n 's/^worst paths ss [a-z]*: [0-9]* setup paths, worst \(-\{0,1\}[0-9.]*\) ps at .*/\1/p' $(1)
+
+worst-paths-case: | $(HANDOFF_LIBS_SS)
+	@mkdir -p $(OWN_OUT)/worst_paths_case
+	@rm -f $(OWN_OUT)/worst_paths_case/*.txt $(OWN_OUT)/worst_paths_case/*.rpt
+	@for mode in func shift; do \
+	  $(call worst_paths_session,$(OWN_OUT)/worst_paths_case/$${mode}_plain,ss,$$mode,) \
+	    || { grep -v STA-1212 $(OWN_OUT)/worst_paths_case/$${mode}_plain.log | tail -5; exit 1; }; \
+	  $(call worst_paths_session,$(OWN_OUT)/worst_paths_case/$${mode}_case,ss,$$mode,$(WORST_PATHS_CASE)) \
+	    || { grep -v STA-1212 $(OWN_OUT)/worst_paths_case/$${mode}_case.log | tail -5; exit 1; }; \
+	  plain=$$($(call worst_paths_worst,$(OWN_OUT)/worst_paths_case/$${mode}_plain.txt)); \
+	  planted=$$($(call worst_paths_worst,$(OWN_OUT)/worst_paths_case/$${mode}_case.txt)); \
+	  test -n "$$plain" -a -n "$$planted" || { echo "worst paths case: no worst setup slack in the $$mode reports"; exit 1; }; \
+	  awk -v mode=$$mode -v plain=$$plain -v planted=$$planted -v fall=$(WORST_PATHS_CASE_FALL) 'BEGIN { \
+	    printf "worst paths case %s: worst setup slack %.3f ps, %.3f ps with the case\n", mode, plain, planted; \
+	    if (plain - planted < fall - 0.01 || plain - planted > fall + 0.01) { printf "worst paths case %s: it fell by %.3f ps, not %s ps\n", mode, plain - planted, fall; exit 1 } }' \
+	    || exit 1; \
+	done
