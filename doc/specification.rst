@@ -973,8 +973,13 @@ The kit's AOI and OAI cells with a three-input term (``AOI31``, ``AOI33`` and
 their OAI twins) exist only in the xp sizes that the flow bars, so
 ``NAND3x1`` and ``NOR3x1`` stand in for them. A group is these 19 cells and
 three ``TIELOx1`` cells, which tie the inputs of seven, seven and five spares
-low. Outputs are left open, so a fix cuts a spare's inputs off its tie net
-and connects the spare in metal. The cells take the threshold flavour that
+low. The gates' outputs are left unconnected, and each spare flop's QN has a
+net of its own without a load, so a fix cuts a spare's inputs off its tie net
+and connects the spare in metal. The flops need that net because sign-off's
+comparison with the RTL names a register after its output net. On the first
+layout with spares, whose spare flops had QN unconnected, that comparison
+matched 1,292 registers wrongly and failed, and with a net on each QN it
+passed (a trial of sign-off's ``rtl`` check on the same layout). The cells take the threshold flavour that
 most cells of their part of the unit have, which is LVT throughout in this
 build.
 

@@ -130,6 +130,12 @@ $(FLOW_OUT)/8_shift.odb: $(FLOW_OUT)/stamps/eco_shift
 $(FLOW_OUT)/9_eco.odb: $(FLOW_OUT)/stamps/eco
 	$(call run_backend,eco,$(ROUTE_THREADS))
 	@grep -E "^eco:" $(FLOW_OUT)/logs/eco.log
+	@if [ -f $(FLOW_OUT)/9_eco.second ]; then \
+	  echo "flow: eco_sram"; \
+	  $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/eco_sram.tcl > $(FLOW_OUT)/logs/eco_sram.log 2>&1 \
+	    || { grep -v STA-1212 $(FLOW_OUT)/logs/eco_sram.log | tail -20; rm -f $@; exit 1; }; \
+	  grep -E "^eco second:" $(FLOW_OUT)/logs/eco_sram.log; \
+	fi
 	@$(MAKE) --no-print-directory eco-report || { rm -f $@; exit 1; }
 
 # Shift-mode timing after both rounds; a hold miss removes the round's database, so that it runs again

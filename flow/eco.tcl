@@ -173,8 +173,10 @@ eco_report_corners "eco" "after the round"
 # The routed wires of the round's buffers and pads can make an SRAM input's hold come out well below the
 # margin that it was buffered to (17 to 8.4 ps at an SDP input in a trial), so an SRAM input under 12 ps
 # at either corner is buffered once more in a session of its own, since a second detailed route in this
-# one crashed (checkConnectivity break).
+# one crashed (checkConnectivity break). The stage's rule starts that session after this one has ended, so
+# that two sessions of 13 GB never stand together.
+set second $::env(FLOW_OUT)/9_eco.second
+file delete $second
 if {[eco_sram_hold_report "eco" "after the round"] < 12.0} {
-  set script [file join [file dirname [info script]] eco_sram.tcl]
-  exec openroad -exit -no_init -threads $::env(ROUTE_THREADS) $script >@ stdout 2>@ stderr
+  close [open $second w]
 }

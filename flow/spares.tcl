@@ -200,7 +200,7 @@ proc part_anchor {points} {
 }
 
 # Spare group
-# Inputs are tied low, a tie cell for every seven spares, and outputs stay open. Flops are scan flops of the
+# Inputs are tied low, a tie cell for every seven spares, and outputs carry no load. Flops are scan flops of the
 # units' own kind, left out of the chains, and clocked from their unit's clock. The PHY row's spare flops
 # are the row's fastest kind, since its outputs have the least margin.
 set group_cells {
@@ -265,6 +265,12 @@ foreach {unit prefix} $unit_prefix {
         } else {
           $iterm connect $low
         }
+      }
+
+      # A flop's QN gets a net of its own without a load. Sign-off's comparison with the RTL names a
+      # register after its output net, and with QN unconnected the spare flops broke its register match.
+      if {[string match SDFH* $base]} {
+        [$inst findITerm QN] connect [odb::dbNet_create $block "[$inst getName]_q"]
       }
     }
     incr group
