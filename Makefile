@@ -4,9 +4,13 @@
 
 all: place
 
+# A stage that fails leaves no database behind, so that the next make runs it again
+.DELETE_ON_ERROR:
+
 include flow/flow.mk
 include flow/backend.mk
 include flow/handoff.mk
+include flow/compare.mk
 include tests/tests.mk
 -include tests/own.mk
 include tests/slew.mk
