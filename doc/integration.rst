@@ -48,6 +48,8 @@ File                       Corner      Content
 ``mstg_ff.shift.sdc``      FF          constraints of scan shift
 ``phy_timing.rst``         SS and FF   PHY-interface timing table (every port also in ``phy_timing.csv``)
 ``trunk_report.txt``       SS and FF   lclk insertion and skew of each region and the gate enables' slack, both modes
+``spares.csv``             any         spare cells: group, cell, unit, place and orientation, and each flop's clock net
+                                       and clock region
 ``MANIFEST``                           the database's and each file's SHA-256, the script that wrote it and the commit
 =========================  ==========  ================================================================================
 
@@ -100,6 +102,18 @@ Generated tables
   tables of a released layout, and the read-back's record, into ``runs/`` under
   a first line that names the generator, the commit and the run.
 
+Spare cell list
+  ``spares.csv`` has one row a spare cell of ``final.odb`` (see *Metal-only
+  fixes*) under a first line that names its generator. Its columns are the
+  instance, the group, the cell and its master, the unit, the clock region,
+  the place in µm (``x_um`` and ``y_um``, the lower-left corner as in DEF) and
+  the orientation, and the clock net. Names are given without the escapes of
+  the netlist, as ``g_stream[1].u_stream.spare_g05_BUFx2_0``. A flop's region
+  is the regional gate or branch buffer above its clock pin, found through the
+  tree's buffers (``u_gate_ctl.g_gate[0].u_gate.u_icg``, ``clock_mux``,
+  ``clock_phy_west``), or its clock pin where there is none (``hclk``,
+  ``auxclk``). Gates have no region and no clock.
+
 The SRAMs have a typical view only, which both models and every timing figure
 use with a 10% derate. Figures that depend on SRAM timing or power are
 therefore estimates (see *Estimates*). The README states whether the database
@@ -113,7 +127,10 @@ writes ``$(FLOW_OUT)/handoff_check/summary.txt``, with one PASS or FAIL line a
 view, and ``record.txt`` beside it, with what was read and what it gave. It
 fails on any FAIL and on anything that it cannot read. ``make
 handoff-check-cases`` gives each check a bad input from
-``tests/cases/handoff_*`` and passes only when the check fails on it.
+``tests/cases/handoff_*`` and passes only when the check fails on it. Most
+cases spoil a copy of one view. The spare cases that remove a spare, leave an
+input open, connect a spare's output to logic or move a flop's clock spoil a
+copy of ``final.odb`` instead, which the check of ``spares.csv`` then reads.
 
 ==========================  ================================================================================
 View                        Read by, and judged against
@@ -140,6 +157,10 @@ View                        Read by, and judged against
                             constraint file the one that sign-off read
 ``phy_timing.rst``          every PHY port at both corners, the window and the PHY row's arrival range
 ``trunk_report.txt``        four sessions, nine regions, six gate enables and thirteen SRAM gates in each
+``spares.csv``              OpenROAD: every spare of the database listed, each of the listed cell and placed at
+                            its listed place, every input on a net that only tie cells drive, every output
+                            without a load, each flop on its listed clock net below its listed region and its
+                            unit's own, and the spare stage's count of groups and the plan's cells in each
 ==========================  ================================================================================
 
 The read-back of the constraints needs sign-off's output of the same layout
@@ -367,7 +388,9 @@ and the scan flops form eight chains. Chain n runs from ``scan_in[n]`` to
 holds the order. The chains are balanced within each clock, with five on lclk
 and two on auxclk, so that the longest is as short as eight chains of single
 clocks allow. The lengths below are those of the release 1.1 layout, whose
-chain list comes with the hand-off.
+chain list comes with the hand-off. The spare flops (see *Metal-only fixes*)
+are scan flops too, but they stay off the chains, and the chain list gives
+their count.
 
 =======  ========  ================================================  ==================================
 Chains   Clock     Flops                                             Length
@@ -424,6 +447,60 @@ clock cycles after the pin falls, and the logic leaves reset 4 cycles after
 the pin rises. What each reset does at the ports is given in *Bingley-MSTG
 interface*, section *Resets*.
 
+Metal-only fixes
+----------------
+
+The base layers hold spare cells, so that a fault found after the masks can
+be fixed in metal and vias alone. There are 52 spare groups of 19 cells,
+given to the units by their share of the standard cells, at least two a unit,
+and each placed beside the logic of its part of the unit, from two groups in
+the PHY row and in gate control to nine in the sideband responder. A group
+contains two ``INVx2``, a ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, a
+``NAND3x1``, a ``NOR3x1``, an ``AOI21x1``, ``OAI21x1``, ``AOI22x1``,
+``OAI22x1``, ``XOR2x2``, ``XNOR2x2`` and ``AO22x1``, a ``TIEHIx1`` and two
+``SDFHx1`` flops (``SDFHx4_ASAP7_75t_SL`` in the PHY row). *Bingley-MSTG
+specification*, section *Spare cells*, gives the plan, what each cell is for
+and which fixes take two groups. Layouts from before the spare stage, release
+1.1 among them, have no spare cells.
+
+A spare is named after its unit and group, as ``u_sdp.spare_g27_NAND2x1_0``.
+Three ``TIELOx1`` cells in each group (``u_sdp.spare_g27_tie_81`` to ``_83``)
+hold every spare input low through the nets ``u_sdp.spare_g27_low_81`` to
+``_83`` (the numbers are those of one build). Every spare gate's output is
+left unconnected, and each spare flop's QN drives a net of its own,
+``<instance>_q``, with no load. A spare flop has D, SE
+and SI tied low and its clock pin on its unit's clock, below the same regional
+gate or branch as the unit's registers, so it needs no clock wiring.
+``spares.csv`` gives each spare's place, and each flop's clock net and region.
+
+A fix starts from the released routed database, the ``final.odb`` of the
+release's build. ``make signoff`` at the release commit rebuilds that database
+exactly, so the start of a fix can always be made again. Only the metal and
+via layers may change. A spare is taken into use by cutting its inputs off
+their tie net and wiring them to the logic, and by wiring its output to the
+pins that it is to drive. No cell is added, moved, resized or removed, and the
+fill stays. The spares, their tie cells and the tie nets are ``dont_touch``,
+which keeps every stage of the flow off them, and OpenDB will not disconnect a
+pin from a ``dont_touch`` net, so a fix script must clear the flag on what it
+rewires. The decap cells beside the clock trees and the PHY row are fill to
+OpenROAD, so a fix script must never call ``remove_fillers``, which would
+delete them and change the base layers. No fix has been made on this layout
+yet, so the steps above have not been tried end to end.
+
+Sign-off judges the fix with a configuration of its own, with the block's
+limits and a ``[frozen]`` table (``signoff help logic``, section *frozen*)
+whose ``start`` is the released database, kept under a name of its own:
+
+::
+
+   [frozen]
+   start = "release/final.odb"
+   keep = ["base_layers", "pins", "outline"]
+
+``base_layers`` holds the fix to the same cells in the same places, fill
+included, ``pins`` to the same pin shapes and ``outline`` to the same die and
+core.
+
 Estimates
 ---------
 
@@ -452,3 +529,6 @@ What is open
 - The host, AUX and scan ports of the timing models have late arcs only,
   without the derates, so their hold through the models is optimistic, and
   only OpenSTA has read the PHY ports' conditional early arcs.
+- The read-back of ``spares.csv`` takes every spare to be unused, so the
+  spares that a metal-only fix takes into use fail it until the check is told
+  which ones the fix used.

@@ -14,7 +14,7 @@ HANDOFF_CORNERS := ss ff
 HANDOFF_MODES := func shift
 HANDOFF_SDCS := $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),mstg_$(corner).$(mode).sdc))
 HANDOFF_VIEWS := mstg.gds mstg.v mstg.scan_chains.txt mstg.lef mstg_ss.spef mstg_ff.spef mstg_ss.lib mstg_ff.lib \
-  $(HANDOFF_SDCS) phy_timing.rst phy_timing.csv trunk_report.txt
+  $(HANDOFF_SDCS) phy_timing.rst phy_timing.csv trunk_report.txt spares.csv
 HANDOFF_TRUNK_SESSIONS := ss_func ss_shift ff_func ff_shift
 
 # Sign-off's views of the kit's libraries
@@ -64,6 +64,7 @@ $(HANDOFF_OUT)/MANIFEST: $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_VIEWS))
 	      mstg_*.sdc) generator="flow/handoff_sdc.tcl";; \
 	      phy_timing.*) generator="scripts/phy_table.tcl, scripts/handoff_phy.py";; \
 	      trunk_report.txt) generator="scripts/handoff_trunk.tcl (scripts/trunk_report.tcl)";; \
+	      spares.csv) generator="scripts/handoff_spares.tcl";; \
 	    esac; \
 	    printf '%-21s %s  %s\n' $$view $$(sha256sum $$view | cut -d' ' -f1) "$$generator"; \
 	  done; \
@@ -148,6 +149,13 @@ $(HANDOFF_OUT)/trunk_report.txt: $(HANDOFF_DB) scripts/handoff_trunk.tcl scripts
 	  for session in $(HANDOFF_TRUNK_SESSIONS); do echo; cat $(HANDOFF_TRUNK_OUT)/$$session.txt; done; } > $@.partial
 	@mv $@.partial $@
 
+# Spare cells: place, unit, and for a flop its clock net and the regional gate or branch above it
+$(HANDOFF_OUT)/spares.csv: $(HANDOFF_DB) scripts/handoff_spares.tcl scripts/handoff_spares_common.tcl
+	@mkdir -p $(HANDOFF_OUT) $(FLOW_OUT)/logs
+	@$(OPENROAD) -exit -no_init -threads $(HANDOFF_THREADS) scripts/handoff_spares.tcl > $(FLOW_OUT)/logs/handoff_spares.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/logs/handoff_spares.log; exit 1; }
+	@grep -E "^handoff spares: " $(FLOW_OUT)/logs/handoff_spares.log
+
 # Read-back of every view
 # Each view is read once by the tool that will use it (KLayout, OpenROAD, OpenSTA, the scan shift test),
 # and a summary with one PASS or FAIL line a view is written to $(HANDOFF_CHECK_OUT)/summary.txt, with
@@ -157,9 +165,12 @@ $(HANDOFF_OUT)/trunk_report.txt: $(HANDOFF_DB) scripts/handoff_trunk.tcl scripts
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
 HANDOFF_KLAYOUT ?= $(or $(PYTHON_EXE),klayout -b -r)
 HANDOFF_STA ?= sta
+# The spare stage sizes the groups from the units' shares, so the planned count is the one that its log gives
+HANDOFF_SPARE_GROUPS = $(shell sed -n 's/^spares: [0-9]* spares in \([0-9]*\) groups.*/\1/p' $(FLOW_OUT)/logs/spares.log 2>/dev/null)
 handoff_check = python3 scripts/handoff_check.py --views $(HANDOFF_OUT) --db $(HANDOFF_DB) --signoff $(HANDOFF_SIGNOFF) \
   --flow-out $(FLOW_OUT) --platform $(PLATFORM_DIR) --threads $(HANDOFF_THREADS) --openroad "$(OPENROAD)" --sta "$(HANDOFF_STA)" \
-  --klayout "$(HANDOFF_KLAYOUT)" --make "$(MAKE) --no-print-directory FLOW_THREADS=$(HANDOFF_THREADS)"
+  --klayout "$(HANDOFF_KLAYOUT)" --make "$(MAKE) --no-print-directory FLOW_THREADS=$(HANDOFF_THREADS)" \
+  --spare-groups "$(HANDOFF_SPARE_GROUPS)"
 
 handoff-check: $(HANDOFF_OUT)/MANIFEST | $(HANDOFF_LIBS_SS) $(HANDOFF_LIBS_FF)
 	@$(handoff_check) --out $(HANDOFF_CHECK_OUT)

@@ -10,7 +10,8 @@ each flop's clock pin back through the tree's buffers and clock gates to a clock
 whose flops reach more than one clock port fails. FLOW_LIST is the list that scan stitching wrote
 (scan/mstg.scan_chains.txt); the view is written only when the netlist agrees with it on every chain's
 ports, clock, length and flop order, since the repair after stitching may add buffers to a chain but
-must not change it.
+must not change it. Spare flops are scan flops that stay off the chains: the view gives their count, and
+one found on a chain fails both.
 """
 import os
 import re
@@ -20,6 +21,8 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import scan_chains  # noqa: E402
 
 CLOCK_PORTS = ("lclk", "hclk", "auxclk")
+SPARE_FLOP = re.compile(r"(^|\.)spare_g\d+_SDF\w+_\d+$")
+SPARE_LINE = re.compile(r"^spare flops off the chains: (\d+)$", re.M)
 HEADER = "chain scan_in scan_out clock length inversions"
 
 
@@ -50,8 +53,9 @@ def clock_of(drivers, aliases, instances, flop):
 
 
 def trace_all(path):
-    """{chain: (scan_in, scan_out, clock, flops, inversions, problems)} of a netlist."""
+    """{chain: (scan_in, scan_out, clock, flops, inversions, problems)} of a netlist, and its spare flops."""
     drivers, aliases, instances, count = scan_chains.read_netlist(path)
+    spares = sorted(name for name, (master, _) in instances.items() if SPARE_FLOP.search(name) and master.startswith("SDF"))
     chains = {}
     for chain in range(count):
         downstream = {}
@@ -62,10 +66,13 @@ def trace_all(path):
         clocks = sorted({clock_of(drivers, aliases, instances, flop) for flop in flops})
         if len(clocks) != 1 or clocks[0] not in CLOCK_PORTS:
             problems.append(f"chain {chain} is clocked by {', '.join(clocks) or 'nothing'}")
+        on_chain = [flop for flop in flops if SPARE_FLOP.search(flop)]
+        if on_chain:
+            problems.append(f"chain {chain} holds {len(on_chain)} spare flops, as {on_chain[0]}")
         positions = [(flop, inversions - downstream[flop] - 1) for flop in flops]
         chains[chain] = (start, f"scan_out[{chain}]", clocks[0] if len(clocks) == 1 else "mixed", positions,
                          inversions, problems)
-    return chains
+    return chains, spares
 
 
 def read_flow_list(path):
@@ -95,7 +102,7 @@ def read_view(path):
 
 
 def write(netlist, flow_list, output):
-    traced = trace_all(netlist)
+    traced, spares = trace_all(netlist)
     planned = read_flow_list(flow_list)
     problems = [problem for entry in traced.values() for problem in entry[5]]
     if sorted(traced) != sorted(planned):
@@ -121,12 +128,14 @@ def write(netlist, flow_list, output):
         "# flop (an SDFH drives the next SI from QN) and each inverter on the way. scan_out gives the bit shifted",
         "# in length cycles earlier, inverted when inversions is odd. Below the table each flop is listed with",
         "# its position (0 next to scan_in) and the inversions from scan_in to the value that it holds.",
+        "# The spare flops (spare_gNN_SDFHx1_i) are scan flops with D, SE and SI tied low, on no chain.",
         "",
         HEADER,
     ]
     for chain in sorted(traced):
         scan_in, scan_out, clock, positions, inversions, _ = traced[chain]
         lines.append(f"{chain} {scan_in} {scan_out} {clock} {len(positions)} {inversions}")
+    lines += ["", f"spare flops off the chains: {len(spares)}"]
     lines += ["", "chain position instance inversions"]
     for chain in sorted(traced):
         for position, (flop, held) in enumerate(traced[chain][3]):
@@ -135,16 +144,21 @@ def write(netlist, flow_list, output):
         stream.write("\n".join(lines) + "\n")
     os.replace(output + ".partial", output)
     total = sum(len(entry[3]) for entry in traced.values())
-    print(f"scan chain list: {len(traced)} chains, {total} flops, written to {output}")
+    print(f"scan chain list: {len(traced)} chains, {total} flops, {len(spares)} spare flops off the chains, written to {output}")
 
 
 def check(view, netlist):
     """Each row of the view against the netlist's trace; prints FAIL lines and one summary line."""
     rows = read_view(view)
-    traced = trace_all(netlist)
+    traced, spares = trace_all(netlist)
     problems = [problem for entry in traced.values() for problem in entry[5]]
     if not rows:
         problems.append(f"no chain rows in {view}")
+    listed_spares = SPARE_LINE.search(open(view).read())
+    if not listed_spares:
+        problems.append("the list gives no count of spare flops off the chains")
+    elif int(listed_spares[1]) != len(spares):
+        problems.append(f"the list gives {listed_spares[1]} spare flops off the chains, the netlist has {len(spares)}")
     for chain in sorted(set(rows) | set(traced)):
         if chain not in rows:
             problems.append(f"chain {chain} of the netlist is not in the list")
@@ -160,7 +174,10 @@ def check(view, netlist):
     for problem in problems:
         print(f"FAIL: {problem}")
     summary = ", ".join(f"{chain}:{rows[chain][2]}/{rows[chain][3]}" for chain in sorted(rows))
-    print(f"chain list: {'FAIL' if problems else 'PASS'}, {len(rows)} chains (chain:clock/length {summary})")
+    chained = {flop for entry in traced.values() for flop, _ in entry[3]}
+    off = len([flop for flop in spares if flop not in chained])
+    print(f"chain list: {'FAIL' if problems else 'PASS'}, {len(rows)} chains (chain:clock/length {summary}), "
+          f"{off} of {len(spares)} spare flops off the chains")
     return 1 if problems else 0
 
 

@@ -16,13 +16,17 @@ Every view of make handoff is read once and judged:
                         worst setup and hold against sign-off's reports of the same layout
   phy_timing.rst, .csv  every PHY port at both corners, the window and the PHY row's arrival range
   trunk_report.txt      the regions and gate enables at SS and FF in both modes
+  spares.csv            OpenROAD: every spare of the database listed and as listed, its inputs tied, its outputs
+                        unloaded, each flop on its listed clock and region, the plan's count
+                        (scripts/handoff_spares_check.tcl)
 
 The summary (summary.txt in --out) has one PASS or FAIL line a view, and record.txt adds what each step
 read and what it gave. The script exits 1 on any FAIL, including anything that it could not read.
 
-With --cases FOLDER, each tests/cases/handoff_*.{py,tcl} case makes a bad copy of one view, the checks of
-that view run on a copy of the views with it, and the case passes only when the view's line is FAIL with
-the FAIL text that the case names.
+With --cases FOLDER, each tests/cases/handoff_*.{py,tcl} case makes a bad copy of one view, or with the
+header line "plant: database" a bad copy of the final database, the checks of that view run on a copy of
+the views with it, and the case passes only when the view's line is FAIL with the FAIL text that the case
+names.
 """
 import argparse
 import hashlib
@@ -41,6 +45,8 @@ CORNERS = ("ss", "ff")
 MODES = ("func", "shift")
 PHY_PORTS = 71
 REGIONS = 9
+# Failures of the spare check shown in the summary and the record; the rest stay in its log
+SPARE_FAILURES_SHOWN = 20
 
 # The constraints check: sign-off's reports give slack in ns to four decimals, so two figures that the
 # timer found equal can read 0.05 ps apart; the written file timed as sign-off times must agree to that
@@ -507,10 +513,28 @@ class Checker:
         self.verdict("trunk_report.txt", failures, f"{len(seen)} sessions ({', '.join(seen)}), {REGIONS} regions and 6 gate "
                      f"enables each, {misses} misses of the targets reported in it", time.time() - start)
 
+    # Spare cells against the final database
+    def check_spares(self):
+        log = os.path.join(self.out, "spares.log")
+        status, output, seconds = self.openroad("scripts/handoff_spares_check.tcl", log, {
+            "CHECK_DB": self.options.db, "CHECK_VIEW": self.view("spares.csv"),
+            "CHECK_GROUPS": str(self.options.spare_groups)})
+        lines = output.splitlines()
+        failures = [line[6:] for line in lines if line.startswith("FAIL:")]
+        summary = [line for line in lines if line.startswith("spares:")]
+        if not summary:
+            failures.append(f"the spare check exited {status} without a result ({log})")
+        self.note("spares.csv against the database", f"scripts/handoff_spares_check.tcl read {self.options.db} and "
+                  f"{self.view('spares.csv')} ({seconds:.0f} s, log {log}):\n" + "\n".join(summary))
+        if len(failures) > SPARE_FAILURES_SHOWN:
+            failures = failures[:SPARE_FAILURES_SHOWN] + [f"{len(failures) - SPARE_FAILURES_SHOWN} more in {log}"]
+        self.verdict("spares.csv", failures, "OpenROAD: " + (re.sub(r"^spares: (PASS|FAIL), ", "", summary[0])
+                                                             if summary else "no result"), seconds)
+
     def write(self, started):
         order = ["MANIFEST", "mstg.gds", "mstg.lef", "mstg.v", "mstg.scan_chains.txt", "mstg_ss.lib", "mstg_ff.lib",
                  "mstg_ss.spef", "mstg_ff.spef", "mstg_ss.func.sdc", "mstg_ff.func.sdc", "mstg_ss.shift.sdc", "mstg_ff.shift.sdc",
-                 "phy_timing.rst", "trunk_report.txt"]
+                 "phy_timing.rst", "trunk_report.txt", "spares.csv"]
         failed = [view for view in self.lines if self.lines[view][0] == "FAIL"]
         head = [self.shown(f"mstg hand-off read-back of {os.path.abspath(self.views)} (make handoff-check, scripts/handoff_check.py)"),
                 f"database {self.database}", self.shown(f"sign-off: {self.signoff_state()[1]}")]
@@ -559,6 +583,7 @@ CHECKS = {
     "phy_timing.rst": ("check_phy_table", {}),
     "phy_timing.csv": ("check_phy_table", {}),
     "trunk_report.txt": ("check_trunk_report", {}),
+    "spares.csv": ("check_spares", {}),
 }
 
 
@@ -584,6 +609,7 @@ def check_all(options):
     checker.check_chain_list()
     checker.check_phy_table()
     checker.check_trunk_report()
+    checker.check_spares()
     checker.check_models()
     checker.check_timing()
     checker.check_scan_netlist()
@@ -593,7 +619,7 @@ def check_all(options):
 def case_header(path):
     header = {}
     for line in open(path):
-        match = re.match(r"#\s*(view|runner|expect):\s*(.+?)\s*$", line)
+        match = re.match(r"#\s*(view|plant|runner|expect):\s*(.+?)\s*$", line)
         if match:
             header[match[1]] = match[2]
         elif line.strip() and not line.startswith("#"):
@@ -622,21 +648,36 @@ def check_cases(options):
         for view in os.listdir(options.views):
             os.symlink(os.path.abspath(os.path.join(options.views, view)), os.path.join(views, view))
         view = header.get("view", "")
-        if view not in CHECKS or "expect" not in header:
-            lines.append(f"case {name}: FAIL, its header names no known view and no expected FAIL text")
+        plant = header.get("plant", "view")
+        if view not in CHECKS or "expect" not in header or plant not in ("view", "database"):
+            lines.append(f"case {name}: FAIL, its header names no known view, no expected FAIL text or an unknown plant")
             continue
-        bad = os.path.join(work, view)
-        runner = {"python": [sys.executable], "klayout": shlex.split(options.klayout)}.get(header.get("runner", "python"))
-        status = subprocess.run(runner + [path], cwd=ROOT, env=dict(os.environ, CASE_IN=os.path.join(options.views, view),
-                                CASE_OUT=bad), stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        if plant == "database":
+            source, bad = options.db, os.path.join(work, os.path.basename(options.db))
+        else:
+            source, bad = os.path.join(options.views, view), os.path.join(work, view)
+        runner = {"python": [sys.executable], "klayout": shlex.split(options.klayout),
+                  "openroad": shlex.split(options.openroad) + ["-exit", "-no_init", "-threads", str(options.threads)]
+                  }.get(header.get("runner", "python"))
+        status = subprocess.run(runner + [path], cwd=ROOT, env=dict(os.environ, CASE_IN=source, CASE_OUT=bad),
+                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         if status.returncode != 0 or not os.path.exists(bad):
-            lines.append(f"case {name}: FAIL, the case could not make its bad {view}: {status.stdout.strip()[-300:]}")
+            lines.append(f"case {name}: FAIL, the case could not make its bad {view if plant == 'view' else 'database'}: "
+                         f"{status.stdout.strip()[-300:]}")
+            print(lines[-1], flush=True)
             continue
-        os.remove(os.path.join(views, view))
-        shutil.move(bad, os.path.join(views, view))
-        checker = Checker(options, views, os.path.join(work, "check"))
-        checker.database = sha256(options.db)
+        case_options = options
+        if plant == "database":
+            case_options = argparse.Namespace(**dict(vars(options), db=bad))
+        else:
+            os.remove(os.path.join(views, view))
+            shutil.move(bad, os.path.join(views, view))
+        checker = Checker(case_options, views, os.path.join(work, "check"))
+        checker.database = sha256(case_options.db)
         run_checks(checker, [view])
+        # A bad database is as large as the final one, so it goes once it has been read.
+        if plant == "database":
+            os.remove(bad)
         state, detail, seconds, failures = checker.lines.get(LINE_OF.get(view, view), ("none", "", 0, []))
         caught = [failure for failure in failures if re.search(header["expect"], failure)]
         if state == "FAIL" and caught:
@@ -657,6 +698,7 @@ def main():
     for name in ("views", "db", "signoff", "flow-out", "platform", "openroad", "sta", "klayout", "make", "out"):
         parser.add_argument(f"--{name}", required=True)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--spare-groups", type=int, required=True)
     parser.add_argument("--cases")
     parser.add_argument("--only", help="comma-separated views to check, or with --cases parts of case names to run")
     options = parser.parse_args()

@@ -1,0 +1,52 @@
+# Spare cell list of the hand-off (spares.csv), from the final database
+source [file join [file dirname [info script]] handoff_spares_common.tcl]
+read_db $::env(HANDOFF_DB)
+set block [ord::get_db_block]
+
+# One row a spare
+set rows {}
+set flops 0
+foreach inst [$block getInsts] {
+  set spare [spare_of $inst]
+  if {![llength $spare]} continue
+  lassign $spare name group cell unit
+  if {$unit eq ""} {
+    error "handoff spares: $name belongs to no unit"
+  }
+  set master [[$inst getMaster] getName]
+  if {[base_cell $master] ne $cell} {
+    error "handoff spares: $name is a $master"
+  }
+  set region ""
+  set clock ""
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin ne "NULL"} {
+    set net [$clock_pin getNet]
+    if {$net eq "NULL"} {
+      error "handoff spares: the clock pin of $name is open"
+    }
+    lassign [clock_region $net] region reason
+    if {$region eq ""} {
+      error "handoff spares: the clock of $name stops at $reason"
+    }
+    set clock [plain [$net getName]]
+    incr flops
+  }
+  lassign [$inst getLocation] x y
+  lappend rows [list $name $group $cell $master $unit $region [um $x] [um $y] [$inst getOrient] $clock]
+}
+if {![llength $rows]} {
+  error "handoff spares: no spare cell in $::env(HANDOFF_DB)"
+}
+
+set view $::env(HANDOFF_OUT)/spares.csv
+set stream [open $view.partial w]
+puts $stream "# mstg spare cells of [file tail $::env(HANDOFF_DB)], written by scripts/handoff_spares.tcl (make handoff)"
+puts $stream "instance,group,cell,master,unit,region,x_um,y_um,orientation,clock"
+foreach row [lsort -index 1 [lsort -index 0 $rows]] {
+  puts $stream [join $row ,]
+}
+close $stream
+file rename -force $view.partial $view
+set groups [llength [lsort -unique [lmap row $rows {lindex $row 1}]]]
+puts "handoff spares: [llength $rows] spares in $groups groups, $flops flops, written to $view"
