@@ -24,6 +24,29 @@ hand-off views of that layout are built by `make handoff` and read back by
 passed, the recorded figures among them (18 of 18)
 (`runs/signoff_07_recovery.rst`).
 
+Since release 1.1 the flow has changed for metal-only fixes, and the head of
+`main` is not yet signed off (release 1.2 in progress):
+
+- spare cells in the base layers, 52 groups of 19 beside the logic of every
+  unit, with the spare flops on their units' clocks and off the chains
+  (*Bingley-MSTG specification*, *Spare cells*), and their list as a hand-off
+  view (`spares.csv`, read back by `make handoff-check`);
+- decap cells beside the clock drivers and the PHY row, placed before detailed
+  routing (*Decoupling*);
+- a pin buffer beside each SRAM clock pin, and SRAM branches padded by the ECO
+  with routed parasitics (review rows R8.2 and R9.1);
+- the ECO's SRAM padding traced through the tree's repeaters (R8.1), the
+  worst-path report `make worst-paths` (R8.4), and `make compare-layout`
+  for two builds of one commit (R8.3).
+
+A first layout of the changed flow (commit 5d81c27's flow with 48 groups of
+17) passed every sign-off check but `rtl`, whose register match the spare
+flops' unconnected QN pins broke; the flops' QN now drive nets of their own
+(commit 14af6d7). Release 1.1's layout, built again from an empty folder at
+commit cc6905e, compares equal to the released one (`make compare-layout`:
+every stage database byte-identical). The figures below are still release
+1.1's.
+
 Release 1.0 (commit 52c6c65, run `runs/signoff_06_release.rst`) was the first
 signed-off layout, at 63.5 mW, with ungated SRAM clocks and 990 hold buffers
 in the ECO.
