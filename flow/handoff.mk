@@ -1,6 +1,8 @@
 # Hand-off views of mstg for chip integration, from the final database of a flow run
 
-.PHONY: handoff handoff-check handoff-check-cases handoff-record phy-table-case
+.PHONY: handoff handoff-check handoff-check-cases handoff-record phy-table-case spare-picture
+comma := ,
+space := $(subst ,, )
 
 HANDOFF_OUT = $(FLOW_OUT)/handoff
 HANDOFF_DB = $(FLOW_OUT)/final.odb
@@ -178,6 +180,11 @@ handoff-check: $(HANDOFF_OUT)/MANIFEST | $(HANDOFF_LIBS_SS) $(HANDOFF_LIBS_FF)
 # Each check of the read-back must fail on its bad input from tests/cases/handoff_*
 handoff-check-cases: $(HANDOFF_OUT)/MANIFEST | $(HANDOFF_LIBS_SS) $(HANDOFF_LIBS_FF)
 	@$(handoff_check) --out $(OWN_OUT)/handoff_cases --cases tests/cases
+
+# Spare groups over the floorplan, a small picture for the run record
+spare-picture: $(HANDOFF_OUT)/spares.csv
+	@klayout -zz -r scripts/spare_picture.py -rd layout_file=$(FLOW_OUT)/final.def -rd lefs=$(subst $(space),$(comma),$(strip $(FLOW_LEFS))) \
+	  -rd spares=$< -rd out=$(FLOW_OUT)/spares.png
 
 # Generated text of a released layout for runs/
 # The PHY-interface timing table, the trunk report and the read-back's record are copied into runs/ under
