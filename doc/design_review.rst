@@ -695,7 +695,8 @@ record. No flow was run for this review.
        gate is traced through, and a branch cut from its clock stops the
        round); on release 1.1's database the trace finds ``g_gate[0]``
        above stream 0's branches; the ECO log of run ``signoff_08_spares``
-       (not yet run)
+       (stream 0's two branches traced and found 24 ps past their target,
+       the four queue read branches logged as on the multiplexer branch)
    * - R8.2
      - The SRAM clock lead fell short of the plan: the tile SRAMs led their
        regions by 11 to 23 ps at SS against 27 to 43 ps, stream 0's queue
@@ -707,8 +708,11 @@ record. No flow was run for this review.
        so that the ECO pads them with routed parasitics (*Bingley-MSTG
        specification*, *SRAM clock gates*). Stream 0 and the SDP SRAM cannot
        reach the plan, for the reasons given there.
-     - the trunk report's SRAM gate table and ``make sram-hold`` (buffers in
-       front of SRAM inputs) of run ``signoff_08_spares`` (not yet run)
+     - the trunk report's SRAM gate table and ``make sram-hold`` of run
+       ``signoff_08_spares``: not reached. Two of nine SRAMs lead their
+       region's earliest register by 27 ps or more (9.6 to 31.5 ps, SDP
+       -13.6 ps), skew under each gate 46.3 to 68.9 ps, and 1,366 buffers in
+       front of SRAM inputs against 1,075. The item stays open.
    * - R8.3
      - The signed layout of release 1.1 was assembled from stages of three
        commits (cfd4beb, ae3b510 and 7f42b14), so its commit alone does not
@@ -717,7 +721,9 @@ record. No flow was run for this review.
      - The release layout is built by one ``make signoff`` from an empty
        build folder at one commit, and built a second time from empty at the
        same thread count and compared (``make compare-layout``).
-     - run ``signoff_08_spares`` (not yet run)
+     - run ``signoff_08_spares``: one ``make signoff`` from an empty folder at
+       ff83c08, and a second build from empty compared equal; release 1.1's
+       layout also came back equal from cc6905e
    * - R8.4
      - The run record named no worst path.
      - minor
@@ -727,7 +733,7 @@ record. No flow was run for this review.
        run record gives them with what would be tried next.
      - ``make worst-paths-case`` (100 ps more setup uncertainty takes 100 ps
        off the worst setup slack in both modes); the run record of
-       ``signoff_08_spares`` (not yet run)
+       ``signoff_08_spares``
 
 Review of the spare cells and decoupling
 ----------------------------------------
@@ -761,7 +767,9 @@ ECO round.
        rest with routed parasitics. Stream 0 and the SDP SRAM are named as
        short of the plan, with the reasons. Finer pad steps were not tried.
      - the ECO's SRAM pad lines, the trunk report's SRAM gate table and
-       ``make sram-hold`` of run ``signoff_08_spares`` (not yet run)
+       ``make sram-hold`` of run ``signoff_08_spares``: the ECO padded six
+       branches, several one 17 ps step past their target, and the SRAM-input
+       buffers rose to 1,366, so the bias did not help. Open.
    * - R9.2
      - One PHY group for a 132 µm row stood 126 µm from the farthest
        register, and its ``SDFHx1`` takes 69 to 116 ps from clock to output
@@ -803,8 +811,8 @@ ECO round.
      - moderate
      - None in the plan: the spare flops stay in their regions' windows,
        and the figures are held to the specification's targets.
-     - the trunk report of run ``signoff_08_spares`` (not yet run) against
-       release 1.1's
+     - the trunk report of run ``signoff_08_spares``: latest gated sink
+       321.0 ps (SDP), multiplexer branch 129.6 to 267.4 ps, every target met
    * - R9.7
      - The decaps left one free site beside a cell where the placer keeps
        two, went in before the routing stage's repair (whose legalization
@@ -813,13 +821,14 @@ ECO round.
      - Two free sites on each side, and the decaps go in after the repair's
        legalization. Their capacitance stays unknown, as the kit gives no
        Liberty view, and the specification says so.
-     - the routing stage's log of run ``signoff_08_spares`` (not yet run)
+     - the routing stage's log of run ``signoff_08_spares`` (3,231 decaps,
+       0 routing violations, setup after repair +9.4 ps as before)
    * - R9.8
      - The spare flops' clock power was not stated (about 0.05 mW).
      - minor
      - Stated in *Spare cells*.
      - the spares group of ``scripts/power_compare.py`` on run
-       ``signoff_08_spares`` (not yet run)
+       ``signoff_08_spares`` (0.08 mW)
    * - R9.9
      - The chain list and the *Scan* section did not count the spare flops,
        and what a fix that stitches one must regenerate was not said.

@@ -521,7 +521,17 @@ gated SRAM pin 0.5 to 26 ps past its target. The tree stage therefore pads
 an SRAM branch only to 25 ps before its target (``CTS_SRAM_PAD_BIAS``) and
 leaves the rest to the ECO round with the routed parasitics.
 
-Two SRAMs cannot reach the planned lead. The tree builder moves the regional
+In release 1.2 (run ``signoff_08_spares``) the ECO padded six of the nine
+gated branches, several one step of about 17 ps past their target. Two of
+the nine SRAMs lead their region's earliest register by 27 ps or more (9.6
+to 31.5 ps, the SDP SRAM -13.6 ps), the skew under each gate is 46.3 to
+68.9 ps, and 1,366 buffers stand in front of SRAM inputs, against 1,075 in
+release 1.1. The skew rule itself bounds the lead: a pin may stand 65 ps
+(derated) below its region's latest register, and the stream regions'
+registers spread over 75 to 90 ps, which leaves the pin about level with the
+earliest register. Finer pad steps are the next thing to try.
+
+Two SRAMs cannot reach the planned lead in any case. The tree builder moves the regional
 gate of stream 0 to the west side, some 107 µm from the trunk's tap and
 behind two repeaters, so its SRAM gates (beside it) and its registers start
 late together and its SRAMs lead by about 20 ps. The SDP region's registers
@@ -825,7 +835,8 @@ filling them after routing put M1 shapes beside the finished wiring.
 
 On the tree-stage database of release 1.1 (run ``signoff_07_recovery``)
 this gives 3,143 decap cells of 480 µm², beside 1,624 of the 1,668 clock
-drivers and PHY registers. The kit has no Liberty view of the decap cells,
+drivers and PHY registers, and in release 1.2 (run ``signoff_08_spares``)
+3,231 cells of 482 µm². The kit has no Liberty view of the decap cells,
 so their capacitance and leakage are not known to the flow or to sign-off,
 and sign-off's power counts nothing for them. We have not worked out their
 capacitance from the kit's netlists, nor the droop that it saves. Their area

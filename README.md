@@ -11,62 +11,43 @@ topology table. The block is one flat ASAP7 level, `mstg`, with nine SRAMs.
 
 ![mstg after routing](runs/mstg_layout.png)
 
-This is **release 1.1** of the block, its first power and area recovery:
-the commit whose message begins "Release 1.1", which adds the release run's
-verdict to the record of run `signoff_07_recovery`. The block is **signed off**: one `make signoff` from a
-clean checkout gave SIGNOFF PASS in both modes at SS, TT and FF with the lock
-compared and every project check passing (run
-`runs/signoff_07_recovery.rst`, layout of commit 7f42b14 judged at commit
-851724a, which adds only README lines). `signoff/pending` is empty. The
-hand-off views of that layout are built by `make handoff` and read back by
-`make handoff-check` (15 of 15 views pass), and the release run
-(`signoff run signoff/mstg.toml --release`) gave SIGNOFF PASS with 29 checks
-passed, the recorded figures among them (18 of 18)
-(`runs/signoff_07_recovery.rst`).
+This is the **release 1.2 candidate** of the block, ready for metal-only
+fixes; release 1.2 is the commit whose message begins "Release 1.2", which
+adds the release run's verdict to the record of run `signoff_08_spares`, and
+until it lands release 1.1 (below) is the released block. The layout is
+**signed off**: one `make signoff SIGNOFF_FLAGS=--record` from an empty build folder
+in a clean checkout of commit ff83c08 gave SIGNOFF PASS in both modes at SS,
+TT and FF with the lock compared and every project check passing
+(`runs/signoff_08_spares.rst`). A second build of ff83c08 from another empty
+folder gave the same layout (`make compare-layout`: every database
+byte-identical, the GDS equal by XOR). `signoff/pending` is empty. The
+hand-off views of that layout, the spare list among them, are built by
+`make handoff` and read back by `make handoff-check` (16 of 16 views pass),
+and the release run (`signoff run signoff/mstg.toml --release`) is running.
 
-Since release 1.1 the flow has changed for metal-only fixes, and the head of
-`main` is not yet signed off (release 1.2 in progress):
+Release 1.1 (commit cc6905e, run `runs/signoff_07_recovery.rst`) added the
+SRAM clock gates (63.5 to 41.3 mW); its layout also comes back exactly from a
+build of cc6905e in an empty folder. Release 1.0 (commit 52c6c65, run
+`runs/signoff_06_release.rst`) was the first signed-off layout.
 
-- spare cells in the base layers, 52 groups of 19 beside the logic of every
-  unit, with the spare flops on their units' clocks and off the chains
-  (*Bingley-MSTG specification*, *Spare cells*), and their list as a hand-off
-  view (`spares.csv`, read back by `make handoff-check`);
-- decap cells beside the clock drivers and the PHY row, placed before detailed
-  routing (*Decoupling*);
-- a pin buffer beside each SRAM clock pin, and SRAM branches padded by the ECO
-  with routed parasitics (review rows R8.2 and R9.1);
-- the ECO's SRAM padding traced through the tree's repeaters (R8.1), the
-  worst-path report `make worst-paths` (R8.4), and `make compare-layout`
-  for two builds of one commit (R8.3).
+What changed for release 1.2:
 
-A first layout of the changed flow (commit 5d81c27's flow with 48 groups of
-17) passed every sign-off check but `rtl`, whose register match the spare
-flops' unconnected QN pins broke; the flops' QN now drive nets of their own
-(commit 14af6d7). Release 1.1's layout, built again from an empty folder at
-commit cc6905e, compares equal to the released one (`make compare-layout`:
-every stage database byte-identical). The figures below are still release
-1.1's.
-
-Release 1.0 (commit 52c6c65, run `runs/signoff_06_release.rst`) was the first
-signed-off layout, at 63.5 mW, with ungated SRAM clocks and 990 hold buffers
-in the ECO.
-
-What changed for release 1.1:
-
-- a clock gate in front of each of the 13 SRAM clock pins, enabled by the
-  SRAM's own access flop (*Bingley-MSTG specification*, *SRAM clock gates*),
-  reviewed before the RTL (rows R7.1 to R7.12 of *Bingley-MSTG design
-  review*);
-- SRAM gates beside their region's root with a leaf buffer, and the SRAM
-  clock pins placed as early as 65 ps of derated skew below their region's
-  latest register allows, in the tree stage and again in the ECO;
-- the clock tree mended to a 45 ps aim under a 50 ps clock-path limit in the
-  constraints of both modes, and the project's slew report of every
-  clock-tree pin (`make clock-slew`);
-- the trunk report's table of the SRAM gates; timing models with early and
-  late arcs at the PHY ports; five lclk, one hclk and two auxclk scan chains
-  (longest 1,566 flops, from 2,454);
-- the review of release 1.0 (rows R6.1 to R6.6).
+- spare cells in the base layers: 52 groups of 19 (inverters, a buffer,
+  NAND2, NOR2, NAND3, NOR3, AOI21, OAI21, AOI22, OAI22, XOR2, XNOR2, AO22, a
+  tie-high cell and two scan flops) beside the logic of every unit, 988
+  spares in all, inputs tied low, the flops on their units' clocks and off the
+  chains (*Bingley-MSTG specification*, *Spare cells*), reviewed before the
+  flow (rows R9.1 to R9.10 of *Bingley-MSTG design review*);
+- the spare list as a hand-off view (`spares.csv`), read back against the
+  final database, and the integration notes' *Metal-only fixes*
+  (`runs/mstg_spares.png` shows the groups over the floorplan);
+- decap cells beside every clock driver and PHY register, placed before
+  detailed routing (*Decoupling*);
+- a pin buffer beside each SRAM clock pin, the SRAM branches padded by the
+  ECO with routed parasitics and traced through the tree's repeaters (R8.1,
+  R8.2);
+- `make worst-paths` in `make signoff` (R8.4), and `make compare-layout` for
+  two builds of one commit (R8.3).
 
 ## RTL freeze and outline
 
@@ -90,35 +71,37 @@ area (29,091 µm²) as a goal.
 
 ## Targets and results
 
-Every figure is from run `signoff_07_recovery` (`runs/`): the layout of
-commit 7f42b14 built at six threads, judged with `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout, which ran sign-off with the
-lock compared and then the project's own checks on the same layout.
+Every figure is from run `signoff_08_spares` (`runs/`): the layout of commit
+ff83c08 built at six threads from an empty build folder by `make signoff
+SIGNOFF_FLAGS=--record` in a clean checkout, which ran sign-off with the lock
+compared and then the project's own checks on the same layout. Release 1.1's
+figures (run `signoff_07_recovery`) are given for comparison.
 
-| Target | Specification | Measured |
+| Target | Specification | Measured (release 1.1) |
 |---|---|---|
 | Sign-off, both modes, SS and FF | SIGNOFF PASS | PASS, 28 checks passed, lock compared, nothing pending |
-| Setup slack, func | at least 0 | +22.6 ps at SS, +120.7 ps at FF (release 1.0: +15.9 ps) |
-| Hold slack, func and shift | at least 0 | +8.0 ps (func) and +4.3 ps (shift) at FF, +25.0 ps at SS |
-| SRAM input hold at FF | at least 10 ps (own check) | 14.4 ps or more by the flow's extraction (`make sram-hold`), with 1,075 buffers in front of SRAM inputs against 1,667 in release 1.0 |
-| PHY outputs, 536 ps from the lclk pin | met | setup +26.2 ps at SS, hold +20.7 ps at FF (PHY-interface table) |
-| lclk insertion | at most 350 ps | latest gated sink 315.5 ps (derated, SS) |
-| PHY port registers | 60 to 140 ps | 64.4 to 94.1 ps (derated, SS) |
-| Skew under each regional gate | at most 80 ps | 42.1 to 70.2 ps, SRAM clock pins included |
-| SRAM gate enables | setup and hold met, SS and FF, both modes | setup 379.8 ps or more, hold 119.3 ps or more (13 gates, four sessions) |
-| Clock slew | 50 ps clock-path limit at SS and FF (own check); at most 54 ps at TT in sign-off's clock check | worst 46.8 ps at SS and 42.4 ps at FF over 14,778 clock-tree pins, both modes (`make clock-slew`); 30.4 ps at TT in sign-off (release 1.0: 59.6 ps) |
-| Gated share of lclk flops | at least 70% | 77.5% |
-| SLVT share of instances | at most 28% | 3.0% |
-| Static IR drop | at most 3% a rail | 0.81% (estimate, SRAM power from the stated figures) |
+| Setup slack, func | at least 0 | +23.6 ps at SS, +118.4 ps at FF (+22.6, +120.7) |
+| Hold slack, func and shift | at least 0 | +8.3 ps (func) and +8.4 ps (shift) at FF, +25.6 ps at SS (+8.0, +4.3) |
+| SRAM input hold at FF | at least 10 ps (own check) | 12.4 ps or more (`make sram-hold`), with 1,366 buffers in front of SRAM inputs (1,075) |
+| PHY outputs, 536 ps from the lclk pin | met | setup +25.9 ps at SS, hold +17.0 ps at FF (+26.2, +20.7) |
+| lclk insertion | at most 350 ps | latest gated sink 321.0 ps (derated, SS) (315.5) |
+| PHY port registers | 60 to 140 ps | 65.6 to 97.0 ps (derated, SS), spare flops included (64.4 to 94.1) |
+| Skew under each regional gate | at most 80 ps | 46.3 to 68.9 ps, SRAM clock pins and spare flops included (42.1 to 70.2) |
+| SRAM gate enables | setup and hold met, SS and FF, both modes | setup 376.8 ps or more, hold 122.3 ps or more (13 gates, four sessions) |
+| Clock slew | 50 ps clock-path limit at SS and FF (own check); at most 54 ps at TT in sign-off's clock check | worst 47.1 ps at SS and 44.5 ps at FF over 14,910 clock-tree pins, both modes (`make clock-slew`); 29.6 ps at TT in sign-off (30.4) |
+| Gated share of lclk flops | at least 70% | 77.5% (77.5%) |
+| SLVT share of instances | at most 28% | 3.0% (3.0%) |
+| Static IR drop | at most 3% a rail | 0.82% (estimate, SRAM power from the stated figures) (0.81%) |
 | DRC, routing, LVS | no class of error beyond a stock block's | pass (0 judged markers, 0 router markers, no open or short) |
 | Die area (goal) | at most 29,091 µm² | 29,091 µm² |
-| Scan | 8 chains, none mixing clocks | 8 chains shift through (longest 1,566 flops); PHY outputs at 0 on all 2,078 shift edges |
+| Scan | 8 chains, none mixing clocks | 8 chains shift through (longest 1,566 flops), 104 spare flops off the chains; PHY outputs at 0 on all 2,078 shift edges |
 | Four-state check | no control output unknown after reset | pass |
 | Link rate (`bench_link_gbps`) | at least 77.5 Gb/s | 77.576 Gb/s |
 | Testbench | every run passes, RTL and netlists | 12 of 12 runs (17 of 17 bench items); gate simulations 24 of 24 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 20 of 20 |
 | Coverage | 90% of lines and of branches | 100% and 100% |
-| Power, workload at SS | at most 53 mW (aim 50) | 41.3 mW (release 1.0: 63.5 mW) |
+| Spare cells | about 1% to 2% of the standard cells | 988 spares in 52 groups (1.6% of the placed cells, 1.5% of the final 67,666), 156 tie cells |
+| Power, workload at SS | at most 53 mW (aim 50) | 41.42 mW (41.27) |
 
 The SRAMs have typical-only Liberty, timed with a 10% derate, so every figure
 that involves them is an estimate.
@@ -127,22 +110,22 @@ that involves them is an estimate.
 
 Sign-off's power at the workload at SS, by its own figures:
 
-| Figure (mW) | Release 1.0 | Release 1.1 | Change |
+| Figure (mW) | Release 1.0 | Release 1.1 | Release 1.2 |
 |---|---|---|---|
-| `power_mw` | 63.50 | 41.27 | -22.23 |
-| `macro_power_mw` (Liberty + the stated 15.0) | 45.06 (30.1 + 15.0) | 22.74 (7.7 + 15.0) | -22.32 |
-| `clock_power_mw` | 8.05 | 8.18 | +0.14 |
-| `sequential_power_mw` | 7.63 | 7.63 | 0.00 |
-| `combinational_power_mw` | 2.77 | 2.72 | -0.05 |
-| `leakage_power_mw` | 2.31 | 2.33 | +0.02 |
+| `power_mw` | 63.50 | 41.27 | 41.42 |
+| `macro_power_mw` (Liberty + the stated 15.0) | 45.06 (30.1 + 15.0) | 22.74 (7.7 + 15.0) | 22.74 (7.7 + 15.0) |
+| `clock_power_mw` | 8.05 | 8.18 | 8.26 |
+| `sequential_power_mw` | 7.63 | 7.63 | 7.70 |
+| `combinational_power_mw` | 2.77 | 2.72 | 2.73 |
+| `leakage_power_mw` | 2.31 | 2.33 | 2.34 |
 
 By instance (`power/instances.tsv`, compared by `scripts/power_compare.py`),
-the SRAM gates took the queue SRAMs from 20.97 to 3.98 mW, the tile SRAMs
-from 7.91 to 3.55 mW and the SDP SRAM from 1.18 to 0.20 mW: -22.3 mW, all of
-the saving. The clock network gained 36 buffers and 13 gates (+0.14 mW, the
-repeaters and larger drivers of the slew repair against the smaller SRAM pad
-buffers), and the hold buffers of the ECO and of the tree stage's repair fell
-from 4,199 to 3,000 cells (-0.04 mW).
+the spares and their tie cells take 0.08 mW, almost all of it the spare
+flops' clock pins, and the clock buffers 0.07 mW more (the SRAM pin buffers
+and the spare flops' load). The decap cells count nothing, as the kit gives
+them no Liberty view. Release 1.1's saving was the SRAM clock gates':
+the queue SRAMs went from 20.97 to 3.98 mW, the tile SRAMs from 7.91 to
+3.55 mW and the SDP SRAM from 1.18 to 0.20 mW.
 
 The SRAMs' Liberty charges 1.345 pJ at every edge of a clock pin whatever
 the SRAM does, and has no lower figure for a deselected SRAM, so the saving at
@@ -177,16 +160,21 @@ Other targets:
 | `make synth`, `make floorplan`, `make place`, `make report` | the flow through placement and its timing report |
 | `make stitch cts shift-hold route` | scan chains, clock trees, shift-mode hold repair on estimates, routing |
 | `make eco-shift eco final` | the ECO rounds on the routed database (shift-mode hold, then slew, setup and hold with the functional constraints, then a shift-mode report that stops the flow on a hold miss) and the final views with GDS |
-| `make signoff` | everything above from a clean checkout, then `signoff run signoff/mstg.toml` and the project's own checks (trunk report, clock slew, shares, SRAM hold, scan shift, four-state check); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make own-cases`, `make eco-report-case` | each own check on its planted failing case, and the shift-mode report on a 1 ns limit |
-| `make handoff` | the hand-off views of the final database (see *Bingley-MSTG integration notes*) |
-| `make handoff-check`, `make handoff-check-cases` | each view read back in the tool that uses it, and the read-back on ten planted faults |
+| `make spares` | the spare cells after placement (`5_spares.odb`) |
+| `make signoff` | everything above from a clean checkout, then `signoff run signoff/mstg.toml` and the project's own checks (trunk report, clock slew, shares, SRAM hold, scan shift, worst paths, four-state check); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make own-cases`, `make eco-report-case`, `make eco-branch-case` | each own check on its planted failing case, the shift-mode report on a 1 ns limit, and the ECO's SRAM branch tracing on a planted repeater and a cut branch |
+| `make compare-layout OTHER=DIR`, `make compare-layout-case` | this build's layout against another build's (GDS by XOR, databases, netlist, first differing stage), and the comparison on a planted moved cell |
+| `make handoff` | the hand-off views of the final database, the spare list among them (see *Bingley-MSTG integration notes*) |
+| `make handoff-check`, `make handoff-check-cases` | each view read back in the tool that uses it, and the read-back on its planted faults |
+| `make spare-picture` | the spare groups over the floorplan, as a PNG |
 | `make handoff-record RUN=NAME` | the PHY-interface table, the trunk report and the read-back record copied into `runs/` |
 
 Stages run with six threads by default (`FLOW_THREADS`, `ROUTE_THREADS`), and
 the figures above come from that count. A run at another count is another
-run. A full `make signoff` takes about two hours on this machine (flow
-80 minutes, sign-off 25, own checks 10).
+run. Two builds of one commit at six threads give byte-identical databases.
+A full `make signoff` takes about two hours on this machine (flow 75 minutes,
+sign-off 30 to 40, own checks 15), and a build needs about 14 GB of memory
+at its ECO stage.
 
 ## Layout of the repository
 
@@ -204,19 +192,24 @@ run. A full `make signoff` takes about two hours on this machine (flow
 
 Nothing is open at sign-off. These are the known weaknesses and limits of what was checked:
 
+- The SRAM clock lead is short of the plan (review rows R8.2 and R9.1): two of
+  the nine gated SRAMs lead their region's earliest register by 27 ps or
+  more. The skew rule under each gate bounds the lead, and the ECO's pad
+  steps of about 17 ps overshoot. The SRAM inputs have 1,366 buffers in front
+  of them, against 1,075 in release 1.1, although the block's hold buffers
+  stayed at about 3,000 cells.
+- No metal-only fix has been made on this layout, so the steps of the
+  integration notes and sign-off's `[frozen]` judgement of a fix are
+  untried, and no fix has been mapped onto the spare groups with its timing.
+- The decap cells' capacitance is not known (the kit gives no Liberty view),
+  and nothing measures the droop they save.
 - Three mutants survive (27 of 30 caught). `~wlive` stuck at 0 in the
   ingress FIFO's full flag acts only in cycles where reset already holds the
   flag at 1, and stream 1's queue write enable stuck at 1 at the SRAM's
   `wen_in` writes only the entry at `q_wptr`, which is not readable yet. The
-  third, new with the SRAM gates, holds a queue write gate's SE at 1: the
-  SRAM is then clocked at every edge of its region, which changes power and
-  no output, so no functional test can see it (review row R7.9).
-- The SRAM clock lead is smaller than planned for the tile SRAMs, which
-  stand 70 to 150 µm from the gates beside the tap, so most SRAM-input hold
-  at FF still comes from delay buffers (see the run record).
-- The ECO's SRAM clock padding skips, without a log line, a branch whose gate
-  hangs below one of the tree stage's repeaters; in this layout that was
-  stream 0's two gated SRAMs, both later than their targets.
+  third holds a queue write gate's SE at 1: the SRAM is then clocked at every
+  edge of its region, which changes power and no output, so no functional
+  test can see it (review row R7.9).
 - Only OpenSTA has read the timing models' early arcs, which carry the
   condition `!scan_en`, and the host, AUX and scan ports keep one late arc
   without derates (see *Bingley-MSTG integration notes*).
