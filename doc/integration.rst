@@ -8,9 +8,10 @@ chains, and nine SRAM macros. What the block does at its ports is given in
 *Bingley-MSTG interface*, and its structure in *Bingley-MSTG specification*.
 These notes cover what the chip needs to place, connect, time and verify it.
 
-Figures of the released layout (release 1.1) come from the run
-``signoff_07_recovery`` and from ``make handoff`` and ``make handoff-check`` on
-that layout, unless a figure names release 1.0 (run ``signoff_06_release``).
+Figures of the released layout (release 1.2) come from the run
+``signoff_08_spares`` and from ``make handoff`` and ``make handoff-check`` on
+that layout, unless a figure names an earlier release (runs
+``signoff_07_recovery`` and ``signoff_06_release``).
 
 Hand-off views
 --------------
@@ -305,12 +306,12 @@ the constraints (a ``BUFx4_ASAP7_75t_L``, as sign-off models the port), so the
 figures contain that cell's few ps; the chip's own driver takes its place.
 
 =====================================  ======================================================
-Figure                                 Release 1.1 value
+Figure                                 Release 1.2 value
 =====================================  ======================================================
-PHY row clock arrival, SS              64.4 to 94.1 ps (71 registers)
-PHY row clock arrival, FF              42.2 to 64.8 ps
-least PHY setup slack, SS and FF       +26.2 ps (``phy_tx_data[60]``), +120.7 ps (``phy_lane_en[0]``)
-least PHY hold slack, SS and FF        +78.3 ps, +20.7 ps (both ``phy_blk_start``)
+PHY row clock arrival, SS              65.6 to 97.0 ps (71 registers)
+PHY row clock arrival, FF              42.9 to 66.9 ps
+least PHY setup slack, SS and FF       +25.9 ps (``phy_tx_data[60]``), +118.4 ps (``phy_lane_en[0]``)
+least PHY hold slack, SS and FF        +73.7 ps, +17.0 ps (both ``phy_blk_start``)
 =====================================  ======================================================
 
 The specification places the PHY row 60 to 140 ps after the pin at SS. The
@@ -369,13 +370,13 @@ at SS, where the specification sets them; FF figures are reported without a
 verdict, and an enable that misses fails in any session.
 
 ==============================================  ================================================
-Figure                                          Release 1.1 value
+Figure                                          Release 1.2 value
 ==============================================  ================================================
-latest lclk insertion, SS                       315.5 ps (gated sink, derated)
-skew under the regional gates, SS               42.1 to 70.2 ps, SRAM clock pins included
-least regional gate enable setup and hold       +41.2 ps setup (SS), +102.8 ps hold (FF)
-least SRAM gate enable setup and hold           +379.8 ps setup (SS), +119.3 ps hold (FF)
-SRAM clock pins, SS, late                       160.2 to 299.3 ps
+latest lclk insertion, SS                       321.0 ps (gated sink, derated)
+skew under the regional gates, SS               46.3 to 68.9 ps, SRAM clock pins included
+least regional gate enable setup and hold       +48.8 ps setup (SS), +96.6 ps hold (FF)
+least SRAM gate enable setup and hold           +376.8 ps setup (SS), +122.3 ps hold (FF)
+SRAM clock pins, SS, late                       151.9 to 282.7 ps
 ==============================================  ================================================
 
 Scan
@@ -387,7 +388,7 @@ and the scan flops form eight chains. Chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``, and a chain never mixes clocks. ``mstg.scan_chains.txt``
 holds the order. The chains are balanced within each clock, with five on lclk
 and two on auxclk, so that the longest is as short as eight chains of single
-clocks allow. The lengths below are those of the release 1.1 layout, whose
+clocks allow. The lengths below are those of the release 1.2 layout, whose
 chain list comes with the hand-off. The spare flops (see *Metal-only fixes*)
 are scan flops too, but they stay off the chains, and the chain list gives
 their count.
