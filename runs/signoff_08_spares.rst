@@ -1,5 +1,5 @@
-Release 1.2: spare cells, decap cells and a layout from one commit
-==================================================================
+Release 1.2 candidate: spare cells, decap cells and a layout from one commit
+============================================================================
 
 This layout is the first with spare cells in its base layers and decap cells beside its clock trees. It was
 built by one ``make signoff SIGNOFF_FLAGS=--record`` at six threads from an empty build folder, in a clean
@@ -183,6 +183,23 @@ power                                   41.27 mW                        41.42 mW
 
 Of the 0.15 mW, the spares take 0.08 mW and the clock buffers 0.07 mW (the pin buffers and the spare
 flops' load). The decap cells count nothing.
+
+Release run
+-----------
+
+Sign-off's release run (``signoff run signoff/mstg.toml --release``) from a clean checkout of commit
+11a52f6, which holds this run's ``runs/signoff.csv``, on the same build did not pass::
+
+  SIGNOFF FAIL mstg (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults
+  fail outputs: 1 of 147 outputs differ from the RTL: host_tready
+  fail registers: 1292 of 11633 registers' next states differ from the RTL: u_ingress_fifo.u_rgray_sync.meta, ...
+  record 18 of 18 items passed
+
+That is the signature of the first spare layout's ``rtl`` failure, which we had put down to the spare
+flops' unconnected QN. Here the flops' QN have nets, the database is byte-identical to the one whose
+``rtl`` passed in the record run (7 of 7, 36,173 compare points, one resting on random cycles), and every
+other check passed, so the ``rtl`` outcome differs between runs on one layout with spare flops. Both
+failing runs shared the machine with other heavy runs. The cause is not yet known, and the item is open.
 
 Hand-off
 --------

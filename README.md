@@ -23,7 +23,15 @@ folder gave the same layout (`make compare-layout`: every database
 byte-identical, the GDS equal by XOR). `signoff/pending` is empty. The
 hand-off views of that layout, the spare list among them, are built by
 `make handoff` and read back by `make handoff-check` (16 of 16 views pass),
-and the release run (`signoff run signoff/mstg.toml --release`) is running.
+and sign-off's own release run (`signoff run signoff/mstg.toml --release`,
+from a clean checkout of 11a52f6 on the same build) **failed** on one check,
+`rtl`: 1,292 registers and `host_tready` reported as differing from the
+RTL, the signature that the first layout with spares had. The record run's
+`rtl` passed on the same, byte-identical database (7 of 7), as did four
+`rtl`-only trials on copies of the first spare layout, so the check's outcome
+differs between runs on one layout with spare flops in it. Until that is
+understood and a release run passes, release 1.1 stays the released block
+and release 1.2 is not named.
 
 Release 1.1 (commit cc6905e, run `runs/signoff_07_recovery.rst`) added the
 SRAM clock gates (63.5 to 41.3 mW); its layout also comes back exactly from a
@@ -190,7 +198,12 @@ at its ECO stage.
 
 ## Open items
 
-Nothing is open at sign-off. These are the known weaknesses and limits of what was checked:
+- The release run of the release 1.2 candidate failed sign-off's `rtl` check
+  (1,292 registers, `host_tready`), while the record run's `rtl` on the same
+  database passed; see above and `runs/signoff_08_spares.rst`. Release 1.2
+  is not named until a release run passes.
+
+These are the known weaknesses and limits of what was checked:
 
 - The SRAM clock lead is short of the plan (review rows R8.2 and R9.1): two of
   the nine gated SRAMs lead their region's earliest register by 27 ps or
