@@ -12,10 +12,9 @@ topology table. The block is one flat ASAP7 level, `mstg`, with nine SRAMs.
 ![mstg after routing](runs/mstg_layout.png)
 
 This is the **release 1.2 candidate** of the block, ready for metal-only
-fixes; release 1.2 is the commit whose message begins "Release 1.2", which
-adds the release run's verdict to the record of run `signoff_08_spares`, and
-until it lands release 1.1 (below) is the released block. The layout is
-**signed off**: one `make signoff SIGNOFF_FLAGS=--record` from an empty build folder
+fixes, and not yet released: release 1.1 (below) is the released block. The
+candidate's record run gave SIGNOFF PASS, and its release run did not (see
+below). One `make signoff SIGNOFF_FLAGS=--record` from an empty build folder
 in a clean checkout of commit ff83c08 gave SIGNOFF PASS in both modes at SS,
 TT and FF with the lock compared and every project check passing
 (`runs/signoff_08_spares.rst`). A second build of ff83c08 from another empty
