@@ -986,11 +986,11 @@ their OAI twins) exist only in the xp sizes that the flow bars, so
 three ``TIELOx1`` cells, which tie the inputs of seven, seven and five spares
 low. The gates' outputs are left unconnected, and each spare flop's QN has a
 net of its own without a load, so a fix cuts a spare's inputs off its tie net
-and connects the spare in metal. The flops need that net because sign-off's
-comparison with the RTL names a register after its output net. On the first
-layout with spares, whose spare flops had QN unconnected, that comparison
-matched 1,292 registers wrongly and failed, and with a net on each QN it
-passed (a trial of sign-off's ``rtl`` check on the same layout). The cells take the threshold flavour that
+and connects the spare in metal. The QN nets were added after sign-off's
+``rtl`` check failed on the first layout with spares, but the same failure
+came back once on the release 1.2 layout, which has them, and the check
+passed on that layout in two other runs (run ``signoff_08_spares``). The nets
+cost nothing, so they stay, though they are not shown to be needed. The cells take the threshold flavour that
 most cells of their part of the unit have, which is LVT throughout in this
 build.
 

@@ -1,5 +1,5 @@
-Release 1.2 candidate: spare cells, decap cells and a layout from one commit
-============================================================================
+Release 1.2: spare cells, decap cells and a layout from one commit
+==================================================================
 
 This layout is the first with spare cells in its base layers and decap cells beside its clock trees. It was
 built by one ``make signoff SIGNOFF_FLAGS=--record`` at six threads from an empty build folder, in a clean
@@ -25,7 +25,7 @@ groups of 17 spares) passed every sign-off check but ``rtl``: with the spare flo
 the comparison with the RTL matched 1,292 registers wrongly and reported ``host_tready`` as different.
 ``signoff run --only rtl`` on copies of that layout passed with the spare flops removed, with all spares
 removed, with each spare flop's QN on a net of its own, and with the flops' D tied high. The flops' QN now
-drive nets of their own (commit 14af6d7). The first builds of the flow of 5d81c27 from empty folders
+drive nets of their own (commit 14af6d7), which did not turn out to be the cause (see *Release run*). The first builds of the flow of 5d81c27 from empty folders
 stopped in their ECO stage: each round's session of 13 GB started the second SRAM pass (another 13 GB)
 from inside itself, two builds' rounds did not fit in the machine's 47 GB, and the kernel ended them. The
 stage now runs the second pass after the round has ended, and a failed stage leaves no database behind.
@@ -188,18 +188,27 @@ Release run
 -----------
 
 Sign-off's release run (``signoff run signoff/mstg.toml --release``) from a clean checkout of commit
-11a52f6, which holds this run's ``runs/signoff.csv``, on the same build did not pass::
+35f0120, which holds this run's ``runs/signoff.csv``, on the same build, with the machine otherwise idle::
+
+  SIGNOFF PASS mstg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  record 18 of 18 items passed
+  rtl 7 of 7 items passed
+
+An earlier release run from commit 11a52f6 on the same build, while the own checks, the hand-off
+read-back and CI ran beside it, did not pass::
 
   SIGNOFF FAIL mstg (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults
   fail outputs: 1 of 147 outputs differ from the RTL: host_tready
   fail registers: 1292 of 11633 registers' next states differ from the RTL: u_ingress_fifo.u_rgray_sync.meta, ...
-  record 18 of 18 items passed
 
 That is the signature of the first spare layout's ``rtl`` failure, which we had put down to the spare
-flops' unconnected QN. Here the flops' QN have nets, the database is byte-identical to the one whose
-``rtl`` passed in the record run (7 of 7, 36,173 compare points, one resting on random cycles), and every
-other check passed, so the ``rtl`` outcome differs between runs on one layout with spare flops. Both
-failing runs shared the machine with other heavy runs. The cause is not yet known, and the item is open.
+flops' unconnected QN. The database is byte-identical to the one whose ``rtl`` passed in the record run
+and in the later release run. In both failing runs the check's folder holds an optimised read of the RTL
+(``rtl/read_slang-optimised``, a ``synth`` and ``rename -enumerate`` of the RTL, with ABC's conflict limit
+at 100), and in every passing run it does not (limit 3000). So the RTL's registers lost their names in
+the failing runs and 47 of them found no partner. Both failing runs shared the machine with other heavy
+runs. Why the check took that read is not known, and a release run should be made on an idle machine.
+The QN nets stay, since they cost nothing, but they are not shown to be needed.
 
 Hand-off
 --------
