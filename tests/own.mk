@@ -113,7 +113,7 @@ scan-phy-case: | $(FLOW_LIBS)
 
 # Worst paths: the five worst setup endpoints at SS and hold endpoints at FF in each mode, on sign-off's
 # parasitics of the corner and its views of the sequential libraries
-# Each session times one corner in one mode, as sign-off does, because sign-off's constraint helper lets
+# Each session times one corner in one mode, as sign-off does, because sign-off's constraint procedures let
 # a session set a port's reference-pin input delay only once.
 WORST_PATHS_SESSIONS := ss_func ss_shift ff_func ff_shift
 
