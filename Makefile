@@ -11,6 +11,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/handoff.mk
 include flow/compare.mk
+include flow/base.mk
 include tests/tests.mk
 -include tests/own.mk
 include tests/slew.mk

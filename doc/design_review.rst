@@ -841,3 +841,86 @@ ECO round.
      - minor
      - Corrected.
      - the specification
+
+Review of release 1.2
+---------------------
+
+Release 1.2 (run ``signoff_08_spares``) was reviewed by reading its commit,
+run record, README and layout picture. No flow was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R10.1
+     - The release run at 11a52f6, on a byte-identical build beside other
+       heavy runs, failed ``rtl`` (1,292 registers and ``host_tready``)
+       after the check took its optimised read of the RTL, while the runs
+       on an idle machine passed. The README asked for release runs on an
+       idle machine.
+     - serious
+     - The check's folder of that run shows the cause. Its first read of
+       the RTL ended at 17:26:15, no comparison of it was left in the
+       folder, and the optimised read began at 18:06:26, 40 minutes and 11
+       seconds later. The passing run of the same build had compared that
+       read in 32 minutes. We read this as the first comparison running
+       into a time-out of 40 minutes, after which the check fell back to
+       the optimised read. ``signoff/mstg.toml`` now sets ``patience = 3``.
+       The optimised read's false difference was not seen again, so no
+       'tool:' row was needed.
+     - ``signoff run --only rtl`` on release 1.2's layout beside the base
+       build of this release (its routing stage): PASS in 188 s, 11,682 of
+       11,683 registers proved and the last on random runs, as before;
+       the release run of release 1.3 on a machine under load
+   * - R10.2
+     - The SRAM clock lead missed the plan three times (runs
+       ``cts_03_sram_gates``, ``signoff_07_recovery``,
+       ``signoff_08_spares``). Two of nine gated SRAMs reach 27 ps, and the
+       buffers in front of SRAM inputs rose from 1,075 to 1,366 against the
+       plan's 400 to 600.
+     - moderate
+     - The specification's SRAM clock plan now gives the lead that the skew
+       rule allows with regional spreads of 75 to 90 ps (below), keeps the
+       miss, and names what the next base tries. The base layers of release
+       1.3 are release 1.2's, so the figures stay.
+     - *SRAM clock gates* in the specification; README; not yet run on a
+       new base
+   * - R10.3
+     - The README's table of targets headed its measured column "Measured
+       (release 1.1)" while its figures were release 1.2's, with release
+       1.1's in brackets.
+     - minor
+     - The table gives release 1.3's figures and release 1.2's in a column
+       of their own.
+     - the README
+   * - R10.4
+     - ``runs/mstg_spares.png`` had no legend; its colours were named only
+       in the run record.
+     - minor
+     - ``scripts/spare_picture.py`` draws a legend of the units beside the
+       die, and the fix's picture has one too.
+     - ``make spare-picture`` of run ``signoff_09_nak``
+   * - R10.5
+     - Synthesis numbers registers as well as gates. The worst setup path of
+       run ``signoff_08_spares`` ends at ``_114619_/D`` in ``u_cfg``, so the
+       netlist that integration receives, and a metal-only fix, cannot find
+       that register by its RTL name.
+     - moderate
+     - Release 1.2's netlist has 10 numbered flops (``_114612_`` to
+       ``_114619_``, ``_114641_`` and ``_114642_``) among its 11,566
+       functional flops (0.09%), and every sideband register kept its name.
+       They are flops that Yosys made after the flow's renaming step. The
+       fix plan's gate model of the RTL shows two of them, as
+       ``$auto$ff.cc`` slices in ``u_cfg``; the other eight were not traced
+       to their RTL registers. The fix plan reaches each of its points from named
+       registers (*Release 1.3 metal-only fix*). The next base renames the
+       mapped flops once more after the last optimisation, as ``signoff
+       help logic`` advises, which release 1.3 does not change since its
+       base layers are release 1.2's.
+     - the fix plan's query table and the fix stage's log of run
+       ``signoff_09_nak``; the next base, not yet run

@@ -406,31 +406,58 @@ and excluding the CRC4 nibble. The body is ``body_length`` bytes, the last of
 which is the CRC8 of the others, with x^8 + x^7 + x^6 + x^4 + x^2 + 1, an
 initial value of 0 and bits most significant first.
 
-A message is taken as a request when its header CRC4 and body CRC8 are right,
-its byte count is the header's length plus ``body_length``, it has ``LCT`` = 1,
+A message is well formed when its header CRC4 and body CRC8 are right, its
+byte count is the header's length plus ``body_length``, it has ``LCT`` = 1,
 ``broadcast`` = 0, ``path`` = 0, ``SOMT`` = 1 and ``EOMT`` = 1, and it is at
-most 64 bytes. A CRC4 error counts in ``SB_COUNT0[7:0]`` and a CRC8 error (with
-a good CRC4) in ``SB_COUNT0[15:8]``; any other failed message, a message that
-arrives while a reply is pending or being sent, and an unknown request
-counts as dropped. None of them is answered. Each failed message counts once,
-judged at its last byte in this order: a CRC4 error, then a CRC8 error, then
-dropped. A message that ends before its CRC4 byte, or whose ``body_length``
-is 0 or longer than the bytes that follow the header, is dropped; one with
-more bytes than the header states and a wrong byte where the CRC8 should be
-counts as a CRC8 error. Bit 5 of the last header byte and ``LCR`` are not
-checked.
+most 64 bytes. Its first body byte is the request. A CRC4 error counts in
+``SB_COUNT0[7:0]`` and a CRC8 error (with a good CRC4) in ``SB_COUNT0[15:8]``.
+Each failed message counts once, judged at its last byte in this order: a CRC4
+error, then a CRC8 error, then dropped. A message that ends before its CRC4
+byte, or whose ``body_length`` is 0 or longer than the bytes that follow the
+header, is dropped; one with more bytes than the header states and a wrong
+byte where the CRC8 should be counts as a CRC8 error. Bit 5 of the last header
+byte and ``LCR`` are not checked.
 
-The known requests are body byte 8'h01 with ``body_length`` 2 and body byte
-8'h10 with ``body_length`` 3; the low nibble of the port byte is ignored.
-``SB_COUNT1`` counts requests when they are taken, and
-``SB_COUNT0[31:24]`` counts reply messages sent (one for each
-``aux_tx_last``).
+A well-formed message whose request is 8'h01 (LINK_ADDRESS) or 8'h10
+(ENUM_PATH_RESOURCES) is answered when it ends with no reply pending or being
+sent. LINK_ADDRESS takes ``body_length`` 2 and ENUM_PATH_RESOURCES 3, and the
+low nibble of the port byte is ignored. A request with another
+``body_length`` is refused with the one-message NAK body ``{8'h80 | request,
+GUID[0..15], 04, 00}``, that is ``81`` for LINK_ADDRESS and ``90`` for
+ENUM_PATH_RESOURCES. The bytes between the request and the CRC8 of such a
+message are not read. ``SB_COUNT1`` counts requests, answered or refused,
+when they are taken, and ``SB_COUNT0[31:24]`` counts reply messages sent (one
+for each ``aux_tx_last``). Every other message is dropped unanswered and
+counts in ``SB_COUNT0[23:16]``:
+
+=========================================================== ============================== ====================
+Message                                                     Reply                          Counted in
+=========================================================== ============================== ====================
+request ``01``, ``body_length`` 2                           LINK_ADDRESS reply             ``SB_COUNT1``
+request ``01``, ``body_length`` 3 to 61                     NAK ``81``                     ``SB_COUNT1``
+request ``10``, ``body_length`` 3                           ENUM_PATH_RESOURCES reply,     ``SB_COUNT1``
+                                                            or NAK ``90`` (port absent)
+request ``10``, ``body_length`` 2 or 4 to 61                NAK ``90``                     ``SB_COUNT1``
+any other request                                           none                           ``SB_COUNT0[23:16]``
+``body_length`` 1 (the body is the CRC8 alone, 8'h00)       none                           ``SB_COUNT0[23:16]``
+more than 64 bytes (``body_length`` above 61)               none                           ``SB_COUNT0[23:16]``
+any request while a reply is pending or being sent          none                           ``SB_COUNT0[23:16]``
+header CRC4 wrong                                           none                           ``SB_COUNT0[7:0]``
+body CRC8 wrong, header right                               none                           ``SB_COUNT0[15:8]``
+=========================================================== ============================== ====================
+
+A body of one byte holds no request byte, since that byte is the CRC8, whose
+value over an empty body is 8'h00. Such a message is dropped, and one whose
+only body byte is 8'h01 or 8'h10 counts as a CRC8 error. Releases up to 1.2
+dropped a request of the wrong length unanswered.
 
 =================== ========================= ======================================================================================
 Request             Body                      Reply bodies
 =================== ========================= ======================================================================================
 LINK_ADDRESS        ``01``                    ``{01, GUID[0..15], ports}``, then one message for each present port
 ENUM_PATH_RESOURCES ``10, {port[3:0], 4'h0}`` ``{10, {port, 4'h0}, PBN_full[15:8], PBN_full[7:0], PBN_avail[15:8], PBN_avail[7:0]}``
+wrong length        ``01`` or ``10``, then    ``{8'h80 | request, GUID[0..15], 04, 00}``
+                    any bytes
 =================== ========================= ======================================================================================
 
 Byte 0 of a port record is ``L``, the length of that port's part of the

@@ -132,7 +132,11 @@ Sideband responder
 
 ``u_sideband`` fills a 64-byte message buffer from ``aux_rx_*``, checks the
 header CRC4 and body CRC8, and answers LINK_ADDRESS and ENUM_PATH_RESOURCES
-from the topology table on ``aux_tx_*``. A topology packet reaches it as two
+from the topology table on ``aux_tx_*``. A request of the wrong body length
+is refused with a NAK of one message (from release 1.3), which goes through
+the same path as the NAK for an absent port: the top bit of the request's
+port is set when the request is taken, and the first NAK byte is ``81`` or
+``90`` by request. A topology packet reaches it as two
 or four 64-bit writes, the first and last of which are marked. No reply
 starts between the first and the last write of a packet, and a first write
 waits (``topo_hold``) while a reply is being sent. A reply therefore never
@@ -593,10 +597,37 @@ routed wires.
 With the region windows of release 1.0 (registers 215 to 290 ps early to
 late, run ``signoff_06_release``) the rule puts the SRAM pins at 190 to
 199 ps early, where release 1.0 had them at about 215 ps, behind the earliest
-register of some regions. That gains 27 to 43 ps of SRAM input hold at SS
-and 19 to 30 ps at FF, where hold binds. The SRAM inputs' setup loses the
-same from at least 270 ps, and the SRAMs' read paths into their regions gain
-it. Placement estimates read such a branch some 30 ps later than the routed
+register of some regions. That was planned to gain 27 to 43 ps of SRAM input
+hold at SS and 19 to 30 ps at FF, where hold binds. The layouts did not reach
+it, and the plan is now the lead that the rule allows (below). The SRAM
+inputs' setup loses the lead from at least 270 ps, and the SRAMs' read paths
+into their regions gain it.
+
+The rule itself limits the lead. In releases 1.1 and 1.2 the stream regions'
+registers spread over 75 to 90 ps (derated), so a pin 65 ps below the latest
+register stands 10 to 25 ps behind the earliest one before the common path
+is credited, and the measured leads over the region's earliest register are
+what remains (runs ``cts_03_sram_gates``, ``signoff_07_recovery`` and
+``signoff_08_spares``):
+
+==========================  ==============  ===================  ==========================
+Run                         Gated SRAMs     Lead (ps, SS)        Buffers in front of SRAM inputs
+==========================  ==============  ===================  ==========================
+``signoff_07_recovery``     9              tile 11 to 23        1,075
+``signoff_08_spares``       9              9.6 to 31.5, two of  1,366
+                                           them 27 or more, SDP
+                                           -13.6
+==========================  ==============  ===================  ==========================
+
+We therefore plan a lead of 10 to 30 ps for the tile and queue SRAMs and none
+for the SDP SRAM, and about 1,100 to 1,400 buffers in front of SRAM inputs,
+in place of the 400 to 600 first expected. A larger lead needs either a
+regional tree with less spread (a spine that ends nearer the region's
+centre, so that the latest register comes earlier) or finer pad steps than
+the 17 ps of one ``BUFx2_ASAP7_75t_L`` pad, which overshot the target on
+several branches of release 1.2. The next base tries the finer steps first,
+as they change only the tree and ECO stages. Release 1.3 keeps release 1.2's
+base layers, so its figures are release 1.2's. Placement estimates read such a branch some 30 ps later than the routed
 wires do, while the registers' trees move by 12 to 17 ps (run
 ``signoff_02_rebuilt``), so the ECO stage pads each gated SRAM's branch again
 with the routed parasitics, to the same rule.
@@ -1144,8 +1175,10 @@ with estimated wires, and the ECO stage's delay buffers at 17 ps with the
 routed ones. Release 1.0, whose SRAM pins had no lead, carried 1,667 buffers
 in front of SRAM inputs (587 from the tree stage, 984 from the ECO and 96
 from placement, by the project's SRAM hold report). From its routed paths at
-FF with the lead added, we expect some 400 to 600. The SRAM hold report
-gives the count after each run.
+FF with the planned lead added we first expected some 400 to 600, but the
+lead that the skew rule allows gave 1,075 (release 1.1) and 1,366 (release
+1.2), and the plan is now 1,100 to 1,400 (*SRAM clock gates*). The SRAM hold
+report gives the count after each run.
 
 Queue headroom
 ~~~~~~~~~~~~~~

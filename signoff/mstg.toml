@@ -1,15 +1,27 @@
 # Sign-off of the mstg block
 include = "signoff/mstg.limits.toml"
 design = "design.json"
+# The rtl check's first comparison took 32 minutes beside a flow build, and one that took longer under
+# heavier load ran into its 40-minute time-out and fell back to an optimised read of the RTL, which
+# failed (run signoff_08_spares, release run). Every tool of this large design gets three times its time.
+patience = 3
 
-# The flow's build folder; make passes its own
+# The flow's build folder; make passes its own. The base is release 1.2's layout, rebuilt by make base.
 [vars]
 flow_out = "build/flow"
+base_flow = "build/base/tree/build/flow"
 
 [files]
 synth = "$flow_out/synth/mstg.v"
 odb = "$flow_out/final.odb"
 gds = "$flow_out/final.gds"
+
+# Release 1.3 is a metal-only fix on release 1.2's base layers
+[frozen]
+start = "$base_flow/final.odb"
+keep = ["base_layers", "pins", "outline"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+reason = "Release 1.3 answers a sideband request of the wrong length with a NAK by wiring twelve spare cells of the sideband in metal and vias on release 1.2's base layers, which must stay as they are."
 
 # Modes
 [[mode]]
