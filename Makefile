@@ -12,6 +12,7 @@ include flow/backend.mk
 include flow/handoff.mk
 include flow/compare.mk
 include flow/base.mk
+include flow/fix.mk
 include tests/tests.mk
 -include tests/own.mk
 include tests/slew.mk

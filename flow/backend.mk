@@ -158,9 +158,6 @@ eco-branch-case: $(FLOW_OUT)/7_cts.odb
 	  || { tail -5 $(FLOW_OUT)/logs/eco_branch_case.log; exit 1; }
 	@grep -E "^case:" $(FLOW_OUT)/logs/eco_branch_case.log
 
-$(FLOW_OUT)/final.gds: $(FLOW_OUT)/stamps/final
-	$(call run_backend,final,$(FLOW_THREADS))
-	@grep -E "^final:" $(FLOW_OUT)/logs/final.log
 
 spares: $(FLOW_OUT)/5_spares.odb
 stitch: $(FLOW_OUT)/6_stitch.odb

@@ -14,6 +14,8 @@ BASE_SUMS := flow/base_1_2.sha256
 BASE_RECORD := runs/signoff_08_spares.rst
 # The base build sees only these variables of the calling environment, so that none of this flow's
 # settings reach release 1.2's make.
+# A dry run (make -n) stays dry in the base's make too.
+BASE_DRY_RUN = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),-n)
 BASE_ENV := env -i PATH="$$PATH" HOME="$$HOME" TMPDIR="$${TMPDIR:-/tmp}" $(if $(PYTHON_EXE),PYTHON_EXE="$(PYTHON_EXE)")
 
 $(BASE_TREE)/.commit:
@@ -24,7 +26,7 @@ $(BASE_TREE)/.commit:
 $(BASE_FLOW)/final.gds: $(BASE_TREE)/.commit
 	@mkdir -p $(BASE_TREE)/build
 	@echo "base: building release 1.2 from $(BASE_COMMIT) in $(BASE_TREE)"
-	cd $(BASE_TREE) && $(BASE_ENV) $(MAKE) --no-print-directory final > ../build.log 2>&1 \
+	cd $(BASE_TREE) && $(BASE_ENV) $(MAKE) --no-print-directory $(BASE_DRY_RUN) final > ../build.log 2>&1 \
 	  || { tail -20 $(BASE_DIR)/build.log; exit 1; }
 
 $(BASE_DIR)/base.ok: $(BASE_FLOW)/final.gds $(BASE_SUMS) $(BASE_RECORD) scripts/base_check.py
