@@ -16,8 +16,9 @@ Every view of make handoff is read once and judged:
                         worst setup and hold against sign-off's reports of the same layout
   phy_timing.rst, .csv  every PHY port at both corners, the window and the PHY row's arrival range
   trunk_report.txt      the regions and gate enables at SS and FF in both modes
-  spares.csv            OpenROAD: every spare of the database listed and as listed, its inputs tied, its outputs
-                        unloaded, each flop on its listed clock and region, the plan's count
+  spares.csv            OpenROAD: every spare of the database listed and as listed, its inputs tied and its outputs
+                        unloaded unless the list marks it as wired by a fix (then its inputs on logic and its output
+                        loaded), each flop on its listed clock and region, the plan's count
                         (scripts/handoff_spares_check.tcl)
 
 The summary (summary.txt in --out) has one PASS or FAIL line a view, and record.txt adds what each step

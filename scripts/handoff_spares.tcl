@@ -3,6 +3,18 @@ source [file join [file dirname [info script]] handoff_spares_common.tcl]
 read_db $::env(HANDOFF_DB)
 set block [ord::get_db_block]
 
+# Spares that a metal-only fix wired, from the fix stage's own list
+set used [dict create]
+if {[info exists ::env(HANDOFF_FIX_USED)] && $::env(HANDOFF_FIX_USED) ne ""} {
+  set stream [open $::env(HANDOFF_FIX_USED)]
+  foreach line [split [read $stream] "\n"] {
+    if {$line ne "" && ![string match #* $line]} {
+      dict set used $line $::env(HANDOFF_FIX_NAME)
+    }
+  }
+  close $stream
+}
+
 # One row a spare
 set rows {}
 set flops 0
@@ -33,7 +45,12 @@ foreach inst [$block getInsts] {
     incr flops
   }
   lassign [$inst getLocation] x y
-  lappend rows [list $name $group $cell $master $unit $region [um $x] [um $y] [$inst getOrient] $clock]
+  set fix [expr {[dict exists $used $name] ? [dict get $used $name] : ""}]
+  dict unset used $name
+  lappend rows [list $name $group $cell $master $unit $region [um $x] [um $y] [$inst getOrient] $clock $fix]
+}
+if {[dict size $used]} {
+  error "handoff spares: the fix's list names [join [dict keys $used] {, }], which is no spare of the database"
 }
 if {![llength $rows]} {
   error "handoff spares: no spare cell in $::env(HANDOFF_DB)"
@@ -42,11 +59,12 @@ if {![llength $rows]} {
 set view $::env(HANDOFF_OUT)/spares.csv
 set stream [open $view.partial w]
 puts $stream "# mstg spare cells of [file tail $::env(HANDOFF_DB)], written by scripts/handoff_spares.tcl (make handoff)"
-puts $stream "instance,group,cell,master,unit,region,x_um,y_um,orientation,clock"
+puts $stream "instance,group,cell,master,unit,region,x_um,y_um,orientation,clock,fix"
 foreach row [lsort -index 1 [lsort -index 0 $rows]] {
   puts $stream [join $row ,]
 }
 close $stream
 file rename -force $view.partial $view
 set groups [llength [lsort -unique [lmap row $rows {lindex $row 1}]]]
-puts "handoff spares: [llength $rows] spares in $groups groups, $flops flops, written to $view"
+set wired [llength [lsearch -all -not -exact [lmap row $rows {lindex $row end}] ""]]
+puts "handoff spares: [llength $rows] spares in $groups groups, $flops flops, $wired wired by a fix, written to $view"

@@ -1,7 +1,9 @@
 # Read-back of the spare cell list against the final database
 #
 # Environment: CHECK_DB the final database, CHECK_VIEW the spare list, CHECK_GROUPS the planned number of
-# spare groups. Prints a FAIL line for each miss and the line "spares: PASS|FAIL, ...".
+# spare groups. Prints a FAIL line for each miss and the line "spares: PASS|FAIL, ...". A spare that the
+# list marks as wired by a fix must have every input on logic and its output loaded; every other spare must
+# still be tied and unloaded.
 source [file join [file dirname [info script]] handoff_spares_common.tcl]
 
 set failures {}
@@ -25,7 +27,7 @@ foreach inst [$block getInsts] {
 
 # Rows of the list
 set listed [dict create]
-set columns {instance group cell master unit region x_um y_um orientation clock}
+set columns {instance group cell master unit region x_um y_um orientation clock fix}
 if {![file exists $::env(CHECK_VIEW)]} {
   fail "no spare list $::env(CHECK_VIEW)"
 } else {
@@ -59,9 +61,10 @@ set tied 0
 set unloaded 0
 set clocked 0
 set kept 0
+set wired 0
 set by_group [dict create]
 dict for {name row} $listed {
-  lassign $row group cell master unit region x y orientation clock
+  lassign $row group cell master unit region x y orientation clock fix
   dict lappend by_group $group [cell_kind $cell]
   if {![dict exists $in_database $name]} {
     fail "$name is listed and not in the database"
@@ -130,6 +133,10 @@ dict for {name row} $listed {
       }
       if {![llength $drivers]} {
         fail "input $pin of $name is on [plain [$net getName]], which nothing drives"
+      } elseif {$fix ne ""} {
+        if {[llength [lsearch -all -inline -regexp $drivers {^TIE(LO|HI)x}]]} {
+          fail "input $pin of $name is on the tie net [plain [$net getName]], though the list marks it wired by $fix"
+        }
       } elseif {[llength [lsearch -all -inline -not -regexp $drivers {^TIE(LO|HI)x}]]} {
         fail "input $pin of $name is on [plain [$net getName]], driven by [join [lsort -unique $drivers] {, }]"
       } else {
@@ -138,9 +145,13 @@ dict for {name row} $listed {
       continue
     }
 
-    # Outputs with no load
+    # Outputs with no load, or for a spare of the fix with loads
     if {$net eq "NULL"} {
-      incr unloaded
+      if {$fix ne ""} {
+        fail "output $pin of $name is open, though the list marks it wired by $fix"
+      } else {
+        incr unloaded
+      }
       continue
     }
     set others {}
@@ -152,7 +163,13 @@ dict for {name row} $listed {
     foreach bterm [$net getBTerms] {
       lappend others "port [$bterm getName]"
     }
-    if {[llength $others]} {
+    if {$fix ne ""} {
+      if {[llength $others]} {
+        incr wired
+      } else {
+        fail "output $pin of $name drives nothing, though the list marks it wired by $fix"
+      }
+    } elseif {[llength $others]} {
       set count [llength $others]
       fail "output $pin of $name drives [plain [$net getName]], which has $count other pin[expr {$count > 1 ? "s" : ""}] ([lindex $others 0])"
     } else {
@@ -189,6 +206,6 @@ if {[dict size $by_group] != $::env(CHECK_GROUPS)} {
 }
 
 set state [expr {[llength $failures] ? "FAIL" : "PASS"}]
-puts [format "spares: %s, %d listed and %d in the database (plan %d, %d groups of %d), %d inputs tied, %d outputs unloaded, %d flops on their listed clock and region, %d dont_touch" \
+puts [format "spares: %s, %d listed and %d in the database (plan %d, %d groups of %d), %d wired by a fix as listed, %d inputs tied, %d outputs unloaded, %d flops on their listed clock and region, %d dont_touch" \
   $state [dict size $listed] [dict size $in_database] $planned $::env(CHECK_GROUPS) [llength $group_cells] \
-  $tied $unloaded $clocked $kept]
+  $wired $tied $unloaded $clocked $kept]

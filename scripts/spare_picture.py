@@ -27,7 +27,7 @@ for row in rows[1:]:
     entry = dict(zip(header, row))
     unit = entry["unit"]
     if unit not in layers:
-        layers[unit] = layout.layer(pya.LayerInfo(900 + len(layers), 0, "spares " + unit))
+        layers[unit] = layout.layer(pya.LayerInfo(9900 + len(layers), 0, "spares " + unit))
     x = float(entry["x_um"]) / layout.dbu
     y = float(entry["y_um"]) / layout.dbu
     half = 3.0 / layout.dbu
@@ -44,9 +44,9 @@ if outline_index is None:
     raise RuntimeError("spare picture: the layout has no OUTLINE layer")
 
 # Core and SRAM outlines
-core_layer = layout.layer(pya.LayerInfo(897, 0, "core"))
+core_layer = layout.layer(pya.LayerInfo(9897, 0, "core"))
 top.shapes(core_layer).insert(top.bbox_per_layer(outline_index))
-macro_layer = layout.layer(pya.LayerInfo(898, 0, "SRAMs"))
+macro_layer = layout.layer(pya.LayerInfo(9898, 0, "SRAMs"))
 sizes = {}
 for lef in lefs.split(","):
     name = None
@@ -72,11 +72,26 @@ for component in text.split("COMPONENTS")[1].split(";"):
 if macros == 0:
     raise RuntimeError("spare picture: no SRAM found in " + layout_file)
 
-# Drawn in order: core, SRAMs, spares
+# Legend beside the die: one square and the name a unit, then the SRAMs, the core and the pins, which the
+# view draws in black
+die = top.bbox()
+legend_text = layout.layer(pya.LayerInfo(9899, 0, "legend"))
+entries = [(layers[unit], unit) for unit in layers] + [(macro_layer, "SRAM"), (core_layer, "core"), (legend_text, "pins (black)")]
+step = 10.0 / layout.dbu
+left = die.right + 8.0 / layout.dbu
+for number, (layer, label) in enumerate(entries):
+    y = die.top - (number + 1) * step
+    top.shapes(layer).insert(pya.Box(int(left), int(y), int(left + 6.0 / layout.dbu), int(y + 6.0 / layout.dbu)))
+    # names as polygons, since the view's own text would also show the DEF's pin labels
+    name = pya.TextGenerator.default_generator().text(label, layout.dbu, 5.0)
+    top.shapes(legend_text).insert(name.moved(int(left + 9.0 / layout.dbu), int(y + 0.5 / layout.dbu)))
+
+# Drawn in order: core, SRAMs, spares, legend text
 view.clear_layers()
-drawn = [("897/0", 0xececec, 0xc0c0c0), ("898/0", 0xa8a8a8, 0x505050)]
-drawn += [("%d/0" % (900 + number), colours.get(unit, 0x000000), colours.get(unit, 0x000000))
+drawn = [("9897/0", 0xececec, 0xc0c0c0), ("9898/0", 0xa8a8a8, 0x505050)]
+drawn += [("%d/0" % (9900 + number), colours.get(unit, 0x000000), colours.get(unit, 0x000000))
           for number, unit in enumerate(layers)]
+drawn += [("9899/0", 0x000000, 0x000000)]
 for source, fill, frame in drawn:
     node = pya.LayerPropertiesNode()
     node.source = source
@@ -88,6 +103,6 @@ view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
-view.zoom_fit()
-view.save_image(out, 800, 680)
+view.zoom_box(pya.DBox(die.left * layout.dbu - 4, die.bottom * layout.dbu - 4, die.right * layout.dbu + 60, die.top * layout.dbu + 4))
+view.save_image(out, 1000, 680)
 print("spare picture: %d spares of %d units and %d SRAMs in %s" % (count, len(layers), macros, out))
