@@ -160,6 +160,8 @@ improve with the longer paths. A hold miss on a new path would be mended
 with a spare buffer of the same group, or it stays a listed miss.
 
 Sign-off takes the fixed layout with ``[frozen]`` (start: the rebuilt base;
-kept: ``base_layers``, ``pins`` and ``outline``; layers M1 to M7 and V1 to
-V6), so any change to a cell, its place or the fill fails, and ``equiv``
-proves the fixed netlist equal to the changed RTL's synthesis.
+kept: ``base_layers``, ``pins`` and ``outline``, and the layers V7, M8, V8
+and M9, which carry only the supply straps). Sign-off holds the layers that
+the table lists unchanged, so the fix may change M1 to M7 and V1 to V6 and
+nothing else, and any change to a cell, its place or the fill fails.
+``equiv`` proves the fixed netlist equal to the changed RTL's synthesis.

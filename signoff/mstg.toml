@@ -20,7 +20,9 @@ gds = "$flow_out/final.gds"
 [frozen]
 start = "$base_flow/final.odb"
 keep = ["base_layers", "pins", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+# Sign-off holds the listed layers unchanged. The fix routes on M1 to M7 and their vias, so the layers above
+# the top routing layer, which carry only the supply straps, are held.
+layers = ["V7", "M8", "V8", "M9"]
 reason = "Release 1.3 answers a sideband request of the wrong length with a NAK by wiring twelve spare cells of the sideband in metal and vias on release 1.2's base layers, which must stay as they are."
 
 # Modes
