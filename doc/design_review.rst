@@ -924,3 +924,94 @@ run record, README and layout picture. No flow was run for the review.
        base layers are release 1.2's.
      - the fix plan's query table and the fix stage's log of run
        ``signoff_09_nak``; the next base, not yet run
+
+Review of the release 1.3 fix plan
+----------------------------------
+
+The interface change, the RTL change and the fix plan (*Release 1.3
+metal-only fix*) were reviewed before the fix's layout, against the
+requirements, by reading them with the fix stage and its sign-off
+configuration, by a simulation of the changed sideband alone (Icarus), and
+from the trial layouts of the fix on a copy of release 1.2's database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11.1
+     - The ``[frozen]`` table held V7, M8, V8 and M9, which carry no shape
+       in this block (the grid ends on M6), so the supply wiring on M1 to
+       M6 and every net that the fix does not touch were not held.
+     - moderate
+     - Every layer from M1 to M9 is held, with the 37 nets that the fix
+       routes again under ``except``, and ``ports``, ``clock_tree`` and
+       ``pin_order`` join ``keep``.
+     - ``signoff run --only frozen`` on the trial layout: 24 of 24 items,
+       0 cells added, removed, resized or moved, 37 nets rerouted; the
+       frozen check of run ``signoff_09_nak``
+   * - R11.2
+     - The requirements ask an ECO to leave the frozen RTL and scripts as
+       they are, with RTL and test changes as a patch in ``eco/`` applied to
+       a copy, and its own sign-off configuration with ``[frozen]`` and its
+       own targets. The fix changes ``rtl/``, ``tb/`` and ``model/`` in
+       place and puts ``[frozen]`` in the block's configuration, with no
+       targets of its own.
+     - serious
+     - The release 1.2 RTL and scripts stay as they are at that release's
+       commit, from which ``make base`` rebuilds the database, and this
+       release asked for the RTL, model and bench changes in place and
+       allowed the block's configuration to take ``[frozen]``. The fix's own
+       targets are now goals of that configuration (no cell added, removed,
+       resized or moved, at most 37 nets routed again). The ``eco/`` patch
+       form was not adopted, and the README lists it as a difference from
+       the requirements.
+     - the goals check of run ``signoff_09_nak``; README
+   * - R11.3
+     - The ``ID`` register has no revision field, so software cannot tell
+       release 1.3 from release 1.2, which answer a wrong-length request
+       differently.
+     - moderate
+     - The integration notes give a probe (one LINK_ADDRESS with
+       ``body_length`` 3: NAK ``81`` and ``SB_COUNT1`` up, or no reply and
+       ``SB_COUNT0[23:16]`` up), and the next base plans a revision field
+       on tie cells.
+     - ``test=sideband`` (the LINK_ADDRESS NAK case checks both counters)
+   * - R11.4
+     - The interface text said every other message counts as dropped (CRC
+       errors do not), that the bytes after the request are not read (they
+       enter the CRC8), left out a port above 7 and ``body_length`` 0, and
+       did not say that the pending-reply row applies at any length.
+     - minor
+     - Corrected, and reason 04 is said to make the ENUM_PATH_RESOURCES NAKs
+       the same bytes.
+     - *Interface*, *Sideband responder*
+   * - R11.5
+     - The plan said the router works on M2 to M7 (it adds pin vias on M1),
+       that hold can only improve (one path is shorter), that the longest
+       connection is 40 µm (40 µm each way), and the specification that
+       release 1.3's figures are release 1.2's (the new wires change the
+       coupling of some 1,870 nets).
+     - minor
+     - Corrected. Every figure of release 1.3 is measured on the fixed
+       layout.
+     - the record of run ``signoff_09_nak``
+   * - R11.6
+     - Three points (``final``, ``byte0``, ``byte4_n``) were found by pin
+       position without checking the gates on the way, so a changed base
+       could give a wrong net.
+     - minor
+     - Each gate on those paths must be of the expected cell, or the stage
+       stops before any edit.
+     - ``make fix-case`` (the gate before ``aux_tx_data[4]`` turned into an
+       OAI21: the stage stops, nothing written)
+   * - R11.7
+     - The bench had no LINK_ADDRESS of 65 bytes, no message of 66 bytes and
+       no AUX reset during a NAK.
+     - minor
+     - Three cases added to ``test=sideband``.
+     - ``test=sideband``

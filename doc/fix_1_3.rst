@@ -115,23 +115,28 @@ decode) build the new ``reply_port[3]`` value, and five of group 49 and one of
 group 46 (beside the reply sequencer) build the LINK_ADDRESS choice and the
 first NAK byte. Every other spare stays tied and unloaded.
 
-=========================== ========= ============= ============================================================ ==============================
-Spare                       Cell      Place (µm)    Inputs                                                       Output net, loads
-=========================== ========= ============= ============================================================ ==============================
-``spare_g43_INVx2_0``       INVx2     47.25, 130.95 QN ``request_port[3]``                                       ``nak_request_port3``
-``spare_g43_NAND2x1_0``     NAND2x1   45.90, 132.03 ``nak_request_port3``, QN ``request_link``                   ``nak_port_kept_n``
-``spare_g43_INVx2_1``       INVx2     45.20, 131.49 QN ``body_length[0]``                                        ``nak_length0``
-``spare_g43_AOI22x1_0``     AOI22x1   46.76, 132.03 QN ``request_link``, QN ``body_length[0]``, QN                ``nak_length0_right_n``
-                                                    ``request_enum``, ``nak_length0``
-``spare_g43_NAND2x1_1``     NAND2x1   47.52, 131.76 ``nak_length0_right_n``, ``nak_port_kept_n``                 ``nak_refused``
-``spare_g43_NOR3x1_0``      NOR3x1    46.55, 130.95 ``length5``, ``length_high``, ``nak_refused``                ``nak_port3_n``, ``port_mux``/A
-``spare_g49_NAND2x1_0``     NAND2x1   128.09, 120.15 ``reply_link``, QN ``reply_port[3]``                        ``nak_link_layout_n``, ``layout_a``/A1, ``layout_b``/A1
-``spare_g49_NOR2x1_0``      NOR2x1    128.20, 123.12 QN ``reply_link``, ``reply_port3``                          ``nak_link_layout``, ``layout_c``/A1
-``spare_g49_NAND3x1_0``     NAND3x1   128.90, 120.15 ``index3``, ``layout0``, ``layout1``                        ``nak_first_n``
-``spare_g49_NOR3x1_0``      NOR3x1    128.30, 121.23 ``nak_first_n``, ``final``, QN ``reply_link``               ``nak_link_first``
-``spare_g49_AO22x1_0``      AO22x1    129.44, 121.77 ``nak_link_first`` twice, ``byte0`` twice                   ``nak_tx_byte0``, the three loads of ``byte0``
-``spare_g46_AO22x1_0``      AO22x1    107.30, 104.76 ``nak_link_first`` twice, ``byte4_n`` twice                 ``nak_tx_byte4_n``, the three loads of ``byte4_n``
-=========================== ========= ============= ============================================================ ==============================
+=======================  =======  ==============  =============================================  ================================
+Spare                    Cell     Place (µm)      Inputs                                         Output net, loads
+=======================  =======  ==============  =============================================  ================================
+``spare_g43_INVx2_0``    INVx2    47.25, 130.95   QN ``request_port[3]``                         ``nak_request_port3``
+``spare_g43_NAND2x1_0``  NAND2x1  45.90, 132.03   ``nak_request_port3``, QN ``request_link``     ``nak_port_kept_n``
+``spare_g43_INVx2_1``    INVx2    45.20, 131.49   QN ``body_length[0]``                          ``nak_length0``
+``spare_g43_AOI22x1_0``  AOI22x1  46.76, 132.03   QN ``request_link``, QN ``body_length[0]``,    ``nak_length0_right_n``
+                                                  QN ``request_enum``, ``nak_length0``
+``spare_g43_NAND2x1_1``  NAND2x1  47.52, 131.76   ``nak_length0_right_n``, ``nak_port_kept_n``   ``nak_refused``
+``spare_g43_NOR3x1_0``   NOR3x1   46.55, 130.95   ``length5``, ``length_high``, ``nak_refused``  ``nak_port3_n``, to
+                                                                                                 ``port_mux``/A
+``spare_g49_NAND2x1_0``  NAND2x1  128.09, 120.15  ``reply_link``, QN ``reply_port[3]``           ``nak_link_layout_n``, to
+                                                                                                 ``layout_a``/A1, ``layout_b``/A1
+``spare_g49_NOR2x1_0``   NOR2x1   128.20, 123.12  QN ``reply_link``, ``reply_port3``             ``nak_link_layout``, to
+                                                                                                 ``layout_c``/A1
+``spare_g49_NAND3x1_0``  NAND3x1  128.90, 120.15  ``index3``, ``layout0``, ``layout1``           ``nak_first_n``
+``spare_g49_NOR3x1_0``   NOR3x1   128.30, 121.23  ``nak_first_n``, ``final``, QN ``reply_link``  ``nak_link_first``
+``spare_g49_AO22x1_0``   AO22x1   129.44, 121.77  ``nak_link_first`` twice, ``byte0`` twice      ``nak_tx_byte0``, to the three
+                                                                                                 loads of ``byte0``
+``spare_g46_AO22x1_0``   AO22x1   107.30, 104.76  ``nak_link_first`` twice, ``byte4_n`` twice    ``nak_tx_byte4_n``, to the three
+                                                                                                 loads of ``byte4_n``
+=======================  =======  ==============  =============================================  ================================
 
 All spares are named ``u_sideband.spare_g<group>_<cell>_<index>``, and the new
 nets ``u_sideband.nak_*``, so both can be found in the netlist that
@@ -153,11 +158,16 @@ Routing and timing
 The fix routes 37 nets again: the 12 new nets, the 19 nets whose pins change
 and the 6 tie nets that lose spare inputs. Their old wires are removed, the
 global router routes them incrementally, and the detailed router connects
-them on M2 to M7. The longest new connections run from group 43 to the
-request decode at the west edge, about 40 µm. The sideband runs on auxclk
-(10 ns), so setup has several ns to spare on every new path, and hold can only
-improve with the longer paths. A hold miss on a new path would be mended
-with a spare buffer of the same group, or it stays a listed miss.
+them on M2 to M7, with new pin access vias (VIA12) on M1. The longest new
+connections run between group 43 and the request decode at the west edge,
+about 40 µm each way. The sideband runs on auxclk (10 ns), so setup has
+several ns to spare on every new path. Most new paths are longer than the
+ones they replace, but one is shorter (``length_low`` takes QN of
+``request_enum`` directly), so hold on the fix's paths is measured and not
+assumed. A hold miss on a new path would be mended with a spare buffer of the
+same group, or it stays a listed miss. The new wires also change the
+coupling of neighbouring nets, so every timing figure of the release is
+measured again on the fixed layout.
 
 Sign-off takes the fixed layout with ``[frozen]`` (start: the rebuilt base;
 kept: ``base_layers``, ``pins`` and ``outline``, and the layers V7, M8, V8

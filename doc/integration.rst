@@ -475,32 +475,67 @@ gate or branch as the unit's registers, so it needs no clock wiring.
 ``spares.csv`` gives each spare's place, and each flop's clock net and region.
 
 A fix starts from the released routed database, the ``final.odb`` of the
-release's build. ``make signoff`` at the release commit rebuilds that database
-exactly, so the start of a fix can always be made again. Only the metal and
-via layers may change. A spare is taken into use by cutting its inputs off
-their tie net and wiring them to the logic, and by wiring its output to the
-pins that it is to drive. No cell is added, moved, resized or removed, and the
-fill stays. The spares, their tie cells and the tie nets are ``dont_touch``,
-which keeps every stage of the flow off them, and OpenDB will not disconnect a
-pin from a ``dont_touch`` net, so a fix script must clear the flag on what it
-rewires. The decap cells beside the clock trees and the PHY row are fill to
-OpenROAD, so a fix script must never call ``remove_fillers``, which would
-delete them and change the base layers. No fix has been made on this layout
-yet, so the steps above have not been tried end to end.
+release's build. Only the metal and via layers may change. A spare is taken
+into use by cutting its inputs off their tie net and wiring them to the
+logic, and by wiring its output to the pins that it is to drive. No cell is
+added, moved, resized or removed, and the fill stays. The spares, their tie
+cells and the tie nets are ``dont_touch``, which keeps every stage of the
+flow off them, and OpenDB will not disconnect a pin from a ``dont_touch``
+net, so a fix script clears the flag on what it rewires and sets it again.
+The decap cells beside the clock trees and the PHY row are fill to OpenROAD,
+so a fix script must never call ``remove_fillers``, which would delete them
+and change the base layers.
 
-Sign-off judges the fix with a configuration of its own, with the block's
-limits and a ``[frozen]`` table (``signoff help logic``, section *frozen*)
-whose ``start`` is the released database, kept under a name of its own:
+Release 1.3 is the first such fix, on release 1.2's base layers (*Release
+1.3 metal-only fix*). It wires twelve spares of the sideband (six of group
+43, five of group 49 and one of group 46), moves sixteen pins of the logic to
+other nets, and routes 37 nets again. The spare list marks the twelve in its
+``fix`` column, and ``make handoff-check`` reads them back as wired and the
+other 976 as tied and unloaded. The steps, as ``make signoff`` runs them in
+a clean checkout of the release 1.3 commit:
+
+#. ``make base`` extracts release 1.2's commit from the repository's history
+   (``git archive``) into ``build/base/tree``, runs that release's own
+   ``make final`` there, and compares ``final.odb``, ``final.def`` and
+   ``final.v`` with the checksums of run ``signoff_08_spares``. The fix
+   stage does not start unless all three are equal.
+#. The fix stage (``flow/fix.tcl``) reads that ``final.odb``, finds each
+   point of the fix by query from named registers, rewires the spares and
+   the pins, removes the wires of every net whose pins changed, and routes
+   those nets again with the global router's incremental mode and the
+   detailed router. It stops on a routing violation, then extracts the
+   parasitics.
+#. ``flow/fix_report.tcl`` times the fixed layout in each mode at SS and FF
+   on that extraction, paths through the fix's nets included, and
+   ``flow/fix_final.tcl`` writes ``final.odb``, ``final.def``, ``final.v``
+   and the GDS, with the base's fill and decaps.
+#. Sign-off judges the fixed layout with the ``[frozen]`` table of
+   ``signoff/mstg.toml``, whose ``start`` is the rebuilt base, with
+   ``files.synth`` the changed RTL's synthesis.
 
 ::
 
    [frozen]
-   start = "release/final.odb"
-   keep = ["base_layers", "pins", "outline"]
+   start = "$base_flow/final.odb"
+   keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
+   layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+   except = [...]  # the 37 nets that the fix routes again
 
 ``base_layers`` holds the fix to the same cells in the same places, fill
 included, ``pins`` to the same pin shapes and ``outline`` to the same die and
-core.
+core. Sign-off holds the listed layers unchanged but for the nets under
+``except``, so the supply wiring and every net that the fix does not route
+again stay as they were. The fix's own targets are goals of the
+configuration: no cell added, removed, resized or moved, and at most the
+37 nets routed again. The time that a fix takes from the base, and what this
+one changed, are in run ``signoff_09_nak``.
+
+The ``ID`` register has no revision field, and a metal-only fix cannot add a
+register, so software tells the two releases apart by their behaviour: one
+LINK_ADDRESS with ``body_length`` 3 gets the NAK ``81`` from release 1.3, and
+``SB_COUNT1`` rises, while release 1.2 gives no reply and
+``SB_COUNT0[23:16]`` rises. The next base carries a revision field driven by
+tie cells, which a metal fix can change.
 
 Estimates
 ---------

@@ -424,11 +424,13 @@ sent. LINK_ADDRESS takes ``body_length`` 2 and ENUM_PATH_RESOURCES 3, and the
 low nibble of the port byte is ignored. A request with another
 ``body_length`` is refused with the one-message NAK body ``{8'h80 | request,
 GUID[0..15], 04, 00}``, that is ``81`` for LINK_ADDRESS and ``90`` for
-ENUM_PATH_RESOURCES. The bytes between the request and the CRC8 of such a
-message are not read. ``SB_COUNT1`` counts requests, answered or refused,
-when they are taken, and ``SB_COUNT0[31:24]`` counts reply messages sent (one
-for each ``aux_tx_last``). Every other message is dropped unanswered and
-counts in ``SB_COUNT0[23:16]``:
+ENUM_PATH_RESOURCES. Reason 04 is the one of the NAK for an absent port, so
+for ENUM_PATH_RESOURCES the two NAKs are the same bytes. The bytes between the
+request and the CRC8 of such a message count in the CRC8 and are otherwise
+ignored. ``SB_COUNT1`` counts requests, answered or refused, when they are
+taken, and ``SB_COUNT0[31:24]`` counts reply messages sent (one for each
+``aux_tx_last``). Every other message gets no reply and counts as the table
+gives:
 
 =========================================================== ============================== ====================
 Message                                                     Reply                          Counted in
@@ -436,12 +438,14 @@ Message                                                     Reply               
 request ``01``, ``body_length`` 2                           LINK_ADDRESS reply             ``SB_COUNT1``
 request ``01``, ``body_length`` 3 to 61                     NAK ``81``                     ``SB_COUNT1``
 request ``10``, ``body_length`` 3                           ENUM_PATH_RESOURCES reply,     ``SB_COUNT1``
-                                                            or NAK ``90`` (port absent)
+                                                            or NAK ``90`` (port absent
+                                                            or above 7)
 request ``10``, ``body_length`` 2 or 4 to 61                NAK ``90``                     ``SB_COUNT1``
 any other request                                           none                           ``SB_COUNT0[23:16]``
+``body_length`` 0                                           none                           ``SB_COUNT0[23:16]``
 ``body_length`` 1 (the body is the CRC8 alone, 8'h00)       none                           ``SB_COUNT0[23:16]``
 more than 64 bytes (``body_length`` above 61)               none                           ``SB_COUNT0[23:16]``
-any request while a reply is pending or being sent          none                           ``SB_COUNT0[23:16]``
+a request of any length while a reply is pending or sent    none                           ``SB_COUNT0[23:16]``
 header CRC4 wrong                                           none                           ``SB_COUNT0[7:0]``
 body CRC8 wrong, header right                               none                           ``SB_COUNT0[15:8]``
 =========================================================== ============================== ====================

@@ -610,14 +610,13 @@ is credited, and the measured leads over the region's earliest register are
 what remains (runs ``cts_03_sram_gates``, ``signoff_07_recovery`` and
 ``signoff_08_spares``):
 
-==========================  ==============  ===================  ==========================
-Run                         Gated SRAMs     Lead (ps, SS)        Buffers in front of SRAM inputs
-==========================  ==============  ===================  ==========================
-``signoff_07_recovery``     9              tile 11 to 23        1,075
-``signoff_08_spares``       9              9.6 to 31.5, two of  1,366
-                                           them 27 or more, SDP
-                                           -13.6
-==========================  ==============  ===================  ==========================
+=======================  ===========  ========================  ===============================
+Run                      Gated SRAMs  Lead (ps, SS)             Buffers in front of SRAM inputs
+=======================  ===========  ========================  ===============================
+``signoff_07_recovery``  9            tile 11 to 23             1,075
+``signoff_08_spares``    9            9.6 to 31.5, two of them  1,366
+                                      27 or more, SDP -13.6
+=======================  ===========  ========================  ===============================
 
 We therefore plan a lead of 10 to 30 ps for the tile and queue SRAMs and none
 for the SDP SRAM, and about 1,100 to 1,400 buffers in front of SRAM inputs,
@@ -627,7 +626,8 @@ centre, so that the latest register comes earlier) or finer pad steps than
 the 17 ps of one ``BUFx2_ASAP7_75t_L`` pad, which overshot the target on
 several branches of release 1.2. The next base tries the finer steps first,
 as they change only the tree and ECO stages. Release 1.3 keeps release 1.2's
-base layers, so its figures are release 1.2's. Placement estimates read such a branch some 30 ps later than the routed
+base layers, so its clock tree, pads and SRAM-input buffers are release
+1.2's, and only the new wires' coupling moves its arrivals. Placement estimates read such a branch some 30 ps later than the routed
 wires do, while the registers' trees move by 12 to 17 ps (run
 ``signoff_02_rebuilt``), so the ECO stage pads each gated SRAM's branch again
 with the routed parasitics, to the same rule.

@@ -65,3 +65,15 @@ fix-plan-case: $(FIX_PLAN_OUT)/new_rtl.json $(BASE_DIR)/base.ok
 	    --libs $(FIX_PLAN_LIBS) --report $(FIX_PLAN_OUT)/case.txt > /dev/null; then \
 	  echo "fix plan passed release 1.2's netlist against the changed RTL"; exit 1; fi
 	@grep -E "^fix plan: [0-9]+ of" $(FIX_PLAN_OUT)/case.txt
+
+# The fix stage must stop on a base whose gate before aux_tx_data[4] has another function, before any edit
+.PHONY: fix-case
+fix-case: $(BASE_DIR)/base.ok | $(FLOW_LIBS) $(BACKEND_FAST_LIBS)
+	@mkdir -p build/fix_case/logs
+	@CASE_IN=$(FIX_BASE) CASE_OUT=build/fix_case/base.odb $(OPENROAD) -exit -no_init tests/cases/fix_swapped_gate.tcl > build/fix_case/logs/case.log 2>&1 \
+	  || { tail -5 build/fix_case/logs/case.log; exit 1; }
+	@if FIX_BASE=build/fix_case/base.odb FIX_STOP_BEFORE_ROUTE=1 FLOW_OUT=build/fix_case $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) \
+	    flow/fix.tcl > build/fix_case/logs/fix.log 2>&1; then \
+	  echo "fix stage passed a base with a swapped gate"; exit 1; fi
+	@grep -E "fix: .* not a AOI21x1" build/fix_case/logs/fix.log || { tail -5 build/fix_case/logs/fix.log; exit 1; }
+	@test ! -e build/fix_case/fix/unrouted.odb || { echo "fix stage edited the swapped base"; exit 1; }

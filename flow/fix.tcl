@@ -64,6 +64,15 @@ proc driver_of {net} {
   return [lindex $found 0]
 }
 
+# The driver of a net, which must be a gate of the given master (function and drive, any flavour)
+proc driver_as {net master} {
+  set inst [driver_of $net]
+  if {![string match "${master}_ASAP7_75t_*" [[$inst getMaster] getName]]} {
+    error "fix: [$net getName] is driven by [$inst getName], a [[$inst getMaster] getName], not a $master"
+  }
+  return $inst
+}
+
 # The one gate of a master (function and drive, any flavour) that has the net on the pin, and the other
 # nets on their pins where given
 proc load_of {net master pin {others {}}} {
@@ -134,10 +143,13 @@ set index_low [output_of [load_of $index1 NOR2x1 A [list B $index0]]]
 set index3 [point index3 [output_of [load_of $index_high AND2x2 A [list B $index_low]]]]
 set layout0 [point layout0 [output_of [load_of [qn_of {msg_layout[0]_reg}] INVx1 A]]]
 set layout1 [point layout1 [output_of [load_of [qn_of {msg_layout[1]_reg}] INVx1 A]]]
-set last_hold [driver_of [pin_net [driver_of [pin_net [instance u_sideband.aux_tx_last_reg] D]] B]]
-set final [point final [pin_net [driver_of [pin_net $last_hold B]] B]]
-set byte0 [point byte0 [pin_net [driver_of [pin_net [instance {u_sideband.aux_tx_data[0]_reg}] D]] A2]]
-set byte4_n [point byte4_n [pin_net [driver_of [pin_net [instance {u_sideband.aux_tx_data[4]_reg}] D]] A2]]
+set last_hold [driver_as [pin_net [driver_as [pin_net [instance u_sideband.aux_tx_last_reg] D] NOR2x1] B] OA21x2]
+set final [point final [pin_net [driver_as [pin_net $last_hold B] NAND2x1] B]]
+driver_as $final OA211x2
+set byte0 [point byte0 [pin_net [driver_as [pin_net [instance {u_sideband.aux_tx_data[0]_reg}] D] OA21x2] A2]]
+driver_as $byte0 OA21x2
+set byte4_n [point byte4_n [pin_net [driver_as [pin_net [instance {u_sideband.aux_tx_data[4]_reg}] D] AOI21x1] A2]]
+driver_as $byte4_n AO32x1
 
 set names {}
 dict for {key object} $points {

@@ -17,13 +17,45 @@ odb = "$flow_out/final.odb"
 gds = "$flow_out/final.gds"
 
 # Release 1.3 is a metal-only fix on release 1.2's base layers
+# Sign-off holds every listed layer unchanged but for the nets of the except list, which are the 37 nets that
+# the fix stage routes again (its list fix/rerouted.txt): 12 new nets, 19 nets whose pins change and the 6 tie
+# nets that lose spare inputs. A name that matches no change fails too.
 [frozen]
 start = "$base_flow/final.odb"
-keep = ["base_layers", "pins", "outline"]
-# Sign-off holds the listed layers unchanged. The fix routes on M1 to M7 and their vias, so the layers above
-# the top routing layer, which carry only the supply straps, are held.
-layers = ["V7", "M8", "V8", "M9"]
-reason = "Release 1.3 answers a sideband request of the wrong length with a NAK by wiring twelve spare cells of the sideband in metal and vias on release 1.2's base layers, which must stay as they are."
+keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+except = [
+  "_000005_", "_000012_", "_000013_", "_000014_", "_004550_", "_004551_", "_008876_", "_022820_", "_022847_",
+  "_022904_", "_022905_", "_023707_", "_025459_", "_026780_", "_026781_", "_026788_", "_026795_", "_047921_",
+  "_047923_", "u_sideband.nak_first_n", "u_sideband.nak_length0", "u_sideband.nak_length0_right_n",
+  "u_sideband.nak_link_first", "u_sideband.nak_link_layout", "u_sideband.nak_link_layout_n",
+  "u_sideband.nak_port3_n", "u_sideband.nak_port_kept_n", "u_sideband.nak_refused",
+  "u_sideband.nak_request_port3", "u_sideband.nak_tx_byte0", "u_sideband.nak_tx_byte4_n",
+  "u_sideband.spare_g43_low_129", "u_sideband.spare_g43_low_130", "u_sideband.spare_g46_low_140",
+  "u_sideband.spare_g49_low_147", "u_sideband.spare_g49_low_148", "u_sideband.spare_g49_low_149"
+]
+reason = "Release 1.3 answers a sideband request of the wrong length with a NAK by wiring twelve spare cells of the sideband in metal and vias on release 1.2's base layers, and routes only the nets whose pins change."
+
+# The fix's own targets: no cell added, removed, resized or moved, and only the planned nets routed again
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 37
 
 # Modes
 [[mode]]
