@@ -2946,6 +2946,18 @@ module mstg_tb;
     send_message(body, 1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0);
     read_sb_counts();
 
+    // So is a LINK_ADDRESS of 65 bytes
+    body[0] = 8'h01;
+    send_message(body, 1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0);
+    read_sb_counts();
+
+    // And either request of 66 bytes, body_length 63
+    body.push_back(8'(random32()));
+    send_message(body, 1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0);
+    body[0] = 8'h10;
+    send_message(body, 1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0);
+    read_sb_counts();
+
     // A request while a reply is being sent is dropped
     aux_ready_mode = 2;
     sb_request({8'h01}, 1'b1);
@@ -3136,6 +3148,21 @@ module mstg_tb;
     if (message_start_rise != 5)
       bench_error($sformatf("the request after the AUX reset started at edge %0d after the release, not 5", message_start_rise));
     if (replies_done == replies_before) fail("no NAK to a wrong-length request in the first cycle after an AUX reset");
+    read_sb_counts();
+    wait_responses();
+
+    // An AUX reset cuts a NAK being sent, and the next wrong-length request gets a whole NAK. The bytes that leave
+    // before the reset reaches the logic are not judged, and none may follow once it has.
+    aux_ready_mode = 1;
+    replies_before = replies_done;
+    sb_request({8'h01, 8'h00}, 1'b0);
+    aux_wait();
+    while (reply_active && reply_pos < 6) @(posedge auxclk);
+    reset_pulse(1'b0, 1'b0, 1'b1, 0.0, 0.0, RESET_NS);
+    if (replies_done != replies_before) bench_error("the NAK ended before the AUX reset");
+    while (a_rise < 12) @(posedge auxclk);
+    repeat (30) @(posedge auxclk);
+    refused({8'h01, 8'h00, 8'h00}, 1'b1);
     read_sb_counts();
     wait_responses();
   endtask

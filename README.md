@@ -167,6 +167,10 @@ Other targets:
 | `make stitch cts shift-hold route` | scan chains, clock trees, shift-mode hold repair on estimates, routing |
 | `make eco-shift eco final` | the ECO rounds on the routed database (shift-mode hold, then slew, setup and hold with the functional constraints, then a shift-mode report that stops the flow on a hold miss) and the final views with GDS |
 | `make spares` | the spare cells after placement (`5_spares.odb`) |
+| `make base` | release 1.2's layout rebuilt from its commit in the repository's history (`build/base`), compared with the checksums of run `signoff_08_spares` |
+| `make fix`, `make fix-report` | the metal-only fix of release 1.3 on that base and its timing in both modes at SS and FF; `make final` then writes the final views |
+| `make fix-plan`, `make fix-plan-case`, `make fix-case` | the registers that the RTL change touches and the fixed netlist against the changed RTL, the same on the unfixed netlist (must fail), and the fix stage on a base with a swapped gate (must stop) |
+| `make full-final FLOW_OUT=build/full` | the full flow's own final views from synthesis to GDS, for the next base |
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/mstg.toml` and the project's own checks (trunk report, clock slew, shares, SRAM hold, scan shift, worst paths, four-state check); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make own-cases`, `make eco-report-case`, `make eco-branch-case` | each own check on its planted failing case, the shift-mode report on a 1 ns limit, and the ECO's SRAM branch tracing on a planted repeater and a cut branch |
 | `make compare-layout OTHER=DIR`, `make compare-layout-case` | this build's layout against another build's (GDS by XOR, databases, netlist, first differing stage), and the comparison on a planted moved cell |
