@@ -328,10 +328,12 @@ class Checker:
         if not os.path.exists(report):
             return False, f"no sign-off report {report}"
         inputs = json.load(open(report)).get("inputs", {})
+        # A fix's sign-off also reads the base's final.odb (its [frozen] start), so any final.odb of the inputs
+        # may be the judged one
         odb = [digest for path, digest in inputs.items() if path.endswith("final.odb")]
         if not odb:
             return False, f"{report} names no final.odb"
-        if odb[0] != self.database:
+        if self.database not in odb:
             return False, f"sign-off in {self.options.signoff} judged another layout (final.odb {odb[0][:12]}, this one {self.database[:12]})"
         return True, f"sign-off in {self.options.signoff} judged this layout (final.odb {self.database[:12]})"
 
