@@ -25,9 +25,14 @@ foreach inst [$block getInsts] {
 if {$tie eq ""} {
   error "case: no tie net in group 43"
 }
+# The spare and the tie net are dont_touch, and OpenDB edits neither while they are
+set logic [[$spare findITerm A] getNet]
 $spare setDoNotTouch 0
+$logic setDoNotTouch 0
+$tie setDoNotTouch 0
 [$spare findITerm A] disconnect
 [$spare findITerm A] connect $tie
+$tie setDoNotTouch 1
 $spare setDoNotTouch 1
 write_db $::env(CASE_OUT)
 puts "case: input A of [$spare getName] on [$tie getName]"
