@@ -793,8 +793,8 @@ ECO round.
      - moderate
      - ``NAND3x1`` and ``NOR3x1`` in every group, and the specification
        says which fixes take one group and which take two.
-     - the specification. Mapping sample fixes onto groups with timing was
-       not done.
+     - the specification; release 1.3's fix took twelve cells of three
+       sideband groups, with its timing (run ``signoff_09_nak``)
    * - R9.5
      - No fix was shown to be possible in metal alone, and OpenROAD counts
        decap cells as fill, so an ECO that begins with ``remove_fillers``
@@ -803,7 +803,8 @@ ECO round.
      - The specification and the integration notes say never to call
        ``remove_fillers`` in a fix, and how sign-off judges a fix with its
        ``[frozen]`` table. A rehearsal fix was not made.
-     - the integration notes; a rehearsal stays open
+     - the fix of release 1.3, made in metal and vias alone and passed by
+       the ``frozen`` check (run ``signoff_09_nak``)
    * - R9.6
      - The spare flops moved the multiplexer branch's latest register from
        252 to 261 ps and the SDP region 20 ps later (332.6 ps derated at

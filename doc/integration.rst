@@ -8,10 +8,11 @@ chains, and nine SRAM macros. What the block does at its ports is given in
 *Bingley-MSTG interface*, and its structure in *Bingley-MSTG specification*.
 These notes cover what the chip needs to place, connect, time and verify it.
 
-Figures of the released layout (release 1.2) come from the run
-``signoff_08_spares`` and from ``make handoff`` and ``make handoff-check`` on
-that layout, unless a figure names an earlier release (runs
-``signoff_07_recovery`` and ``signoff_06_release``).
+Figures of the released layout (release 1.3, a metal-only fix on release
+1.2's base layers) come from the run ``signoff_09_nak`` and from ``make
+handoff`` and ``make handoff-check`` on that layout, unless a figure names an
+earlier release (runs ``signoff_08_spares``, ``signoff_07_recovery`` and
+``signoff_06_release``).
 
 Hand-off views
 --------------
@@ -108,7 +109,9 @@ Spare cell list
   fixes*) under a first line that names its generator. Its columns are the
   instance, the group, the cell and its master, the unit, the clock region,
   the place in µm (``x_um`` and ``y_um``, the lower-left corner as in DEF) and
-  the orientation, and the clock net. Names are given without the escapes of
+  the orientation, the clock net, and the fix that wired the spare (``release
+  1.3`` for the twelve that release 1.3 uses, empty for a spare that is still
+  tied). Names are given without the escapes of
   the netlist, as ``g_stream[1].u_stream.spare_g05_BUFx2_0``. A flop's region
   is the regional gate or branch buffer above its clock pin, found through the
   tree's buffers (``u_gate_ctl.g_gate[0].u_gate.u_icg``, ``clock_mux``,
@@ -159,9 +162,11 @@ View                        Read by, and judged against
 ``phy_timing.rst``          every PHY port at both corners, the window and the PHY row's arrival range
 ``trunk_report.txt``        four sessions, nine regions, six gate enables and thirteen SRAM gates in each
 ``spares.csv``              OpenROAD: every spare of the database listed, each of the listed cell and placed at
-                            its listed place, every input on a net that only tie cells drive, every output
-                            without a load, each flop on its listed clock net below its listed region and its
-                            unit's own, and the spare stage's count of groups and the plan's cells in each
+                            its listed place; a spare that the list marks as wired by a fix with every input on
+                            logic and its output loaded, every other spare with every input on a net that only
+                            tie cells drive and every output without a load; each flop on its listed clock net
+                            below its listed region and its unit's own, and the spare stage's count of groups
+                            and the plan's cells in each
 ==========================  ================================================================================
 
 The read-back of the constraints needs sign-off's output of the same layout
@@ -565,6 +570,6 @@ What is open
 - The host, AUX and scan ports of the timing models have late arcs only,
   without the derates, so their hold through the models is optimistic, and
   only OpenSTA has read the PHY ports' conditional early arcs.
-- The read-back of ``spares.csv`` takes every spare to be unused, so the
-  spares that a metal-only fix takes into use fail it until the check is told
-  which ones the fix used.
+- The read-back of ``spares.csv`` checks that a spare marked as wired by a
+  fix is wired, not that it is wired as the fix plan says; the fix's function
+  rests on sign-off's ``equiv`` and ``rtl``.

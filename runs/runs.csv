@@ -19,3 +19,5 @@ signoff_06_release,signoff,15.9,0.0,6.3,0,0,9635,57857,SIGNOFF PASS with the loc
 cts_03_sram_gates,cts,11.2,0.0,8.8,,,,57870,SRAM gates beside the SRAMs (run 2) then beside their root drivers (run 3); SRAM-input buffers of the tree stage 662 to 456; queue write pins 12 to 37 ps ahead of their regions
 signoff_07_recovery,signoff,22.6,0.0,4.3,0,0,9571,57870,SIGNOFF PASS with the lock; SRAM clock gates (power 63.5 to 41.3 mW); clock slew 30.4 ps TT and 46.8 ps SS worst tree pin; SRAM-input buffers 1667 to 1075; all own checks pass
 signoff_08_spares,signoff,23.6,0.0,8.3,0,0,9715,57870,SIGNOFF PASS with the lock from one make signoff in an empty folder at ff83c08; 988 spares in 52 groups and 3231 decaps; second build from empty compares equal; power 41.4 mW; SRAM-input buffers 1366; all own checks pass
+fix_01_trial,signoff,23.5,0.0,8.3,0,0,9715,57815,trial fix on a copy of release 1.2's database: SIGNOFF FAIL on frozen alone (layers M1 to M7 listed as changeable; sign-off holds the listed layers); 28 other checks pass; record in signoff_09_nak
+signoff_09_nak,signoff,23.5,0.0,8.3,0,0,9715,57815,SIGNOFF PASS with the lock from one make signoff in an empty folder at 21deb56: release 1.2 rebuilt from its commit (EQUAL) and fixed in metal (12 spares wired; 37 nets rerouted; frozen 0 cells added/removed/resized/moved); all own checks pass

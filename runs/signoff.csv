@@ -10,8 +10,8 @@ mstg,exceptions,19
 mstg,hold_slack_ns,0.008283
 mstg,max_delays_ns,12.075
 mstg,period_ns,0.825
-mstg,power_mw,41.4237
-mstg,setup_slack_ns,0.023577
-mstg,synth_cells,63721
+mstg,power_mw,41.4241
+mstg,setup_slack_ns,0.023477
+mstg,synth_cells,63706
 mstg,timed_endpoints,48268
-mstg,wire_length_um,413678
+mstg,wire_length_um,414264

@@ -9,51 +9,54 @@ beat per link clock (825 ps, 77.6 Gb/s). A sideband responder on the AUX
 clock answers LINK_ADDRESS and ENUM_PATH_RESOURCES queries from a programmed
 topology table. The block is one flat ASAP7 level, `mstg`, with nine SRAMs.
 
-![mstg after routing](runs/mstg_layout.png)
+![mstg, release 1.3](runs/mstg_layout.png)
 
-This is **release 1.2** of the block, ready for metal-only fixes: the
-commit whose message begins "Release 1.2", which adds the release run's
-verdict to the record of run `signoff_08_spares`. The block is **signed
-off**: one `make signoff SIGNOFF_FLAGS=--record` from an empty build folder
-in a clean checkout of commit ff83c08 gave SIGNOFF PASS in both modes at SS,
-TT and FF with the lock compared and every project check passing
-(`runs/signoff_08_spares.rst`). A second build of ff83c08 from another empty
-folder gave the same layout (`make compare-layout`: every database
-byte-identical, the GDS equal by XOR). `signoff/pending` is empty. The
-hand-off views of that layout, the spare list among them, are built by
-`make handoff` and read back by `make handoff-check` (16 of 16 views pass).
-Sign-off's release run (`signoff run signoff/mstg.toml --release`, from a
-clean checkout of 35f0120 on the same build, with the machine otherwise idle)
-gave SIGNOFF PASS with 29 checks passed, the recorded figures among them
-(18 of 18). An earlier release run on the same build, from 11a52f6 while
-other heavy runs shared the machine, failed `rtl` alone (1,292 registers and
-`host_tready` reported as differing), as the first spare layout's run had.
-Both failing runs had taken the check's optimised read of the RTL, which
-renames its registers, and every passing run had not (see the run record).
+This is **release 1.3** of the block, the first metal-only fix: the commit
+whose message begins "Release 1.3". A sideband request of the wrong body
+length is now answered with a NAK (*Bingley-MSTG interface*, *Sideband
+responder*). Its **base layers are release 1.2's**: the change is made by
+twelve spare cells of the sideband wired in metal and vias, and no cell is
+added, moved, resized or removed (*Release 1.3 metal-only fix*). The block is
+**signed off**: one `make signoff SIGNOFF_FLAGS=--record` from an empty
+build folder in a clean checkout of commit 21deb56 rebuilt release 1.2's
+layout from that release's commit, found it equal to the checksums of run
+`signoff_08_spares`, applied the fix, and gave SIGNOFF PASS with the lock
+compared and `frozen`, `equiv` and `rtl` passed, and every project check
+passing (`runs/signoff_09_nak.rst`). `signoff/pending` is empty. The
+hand-off views of the fixed layout, the spare list with the fix's spares
+marked among them, are built by `make handoff` and read back by `make
+handoff-check`.
 
-Release 1.1 (commit cc6905e, run `runs/signoff_07_recovery.rst`) added the
-SRAM clock gates (63.5 to 41.3 mW); its layout also comes back exactly from a
-build of cc6905e in an empty folder. Release 1.0 (commit 52c6c65, run
-`runs/signoff_06_release.rst`) was the first signed-off layout.
+Earlier releases stay buildable at their commits: release 1.2 (commit
+f3a66f7, run `runs/signoff_08_spares.rst`) added the spare cells and the
+decaps and is the base of this release; release 1.1 (commit cc6905e, run
+`runs/signoff_07_recovery.rst`) added the SRAM clock gates (63.5 to 41.3 mW);
+release 1.0 (commit 52c6c65, run `runs/signoff_06_release.rst`) was the first
+signed-off layout. Releases 1.1 and 1.2 come back exactly from builds of their
+commits in empty folders.
 
-What changed for release 1.2:
+What changed for release 1.3:
 
-- spare cells in the base layers: 52 groups of 19 (inverters, a buffer,
-  NAND2, NOR2, NAND3, NOR3, AOI21, OAI21, AOI22, OAI22, XOR2, XNOR2, AO22, a
-  tie-high cell and two scan flops) beside the logic of every unit, 988
-  spares in all, inputs tied low, the flops on their units' clocks and off the
-  chains (*Bingley-MSTG specification*, *Spare cells*), reviewed before the
-  flow (rows R9.1 to R9.10 of *Bingley-MSTG design review*);
-- the spare list as a hand-off view (`spares.csv`), read back against the
-  final database, and the integration notes' *Metal-only fixes*
-  (`runs/mstg_spares.png` shows the groups over the floorplan);
-- decap cells beside every clock driver and PHY register, placed before
-  detailed routing (*Decoupling*);
-- a pin buffer beside each SRAM clock pin, the SRAM branches padded by the
-  ECO with routed parasitics and traced through the tree's repeaters (R8.1,
-  R8.2);
-- `make worst-paths` in `make signoff` (R8.4), and `make compare-layout` for
-  two builds of one commit (R8.3).
+- the sideband responder answers a LINK_ADDRESS or ENUM_PATH_RESOURCES
+  request of the wrong `body_length` with a one-message NAK `{80 | request,
+  GUID, 04, 00}` and counts it in `SB_COUNT1`; the specification, the
+  reference model and the testbench changed first, and the RTL change in
+  `mstg_sideband` came from the failing bench case;
+- `make base` rebuilds release 1.2's routed database from its commit in the
+  repository's history and compares it with the recorded checksums, and the
+  fix stage (`flow/fix.tcl`) wires the spares on that database by query and
+  routes only the 37 changed nets (`runs/mstg_fix.png` shows the wiring over
+  the sideband's spare groups, `runs/mstg_spares.png` all groups, now with a
+  legend);
+- sign-off judges the fix with a `[frozen]` table that holds the base
+  layers, the pins, the outline, the ports, the clock tree and every metal
+  and via layer but for the 37 nets, with the fix's own targets as goals
+  (0 cells added, removed, resized or moved);
+- the spare list marks the spares that the fix wired, and the read-back
+  takes them as wired and the other 976 as tied and unloaded;
+- the `rtl` check has three times its time-out (`patience = 3`), since a
+  release run under load ran into the time-out of its first comparison and
+  fell back to a read that failed (review row R10.1).
 
 ## RTL freeze and outline
 
@@ -77,53 +80,58 @@ area (29,091 µm²) as a goal.
 
 ## Targets and results
 
-Every figure is from run `signoff_08_spares` (`runs/`): the layout of commit
-ff83c08 built at six threads from an empty build folder by `make signoff
-SIGNOFF_FLAGS=--record` in a clean checkout, which ran sign-off with the lock
-compared and then the project's own checks on the same layout. Release 1.1's
-figures (run `signoff_07_recovery`) are given for comparison.
+Every release 1.3 figure is from run `signoff_09_nak` (`runs/`): release
+1.2's layout rebuilt from its commit and fixed, at six threads, from an empty
+build folder by `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of
+commit 21deb56, which ran sign-off with the lock compared and then the
+project's own checks on the fixed layout. Release 1.2's figures (run
+`signoff_08_spares`) stand beside them.
 
-| Target | Specification | Measured (release 1.1) |
-|---|---|---|
-| Sign-off, both modes, SS and FF | SIGNOFF PASS | PASS, 28 checks passed, lock compared, nothing pending |
-| Setup slack, func | at least 0 | +23.6 ps at SS, +118.4 ps at FF (+22.6, +120.7) |
-| Hold slack, func and shift | at least 0 | +8.3 ps (func) and +8.4 ps (shift) at FF, +25.6 ps at SS (+8.0, +4.3) |
-| SRAM input hold at FF | at least 10 ps (own check) | 12.4 ps or more (`make sram-hold`), with 1,366 buffers in front of SRAM inputs (1,075) |
-| PHY outputs, 536 ps from the lclk pin | met | setup +25.9 ps at SS, hold +17.0 ps at FF (+26.2, +20.7) |
-| lclk insertion | at most 350 ps | latest gated sink 321.0 ps (derated, SS) (315.5) |
-| PHY port registers | 60 to 140 ps | 65.6 to 97.0 ps (derated, SS), spare flops included (64.4 to 94.1) |
-| Skew under each regional gate | at most 80 ps | 46.3 to 68.9 ps, SRAM clock pins and spare flops included (42.1 to 70.2) |
-| SRAM gate enables | setup and hold met, SS and FF, both modes | setup 376.8 ps or more, hold 122.3 ps or more (13 gates, four sessions) |
-| Clock slew | 50 ps clock-path limit at SS and FF (own check); at most 54 ps at TT in sign-off's clock check | worst 47.1 ps at SS and 44.5 ps at FF over 14,910 clock-tree pins, both modes (`make clock-slew`); 29.6 ps at TT in sign-off (30.4) |
-| Gated share of lclk flops | at least 70% | 77.5% (77.5%) |
-| SLVT share of instances | at most 28% | 3.0% (3.0%) |
-| Static IR drop | at most 3% a rail | 0.82% (estimate, SRAM power from the stated figures) (0.81%) |
-| DRC, routing, LVS | no class of error beyond a stock block's | pass (0 judged markers, 0 router markers, no open or short) |
-| Die area (goal) | at most 29,091 µm² | 29,091 µm² |
-| Scan | 8 chains, none mixing clocks | 8 chains shift through (longest 1,566 flops), 104 spare flops off the chains; PHY outputs at 0 on all 2,078 shift edges |
-| Four-state check | no control output unknown after reset | pass |
-| Link rate (`bench_link_gbps`) | at least 77.5 Gb/s | 77.576 Gb/s |
-| Testbench | every run passes, RTL and netlists | 12 of 12 runs (17 of 17 bench items); gate simulations 24 of 24 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 20 of 20 |
-| Coverage | 90% of lines and of branches | 100% and 100% |
-| Spare cells | about 1% to 2% of the standard cells | 988 spares in 52 groups (1.6% of the placed cells, 1.5% of the final 67,666), 156 tie cells |
-| Power, workload at SS | at most 53 mW (aim 50) | 41.42 mW (41.27) |
+| Target | Specification | Release 1.3 | Release 1.2 |
+|---|---|---|---|
+| Sign-off, both modes, SS and FF | SIGNOFF PASS | PASS, 29 checks passed (`frozen` among them), lock compared, nothing pending | PASS, 28 checks passed |
+| Base layers (`frozen`) | no cell added, removed, resized or moved; base layers, pins, outline, ports and clock tree kept; M1 to M9 kept but for the fix's nets | 0 added, 0 removed, 0 resized, 0 moved; 37 nets rerouted; 24 of 24 items | (the base) |
+| Equivalence | fixed netlist equal to the changed RTL's synthesis and to the RTL | `equiv` 6 of 6, `rtl` 7 of 7 | 6 of 6, 7 of 7 |
+| Setup slack, func | at least 0 | +23.5 ps at SS, +118.4 ps at FF | +23.6, +118.4 |
+| Hold slack, func and shift | at least 0 | +8.3 ps (func) and +8.4 ps (shift) at FF, +25.6 ps at SS | +8.3, +8.4, +25.6 |
+| Fix's paths (sideband, auxclk) | met | setup +8,202 ps at SS, hold +72.0 ps at FF (fix report) | (none) |
+| SRAM input hold at FF | at least 10 ps (own check) | 12.4 ps or more (`make sram-hold`), 1,366 buffers in front of SRAM inputs | 12.4, 1,366 |
+| PHY outputs, 536 ps from the lclk pin | met | setup +25.9 ps at SS, hold +17.0 ps at FF | +25.9, +17.0 |
+| lclk insertion | at most 350 ps | latest gated sink 321.0 ps (derated, SS) | 321.0 |
+| PHY port registers | 60 to 140 ps | 65.6 to 97.0 ps (derated, SS), spare flops included | 65.6 to 97.0 |
+| Skew under each regional gate | at most 80 ps | 46.3 to 68.9 ps, SRAM clock pins and spare flops included | 46.3 to 68.9 |
+| SRAM gate enables | setup and hold met, SS and FF, both modes | setup 376.8 ps or more, hold 122.3 ps or more (13 gates, four sessions) | 376.8, 122.3 |
+| Clock slew | 50 ps clock-path limit at SS and FF (own check); at most 54 ps at TT in sign-off's clock check | worst 47.2 ps at SS and 44.5 ps at FF over 14,910 clock-tree pins (`make clock-slew`); 29.6 ps at TT in sign-off | 47.1, 44.5; 29.6 |
+| Gated share of lclk flops | at least 70% | 77.5% | 77.5% |
+| SLVT share of instances | at most 28% | 3.0% | 3.0% |
+| Static IR drop | at most 3% a rail | 0.82% (estimate, SRAM power from the stated figures) | 0.82% |
+| DRC, routing, LVS | no class of error beyond a stock block's | pass (0 judged markers, 0 router markers, no open or short) | pass |
+| Die area (goal) | at most 29,091 µm² | 29,091 µm² | 29,091 µm² |
+| Scan | 8 chains, none mixing clocks | 8 chains shift through (longest 1,566 flops), 104 spare flops off the chains; PHY outputs at 0 on all 2,078 shift edges | the same |
+| Four-state check | no control output unknown after reset | pass | pass |
+| Link rate (`bench_link_gbps`) | at least 77.5 Gb/s | 77.576 Gb/s | 77.576 Gb/s |
+| Testbench | every run passes, RTL and netlists | 12 of 12 runs (17 of 17 bench items) with the NAK cases; gate simulations 24 of 24 | 12 of 12; 24 of 24 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 |
+| Coverage | 90% of lines and of branches | 100% and 100% (1,142 lines, 531 branches) | 100% and 100% |
+| Spare cells | about 1% to 2% of the standard cells | 988 spares in 52 groups, 12 wired by the fix, 976 tied and unloaded | 988, all tied |
+| Power, workload at SS | at most 53 mW (aim 50) | 41.42 mW | 41.42 mW |
 
 The SRAMs have typical-only Liberty, timed with a 10% derate, so every figure
 that involves them is an estimate.
 
 ### Power
 
-Sign-off's power at the workload at SS, by its own figures:
+Sign-off's power at the workload at SS, by its own figures. The fix's twelve
+spares and wires changed none of them at this precision:
 
-| Figure (mW) | Release 1.0 | Release 1.1 | Release 1.2 |
-|---|---|---|---|
-| `power_mw` | 63.50 | 41.27 | 41.42 |
-| `macro_power_mw` (Liberty + the stated 15.0) | 45.06 (30.1 + 15.0) | 22.74 (7.7 + 15.0) | 22.74 (7.7 + 15.0) |
-| `clock_power_mw` | 8.05 | 8.18 | 8.26 |
-| `sequential_power_mw` | 7.63 | 7.63 | 7.70 |
-| `combinational_power_mw` | 2.77 | 2.72 | 2.73 |
-| `leakage_power_mw` | 2.31 | 2.33 | 2.34 |
+| Figure (mW) | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 |
+|---|---|---|---|---|
+| `power_mw` | 63.50 | 41.27 | 41.42 | 41.42 |
+| `macro_power_mw` (Liberty + the stated 15.0) | 45.06 (30.1 + 15.0) | 22.74 (7.7 + 15.0) | 22.74 (7.7 + 15.0) | 22.74 (7.7 + 15.0) |
+| `clock_power_mw` | 8.05 | 8.18 | 8.26 | 8.26 |
+| `sequential_power_mw` | 7.63 | 7.63 | 7.70 | 7.70 |
+| `combinational_power_mw` | 2.77 | 2.72 | 2.73 | 2.73 |
+| `leakage_power_mw` | 2.31 | 2.33 | 2.34 | 2.34 |
 
 By instance (`power/instances.tsv`, compared by `scripts/power_compare.py`),
 the spares and their tie cells take 0.08 mW, almost all of it the spare
@@ -176,15 +184,15 @@ Other targets:
 | `make compare-layout OTHER=DIR`, `make compare-layout-case` | this build's layout against another build's (GDS by XOR, databases, netlist, first differing stage), and the comparison on a planted moved cell |
 | `make handoff` | the hand-off views of the final database, the spare list among them (see *Bingley-MSTG integration notes*) |
 | `make handoff-check`, `make handoff-check-cases` | each view read back in the tool that uses it, and the read-back on its planted faults |
-| `make spare-picture` | the spare groups over the floorplan, as a PNG |
+| `make spare-picture`, `make fix-picture` | the spare groups over the floorplan, and the fix's wiring over the sideband's groups, as PNGs |
 | `make handoff-record RUN=NAME` | the PHY-interface table, the trunk report and the read-back record copied into `runs/` |
 
 Stages run with six threads by default (`FLOW_THREADS`, `ROUTE_THREADS`), and
 the figures above come from that count. A run at another count is another
 run. Two builds of one commit at six threads give byte-identical databases.
-A full `make signoff` takes about two hours on this machine (flow 75 minutes,
-sign-off 30 to 40, own checks 15), and a build needs about 14 GB of memory
-at its ECO stage.
+A full `make signoff` takes about two hours on this machine (the base's
+rebuild 65 minutes, the fix and the final views 11, sign-off 25 to 40, own
+checks 15), and a build needs about 14 GB of memory at the base's ECO stage.
 
 ## Layout of the repository
 
@@ -202,21 +210,32 @@ at its ECO stage.
 
 Nothing is open at sign-off. These are the known weaknesses and limits of what was checked:
 
-- Sign-off's `rtl` check failed twice on layouts with spare flops while
-  other heavy runs shared the machine, and passed on the same databases when
-  run alone or with less load. Why the check then takes its optimised read
-  of the RTL is not known, so a release run should be made on an idle
-  machine.
-
-- The SRAM clock lead is short of the plan (review rows R8.2 and R9.1): two of
-  the nine gated SRAMs lead their region's earliest register by 27 ps or
-  more. The skew rule under each gate bounds the lead, and the ECO's pad
-  steps of about 17 ps overshoot. The SRAM inputs have 1,366 buffers in front
-  of them, against 1,075 in release 1.1, although the block's hold buffers
-  stayed at about 3,000 cells.
-- No metal-only fix has been made on this layout, so the steps of the
-  integration notes and sign-off's `[frozen]` judgement of a fix are
-  untried, and no fix has been mapped onto the spare groups with its timing.
+- The fix is organised as this release asked, not as the requirements'
+  ECO form: release 1.2's RTL and scripts stay at that release's commit,
+  from which `make base` rebuilds its database, while the RTL, model and
+  bench changes are made in place and the `[frozen]` table and the fix's own
+  targets (goals) are in the block's configuration, with no `eco/` patch
+  applied to a copy (review row R11.2).
+- The SRAM clock lead is short of the first plan (review rows R8.2, R9.1 and
+  R10.2): two of the nine gated SRAMs lead their region's earliest register
+  by 27 ps or more, and 1,366 buffers stand in front of SRAM inputs. The skew
+  rule under each gate bounds the lead against regional spreads of 75 to
+  90 ps, and the specification now plans the lead that it allows (10 to
+  30 ps, 1,100 to 1,400 buffers). The next base tries finer pad steps, then
+  a regional tree with less spread. Release 1.3 keeps release 1.2's base
+  layers, so these figures are release 1.2's.
+- Synthesis names 10 of the 11,566 functional flops by number (`_114612_`
+  to `_114619_`, `_114641_`, `_114642_`, in `u_cfg`), so integration and a
+  fix cannot find them by their RTL names; every sideband register kept its
+  name. The next base renames the flops again after the last optimisation
+  (review row R10.5).
+- The `ID` register has no revision field, so software tells release 1.3
+  from 1.2 by its answer to a wrong-length request (integration notes); the
+  next base plans a field on tie cells (review row R11.3).
+- The `rtl` check's failure under load in release 1.2's release run is
+  explained by the timestamps of its folder (a 40-minute time-out of its
+  first comparison, then a fallback read), not by a log line; with
+  `patience = 3` it passed beside a flow build in 188 s (review row R10.1).
 - The decap cells' capacitance is not known (the kit gives no Liberty view),
   and nothing measures the droop they save.
 - Three mutants survive (27 of 30 caught). `~wlive` stuck at 0 in the
