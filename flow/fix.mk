@@ -49,20 +49,23 @@ FIX_PLAN_LIBS = $(FLOW_LIBS)
 fix_rtl_gates = @mkdir -p $(FIX_PLAN_OUT); FIX_LIBS="$(FIX_PLAN_LIBS)" FIX_SRC=$(1) FIX_FILES="$(DESIGN_FILES)" FIX_JSON=$@ \
   $(YOSYS) -c scripts/fix_rtl_gates.tcl > $@.log 2>&1 || { tail -10 $@.log; exit 1; }
 
-$(FIX_PLAN_OUT)/old_rtl.json: scripts/fix_rtl_gates.tcl | $(BASE_TREE)/.commit $(FIX_PLAN_LIBS)
+$(FIX_PLAN_OUT)/old_rtl.json: scripts/fix_rtl_gates.tcl | $(FIX_PLAN_LIBS)
+	@test -s $(BASE_TREE)/.commit || { echo "fix plan: build the base first (make base)"; exit 1; }
 	$(call fix_rtl_gates,$(BASE_TREE))
 $(FIX_PLAN_OUT)/new_rtl.json: $(DESIGN_FILES) scripts/fix_rtl_gates.tcl | $(FIX_PLAN_LIBS)
 	$(call fix_rtl_gates,.)
 
 .PHONY: fix-plan fix-plan-case
-# The plan reads the base and the final netlist as they stand: both are order-only, so that a checkout
-# newer than the build does not run their stages again.
-fix-plan: $(FIX_PLAN_OUT)/old_rtl.json $(FIX_PLAN_OUT)/new_rtl.json | $(BASE_DIR)/base.ok $(FLOW_OUT)/final.gds
+# The plan reads the base and the final netlist as they stand, and names neither as a prerequisite, so
+# that a checkout newer than its build runs no flow stage again.
+fix-plan: $(FIX_PLAN_OUT)/old_rtl.json $(FIX_PLAN_OUT)/new_rtl.json
+	@test -s $(BASE_DIR)/base.ok && test -s $(FLOW_OUT)/final.v || { echo "fix plan: build the base and the fix first (make final)"; exit 1; }
 	python3 scripts/fix_plan.py diff --old-rtl $(FIX_PLAN_OUT)/old_rtl.json --new-rtl $(FIX_PLAN_OUT)/new_rtl.json \
 	  --netlist $(BASE_FLOW)/final.v --libs $(FIX_PLAN_LIBS) --report $(FIX_PLAN_OUT)/diff.txt
 	python3 scripts/fix_plan.py verify --new-rtl $(FIX_PLAN_OUT)/new_rtl.json --netlist $(FLOW_OUT)/final.v \
 	  --libs $(FIX_PLAN_LIBS) --report $(FIX_PLAN_OUT)/verify.txt
-fix-plan-case: $(FIX_PLAN_OUT)/new_rtl.json | $(BASE_DIR)/base.ok
+fix-plan-case: $(FIX_PLAN_OUT)/new_rtl.json
+	@test -s $(BASE_DIR)/base.ok || { echo "fix plan: build the base first (make base)"; exit 1; }
 	@if python3 scripts/fix_plan.py verify --new-rtl $(FIX_PLAN_OUT)/new_rtl.json --netlist $(BASE_FLOW)/final.v \
 	    --libs $(FIX_PLAN_LIBS) --report $(FIX_PLAN_OUT)/case.txt > /dev/null; then \
 	  echo "fix plan passed release 1.2's netlist against the changed RTL"; exit 1; fi
@@ -70,7 +73,8 @@ fix-plan-case: $(FIX_PLAN_OUT)/new_rtl.json | $(BASE_DIR)/base.ok
 
 # The fix stage must stop on a base whose gate before aux_tx_data[4] has another function, before any edit
 .PHONY: fix-case
-fix-case: | $(BASE_DIR)/base.ok $(FLOW_LIBS) $(BACKEND_FAST_LIBS)
+fix-case: | $(FLOW_LIBS) $(BACKEND_FAST_LIBS)
+	@test -s $(BASE_DIR)/base.ok || { echo "fix case: build the base first (make base)"; exit 1; }
 	@mkdir -p build/fix_case/logs
 	@CASE_IN=$(FIX_BASE) CASE_OUT=build/fix_case/base.odb $(OPENROAD) -exit -no_init tests/cases/fix_swapped_gate.tcl > build/fix_case/logs/case.log 2>&1 \
 	  || { tail -5 build/fix_case/logs/case.log; exit 1; }
