@@ -126,7 +126,8 @@ def main():
                         and not np.array_equal(old_next[name], netlist_next[name]))
         lines.append(f"fix plan: {len(changed)} sideband registers change their next state from release 1.2's RTL")
         lines.extend(f"  changed {name}" for name in changed)
-        lines.append(f"fix plan: the base netlist pairs {len(old_next) - len(unpaired)} sideband registers by name, "
+        sideband = [name for name in old_next if name.startswith(UNIT)]
+        lines.append(f"fix plan: the base netlist pairs {len(sideband) - len(unpaired)} of {len(sideband)} sideband registers by name, "
                      f"{len(unpaired)} unpaired, {len(differ)} of them differ from release 1.2's RTL")
         signatures = {}
         for net, value in evaluated.items():
