@@ -91,10 +91,51 @@ beside the base build's routing stage passed in 188 s, with ``patience = 3``. In
 11a52f6 that failed, the check's first read of the RTL ended at 17:26:15 and its optimised read began at
 18:06:26 with no comparison left in between, which we read as a 40-minute time-out of the first comparison.
 
+Fix plan and cases
+------------------
+
+``make fix-plan`` on this build (from a clean checkout of fee1d35, whose flow files are those of the run)::
+
+  fix plan: 35 sideband registers change their next state from release 1.2's RTL
+  fix plan: the base netlist pairs 2329 of 2329 sideband registers by name, 0 unpaired, 0 of them differ from release 1.2's RTL
+  fix plan: 2329 of 2329 sideband registers have the new RTL's next state over 4096 register states, 0 differ, 0 unpaired
+
+On release 1.2's unfixed netlist the same comparison finds the 35 registers that differ (``make
+fix-plan-case``), and ``make fix-case`` gives the fix stage a base whose gate before ``aux_tx_data[4]``
+is an OAI21, on which it stops before any edit::
+
+  Error: fix.tcl, 151 fix: _011556_ is driven by _065869_, a OAI21x1_ASAP7_75t_L, not a AOI21x1
+
 Hand-off
 --------
 
-(see below, after the release run)
+``make handoff`` and ``make handoff-check`` from a clean checkout of 3c41f56 on this build (the hand-off
+scripts of that commit read a fix's sign-off correctly) gave 16 of 16 views. The spare list marks the
+twelve spares in its ``fix`` column, and its read-back found::
+
+  PASS spares.csv: OpenROAD: 988 listed and 988 in the database (plan 988, 52 groups of 19), 12 wired by a fix as
+  listed, 2309 inputs tied, 976 outputs unloaded, 104 flops on their listed clock and region, 988 dont_touch
+
+The PHY-interface table, the trunk report and the read-back record are in ``runs/signoff_09_nak_*``.
+``make handoff-check-cases`` caught all 20 planted faults, the two new ones among them (a spare that the
+list marks as wired put back on its tie net, and a wired spare whose mark was removed from the list).
+A first read-back on the trial build failed six views, since it took the base's ``final.odb`` among
+sign-off's inputs for the judged layout. It now takes any ``final.odb`` of the inputs, and then compares the
+parasitics and constraints with sign-off's again. One of the planted hand-off cases could not make its bad
+database on the fixed layout (OpenDB will not move a pin off a ``dont_touch`` net) and was mended.
+
+Release run
+-----------
+
+``signoff run signoff/mstg.toml --release`` from a clean checkout of 2fee545 (which holds this run's
+``runs/signoff.csv``) on the same build, with its own output folder, while the hand-off's planted cases, CI
+and the fix plan ran beside it::
+
+  PASS  rtl          7 of 7 items passed, 1030 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS mstg: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The ``rtl`` check took its first read of the RTL and passed under that load, as review row R10.1 asked.
 
 Figures
 -------

@@ -25,7 +25,11 @@ compared and `frozen`, `equiv` and `rtl` passed, and every project check
 passing (`runs/signoff_09_nak.rst`). `signoff/pending` is empty. The
 hand-off views of the fixed layout, the spare list with the fix's spares
 marked among them, are built by `make handoff` and read back by `make
-handoff-check`.
+handoff-check` (16 of 16 views pass, and the 20 planted faults of `make
+handoff-check-cases` are caught). Sign-off's release run (`signoff run
+signoff/mstg.toml --release`, from a clean checkout of 2fee545 on the same
+build, with other runs beside it) gave SIGNOFF PASS with 30 checks passed,
+the recorded figures among them (18 of 18).
 
 Earlier releases stay buildable at their commits: release 1.2 (commit
 f3a66f7, run `runs/signoff_08_spares.rst`) added the spare cells and the
