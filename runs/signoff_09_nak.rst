@@ -6,7 +6,9 @@ metal-only fix on release 1.2's routed database. This layout was built by one ``
 SIGNOFF_FLAGS=--record`` at six threads from an empty build folder, in a clean checkout of commit 21deb56
 beside the project. The command rebuilt release 1.2's layout from that release's commit, compared it with
 the checksums of run ``signoff_08_spares``, applied the fix, wrote the final views, ran sign-off with the
-lock compared, and then the project's own checks on the fixed layout::
+lock compared, and then the project's own checks on the fixed layout. The commits after 21deb56 up to the
+release commit change no stage of the build: only the fix plan's and fix case's targets in
+``flow/fix.mk``, the hand-off read-back, one hand-off case, the fix plan's report and documents::
 
   SIGNOFF PASS mstg: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 

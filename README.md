@@ -22,8 +22,9 @@ build folder in a clean checkout of commit 21deb56 rebuilt release 1.2's
 layout from that release's commit, found it equal to the checksums of run
 `signoff_08_spares`, applied the fix, and gave SIGNOFF PASS with the lock
 compared and `frozen`, `equiv` and `rtl` passed, and every project check
-passing (`runs/signoff_09_nak.rst`). `signoff/pending` is empty. The
-hand-off views of the fixed layout, the spare list with the fix's spares
+passing (`runs/signoff_09_nak.rst`). The commits after 21deb56 change no
+stage of that build (only the fix plan's targets, the hand-off read-back and
+documents). `signoff/pending` is empty. The hand-off views of the fixed layout, the spare list with the fix's spares
 marked among them, are built by `make handoff` and read back by `make
 handoff-check` (16 of 16 views pass, and the 20 planted faults of `make
 handoff-check-cases` are caught). Sign-off's release run (`signoff run
@@ -65,10 +66,13 @@ What changed for release 1.3:
 ## RTL freeze and outline
 
 The RTL was frozen at commit 2b68d03. Later RTL changes need a reason from a
-report, a review or a failing test. One was made since, for release 1.1: the
-SRAM clock gates of commit a1a07b1, whose reason is sign-off's power of
+report, a review or a failing test. Two were made since. For release 1.1,
+the SRAM clock gates of commit a1a07b1, whose reason is sign-off's power of
 release 1.0 (the SRAMs' Liberty charges every clock edge, and the 13 ungated
-SRAM clock pins took most of the SRAMs' 30.1 mW). The last changes before
+SRAM clock pins took most of the SRAMs' 30.1 mW). For release 1.3, the NAK
+for a request of the wrong length in `mstg_sideband` (commit 1a625ae), whose
+reason is the changed specification's failing bench case ("no NAK to request
+01 with body_length 3" in `+test=sideband`). The last changes before
 the freeze each came from a report: the PHY outputs held at 0 in shift mode
 (shift-mode output hold, and review R3), synthesis without FSM recoding and
 the response code set in the host interface (sign-off's register match), and
