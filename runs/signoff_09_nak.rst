@@ -73,7 +73,7 @@ netlists.
 Trials before the record
 ------------------------
 
-The fix was first made on a copy of release 1.2's database (``/var/cache`` trial folders, not kept).
+The fix was first made on a copy of release 1.2's database, in trial folders outside the repository that were not kept.
 ``signoff run --only equiv,rtl`` on the edited, unrouted database passed both checks. The first sign-off of
 the routed trial failed ``frozen`` alone, with ``layers`` listing M1 to M7 as the layers that the fix may
 change::

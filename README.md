@@ -210,7 +210,7 @@ checks 15), and a build needs about 14 GB of memory at the base's ECO stage.
 | `tb/`, `model/` | the self-checking testbench `mstg_tb` and its reference model |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and the constraints of both modes in `flow/sdc/` |
 | `signoff/` | the sign-off configuration and the specification's locked limits |
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, the release 1.3 fix plan |
 | `scripts/`, `tests/` | the project's own checks and their test cases |
 | `runs/` | run records and the run table |
 
