@@ -1,6 +1,6 @@
 # mstg back end from the placed database: scan chains, clock trees, routing, ECO, GDS and sign-off
 
-.PHONY: spares stitch cts shift-hold route eco-shift eco eco-report eco-report-case eco-branch-case final signoff
+.PHONY: spares stitch cts shift-hold route eco-shift eco eco-report eco-report-case eco-branch-case final
 
 ROUTE_THREADS ?= 6
 BACKEND_FAST_LIBS := $(subst _SS_,_FF_,$(FLOW_LIBS))
@@ -158,6 +158,9 @@ eco-branch-case: $(FLOW_OUT)/7_cts.odb
 	  || { tail -5 $(FLOW_OUT)/logs/eco_branch_case.log; exit 1; }
 	@grep -E "^case:" $(FLOW_OUT)/logs/eco_branch_case.log
 
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/stamps/final
+	$(call run_backend,final,$(FLOW_THREADS))
+	@grep -E "^final:" $(FLOW_OUT)/logs/final.log
 
 spares: $(FLOW_OUT)/5_spares.odb
 stitch: $(FLOW_OUT)/6_stitch.odb
@@ -167,11 +170,3 @@ route: $(FLOW_OUT)/8_route.odb
 eco-shift: $(FLOW_OUT)/8_shift.odb
 eco: $(FLOW_OUT)/9_eco.odb
 final: $(FLOW_OUT)/final.gds
-
-# The whole run of sign-off on the final views, then the project's own checks. Both always run, and the
-# target fails if either does.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
-SIGNOFF_FLAGS ?=
-signoff: $(FLOW_OUT)/final.gds
-	@status=0; signoff run signoff/mstg.toml -D flow_out=$(FLOW_OUT) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(if $(strip $(OWN_CHECKS)),$(MAKE) -k $(OWN_CHECKS) || status=1;) exit $$status

@@ -1,16 +1,20 @@
 # Hand-off views of mstg for chip integration, from the final database of a flow run
 
+# The released layout is the ECO's (eco/nak/eco.mk); HANDOFF_FLOW=build/flow hands off the tree's base.
+HANDOFF_FLOW ?= $(ECO_NAK_FLOW)
+HANDOFF_FINAL_SCRIPT = $(if $(filter $(abspath $(ECO_NAK_FLOW)),$(abspath $(HANDOFF_FLOW))),eco/nak/fix_final.tcl,flow/final.tcl)
+
 .PHONY: handoff handoff-check handoff-check-cases handoff-record phy-table-case spare-picture fix-picture
 comma := ,
 space := $(subst ,, )
 
-HANDOFF_OUT = $(FLOW_OUT)/handoff
-HANDOFF_DB = $(FLOW_OUT)/final.odb
-HANDOFF_PHY_OUT = $(FLOW_OUT)/handoff_phy
-HANDOFF_TRUNK_OUT = $(FLOW_OUT)/handoff_trunk
-HANDOFF_LIB_OUT = $(FLOW_OUT)/handoff_lib
-HANDOFF_MODEL_OUT = $(FLOW_OUT)/handoff_model
-HANDOFF_CHECK_OUT = $(FLOW_OUT)/handoff_check
+HANDOFF_OUT = $(HANDOFF_FLOW)/handoff
+HANDOFF_DB = $(HANDOFF_FLOW)/final.odb
+HANDOFF_PHY_OUT = $(HANDOFF_FLOW)/handoff_phy
+HANDOFF_TRUNK_OUT = $(HANDOFF_FLOW)/handoff_trunk
+HANDOFF_LIB_OUT = $(HANDOFF_FLOW)/handoff_lib
+HANDOFF_MODEL_OUT = $(HANDOFF_FLOW)/handoff_model
+HANDOFF_CHECK_OUT = $(HANDOFF_FLOW)/handoff_check
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := ss ff
 HANDOFF_MODES := func shift
@@ -33,9 +37,9 @@ $(HANDOFF_LIB_OUT)/%.lib: $(LIB_DIR)/%.lib
 	@perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $@.partial && mv $@.partial $@
 
 # One OpenROAD session of a hand-off stage: $(1) script in flow/, $(2) log name, $(3) environment
-run_handoff = @mkdir -p $(HANDOFF_OUT) $(FLOW_OUT)/logs; start=$$(date +%s); echo "handoff: $(2)"; \
-  $(3) $(OPENROAD) -exit -no_init -threads $(HANDOFF_THREADS) flow/$(1).tcl > $(FLOW_OUT)/logs/$(2).log 2>&1 \
-  || { grep -v STA-1212 $(FLOW_OUT)/logs/$(2).log | tail -20; exit 1; }; \
+run_handoff = @mkdir -p $(HANDOFF_OUT) $(HANDOFF_FLOW)/logs; start=$$(date +%s); echo "handoff: $(2)"; \
+  $(3) $(OPENROAD) -exit -no_init -threads $(HANDOFF_THREADS) flow/$(1).tcl > $(HANDOFF_FLOW)/logs/$(2).log 2>&1 \
+  || { grep -v STA-1212 $(HANDOFF_FLOW)/logs/$(2).log | tail -20; exit 1; }; \
   echo "handoff: $(2) took $$(( $$(date +%s) - start )) s"
 
 # One session of the PHY table: $(1) report without extension, $(2) corner, $(3) case file
@@ -46,9 +50,13 @@ phy_session = OWN_DB=$(HANDOFF_DB) OWN_SPEF=$(HANDOFF_OUT)/mstg_$(2).spef OWN_RE
 handoff: $(HANDOFF_OUT)/MANIFEST
 	@cat $<
 
-# The manifest is written when a view changes, with the commit of that build
+# The manifest is written when a view changes, with the commit of that build: the checkout's, or in a tree
+# exported without history, the one that HANDOFF_COMMIT names
+HANDOFF_COMMIT ?=
 $(HANDOFF_OUT)/MANIFEST: $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_VIEWS))
-	@commit="$$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ', with local changes')"; \
+	@commit="$(HANDOFF_COMMIT)"; \
+	test -n "$$commit" || commit="$$(git rev-parse HEAD 2>/dev/null)$$(git diff --quiet HEAD 2>/dev/null || echo ', with local changes')"; \
+	test -n "$${commit%%, *}" || { echo "handoff: no git history here; name the commit of this tree with HANDOFF_COMMIT="; exit 1; }; \
 	database=$$(sha256sum $(HANDOFF_DB) | cut -d' ' -f1); \
 	cd $(HANDOFF_OUT) && { \
 	  echo "mstg hand-off views from $(abspath $(HANDOFF_DB)), written by make handoff (flow/handoff.mk)"; \
@@ -57,8 +65,8 @@ $(HANDOFF_OUT)/MANIFEST: $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_VIEWS))
 	  echo; \
 	  for view in $(HANDOFF_VIEWS); do \
 	    case $$view in \
-	      mstg.gds) generator="flow/final.tcl (final.gds)";; \
-	      mstg.v) generator="flow/final.tcl (final.v)";; \
+	      mstg.gds) generator="$(HANDOFF_FINAL_SCRIPT) (final.gds)";; \
+	      mstg.v) generator="$(HANDOFF_FINAL_SCRIPT) (final.v)";; \
 	      mstg.scan_chains.txt) generator="scripts/handoff_chains.py";; \
 	      mstg.lef) generator="flow/handoff_abstract.tcl";; \
 	      mstg_*.spef) generator="flow/handoff_extract.tcl (one extraction for both corners)";; \
@@ -75,16 +83,16 @@ $(HANDOFF_OUT)/MANIFEST: $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_VIEWS))
 # Layout and netlist, as the final stage wrote them
 $(HANDOFF_OUT)/mstg.gds: $(HANDOFF_DB)
 	@mkdir -p $(dir $@)
-	@test -s $(FLOW_OUT)/final.gds || { echo "handoff: no $(FLOW_OUT)/final.gds"; exit 1; }
-	cp $(FLOW_OUT)/final.gds $@
+	@test -s $(HANDOFF_FLOW)/final.gds || { echo "handoff: no $(HANDOFF_FLOW)/final.gds"; exit 1; }
+	cp $(HANDOFF_FLOW)/final.gds $@
 $(HANDOFF_OUT)/mstg.v: $(HANDOFF_DB)
 	@mkdir -p $(dir $@)
-	@test -s $(FLOW_OUT)/final.v || { echo "handoff: no $(FLOW_OUT)/final.v"; exit 1; }
-	cp $(FLOW_OUT)/final.v $@
+	@test -s $(HANDOFF_FLOW)/final.v || { echo "handoff: no $(HANDOFF_FLOW)/final.v"; exit 1; }
+	cp $(HANDOFF_FLOW)/final.v $@
 
 # Scan chain list, traced from the netlist and compared with the list that scan stitching wrote
-$(HANDOFF_OUT)/mstg.scan_chains.txt: $(HANDOFF_OUT)/mstg.v $(FLOW_OUT)/scan/mstg.scan_chains.txt scripts/handoff_chains.py tests/scan/scan_chains.py
-	@python3 scripts/handoff_chains.py write $(HANDOFF_OUT)/mstg.v $(FLOW_OUT)/scan/mstg.scan_chains.txt $@
+$(HANDOFF_OUT)/mstg.scan_chains.txt: $(HANDOFF_OUT)/mstg.v $(HANDOFF_FLOW)/scan/mstg.scan_chains.txt scripts/handoff_chains.py tests/scan/scan_chains.py
+	@python3 scripts/handoff_chains.py write $(HANDOFF_OUT)/mstg.v $(HANDOFF_FLOW)/scan/mstg.scan_chains.txt $@
 
 # Abstract and parasitics
 # The platform has one set of extraction rules, so the SS and FF files are one extraction.
@@ -153,14 +161,14 @@ $(HANDOFF_OUT)/trunk_report.txt: $(HANDOFF_DB) scripts/handoff_trunk.tcl scripts
 
 # Spare cells: place, unit, and for a flop its clock net and the regional gate or branch above it
 # The fix column names the fix that wired a spare, from the fix stage's list (flow/fix.tcl).
-HANDOFF_FIX_USED = $(FLOW_OUT)/fix/spares_used.txt
+HANDOFF_FIX_USED = $(HANDOFF_FLOW)/fix/spares_used.txt
 HANDOFF_FIX_NAME := release 1.3
 $(HANDOFF_OUT)/spares.csv: $(HANDOFF_DB) $(HANDOFF_FIX_USED) scripts/handoff_spares.tcl scripts/handoff_spares_common.tcl
-	@mkdir -p $(HANDOFF_OUT) $(FLOW_OUT)/logs
+	@mkdir -p $(HANDOFF_OUT) $(HANDOFF_FLOW)/logs
 	@HANDOFF_FIX_USED=$(HANDOFF_FIX_USED) HANDOFF_FIX_NAME="$(HANDOFF_FIX_NAME)" \
-	  $(OPENROAD) -exit -no_init -threads $(HANDOFF_THREADS) scripts/handoff_spares.tcl > $(FLOW_OUT)/logs/handoff_spares.log 2>&1 \
-	  || { tail -20 $(FLOW_OUT)/logs/handoff_spares.log; exit 1; }
-	@grep -E "^handoff spares: " $(FLOW_OUT)/logs/handoff_spares.log
+	  $(OPENROAD) -exit -no_init -threads $(HANDOFF_THREADS) scripts/handoff_spares.tcl > $(HANDOFF_FLOW)/logs/handoff_spares.log 2>&1 \
+	  || { tail -20 $(HANDOFF_FLOW)/logs/handoff_spares.log; exit 1; }
+	@grep -E "^handoff spares: " $(HANDOFF_FLOW)/logs/handoff_spares.log
 
 # Read-back of every view
 # Each view is read once by the tool that will use it (KLayout, OpenROAD, OpenSTA, the scan shift test),
@@ -172,9 +180,9 @@ HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
 HANDOFF_KLAYOUT ?= $(or $(PYTHON_EXE),klayout -b -r)
 HANDOFF_STA ?= sta
 # The spare stage sizes the groups from the units' shares, so the planned count is the one that its log gives
-HANDOFF_SPARE_GROUPS = $(shell sed -n 's/^spares: [0-9]* spares in \([0-9]*\) groups.*/\1/p' $(FLOW_OUT)/logs/spares.log 2>/dev/null)
+HANDOFF_SPARE_GROUPS = $(shell sed -n 's/^spares: [0-9]* spares in \([0-9]*\) groups.*/\1/p' $(HANDOFF_FLOW)/logs/spares.log 2>/dev/null)
 handoff_check = python3 scripts/handoff_check.py --views $(HANDOFF_OUT) --db $(HANDOFF_DB) --signoff $(HANDOFF_SIGNOFF) \
-  --flow-out $(FLOW_OUT) --platform $(PLATFORM_DIR) --threads $(HANDOFF_THREADS) --openroad "$(OPENROAD)" --sta "$(HANDOFF_STA)" \
+  --flow-out $(HANDOFF_FLOW) --platform $(PLATFORM_DIR) --threads $(HANDOFF_THREADS) --openroad "$(OPENROAD)" --sta "$(HANDOFF_STA)" \
   --klayout "$(HANDOFF_KLAYOUT)" --make "$(MAKE) --no-print-directory FLOW_THREADS=$(HANDOFF_THREADS)" \
   --spare-groups "$(HANDOFF_SPARE_GROUPS)"
 
@@ -187,8 +195,8 @@ handoff-check-cases: $(HANDOFF_OUT)/MANIFEST | $(HANDOFF_LIBS_SS) $(HANDOFF_LIBS
 
 # Spare groups over the floorplan, a small picture for the run record
 spare-picture: $(HANDOFF_OUT)/spares.csv
-	@klayout -zz -r scripts/spare_picture.py -rd layout_file=$(FLOW_OUT)/final.def -rd lefs=$(subst $(space),$(comma),$(strip $(FLOW_LEFS))) \
-	  -rd spares=$< -rd out=$(FLOW_OUT)/spares.png
+	@klayout -zz -r scripts/spare_picture.py -rd layout_file=$(HANDOFF_FLOW)/final.def -rd lefs=$(subst $(space),$(comma),$(strip $(FLOW_LEFS))) \
+	  -rd spares=$< -rd out=$(HANDOFF_FLOW)/spares.png
 
 # Generated text of a released layout for runs/
 # The PHY-interface timing table, the trunk report and the read-back's record are copied into runs/ under
@@ -218,7 +226,7 @@ handoff-record: $(HANDOFF_OUT)/MANIFEST
 	    if [ -n "$$mark" ]; then echo; fi; cat $$source; } > $$target.partial && mv $$target.partial $$target && echo "handoff-record: $$target"; \
 	done
 
-# Wiring of the metal-only fix over the sideband's spare groups, a small picture for the run record
-fix-picture: $(HANDOFF_OUT)/spares.csv $(FLOW_OUT)/fix/rerouted.txt
-	@klayout -zz -r scripts/fix_picture.py -rd layout_file=$(FLOW_OUT)/final.def -rd lefs=$(subst $(space),$(comma),$(strip $(FLOW_LEFS))) \
-	  -rd spares=$< -rd nets=$(FLOW_OUT)/fix/rerouted.txt -rd out=$(FLOW_OUT)/fix.png
+# Wiring of the ECO's fix over the sideband's spare groups, a small picture for the run record
+fix-picture: $(HANDOFF_OUT)/spares.csv $(ECO_NAK_FLOW)/fix/rerouted.txt
+	@klayout -zz -r scripts/fix_picture.py -rd layout_file=$(ECO_NAK_FLOW)/final.def -rd lefs=$(subst $(space),$(comma),$(strip $(FLOW_LEFS))) \
+	  -rd spares=$< -rd nets=$(ECO_NAK_FLOW)/fix/rerouted.txt -rd out=$(ECO_NAK_FLOW)/fix.png

@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
-"""Compare a rebuilt base layout with release 1.2's checksums.
+"""Compare a layout with the checksums of a released one.
 
-Each file named in the checksum list must exist in the flow folder and have that sha256, and the
-first 16 digits of each listed checksum must be the ones that the run record gives for that file
-(lines such as 'database final.odb: equal, identical bytes (sha256 b1b098b50a209bd8)').
-Writes the verdict to --out only when every file is equal; exits 1 otherwise.
+Each file named in the checksum list must exist in the flow folder and have that sha256. Where the run
+record gives a file's checksum (lines such as 'database final.odb: equal, identical bytes (sha256
+b1b098b50a209bd8)' or '``final.odb`` sha256 1a79a50cc884'), its digits must begin the listed one, and the
+record must give at least one. Writes the verdict to --out only when every file is equal; exits 1 otherwise.
 """
 import argparse
 import hashlib
@@ -27,6 +27,7 @@ def main():
     parser.add_argument("--sums", required=True)
     parser.add_argument("--record", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--release", default="release 1.2")
     args = parser.parse_args()
 
     listed = {}
@@ -47,19 +48,19 @@ def main():
     recorded = {}
     with open(args.record) as handle:
         for line in handle:
-            match = re.search(r"(\S+): equal, identical bytes \(sha256 ([0-9a-f]{16})\)", line)
-            if match:
+            for match in re.finditer(r"(\S+): equal, identical bytes \(sha256 ([0-9a-f]{12,64})\)", line):
                 recorded[match.group(1)] = match.group(2)
+            for match in re.finditer(r"``([^`]+)`` (?:sha256 )?([0-9a-f]{12,64})\b", line):
+                recorded[match.group(1)] = match.group(2)
+    if not recorded:
+        print(f"base: no checksum in the run record {args.record}")
+        return 1
 
     failures = 0
     lines = []
     for name, expected in sorted(listed.items()):
         path = os.path.join(args.flow, name)
-        if recorded.get(name) is None:
-            lines.append(f"base: {name}: no checksum in the run record {args.record}")
-            failures += 1
-            continue
-        if not expected.startswith(recorded[name]):
+        if name in recorded and not expected.startswith(recorded[name]):
             lines.append(f"base: {name}: listed {expected[:16]} but the run record gives {recorded[name]}")
             failures += 1
             continue
@@ -69,12 +70,13 @@ def main():
             continue
         found = sha256(path)
         if found != expected:
-            lines.append(f"base: {name}: DIFFERS (sha256 {found[:16]}, release 1.2 {expected[:16]})")
+            lines.append(f"base: {name}: DIFFERS (sha256 {found[:16]}, {args.release} {expected[:16]})")
             failures += 1
         else:
-            lines.append(f"base: {name}: equal (sha256 {found[:16]})")
+            source = "listed and in the run record" if name in recorded else "listed, not in the run record"
+            lines.append(f"base: {name}: equal (sha256 {found[:16]}, {source})")
     verdict = "EQUAL" if failures == 0 else "DIFFER"
-    lines.append(f"base: release 1.2 layout {verdict} ({len(listed) - failures} of {len(listed)} files)")
+    lines.append(f"base: {args.release} layout {verdict} ({len(listed) - failures} of {len(listed)} files)")
     print("\n".join(lines))
     if failures:
         if os.path.exists(args.out):

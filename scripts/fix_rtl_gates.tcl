@@ -3,12 +3,8 @@ yosys -import
 foreach lib $::env(FIX_LIBS) {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
-set files {}
-foreach file $::env(FIX_FILES) {
-  lappend files $::env(FIX_SRC)/$file
-}
 read_slang --top mstg -D SYNTHESIS --ignore-assertions --keep-hierarchy --blackboxed-module fakeram_256x64 \
-  --blackboxed-module fakeregfile_128x64 --blackboxed-module fakeram7_64x256 {*}$files
+  --blackboxed-module fakeregfile_128x64 --blackboxed-module fakeram7_64x256 {*}$::env(FIX_FILES)
 setattr -unset init
 hierarchy -check -top mstg
 synth -top mstg -nofsm -noabc -run :check

@@ -74,11 +74,13 @@ if macros == 0:
 
 # Legend beside the die: one square and the name a unit, then the SRAMs, the core and the pins, which the
 # view draws in black
+# The pins of the east edge draw as a black band some 20 um wide outside the die, so the legend starts
+# 26 um out to stay clear of it.
 die = top.bbox()
 legend_text = layout.layer(pya.LayerInfo(9899, 0, "legend"))
 entries = [(layers[unit], unit) for unit in layers] + [(macro_layer, "SRAM"), (core_layer, "core"), (legend_text, "pins (black)")]
 step = 10.0 / layout.dbu
-left = die.right + 8.0 / layout.dbu
+left = die.right + 26.0 / layout.dbu
 for number, (layer, label) in enumerate(entries):
     y = die.top - (number + 1) * step
     top.shapes(layer).insert(pya.Box(int(left), int(y), int(left + 6.0 / layout.dbu), int(y + 6.0 / layout.dbu)))
@@ -103,6 +105,6 @@ view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
-view.zoom_box(pya.DBox(die.left * layout.dbu - 4, die.bottom * layout.dbu - 4, die.right * layout.dbu + 60, die.top * layout.dbu + 4))
+view.zoom_box(pya.DBox(die.left * layout.dbu - 4, die.bottom * layout.dbu - 4, left * layout.dbu + 52, die.top * layout.dbu + 4))
 view.save_image(out, 1000, 680)
 print("spare picture: %d spares of %d units and %d SRAMs in %s" % (count, len(layers), macros, out))

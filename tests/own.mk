@@ -3,8 +3,9 @@
 .PHONY: own own-cases trunk-report trunk-report-case shares shares-case sram-hold sram-hold-case scan-shift scan-shift-case scan-phy-case
 .PHONY: worst-paths worst-paths-case
 
-OWN_DB ?= $(FLOW_OUT)/final.odb
-OWN_SCAN_NETLIST ?= $(FLOW_OUT)/final.v
+# The released layout is the ECO's
+OWN_DB ?= $(ECO_NAK_FLOW)/final.odb
+OWN_SCAN_NETLIST ?= $(ECO_NAK_FLOW)/final.v
 OWN_OUT ?= build/own
 OWN_SESSIONS := ss_func ss_shift ff_func ff_shift
 

@@ -2,20 +2,25 @@
 
 .PHONY: ci bench xcheck xcheck-case
 
-SIGNOFF_CONFIG := signoff/mstg.toml
-CI_CHECKS ?= lock,design,bench,mutants,coverage
+# The testbench through the sign-off command, as CI runs it: the tree's design, and the ECO's patched
+# copy, which is the function that ships, with its mutants and coverage
+CI_CHECKS ?= lock,design,bench
+CI_ECO_CHECKS ?= lock,design,bench,mutants,coverage
 
-# The testbench through the sign-off command, as CI runs it
-bench:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci
+bench: $(ECO_NAK_SRC)/design.json
+	@status=0; \
+	signoff run signoff/mstg.toml --only $(CI_CHECKS) --out build/signoff/ci || status=1; \
+	signoff run signoff/mstg_nak.toml --only $(CI_ECO_CHECKS) --out build/signoff/ci_nak || status=1; \
+	exit $$status
 
-# Four-state Icarus run: no control output unknown after reset
-xcheck:
-	bash tests/xcheck/run.sh
+# Four-state Icarus run of the released RTL, the ECO's patched copy: no control output unknown after reset
+XCHECK_DESIGN ?= $(ECO_NAK_SRC)/design.json
+xcheck: $(XCHECK_DESIGN)
+	XCHECK_DESIGN=$(XCHECK_DESIGN) bash tests/xcheck/run.sh
 
 # The same run with the lclk reset never asserted must fail
-xcheck-case:
-	@if bash tests/xcheck/run.sh lclk > build/xcheck/case.log 2>&1; then \
+xcheck-case: $(XCHECK_DESIGN)
+	@if XCHECK_DESIGN=$(XCHECK_DESIGN) bash tests/xcheck/run.sh lclk > build/xcheck/case.log 2>&1; then \
 	  echo "xcheck passed with lclk_rst_n withheld"; exit 1; fi
 	@grep -E "^XCHECK FAIL" build/xcheck/case.log
 

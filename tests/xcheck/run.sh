@@ -6,7 +6,8 @@ out=build/xcheck
 mkdir -p "$out"
 withhold="${1:-}"
 
-files=$(python3 -c 'import json; d=json.load(open("design.json")); print(" ".join(d["files"]))')
+design="${XCHECK_DESIGN:-design.json}"
+files=$(python3 -c 'import json, sys; d=json.load(open(sys.argv[1])); print(" ".join(d["files"]))' "$design")
 iverilog -g2012 -o "$out/xcheck.vvp" -s mstg_xcheck_tb \
   rtl/models/*.sv tb/models/ICGx2_ASAP7_75t_L.sv $files tests/xcheck/mstg_xcheck_tb.sv \
   2> "$out/compile.log" || { cat "$out/compile.log"; echo "XCHECK FAIL: compile"; exit 1; }

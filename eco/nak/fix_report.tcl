@@ -1,5 +1,5 @@
 # Timing of the fixed layout in one mode at SS and FF, on the fix's own extraction
-source [file join [file dirname [info script]] eco_common.tcl]
+source flow/eco_common.tcl
 
 set mode $::env(FIX_MODE)
 set sdc [expr {$mode eq "shift" ? $::env(SHIFT_SDC) : $::env(FLOW_SDC)}]

@@ -1,5 +1,5 @@
 # Final views of the fixed mstg: database, DEF, netlist and GDS, with the base's fill and decaps
-source [file join [file dirname [info script]] common.tcl]
+source flow/common.tcl
 read_db $::env(FLOW_OUT)/fix/fix.odb
 set out $::env(FLOW_OUT)
 check_placement -verbose

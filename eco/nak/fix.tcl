@@ -1,7 +1,7 @@
 # Release 1.3 metal-only fix on release 1.2's routed database: a sideband request of the wrong length
 # answered with a NAK. Spare cells of the sideband are wired to the logic and only the nets that change
 # are routed again, in metal and vias. No cell is added, moved, resized or removed, and fill stays.
-source [file join [file dirname [info script]] eco_common.tcl]
+source flow/eco_common.tcl
 
 set out $::env(FLOW_OUT)
 set reports $out/reports
