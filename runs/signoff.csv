@@ -10,8 +10,24 @@ mstg,exceptions,19
 mstg,hold_slack_ns,0.008283
 mstg,max_delays_ns,12.075
 mstg,period_ns,0.825
-mstg,power_mw,41.4241
-mstg,setup_slack_ns,0.023477
-mstg,synth_cells,63706
+mstg,power_mw,41.4237
+mstg,setup_slack_ns,0.023577
+mstg,synth_cells,63721
 mstg,timed_endpoints,48268
-mstg,wire_length_um,414264
+mstg,wire_length_um,413678
+mstg_nak,bench_link_gbps,77.576
+mstg_nak,bench_workload_end_ns,10535.7
+mstg_nak,bench_workload_start_ns,5466.9
+mstg_nak,cell_area_um2,9715.44
+mstg_nak,core_area_um2,27630
+mstg_nak,die_area_um2,29090.8
+mstg_nak,excepted_endpoints,572
+mstg_nak,exceptions,19
+mstg_nak,hold_slack_ns,0.008283
+mstg_nak,max_delays_ns,12.075
+mstg_nak,period_ns,0.825
+mstg_nak,power_mw,41.4241
+mstg_nak,setup_slack_ns,0.023477
+mstg_nak,synth_cells,63706
+mstg_nak,timed_endpoints,48268
+mstg_nak,wire_length_um,414264
