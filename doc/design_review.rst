@@ -1016,3 +1016,62 @@ from the trial layouts of the fix on a copy of release 1.2's database.
      - minor
      - Three cases added to ``test=sideband``.
      - ``test=sideband``
+
+Review of release 1.3
+---------------------
+
+Release 1.3 (commit 624c717, run ``signoff_09_nak``) was reviewed by reading
+its commit against the requirements. No flow was run for the review.
+Release 1.4 answers each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12.1
+     - The release commit exported without its history (``git archive``
+       into an empty folder, as a hand-off tarball is made) cannot run
+       ``make signoff``, because ``make base`` takes release 1.2 from
+       ``.git``. ``signoff/mstg.toml`` signed off the fix, not the design
+       that the tree's RTL describes.
+     - serious
+     - The tree is release 1.2's design again (``git diff f3a66f7 -- rtl tb
+       model`` is empty), and ``make final`` builds its database, which the
+       base check compares with the recorded checksums without git. The fix
+       is the ECO of ``eco/nak/``: patches applied to a copy, the fix
+       stage's scripts and make rules, and ``signoff/mstg_nak.toml`` with
+       ``[frozen]`` and the fix's goals. ``signoff/mstg.toml`` signs off
+       the base. This also settles R11.2.
+     - run ``signoff_10_eco``, made in a folder exported from one commit
+       without history
+   * - R12.2
+     - Sign-off's DRC deck runs on 61 of the 304 windows, and the record of
+       run ``signoff_09_nak`` did not say whether any checked window holds
+       a wire of the fix's 37 nets. The only DRC figure stated for the fix
+       was the router's 0 violations.
+     - moderate
+     - ``make drc-windows`` reads the windows from the ``drc`` folder of the
+       ECO's sign-off and gives, for each of the fix's nets, the segments
+       that lie in a checked window (``scripts/drc_windows.py``). It fails
+       when it cannot read a window or finds no wire for a net
+       (``make drc-windows-case``). The project runs no copy of the deck.
+     - ``make drc-windows`` in run ``signoff_10_eco``
+   * - R12.3
+     - ``runs/mstg_spares.png`` drew its legend over the band of the east
+       edge's pins, which hid the first letters of STREAM0 to LOAD.
+     - minor
+     - The legend starts 26 µm east of the die, clear of the band.
+     - ``runs/mstg_spares.png`` of run ``signoff_10_eco``
+   * - R12.4
+     - The comment on ``patience`` gave "32 minutes beside a flow build"
+       with no run, while the record gave 188 s beside a routing stage and
+       1,030 s in the release run.
+     - minor
+     - The comment gives the time-out of run ``signoff_08_spares`` and the
+       188 s and 1,030 s of run ``signoff_09_nak``, each with its run.
+     - ``signoff/mstg.toml``, ``signoff/mstg_nak.toml``

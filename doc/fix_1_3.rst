@@ -8,6 +8,15 @@ in metal and vias, sixteen pins of the logic move to other nets, and no cell
 is added, moved, resized or removed. This document is the plan of that fix,
 written before its layout, and the record of how each point was found.
 
+Since release 1.4 the fix is kept as an ECO. The tree (``rtl/``, ``tb/``,
+``model/`` and the flow) is release 1.2's design, and ``make final`` builds
+release 1.2's routed database from it. ``eco/nak/`` holds the fix: the RTL,
+model and bench changes as patches (``rtl.patch``, ``model.patch`` and
+``tb.patch``), the fix stage's scripts and their make rules. make applies
+the patches to a copy under the build folder and never to the tree, and the
+fix has its own sign-off configuration, ``signoff/mstg_nak.toml``. Where
+this plan says "the changed RTL", it means that patched copy.
+
 The RTL change
 --------------
 
@@ -41,7 +50,7 @@ next states register by register.
 Registers that change
 ---------------------
 
-``make fix-plan`` synthesizes release 1.2's RTL (from the base's tree) and the
+``make fix-plan`` synthesizes release 1.2's RTL (the tree's) and the
 changed RTL to gates with the registers named as the flow's synthesis names
 them, and evaluates both, and release 1.2's netlist, over 4,096 register
 states (``scripts/fix_plan.py``). Random states rarely meet all fifteen
@@ -65,7 +74,7 @@ given pin (and other named nets on other pins, where one pin is not enough),
 and that gate's output. ``scripts/fix_plan.py`` found the nets that carry the
 RTL signals of the table above by their values over the 4,096 states, and
 the cones of those nets were read to choose the points. The fix stage
-(``flow/fix.tcl``) finds each point by the same query on the database and
+(``eco/nak/fix.tcl``) finds each point by the same query on the database and
 stops if a step finds no pin or more than one. It prints the name that each
 query gave; on the base these are:
 
@@ -169,9 +178,38 @@ same group, or it stays a listed miss. The new wires also change the
 coupling of neighbouring nets, so every timing figure of the release is
 measured again on the fixed layout.
 
-Sign-off takes the fixed layout with ``[frozen]`` (start: the rebuilt base;
-kept: ``base_layers``, ``pins`` and ``outline``, and the layers V7, M8, V8
-and M9, which carry only the supply straps). Sign-off holds the layers that
-the table lists unchanged, so the fix may change M1 to M7 and V1 to V6 and
-nothing else, and any change to a cell, its place or the fill fails.
-``equiv`` proves the fixed netlist equal to the changed RTL's synthesis.
+Sign-off takes the fixed layout with the ``[frozen]`` table of
+``signoff/mstg_nak.toml``. Its start is the tree's base database, and it
+keeps ``base_layers``, ``pins``, ``pin_order``, ``outline``, ``ports`` and
+``clock_tree``. Sign-off holds the layers that the table lists unchanged, so
+M1 to M9 and their vias are listed with the 37 nets under ``except``. The
+plan first listed only V7, M8, V8 and M9 (review row R11.1). Any change to a
+cell, its place, the fill or another net fails. ``equiv`` proves the fixed
+netlist equal to the synthesis of the patched copy.
+
+How the fix is built
+--------------------
+
+``make signoff`` runs these steps from an empty build folder, and none of
+them reads the repository's history:
+
+#. ``make final`` builds release 1.2's routed database from the tree in
+   ``build/flow``, and ``make base`` compares its ``final.odb``,
+   ``final.def`` and ``final.v`` with the checksums of run
+   ``signoff_08_spares`` (``flow/base_1_2.sha256``). The fix stage does not
+   start unless all three are equal.
+#. ``make eco-nak-copy`` copies ``rtl/``, ``model/`` and ``tb/`` to
+   ``build/eco/nak/src``, applies the three patches there without fuzz, and
+   writes the copy's design description (``scripts/eco_design.py``).
+   ``make eco-nak-synth`` synthesizes the copy with the tree's script.
+#. ``eco/nak/fix.tcl`` reads the base database, finds the points by query,
+   rewires the spares and the pins, and routes the 37 nets again.
+   ``eco/nak/fix_report.tcl`` times the result in both modes at SS and FF,
+   and ``eco/nak/fix_final.tcl`` writes the final views to
+   ``build/eco/nak/flow``.
+#. Sign-off runs on the base with ``signoff/mstg.toml`` and on the fix with
+   ``signoff/mstg_nak.toml``. The project's own checks then run on the fix's
+   layout, ``make eco-nak-same`` compares its final views with release 1.3's
+   checksums (``eco/nak/release_1_3.sha256``), and ``make drc-windows``
+   lists which of the fix's nets lie in the windows that sign-off's DRC deck
+   checked.

@@ -8,26 +8,28 @@ chains, and nine SRAM macros. What the block does at its ports is given in
 *Bingley-MSTG interface*, and its structure in *Bingley-MSTG specification*.
 These notes cover what the chip needs to place, connect, time and verify it.
 
-Figures of the released layout (release 1.3, a metal-only fix on release
-1.2's base layers) come from the run ``signoff_09_nak`` and from ``make
+The released layout is release 1.3's metal-only fix on release 1.2's base
+layers, built since release 1.4 as the ECO of ``eco/nak/`` on the tree's
+database. Its figures come from the run ``signoff_10_eco`` and from ``make
 handoff`` and ``make handoff-check`` on that layout, unless a figure names an
-earlier release (runs ``signoff_08_spares``, ``signoff_07_recovery`` and
-``signoff_06_release``).
+earlier run (``signoff_09_nak``, ``signoff_08_spares``,
+``signoff_07_recovery`` and ``signoff_06_release``).
 
 Hand-off views
 --------------
 
-The views are built from the final database of a flow run with
+The views are built from the final database of the ECO's layout with
 
 ::
 
-   make final
+   make eco-nak-final
    make handoff
    make handoff-check
 
-and land in ``$(FLOW_OUT)/handoff`` (``build/flow/handoff`` by default). The
-same targets build and check the views of another run when ``FLOW_OUT`` names
-its folder. ``make handoff`` never reruns the flow. It reads ``final.odb``,
+and land in ``$(HANDOFF_FLOW)/handoff`` (``build/eco/nak/flow/handoff`` by
+default). The same targets build and check the views of another flow folder
+when ``HANDOFF_FLOW`` names it, such as ``build/flow`` for the tree's
+release 1.2 layout. ``make handoff`` never reruns the flow. It reads ``final.odb``,
 ``final.gds``, ``final.v`` and ``scan/mstg.scan_chains.txt`` as the flow left
 them, and rebuilds a view when that database or the view's script is newer than
 the view.
@@ -127,7 +129,7 @@ Read-back
 ~~~~~~~~~
 
 ``make handoff-check`` reads each view once in the tool that will use it and
-writes ``$(FLOW_OUT)/handoff_check/summary.txt``, with one PASS or FAIL line a
+writes ``$(HANDOFF_FLOW)/handoff_check/summary.txt``, with one PASS or FAIL line a
 view, and ``record.txt`` beside it, with what was read and what it gave. It
 fails on any FAIL and on anything that it cannot read. ``make
 handoff-check-cases`` gives each check a bad input from
@@ -180,7 +182,7 @@ parasitics and analysis settings, so the same constraints give the same
 figures.
 
 The summary and the record give paths relative to the repository, and a
-folder outside it by its make variable (``$(FLOW_OUT)``,
+folder outside it by its make variable (``$(HANDOFF_FLOW)``,
 ``$(HANDOFF_SIGNOFF)``). The read-back of the release 1.0 layout with the
 models of *Timing models and the PHY table* gave 15 PASS lines and no FAIL,
 every timing figure equal to sign-off's within 0.1 ps.
@@ -496,27 +498,37 @@ Release 1.3 is the first such fix, on release 1.2's base layers (*Release
 43, five of group 49 and one of group 46), moves sixteen pins of the logic to
 other nets, and routes 37 nets again. The spare list marks the twelve in its
 ``fix`` column, and ``make handoff-check`` reads them back as wired and the
-other 976 as tied and unloaded. The steps, as ``make signoff`` runs them in
-a clean checkout of the release 1.3 commit:
+other 976 as tied and unloaded.
 
-#. ``make base`` extracts release 1.2's commit from the repository's history
-   (``git archive``) into ``build/base/tree``, runs that release's own
-   ``make final`` there, and compares ``final.odb``, ``final.def`` and
-   ``final.v`` with the checksums of run ``signoff_08_spares``. The fix
-   stage does not start unless all three are equal.
-#. The fix stage (``flow/fix.tcl``) reads that ``final.odb``, finds each
-   point of the fix by query from named registers, rewires the spares and
-   the pins, removes the wires of every net whose pins changed, and routes
-   those nets again with the global router's incremental mode and the
-   detailed router. It stops on a routing violation, then extracts the
-   parasitics.
-#. ``flow/fix_report.tcl`` times the fixed layout in each mode at SS and FF
-   on that extraction, paths through the fix's nets included, and
-   ``flow/fix_final.tcl`` writes ``final.odb``, ``final.def``, ``final.v``
-   and the GDS, with the base's fill and decaps.
-#. Sign-off judges the fixed layout with the ``[frozen]`` table of
-   ``signoff/mstg.toml``, whose ``start`` is the rebuilt base, with
-   ``files.synth`` the changed RTL's synthesis.
+The fix is kept as an ECO on the tree, whose RTL and scripts are release
+1.2's. ``eco/nak/`` holds the RTL, model and bench changes as patches, the
+fix stage's scripts and their make rules, and ``signoff/mstg_nak.toml`` is
+its sign-off configuration. The steps, as ``make signoff`` runs them from an
+empty build folder, with no use of the repository's history:
+
+#. ``make final`` builds release 1.2's routed database from the tree, and
+   ``make base`` compares its ``final.odb``, ``final.def`` and ``final.v``
+   with the checksums of run ``signoff_08_spares``. The fix stage does not
+   start unless all three are equal.
+#. ``make eco-nak-copy`` applies the patches to a copy of ``rtl/``,
+   ``model/`` and ``tb/`` under ``build/eco/nak/src``, and ``make
+   eco-nak-synth`` synthesizes that copy, which is sign-off's reference
+   netlist (``files.synth``).
+#. The fix stage (``eco/nak/fix.tcl``) reads the base's ``final.odb``,
+   finds each point of the fix by query from named registers, rewires the
+   spares and the pins, removes the wires of every net whose pins changed,
+   and routes those nets again with the global router's incremental mode
+   and the detailed router. It stops on a routing violation, then extracts
+   the parasitics.
+#. ``eco/nak/fix_report.tcl`` times the fixed layout in each mode at SS and
+   FF on that extraction, paths through the fix's nets included, and
+   ``eco/nak/fix_final.tcl`` writes ``final.odb``, ``final.def``,
+   ``final.v`` and the GDS to ``build/eco/nak/flow``, with the base's fill
+   and decaps.
+#. Sign-off judges the base with ``signoff/mstg.toml`` and the fixed layout
+   with the ``[frozen]`` table of ``signoff/mstg_nak.toml``, whose
+   ``start`` is the base, and ``make eco-nak-same`` compares the fixed
+   layout's final views with release 1.3's checksums.
 
 ::
 
@@ -533,7 +545,7 @@ core. Sign-off holds the listed layers unchanged but for the nets under
 again stay as they were. The fix's own targets are goals of the
 configuration: no cell added, removed, resized or moved, and at most the
 37 nets routed again. The time that a fix takes from the base, and what this
-one changed, are in run ``signoff_09_nak``.
+one changed, are in runs ``signoff_09_nak`` and ``signoff_10_eco``.
 
 The ``ID`` register has no revision field, and a metal-only fix cannot add a
 register, so software tells the two releases apart by their behaviour: one

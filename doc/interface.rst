@@ -425,7 +425,12 @@ low nibble of the port byte is ignored. A request with another
 ``body_length`` is refused with the one-message NAK body ``{8'h80 | request,
 GUID[0..15], 04, 00}``, that is ``81`` for LINK_ADDRESS and ``90`` for
 ENUM_PATH_RESOURCES. Reason 04 is the one of the NAK for an absent port, so
-for ENUM_PATH_RESOURCES the two NAKs are the same bytes. The bytes between the
+for ENUM_PATH_RESOURCES the two NAKs are the same bytes. This NAK is the
+released function, made by release 1.3's metal-only fix. The tree's RTL is
+release 1.2's, which gives no reply to such a request and counts it in
+``SB_COUNT0[23:16]``, and the patch ``eco/nak/rtl.patch`` gives the NAK (with
+``eco/nak/model.patch`` and ``eco/nak/tb.patch`` for the reference model and
+the testbench). The bytes between the
 request and the CRC8 of such a message count in the CRC8 and are otherwise
 ignored. ``SB_COUNT1`` counts requests, answered or refused, when they are
 taken, and ``SB_COUNT0[31:24]`` counts reply messages sent (one for each

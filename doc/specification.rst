@@ -136,7 +136,10 @@ from the topology table on ``aux_tx_*``. A request of the wrong body length
 is refused with a NAK of one message (from release 1.3), which goes through
 the same path as the NAK for an absent port: the top bit of the request's
 port is set when the request is taken, and the first NAK byte is ``81`` or
-``90`` by request. A topology packet reaches it as two
+``90`` by request. The tree's RTL is release 1.2's, which drops such a
+request, and the NAK comes from the patch ``eco/nak/rtl.patch`` of the
+metal-only fix (*Release 1.3 metal-only fix*), which the released layout is
+built from. A topology packet reaches it as two
 or four 64-bit writes, the first and last of which are marked. No reply
 starts between the first and the last write of a packet, and a first write
 waits (``topo_hold``) while a reply is being sent. A reply therefore never

@@ -160,7 +160,7 @@ $(HANDOFF_OUT)/trunk_report.txt: $(HANDOFF_DB) scripts/handoff_trunk.tcl scripts
 	@mv $@.partial $@
 
 # Spare cells: place, unit, and for a flop its clock net and the regional gate or branch above it
-# The fix column names the fix that wired a spare, from the fix stage's list (flow/fix.tcl).
+# The fix column names the fix that wired a spare, from the fix stage's list (eco/nak/fix.tcl).
 HANDOFF_FIX_USED = $(HANDOFF_FLOW)/fix/spares_used.txt
 HANDOFF_FIX_NAME := release 1.3
 $(HANDOFF_OUT)/spares.csv: $(HANDOFF_DB) $(HANDOFF_FIX_USED) scripts/handoff_spares.tcl scripts/handoff_spares_common.tcl

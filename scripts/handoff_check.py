@@ -77,7 +77,7 @@ def sha256(path):
 # the folder where it lies elsewhere, so that a record copied into runs/ names no folder of the build machine
 def folder_names(options):
     names = {}
-    for path, variable in ((options.flow_out, "$(FLOW_OUT)"), (options.signoff, "$(HANDOFF_SIGNOFF)")):
+    for path, variable in ((options.flow_out, "$(HANDOFF_FLOW)"), (options.signoff, "$(HANDOFF_SIGNOFF)")):
         absolute = os.path.abspath(path)
         inside = absolute.startswith(ROOT + os.sep)
         for form in (absolute, os.path.realpath(path)):
