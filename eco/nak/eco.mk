@@ -4,7 +4,7 @@
 # sideband on the base that passed the base check, and synthesis of the patched copy is sign-off's
 # reference netlist (signoff/mstg_nak.toml).
 
-.PHONY: eco-nak-copy eco-nak-synth eco-nak-fix eco-nak-report eco-nak-final eco-nak-same drc-windows drc-windows-case
+.PHONY: eco-nak-copy eco-nak-synth eco-nak-fix eco-nak-report eco-nak-final eco-nak-same drc-windows drc-windows-case drc-seeds
 .PHONY: fix-plan fix-plan-case fix-case
 
 ECO_NAK_DIR := eco/nak
@@ -102,6 +102,18 @@ drc_windows = $(DRC_WINDOWS_PYTHON) scripts/drc_windows.py --drc $(SIGNOFF_OUT)/
 
 drc-windows:
 	$(drc_windows) --nets $(ECO_NAK_FLOW)/fix/rerouted.txt --report $(ECO_NAK_FLOW)/drc_windows.txt
+# Further draws of sign-off's sampled windows (signoff run --seed), each with the fix's nets in its windows,
+# so that the deck itself sees more of the fix's wiring
+DRC_SEEDS ?= 1 2 3 4 5
+drc-seeds:
+	@status=0; for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/mstg_nak.toml --only drc --seed $$seed -j 4 --out build/signoff/drc_seed$$seed \
+	    > build/signoff/drc_seed$$seed.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|ERROR) +drc" build/signoff/drc_seed$$seed.log || status=1; \
+	  $(DRC_WINDOWS_PYTHON) scripts/drc_windows.py --drc build/signoff/drc_seed$$seed/drc --def $(ECO_NAK_FLOW)/final.def \
+	    --nets $(ECO_NAK_FLOW)/fix/rerouted.txt --report $(ECO_NAK_FLOW)/drc_windows_seed$$seed.txt > /dev/null || status=1; \
+	  tail -1 $(ECO_NAK_FLOW)/drc_windows_seed$$seed.txt; \
+	done; exit $$status
 drc-windows-case:
 	@if $(drc_windows) --nets tests/cases/drc_windows_unknown_net.txt --report $(ECO_NAK_FLOW)/drc_windows_case.txt; then \
 	  echo "drc windows passed a net that the layout does not have"; exit 1; fi
