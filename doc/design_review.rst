@@ -1060,7 +1060,9 @@ Release 1.4 answers each row.
        that lie in a checked window (``scripts/drc_windows.py``). It fails
        when it cannot read a window or finds no wire for a net
        (``make drc-windows-case``). The project runs no copy of the deck.
-     - ``make drc-windows`` in run ``signoff_10_eco``
+     - ``make drc-windows`` in run ``signoff_10_eco`` (25 of 37 nets,
+       556 of 1,786 segments), and ``make drc-seeds`` on the same build
+       (five further draws: all 37 nets, 1,743 of the segments)
    * - R12.3
      - ``runs/mstg_spares.png`` drew its legend over the band of the east
        edge's pins, which hid the first letters of STREAM0 to LOAD.

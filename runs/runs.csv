@@ -22,3 +22,4 @@ signoff_08_spares,signoff,23.6,0.0,8.3,0,0,9715,57870,SIGNOFF PASS with the lock
 fix_01_trial,signoff,23.5,0.0,8.3,0,0,9715,57815,trial fix on a copy of release 1.2's database: SIGNOFF FAIL on frozen alone (layers M1 to M7 listed as changeable; sign-off holds the listed layers); 28 other checks pass; record in signoff_09_nak
 signoff_09_nak,signoff,23.5,0.0,8.3,0,0,9715,57815,SIGNOFF PASS with the lock from one make signoff in an empty folder at 21deb56: release 1.2 rebuilt from its commit (EQUAL) and fixed in metal (12 spares wired; 37 nets rerouted; frozen 0 cells added/removed/resized/moved); all own checks pass
 signoff_10_eco,signoff,23.5,0.0,8.3,0,0,9715,57815,SIGNOFF PASS mstg (base; 28 passed) and mstg_nak (ECO; 29 passed; frozen 0 cells added/removed/resized/moved; 37 nets rerouted) from one make signoff in a folder exported from 114119d without history; base EQUAL to release 1.2 and ECO final views equal to release 1.3; all own checks pass; release run 30 passed
+drc_seeds_10,drc,,,,,0,,,sign-off's DRC on five further draws of windows (--seed 1 to 5) of run signoff_10_eco's ECO layout: each PASS with 0 judged markers; the fix's 37 nets all have wire in some drawn window (1743 of 1786 segments)

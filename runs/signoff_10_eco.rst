@@ -107,6 +107,22 @@ the script fails (``make drc-windows-case``)::
 As a check of the lookup, five nets chosen from the DEF for a segment inside window 0 were all found in
 the checked windows (209 of their 418 segments).
 
+After the record, sign-off's own deck was run on five further draws of windows on the same build, each
+by ``signoff run signoff/mstg_nak.toml --only drc --seed N -j 4`` with its own output folder (seeds 1 to
+5, by hand from an export of 2bb4e89, three and two at a time, 9 to 10 minutes each). The same commands
+are now ``make drc-seeds``, which gave seed 1's line again from an export of 98275d3 (548 s). Every draw
+passed with 0 judged markers, and the lookup gave::
+
+  seed 1: 7 of 37 nets have wire in the 61 checked windows; 191 of 1786 segments
+  seed 2: 28 of 37 nets have wire in the 61 checked windows; 944 of 1786 segments
+  seed 3: 29 of 37 nets have wire in the 61 checked windows; 746 of 1786 segments
+  seed 4: 23 of 37 nets have wire in the 61 checked windows; 644 of 1786 segments
+  seed 5: 26 of 37 nets have wire in the 61 checked windows; 784 of 1786 segments
+
+Over the record's draw and the five seeds (366 windows drawn, some of them more than once), every one of
+the 37 nets has wire in a checked window, and 1,743 of the 1,786 segments lie in at least one. The other
+43 segments (of ``_000014_``, ``_008876_`` and ``_025459_``) were checked by the detailed router alone.
+
 Hand-off
 --------
 
@@ -157,8 +173,9 @@ IR drop                                 0.82%                           0.82%
 power at the workload, SS               41.42 mW                        41.42 mW
 frozen: added, removed, resized, moved  0, 0, 0, 0                      0, 0, 0, 0
 nets rerouted                           37                              37
-fix's nets in checked DRC windows       (not read)                      25 of 37
+fix's nets in checked DRC windows       (not read)                      25 of 37 (37 with five seeds)
 ======================================  ==============================  ==============================
 
-Not checked: no silicon exists, and the fix was not tried on a second base. The deck ran on its sample of
-windows, and 12 of the fix's nets lie outside it.
+Not checked: no silicon exists, and the fix was not tried on a second base. The record's DRC draw leaves
+12 of the fix's nets outside its windows; five further draws cover wire of all 37, but 43 of the 1,786
+segments lie in no drawn window.

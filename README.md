@@ -61,8 +61,9 @@ What changed for release 1.4:
   `eco/nak/` are exactly the difference of those folders between f3a66f7 and
   624c717; applied to a copy they give release 1.3's files;
 - `make eco-nak-same` compares the ECO's final views with release 1.3's
-  checksums, and `make drc-windows` lists which of the fix's nets lie in the
-  windows that sign-off's DRC deck checked (review row R12.2);
+  checksums, `make drc-windows` lists which of the fix's nets lie in the
+  windows that sign-off's DRC deck checked, and `make drc-seeds` runs that
+  deck on further draws of windows (review row R12.2);
 - CI runs the lock, design and bench of both configurations, and mutants
   and coverage on the ECO's patched copy, which is the function that ships;
   the four-state check runs on that copy too;
@@ -123,7 +124,7 @@ beside them. The layout is the same, so the figures are too.
 | Gated share of lclk flops | at least 70% | 77.5% | 77.5% |
 | SLVT share of instances | at most 28% | 3.0% | 3.0% |
 | Static IR drop | at most 3% a rail | 0.82% (estimate, SRAM power from the stated figures) | 0.82% |
-| DRC, routing, LVS | no class of error beyond a stock block's | pass (0 judged markers, 0 router markers, no open or short); the deck's windows hold wire of 25 of the fix's 37 nets | pass |
+| DRC, routing, LVS | no class of error beyond a stock block's | pass (0 judged markers, 0 router markers, no open or short); the deck's windows hold wire of 25 of the fix's 37 nets, and of all 37 with five further draws | pass |
 | Die area (goal) | at most 29,091 µm² | 29,091 µm² | 29,091 µm² |
 | Scan | 8 chains, none mixing clocks | 8 chains shift through (longest 1,566 flops), 104 spare flops off the chains; PHY outputs at 0 on all 2,078 shift edges | the same |
 | Four-state check | no control output unknown after reset | pass (the patched copy) | pass |
@@ -200,6 +201,7 @@ Other targets:
 | `make eco-nak-fix`, `make eco-nak-report`, `make eco-nak-final` | the metal-only fix on the base that passed its check, its timing in both modes at SS and FF, and its final views in `build/eco/nak/flow` |
 | `make eco-nak-same` | the ECO's final views against release 1.3's checksums |
 | `make drc-windows`, `make drc-windows-case` | the fix's nets in the windows that sign-off's DRC deck checked, and the same on a net that the layout does not have (must fail) |
+| `make drc-seeds` | sign-off's DRC on further draws of windows (`--seed`, `DRC_SEEDS`), with the fix's nets looked up in each |
 | `make fix-plan`, `make fix-plan-case`, `make fix-case` | the registers that the patch changes and the fixed netlist against the patched RTL, the same on the unfixed netlist (must fail), and the fix stage on a base with a swapped gate (must stop) |
 | `make signoff` | everything above from an empty build folder, then `signoff run signoff/mstg.toml` on the base and `signoff run signoff/mstg_nak.toml` on the ECO, and the project's own checks on the ECO's layout (trunk report, clock slew, shares, SRAM hold, scan shift, worst paths, four-state check, the checksums of release 1.3, the DRC windows); `SIGNOFF_FLAGS=--record` renews the rows of both names in `runs/signoff.csv` |
 | `make own-cases`, `make eco-report-case`, `make eco-branch-case` | each own check on its planted failing case, the shift-mode report on a 1 ns limit, and the ECO's SRAM branch tracing on a planted repeater and a cut branch |
@@ -273,8 +275,11 @@ Nothing is open at sign-off. These are the known weaknesses and limits of what w
 - The DRC deck runs on a sample of the die's windows (61 of 304), as
   sign-off draws them. In run `signoff_10_eco` those windows hold wire of
   25 of the fix's 37 nets (556 of their 1,786 segments, `make
-  drc-windows`). The other 12 nets lie in no checked window, so their wires
-  were checked by the detailed router alone (0 violations) and not by the
+  drc-windows`), and the other 12 nets lie in no checked window. Five
+  further draws of sign-off's own deck (`make drc-seeds`, seeds 1 to 5 on
+  the same build, each with 0 judged markers) reach wire of all 37 nets
+  and 1,743 of the 1,786 segments. The other 43 segments, of three nets,
+  were checked by the detailed router alone (0 violations), not by the
   deck (review row R12.2).
 - The testbench does not cover the MTP count's wrap (3.5 ms of link time, over
   the bench's time limit) or two refusals in one cycle, which one host port
