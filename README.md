@@ -37,8 +37,9 @@ with no history, built the base from the tree, signed it off (SIGNOFF PASS
 the ECO's layout, whose `final.odb`, `final.def` and `final.v` equal release
 1.3's byte for byte (`runs/signoff_10_eco.rst`). The commits after 114119d
 change no stage of that build: only documents, the run record, a comment in
-the hand-off's make file, and the make variable that the read-back's record
-names for a folder outside the repository. `signoff/pending`
+the hand-off's make file, the make variable that the read-back's record
+names for a folder outside the repository, and the target `make drc-seeds`
+with its figures, which came after the release commit. `signoff/pending`
 is empty. The released layout is the ECO's, and so are its hand-off views
 (`make handoff`, `make handoff-check`: 16 of 16 views). Sign-off's release
 run, `signoff run signoff/mstg_nak.toml --release` in a folder exported from
