@@ -10,6 +10,7 @@
     "rtl/mstg_queue_ram.sv",
     "rtl/mstg_sdp_ram.sv",
     "rtl/mstg_host_if.sv",
+    "rtl/mstg_revision_bit.sv",
     "rtl/mstg_cfg.sv",
     "rtl/mstg_stream.sv",
     "rtl/mstg_gate_ctl.sv",

@@ -208,8 +208,15 @@ Address  Name                    Type Fields
 0x006    ``LENGTH_ERR_COUNT``    RO   [15:0], saturates
 0x007    ``REFUSED_COUNT``       RO   [15:0] table writes and triggers refused, saturates
 0x008    ``LOAD_REFUSED_COUNT``  RO   [15:0] tile loads refused, saturates
+0x009    ``REVISION``            RO   [7:0] metal revision, [15:8] base revision
 0x010+s  ``SHARE[s]``            RW   [13:0] stream s's share in slots per MTP, 6.8 fixed point
 ======== ======================= ==== ==========================================================
+
+``REVISION`` tells software which layout it talks to. The base revision is
+set in the RTL, and the metal revision changes only with a metal-only fix. In
+release 2.0 the register reads 32'h00002000 (base 8'h20, metal 8'h00), which
+is also its reset value. It is a constant, so a read in the first cycle after
+any reset ends returns the same value.
 
 Stream group s (base 0x100 x (s+1), s below ``STREAMS``)
 
@@ -425,13 +432,8 @@ low nibble of the port byte is ignored. A request with another
 ``body_length`` is refused with the one-message NAK body ``{8'h80 | request,
 GUID[0..15], 04, 00}``, that is ``81`` for LINK_ADDRESS and ``90`` for
 ENUM_PATH_RESOURCES. Reason 04 is the one of the NAK for an absent port, so
-for ENUM_PATH_RESOURCES the two NAKs are the same bytes. This NAK is the
-released function, made by release 1.3's metal-only fix. The tree's RTL is
-release 1.2's, which gives no reply to such a request and counts it in
-``SB_COUNT0[23:16]``, and the patch ``eco/nak/rtl.patch`` gives the NAK (with
-``eco/nak/model.patch`` and ``eco/nak/tb.patch`` for the reference model and
-the testbench). The bytes between the
-request and the CRC8 of such a message count in the CRC8 and are otherwise
+for ENUM_PATH_RESOURCES the two NAKs are the same bytes. The bytes between
+the request and the CRC8 of such a message count in the CRC8 and are otherwise
 ignored. ``SB_COUNT1`` counts requests, answered or refused, when they are
 taken, and ``SB_COUNT0[31:24]`` counts reply messages sent (one for each
 ``aux_tx_last``). Every other message gets no reply and counts as the table

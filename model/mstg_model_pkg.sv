@@ -9,6 +9,7 @@ package mstg_model_pkg;
   localparam int SLOTS = 64;
   localparam logic [63:0] STUFFING = 64'hF7F7_F7F7_F7F7_F7F7;
   localparam logic [31:0] ID_VALUE = 32'h4D53_5447;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_2000;
   localparam logic [2:0] FREE_ENTRY = 3'd7;
 
   // Queue word kinds
@@ -26,6 +27,7 @@ package mstg_model_pkg;
   localparam logic [11:0] REG_LENGTH_ERR_COUNT = 12'h006;
   localparam logic [11:0] REG_REFUSED_COUNT = 12'h007;
   localparam logic [11:0] REG_LOAD_REFUSED_COUNT = 12'h008;
+  localparam logic [11:0] REG_REVISION = 12'h009;
   localparam logic [11:0] REG_SHARE = 12'h010;
   localparam logic [11:0] REG_SDP_DESC = 12'h600;
   localparam logic [11:0] REG_SB_COUNT0 = 12'h700;
@@ -61,6 +63,8 @@ package mstg_model_pkg;
   localparam int SB_DROPPED = 2;
   localparam int SB_LINK_ADDRESS = 3;
   localparam int SB_ENUM_PATH = 4;
+  localparam int SB_LINK_ADDRESS_NAK = 5;
+  localparam int SB_ENUM_PATH_NAK = 6;
 
   function automatic logic [11:0] stream_reg(input int stream, input int offset);
     return 12'((stream + 1) * 256 + offset);
@@ -98,7 +102,7 @@ package mstg_model_pkg;
     /*verilator no_inline_task*/
     int group = address[11:8];
     int offset = address[7:0];
-    if (group == 0) return (offset <= 8) || (offset >= 16 && offset < 16 + STREAMS);
+    if (group == 0) return (offset <= 9) || (offset >= 16 && offset < 16 + STREAMS);
     if (group >= 1 && group <= STREAMS) return offset <= 7;
     if (group == 6) return offset < SDP_COUNT;
     if (group == 7) return offset <= 1;
@@ -197,8 +201,11 @@ package mstg_model_pkg;
     if (count != header_length + body_length || count > 64) return SB_DROPPED;
     if (lct != 1 || message[header_length-2][7] || message[header_length-2][6]) return SB_DROPPED;
     if (!message[header_length-1][7] || !message[header_length-1][6]) return SB_DROPPED;
-    if (message[header_length] == 8'h01 && body_length == 2) return SB_LINK_ADDRESS;
-    if (message[header_length] == 8'h10 && body_length == 3) begin
+    // A body of one byte is the CRC8 alone and holds no request
+    if (body_length < 2) return SB_DROPPED;
+    if (message[header_length] == 8'h01) return body_length == 2 ? SB_LINK_ADDRESS : SB_LINK_ADDRESS_NAK;
+    if (message[header_length] == 8'h10) begin
+      if (body_length != 3) return SB_ENUM_PATH_NAK;
       port = message[header_length+1][7:4];
       return SB_ENUM_PATH;
     end
@@ -246,16 +253,17 @@ package mstg_model_pkg;
           sb_message(message, body, 1, 0, 0, 0, n == present.size() - 1, seqno, 0, 0);
           append(message, bytes_out, last_out);
         end
+      end else if (kind == SB_ENUM_PATH && port <= 7 && record[port][0] != 0) begin
+        logic [7:0] port_byte = {4'(port), 4'h0};
+        body = {8'h10, port_byte, record[port][28], record[port][29], record[port][30], record[port][31]};
+        sb_message(message, body, 1, 0, 0, 1, 1, seqno, 0, 0);
+        append(message, bytes_out, last_out);
       end else begin
-        if (port > 7 || record[port][0] == 0) begin
-          body = {8'h90};
-          foreach (guid[i]) body.push_back(guid[i]);
-          body.push_back(8'h04);
-          body.push_back(8'h00);
-        end else begin
-          logic [7:0] port_byte = {4'(port), 4'h0};
-          body = {8'h10, port_byte, record[port][28], record[port][29], record[port][30], record[port][31]};
-        end
+        // NAK for an absent port or a wrong body length, 8'h80 | request
+        body = {kind == SB_LINK_ADDRESS_NAK ? 8'h81 : 8'h90};
+        foreach (guid[i]) body.push_back(guid[i]);
+        body.push_back(8'h04);
+        body.push_back(8'h00);
         sb_message(message, body, 1, 0, 0, 1, 1, seqno, 0, 0);
         append(message, bytes_out, last_out);
       end

@@ -1,7 +1,8 @@
 // Bingley-MSTG multi-stream source engine, top level
 
 module mstg #(
-    parameter int STREAMS = 4
+    parameter int         STREAMS        = 4,
+    parameter logic [7:0] METAL_REVISION = 8'h00
 ) (
     // clocks and resets
     input  logic        lclk,
@@ -253,7 +254,7 @@ module mstg #(
     );
 
     // configuration parser
-    mstg_cfg #(.STREAMS(STREAMS)) u_cfg (
+    mstg_cfg #(.STREAMS(STREAMS), .METAL_REVISION(METAL_REVISION)) u_cfg (
         .clk              (clk_load),
         .rst_l            (rst_l),
         .rst_h_l          (rst_h_l),

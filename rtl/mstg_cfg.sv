@@ -8,7 +8,8 @@
 // waits for them where they share the bus or the staging words.
 
 module mstg_cfg #(
-    parameter int STREAMS = 4
+    parameter int         STREAMS        = 4,
+    parameter logic [7:0] METAL_REVISION = 8'h00
 ) (
     input  logic                clk,
     input  logic                rst_l,
@@ -72,9 +73,11 @@ module mstg_cfg #(
     localparam logic [11:0] ADDR_MALFORMED_COUNT  = 12'h005;
     localparam logic [11:0] ADDR_LENGTH_ERR_COUNT = 12'h006;
     localparam logic [11:0] ADDR_LOAD_REFUSED     = 12'h008;
+    localparam logic [11:0] ADDR_REVISION         = 12'h009;
     localparam logic [11:0] ADDR_SB_COUNT0        = 12'h700;
     localparam logic [11:0] ADDR_SB_COUNT1        = 12'h701;
     localparam logic [31:0] ID_VALUE              = 32'h4D535447;
+    localparam logic [7:0]  BASE_REVISION         = 8'h20;
 
     typedef enum logic [2:0] {
         S_HEAD,
@@ -176,7 +179,7 @@ module mstg_cfg #(
     always_comb begin
         read_mapped = 1'b0;
         if (read_group == 4'h0) begin
-            read_mapped = read_offset <= 8'h08 || (read_offset >= 8'h10 && read_offset < 8'(16 + STREAMS));
+            read_mapped = read_offset <= 8'h09 || (read_offset >= 8'h10 && read_offset < 8'(16 + STREAMS));
         end else if (read_group <= 4'(STREAMS)) begin
             read_mapped = read_offset < 8'h08;
         end else if (read_group == 4'h6) begin
@@ -615,6 +618,15 @@ module mstg_cfg #(
         end
     end
 
+    // metal revision, one tie pair a bit
+    logic [7:0] metal_revision;
+
+    for (genvar b = 0; b < 8; b++) begin : g_revision
+        mstg_revision_bit #(.VALUE(METAL_REVISION[b])) u_bit (
+            .level (metal_revision[b])
+        );
+    end
+
     // own read data
     always_comb begin
         case (reg_addr)
@@ -623,6 +635,7 @@ module mstg_cfg #(
             ADDR_MALFORMED_COUNT:  cfg_rdata = {16'd0, malformed_count};
             ADDR_LENGTH_ERR_COUNT: cfg_rdata = {16'd0, length_count};
             ADDR_LOAD_REFUSED:     cfg_rdata = {16'd0, load_refused_count};
+            ADDR_REVISION:         cfg_rdata = {16'd0, BASE_REVISION, metal_revision};
             ADDR_SB_COUNT0:        cfg_rdata = sb_count[31:0];
             ADDR_SB_COUNT1:        cfg_rdata = {24'd0, sb_count[39:32]};
             default:               cfg_rdata = 32'd0;
