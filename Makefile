@@ -10,10 +10,12 @@ all: place
 include flow/flow.mk
 include flow/backend.mk
 include flow/base.mk
-include eco/nak/eco.mk
+include flow/drc.mk
 include flow/handoff.mk
 include flow/compare.mk
 include tests/tests.mk
+include tests/names.mk
+include tests/revision.mk
 -include tests/own.mk
 include tests/slew.mk
 
@@ -45,16 +47,14 @@ check-floorplan-case: $(FLOW_OUT)/4_global_place.odb
 # CI: synthesis through global placement, the early sign-off check and the floorplan check
 ci-flow: early check-floorplan
 
-# The whole run: sign-off of the tree's layout (the base) and of the ECO on it, then the project's own
-# checks on the ECO's layout, which is the one released, and its checksums against release 1.3's. Every
-# part always runs, and the target fails if any does.
-# SIGNOFF_FLAGS=--record renews the rows of both names in runs/signoff.csv from this run.
+# The whole run: sign-off of the tree's layout, the project's own checks on it, and the checksums of its
+# final views, which the next metal-only fix's base check compares (make base-sums). Every part always runs,
+# and the target fails if any does.
+# SIGNOFF_FLAGS=--record renews the row of mstg in runs/signoff.csv from this run.
 .PHONY: signoff
 SIGNOFF_FLAGS ?=
-SIGNOFF_BASE_OUT := build/signoff/mstg
-signoff: $(BASE_OK) $(ECO_NAK_FLOW)/final.gds
+signoff: $(FLOW_OUT)/final.gds
 	@status=0; \
-	signoff run signoff/mstg.toml -D flow_out=$(FLOW_OUT) --out $(SIGNOFF_BASE_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/mstg_nak.toml -D flow_out=$(ECO_NAK_FLOW) -D base_flow=$(FLOW_OUT) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) eco-nak-same drc-windows || status=1; \
+	signoff run signoff/mstg.toml -D flow_out=$(FLOW_OUT) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) base-sums || status=1; \
 	exit $$status

@@ -13,20 +13,29 @@ CTS_PLAN_GATE := 135
 CTS_PLAN_UNGATED := 200
 CTS_PLAN_QUEUE_READ := 150
 CTS_PLAN_GATED := 280
-CTS_PLAN_GATED_SRAM := 200
 CTS_PAD_LIMIT := 12
 CTS_TRUNK_PITCH := 80
 CTS_TRUNK_BUFFER := BUFx16f_ASAP7_75t_SL
 CTS_BRANCH_BUFFER := BUFx12f_ASAP7_75t_SL
 CTS_PAD_BUFFER := BUFx4_ASAP7_75t_SL
 
-# SRAM clock branches: derated skew left to an SRAM below its region's latest register, the buffer for an
-# SRAM clock pin without a gate, the pads, the leaf buffer that drives the wire from the gate to the SRAM,
-# and how far the gate may stand from its root driver (um)
-CTS_SRAM_SKEW := 65
-CTS_SRAM_PAD_BIAS := 25
+# SRAM clock branches: the buffer for an SRAM clock pin without a gate, the leaf buffer that drives the wire
+# from the gate to the SRAM, the pin buffer beside the SRAM, and how far the gate may stand from its root
+# driver (um)
 CTS_SRAM_BUFFER := BUFx12f_ASAP7_75t_SL
 CTS_SRAM_PAD_BUFFER := BUFx2_ASAP7_75t_L
+
+# SRAM clock lead: low, aim and high end of the lead on the region's earliest register (ps, early at SS),
+# for the tree stage on placement estimates and for the ECO round's routed parasitics. A pad's step is
+# one of three flavours of BUFx2 (about 12, 15 and 21 ps at SS), and the ECO round trims the last few ps
+# by the pin buffer's flavour. The lead stops where the skew under the gate, SRAM pin counted, would pass
+# SRAM_LEAD_SKEW, 5 ps inside the trunk report's limit of 80.
+CTS_SRAM_LEAD := 35 45 55
+ECO_SRAM_LEAD := 10 20 30
+ECO_SDP_LEAD := 0 20 30
+SRAM_LEAD_SKEW := 75
+SRAM_PAD_CELLS := BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R
+SRAM_TRIM_CELLS := BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R
 CTS_SRAM_LEAF_BUFFER := BUFx12f_ASAP7_75t_SL
 CTS_SRAM_PIN_BUFFER := BUFx12f_ASAP7_75t_SL
 CTS_SRAM_GATE_REACH := 12
@@ -42,8 +51,9 @@ CTS_SETUP_MARGIN := 10
 CTS_HOLD_MARGIN := 10
 
 export ROUTE_THREADS BACKEND_FAST_LIBS
-export CTS_PLAN_PHY CTS_PLAN_GATE CTS_PLAN_UNGATED CTS_PLAN_QUEUE_READ CTS_PLAN_GATED CTS_PLAN_GATED_SRAM
-export CTS_SRAM_SKEW CTS_SRAM_PAD_BIAS CTS_SRAM_BUFFER CTS_SRAM_PAD_BUFFER CTS_SRAM_LEAF_BUFFER CTS_SRAM_PIN_BUFFER CTS_SRAM_GATE_REACH
+export CTS_PLAN_PHY CTS_PLAN_GATE CTS_PLAN_UNGATED CTS_PLAN_QUEUE_READ CTS_PLAN_GATED
+export CTS_SRAM_LEAD ECO_SRAM_LEAD ECO_SDP_LEAD SRAM_LEAD_SKEW SRAM_PAD_CELLS SRAM_TRIM_CELLS
+export CTS_SRAM_BUFFER CTS_SRAM_PAD_BUFFER CTS_SRAM_LEAF_BUFFER CTS_SRAM_PIN_BUFFER CTS_SRAM_GATE_REACH
 export CTS_PAD_LIMIT CTS_TRUNK_PITCH CTS_TRUNK_BUFFER CTS_BRANCH_BUFFER CTS_PAD_BUFFER
 export CTS_PHY_CLUSTER CTS_PHY_LEAF_BUFFER CTS_BUFFERS CTS_MAX_SLEW CTS_REACH CTS_REACH_BUFFER CTS_SETUP_MARGIN CTS_HOLD_MARGIN
 
@@ -84,15 +94,15 @@ FINAL_GDS := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_2201
 export FINAL_FILL_CELLS FINAL_GDS PLATFORM_DIR
 
 # The project's own checks after sign-off, as make targets
-OWN_CHECKS := trunk-report clock-slew shares sram-hold scan-shift worst-paths xcheck
+OWN_CHECKS := trunk-report clock-slew shares sram-hold scan-shift worst-paths xcheck numbered-flops
 
 # Stage stamps, hashed as in the flow
 $(FLOW_OUT)/stamps/stitch: $(FLOW_OUT)/5_spares.odb flow-force
 	$(call stamp,$< flow/scan_stitch.tcl flow/common.tcl,$(PLACE_PAD) $(OPENROAD_VERSION))
 $(FLOW_OUT)/stamps/cts: $(FLOW_OUT)/6_stitch.odb flow-force
-	$(call stamp,$< flow/cts.tcl flow/cts_reach.tcl flow/common.tcl $(FLOW_SDC_FILES),$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(PLACE_PAD) \
-	  $(CTS_PLAN_PHY) $(CTS_PLAN_GATE) $(CTS_PLAN_UNGATED) $(CTS_PLAN_QUEUE_READ) $(CTS_PLAN_GATED) $(CTS_PLAN_GATED_SRAM) \
-	  $(CTS_SRAM_SKEW) $(CTS_SRAM_PAD_BIAS) $(CTS_SRAM_BUFFER) $(CTS_SRAM_PAD_BUFFER) $(CTS_SRAM_LEAF_BUFFER) $(CTS_SRAM_PIN_BUFFER) $(CTS_SRAM_GATE_REACH) \
+	$(call stamp,$< flow/cts.tcl flow/cts_reach.tcl flow/sram_lead.tcl flow/common.tcl $(FLOW_SDC_FILES),$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(PLACE_PAD) \
+	  $(CTS_PLAN_PHY) $(CTS_PLAN_GATE) $(CTS_PLAN_UNGATED) $(CTS_PLAN_QUEUE_READ) $(CTS_PLAN_GATED) \
+	  $(CTS_SRAM_LEAD) $(SRAM_LEAD_SKEW) $(SRAM_PAD_CELLS) $(CTS_SRAM_BUFFER) $(CTS_SRAM_PAD_BUFFER) $(CTS_SRAM_LEAF_BUFFER) $(CTS_SRAM_PIN_BUFFER) $(CTS_SRAM_GATE_REACH) \
 	  $(CTS_PAD_LIMIT) $(CTS_TRUNK_PITCH) $(CTS_TRUNK_BUFFER) $(CTS_BRANCH_BUFFER) $(CTS_PAD_BUFFER) \
 	  $(CTS_PHY_CLUSTER) $(CTS_PHY_LEAF_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SLEW) $(CTS_REACH) $(CTS_REACH_BUFFER) $(CTS_SETUP_MARGIN) $(CTS_HOLD_MARGIN))
 $(FLOW_OUT)/stamps/shift_hold: $(FLOW_OUT)/7_cts.odb flow-force
@@ -102,7 +112,7 @@ $(FLOW_OUT)/stamps/route: $(FLOW_OUT)/7_shift.odb flow-force
 $(FLOW_OUT)/stamps/eco_shift: $(FLOW_OUT)/8_route.odb flow-force
 	$(call stamp,$< $(FLOW_OUT)/8_route.spef flow/eco_shift.tcl flow/eco_common.tcl flow/common.tcl $(SHIFT_SDC) flow/sdc/mstg.shift.sdc /opt/signoff/sdc.tcl,$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(ECO_HOLD_MARGIN) $(ECO_SRAM_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_HOLD_BUFFER_FF) $(ECO_HOLD_BUFFER_SS) $(PLACE_PAD))
 $(FLOW_OUT)/stamps/eco: $(FLOW_OUT)/8_shift.odb flow-force
-	$(call stamp,$< $(FLOW_OUT)/8_shift.spef flow/eco.tcl flow/eco_report.tcl flow/eco_sram.tcl flow/eco_common.tcl flow/common.tcl $(FLOW_SDC_FILES) $(SHIFT_SDC) flow/sdc/mstg.shift.sdc,$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SRAM_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_HOLD_BUFFER_FF) $(ECO_HOLD_BUFFER_SS) $(ECO_HOLD_BUFFER_SETUP_SS) $(ECO_REPORT_MIN_HOLD) $(PLACE_PAD) $(CTS_SRAM_SKEW) $(CTS_PLAN_GATED_SRAM) $(CTS_PAD_LIMIT) $(CTS_SRAM_PAD_BUFFER))
+	$(call stamp,$< $(FLOW_OUT)/8_shift.spef flow/eco.tcl flow/sram_lead.tcl flow/eco_report.tcl flow/eco_sram.tcl flow/eco_common.tcl flow/common.tcl $(FLOW_SDC_FILES) $(SHIFT_SDC) flow/sdc/mstg.shift.sdc,$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SRAM_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_HOLD_BUFFER_FF) $(ECO_HOLD_BUFFER_SS) $(ECO_HOLD_BUFFER_SETUP_SS) $(ECO_REPORT_MIN_HOLD) $(PLACE_PAD) $(ECO_SRAM_LEAD) $(ECO_SDP_LEAD) $(SRAM_LEAD_SKEW) $(SRAM_PAD_CELLS) $(SRAM_TRIM_CELLS) $(CTS_PAD_LIMIT))
 $(FLOW_OUT)/stamps/final: $(FLOW_OUT)/9_eco.odb flow-force
 	$(call stamp,$< flow/final.tcl flow/common.tcl,$(FINAL_FILL_CELLS) $(FINAL_GDS) $(shell klayout -v))
 

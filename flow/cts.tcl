@@ -401,26 +401,9 @@ foreach entry $gates {
 # Each SRAM gate (or SRAM clock pin without one) gets a branch of its own from the root of its region, so
 # that the SRAM can sit at the early end of the region without loading the region's tree: a buffer beside
 # the root's driver, padded like the branches above. The queue read clocks on the multiplexer branch aim at
-# CTS_PLAN_QUEUE_READ. The SRAMs under the gates take their hold margin from the clock, so they aim as
-# early as the skew under their gate allows: CTS_SRAM_SKEW with the derates below the region's latest
-# register, with the gate's own pessimism credited, no earlier than CTS_PLAN_GATED_SRAM and no later than
-# the region's earliest register.
-proc sram_target {region} {
-  if {$region eq "mux"} {
-    return $::env(CTS_PLAN_QUEUE_READ)
-  }
-  set gate [[ord::get_db_block] findInst $region]
-  set registers {}
-  foreach pin [tree_sinks [[$gate findITerm GCLK] getNet]] {
-    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      lappend registers $pin
-    }
-  }
-  lassign [spread $registers] earliest - latest
-  set credit [expr {0.1 * [nominal [get_pins [$gate getName]/GCLK]]}]
-  set skewed [expr {(1.05 * $latest - $::env(CTS_SRAM_SKEW) - $credit) / 0.95}]
-  return [expr {round(min($earliest, max($::env(CTS_PLAN_GATED_SRAM), $skewed)))}]
-}
+# CTS_PLAN_QUEUE_READ. The SRAMs under the gates take their hold margin from the clock and are padded to a
+# lead on their region's earliest register (flow/sram_lead.tcl).
+source [file join [file dirname [info script]] sram_lead.tcl]
 
 # Each SRAM gate stands beside its region's root driver, with a leaf buffer beside it that drives the wire to
 # a pin buffer beside the SRAM's clock pin. The ICG cannot drive the SRAM's 25 fF clock pin within the slew
@@ -480,26 +463,44 @@ foreach entry $sram_pins {
 source [file join [file dirname [info script]] cts_reach.tcl]
 # Each target is taken after the mending above, which moves the regions' registers too.
 estimate_parasitics -placement
-# The routed wires read these branches later than the placement estimate does (up to 26 ps on padded
-# branches), and the ECO round can only add pads. So the branch is padded here only to CTS_SRAM_PAD_BIAS
-# below its target, and the ECO round pads the rest with routed parasitics.
+# The routed wires move an SRAM pin's lead by some ps either way, and the ECO round can only pad, so the
+# branch is padded here only to a lead well over the final band (CTS_SRAM_LEAD), and the ECO round pads the
+# rest with routed parasitics. Each pad's flavour is chosen for the step, so steps are finer than one pad.
+set ::lead_refresh {estimate_parasitics -placement}
 foreach hook $hooks {
   lassign $hook input pin region label
-  set target [sram_target $region]
-  if {$region ne "mux"} {
-    set target [expr {$target - $::env(CTS_SRAM_PAD_BIAS)}]
+  if {$region eq "mux"} {
+    set step 0
+    while {1} {
+      estimate_parasitics -placement
+      set arrival [nominal $pin]
+      if {$arrival >= $::env(CTS_PLAN_QUEUE_READ) || $step >= $::env(CTS_PAD_LIMIT)} break
+      incr step
+      insert_buffer -buffer_cell $::env(CTS_SRAM_PAD_BUFFER) -load_pins [get_pins $input] \
+        -buffer_name "${label}_pad_$step" -net_name "${label}_padded_$step"
+    }
+    puts [format "cts: SRAM clock %-52s %d pad buffers, %.1f ps (plan %s)" [get_full_name $pin] $step $arrival $::env(CTS_PLAN_QUEUE_READ)]
+    continue
   }
-  set step 0
-  while {1} {
-    estimate_parasitics -placement
-    set arrival [nominal $pin]
-    if {$arrival >= $target || $step >= $::env(CTS_PAD_LIMIT)} break
-    incr step
-    insert_buffer -buffer_cell $::env(CTS_SRAM_PAD_BUFFER) -load_pins [get_pins $input] \
-      -buffer_name "${label}_pad_$step" -net_name "${label}_padded_$step"
+  set gate [$block findInst $region]
+  set registers {}
+  foreach sink [tree_sinks [[$gate findITerm GCLK] getNet]] {
+    if {![string match ICG* [get_property [get_cells -of_objects $sink] ref_name]]} {
+      lappend registers $sink
+    }
   }
-  puts [format "cts: SRAM clock %-52s %d pad buffers, %.1f ps (plan %s)" [get_full_name $pin] $step $arrival $target]
+  set times [lead_region $registers]
+  set gclk [get_pins [$gate getName]/GCLK]
+  set credit [expr {[lead_arrival $gclk max] - [lead_arrival $gclk min]}]
+  set before [expr {[lindex $times 0] - [lead_arrival $pin min]}]
+  # The skew limit is left to the ECO round, since the estimates read the regions' latest registers some
+  # 20 ps late.
+  lassign [lead_trim ${label}_pad [get_pins $input] $pin $times $credit $::env(CTS_SRAM_LEAD) 1000 \
+    $::env(SRAM_PAD_CELLS) {} $::env(CTS_PAD_LIMIT)] lead pads - top
+  puts [format "cts: SRAM clock %-52s %d pad buffers (%s), lead %.1f ps from %.1f (band %s, top %.1f), region's registers %.1f to %.1f ps" \
+    [get_full_name $pin] [llength $pads] [join $pads {, }] $lead $before $::env(CTS_SRAM_LEAD) $top {*}$times]
 }
+unset ::lead_refresh
 detailed_placement
 estimate_parasitics -placement
 

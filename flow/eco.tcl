@@ -14,25 +14,10 @@ set placed [eco_placement]
 global_route -start_incremental
 
 # SRAM clock branches under the gates
-# The tree stage pads each SRAM's own branch from placement estimates, which read that branch about 30 ps
-# later than the routed wires (run signoff_02_rebuilt), so the SRAM came out ahead of its target and the
-# skew under its gate grew. With routed parasitics, each is padded again here to the tree stage's rule:
-# CTS_SRAM_SKEW with the derates below the region's latest register, no later than its earliest.
-proc late_nominal {pin} {
-  set found ""
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp {^\S+ ss \^\S+ \S+ \^ \(clock prop\)} [$path tag]]} {
-      set found [expr {[$path arrival] * 1e12 / 1.05}]
-    }
-  }
-  $paths finish
-  if {$found eq ""} {
-    error "eco: no propagated rising clock at [get_full_name $pin]"
-  }
-  return $found
-}
+# The tree stage pads each SRAM's own branch from placement estimates to a lead well over its band, and
+# the routed wires move it by some ps. With routed parasitics, each is padded here into its band
+# (ECO_SRAM_LEAD) in steps finer than one pad (flow/sram_lead.tcl).
+source [file join [file dirname [info script]] sram_lead.tcl]
 
 proc register_clock_pins {net} {
   set pins {}
@@ -101,7 +86,6 @@ proc sram_hooks {} {
 
 sta::find_requireds
 set sram_pads 0
-set window_of [dict create]
 foreach hook [sram_hooks] {
   lassign $hook input sram_pin label
 
@@ -111,28 +95,19 @@ foreach hook [sram_hooks] {
     puts [format "eco: SRAM clock %-52s on the multiplexer branch, not padded" [get_full_name $sram_pin]]
     continue
   }
-  if {![dict exists $window_of [$gate getName]]} {
-    set arrivals [lmap pin [register_clock_pins [[$gate findITerm GCLK] getNet]] {late_nominal $pin}]
-    dict set window_of [$gate getName] [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-  }
-  lassign [dict get $window_of [$gate getName]] earliest latest
-  set credit [expr {0.1 * [late_nominal [get_pins [$gate getName]/GCLK]]}]
-  set skewed [expr {(1.05 * $latest - $::env(CTS_SRAM_SKEW) - $credit) / 0.95}]
-  set target [expr {min($earliest, max($::env(CTS_PLAN_GATED_SRAM), $skewed))}]
-
-  set step 0
-  while {1} {
-    set arrival [late_nominal $sram_pin]
-    if {$arrival >= $target || $step >= $::env(CTS_PAD_LIMIT)} break
-    incr step
-    incr sram_pads
-    insert_buffer -buffer_cell $::env(CTS_SRAM_PAD_BUFFER) -load_pins [get_pins "[[$input getInst] getName]/[[$input getMTerm] getName]"] \
-      -buffer_name "${label}_eco_pad_$step" -net_name "${label}_eco_padded_$step"
-    sta::find_requireds
-  }
-  puts [format "eco: SRAM clock %-52s %d pad buffers, %.1f ps (target %.1f), region's registers %.1f to %.1f ps" \
-    [get_full_name $sram_pin] $step $arrival $target $earliest $latest]
+  set times [lead_region [register_clock_pins [[$gate findITerm GCLK] getNet]]]
+  set gclk [get_pins [$gate getName]/GCLK]
+  set credit [expr {[lead_arrival $gclk max] - [lead_arrival $gclk min]}]
+  set before [expr {[lindex $times 0] - [lead_arrival $sram_pin min]}]
+  set band [expr {[string match u_sdp* [get_full_name $sram_pin]] ? $::env(ECO_SDP_LEAD) : $::env(ECO_SRAM_LEAD)}]
+  set hook [get_pins "[[$input getInst] getName]/[[$input getMTerm] getName]"]
+  lassign [lead_trim ${label}_eco_pad $hook $sram_pin $times $credit $band $::env(SRAM_LEAD_SKEW) \
+    $::env(SRAM_PAD_CELLS) $::env(SRAM_TRIM_CELLS) $::env(CTS_PAD_LIMIT)] lead pads trim top
+  incr sram_pads [llength $pads]
+  puts [format "eco: SRAM clock %-52s %d pad buffers (%s), pin buffer %s, lead %.1f ps from %.1f (band %s, top %.1f), region's registers %.1f to %.1f ps" \
+    [get_full_name $sram_pin] [llength $pads] [join $pads {, }] $trim $lead $before $band $top {*}$times]
 }
+puts "eco: $sram_pads SRAM clock pads"
 
 # The shift round's delay buffers stay as they are, since this round does not see shift mode
 set shift_buffers [get_cells -quiet eco_shift_hold_*]

@@ -8,6 +8,10 @@ read_libraries
 read_verilog $::env(FLOW_OUT)/synth/mstg.v
 link_design $::env(DESIGN_TOP)
 
+# Revision pairs, kept from here on
+source [file join [file dirname [info script]] revision.tcl]
+revision_keep [revision_pairs]
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 proc um {value} { return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}] }

@@ -1,10 +1,11 @@
 # Hand-off views of mstg for chip integration, from the final database of a flow run
 
-# The released layout is the ECO's (eco/nak/eco.mk); HANDOFF_FLOW=build/flow hands off the tree's base.
-HANDOFF_FLOW ?= $(ECO_NAK_FLOW)
-HANDOFF_FINAL_SCRIPT = $(if $(filter $(abspath $(ECO_NAK_FLOW)),$(abspath $(HANDOFF_FLOW))),eco/nak/fix_final.tcl,flow/final.tcl)
+# The layout handed off: the tree's, or with HANDOFF_FLOW a metal-only fix's flow folder, whose final
+# views HANDOFF_FINAL_SCRIPT wrote
+HANDOFF_FLOW ?= $(FLOW_OUT)
+HANDOFF_FINAL_SCRIPT ?= flow/final.tcl
 
-.PHONY: handoff handoff-check handoff-check-cases handoff-record phy-table-case spare-picture fix-picture
+.PHONY: handoff handoff-check handoff-check-cases handoff-record phy-table-case spare-picture
 comma := ,
 space := $(subst ,, )
 
@@ -160,9 +161,10 @@ $(HANDOFF_OUT)/trunk_report.txt: $(HANDOFF_DB) scripts/handoff_trunk.tcl scripts
 	@mv $@.partial $@
 
 # Spare cells: place, unit, and for a flop its clock net and the regional gate or branch above it
-# The fix column names the fix that wired a spare, from the fix stage's list (eco/nak/fix.tcl).
-HANDOFF_FIX_USED = $(HANDOFF_FLOW)/fix/spares_used.txt
-HANDOFF_FIX_NAME := release 1.3
+# The fix column names the fix that wired a spare, from a metal-only fix stage's list (fix/spares_used.txt
+# in its flow folder, with HANDOFF_FIX_NAME); the tree's own layout has none.
+HANDOFF_FIX_USED = $(wildcard $(HANDOFF_FLOW)/fix/spares_used.txt)
+HANDOFF_FIX_NAME ?=
 $(HANDOFF_OUT)/spares.csv: $(HANDOFF_DB) $(HANDOFF_FIX_USED) scripts/handoff_spares.tcl scripts/handoff_spares_common.tcl
 	@mkdir -p $(HANDOFF_OUT) $(HANDOFF_FLOW)/logs
 	@HANDOFF_FIX_USED=$(HANDOFF_FIX_USED) HANDOFF_FIX_NAME="$(HANDOFF_FIX_NAME)" \
@@ -193,10 +195,34 @@ handoff-check: $(HANDOFF_OUT)/MANIFEST | $(HANDOFF_LIBS_SS) $(HANDOFF_LIBS_FF)
 handoff-check-cases: $(HANDOFF_OUT)/MANIFEST | $(HANDOFF_LIBS_SS) $(HANDOFF_LIBS_FF)
 	@$(handoff_check) --out $(OWN_OUT)/handoff_cases --cases tests/cases
 
-# Spare groups over the floorplan, a small picture for the run record
+# Spare groups over the floorplan, a small picture for the run record, and the routed layout with its pins
+# for the README
 spare-picture: $(HANDOFF_OUT)/spares.csv
 	@klayout -zz -r scripts/spare_picture.py -rd layout_file=$(HANDOFF_FLOW)/final.def -rd lefs=$(subst $(space),$(comma),$(strip $(FLOW_LEFS))) \
 	  -rd spares=$< -rd out=$(HANDOFF_FLOW)/spares.png
+
+.PHONY: layout-picture
+layout-picture: $(HANDOFF_FLOW)/final.gds
+	@klayout -zz -r scripts/layout_picture.py -rd layout_file=$(HANDOFF_FLOW)/final.def -rd lefs=$(subst $(space),$(comma),$(strip $(FLOW_LEFS))) \
+	  -rd out=$(HANDOFF_FLOW)/layout.png
+
+# The metal-revision tie pairs of u_cfg and their bit nets up close, and a copy of the layout without the
+# pair of bit 3 that the picture must refuse
+.PHONY: revision-picture revision-picture-case
+revision_picture = klayout -zz -r scripts/revision_picture.py -rd layout_file=$(1) -rd lefs=$(subst $(space),$(comma),$(strip $(FLOW_LEFS))) -rd out=$(2)
+revision-picture: $(HANDOFF_FLOW)/final.def
+	@$(call revision_picture,$<,$(HANDOFF_FLOW)/revision.png)
+
+REVISION_CASE_OUT = $(OWN_OUT)/revision_picture_case
+revision-picture-case: $(HANDOFF_FLOW)/final.def
+	@rm -rf $(REVISION_CASE_OUT)
+	@mkdir -p $(REVISION_CASE_OUT)
+	@CASE_DEF=$< CASE_OUT=$(REVISION_CASE_OUT)/missing.def python3 tests/cases/revision_picture_missing.py
+	@if $(call revision_picture,$(REVISION_CASE_OUT)/missing.def,$(REVISION_CASE_OUT)/revision.png) > $(REVISION_CASE_OUT)/picture.log 2>&1; then \
+	  echo "revision picture: no failure without the pair of bit 3"; exit 1; fi
+	@grep "found 14 revision cells (bits 0 1 2 4 5 6 7)" $(REVISION_CASE_OUT)/picture.log \
+	  || { tail -5 $(REVISION_CASE_OUT)/picture.log; echo "revision picture: failed without naming the missing pair"; exit 1; }
+	@test ! -e $(REVISION_CASE_OUT)/revision.png || { echo "revision picture: wrote a picture without the pair of bit 3"; exit 1; }
 
 # Generated text of a released layout for runs/
 # The PHY-interface timing table, the trunk report and the read-back's record are copied into runs/ under
@@ -226,7 +252,3 @@ handoff-record: $(HANDOFF_OUT)/MANIFEST
 	    if [ -n "$$mark" ]; then echo; fi; cat $$source; } > $$target.partial && mv $$target.partial $$target && echo "handoff-record: $$target"; \
 	done
 
-# Wiring of the ECO's fix over the sideband's spare groups, a small picture for the run record
-fix-picture: $(HANDOFF_OUT)/spares.csv $(ECO_NAK_FLOW)/fix/rerouted.txt
-	@klayout -zz -r scripts/fix_picture.py -rd layout_file=$(ECO_NAK_FLOW)/final.def -rd lefs=$(subst $(space),$(comma),$(strip $(FLOW_LEFS))) \
-	  -rd spares=$< -rd nets=$(ECO_NAK_FLOW)/fix/rerouted.txt -rd out=$(ECO_NAK_FLOW)/fix.png

@@ -3,6 +3,11 @@ source [file join [file dirname [info script]] common.tcl]
 read_stage $::env(FLOW_OUT)/4_global_place.odb
 source [file join [file dirname [info script]] clock_plan.tcl]
 
+# Revision group, placed and locked first, so that the rest is legalized around it
+source [file join [file dirname [info script]] revision.tcl]
+set revision [revision_pairs]
+revision_place $revision
+
 estimate_parasitics -placement
 
 # Slew, capacitance and fanout
@@ -18,6 +23,7 @@ repair_timing -setup -setup_margin 0 -repair_tns $::env(PLACE_REPAIR_TNS)
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+revision_check $revision place
 
 estimate_parasitics -placement
 report_design_area

@@ -1,6 +1,8 @@
 # Spare cells of mstg for metal-only fixes, placed beside the logic of each unit
 source [file join [file dirname [info script]] common.tcl]
 read_db $::env(FLOW_OUT)/5_place.odb
+source [file join [file dirname [info script]] revision.tcl]
+set revision [revision_pairs]
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -301,6 +303,7 @@ dict for {inst placement} $status {
 check_placement -verbose
 global_connect
 check_supplies
+revision_check $revision spares
 
 # Kept from later repair
 # A spare flop that is dont_touch stops the tree builder, so the tree stage frees the flops for the build

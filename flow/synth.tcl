@@ -34,7 +34,9 @@ hierarchy -check -top $::env(DESIGN_TOP)
 # The stock adder map (FAx1, HAxp5) and the fine-grained ABC pass give slow adders on ASAP7,
 # so arithmetic goes through the Kogge-Stone carry map and waits for the final ABC run.
 # FSM recoding is off, because a recoded state register has no partner in sign-off's register match with the RTL.
-synth -top $::env(DESIGN_TOP) -nofsm -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v -run :check
+# Read registers stay out of the arrays (-nordff): an array's read port would take over an address register
+# and give its copy a generated name (the topology read of u_cfg.stage did).
+synth -top $::env(DESIGN_TOP) -nofsm -noabc -nordff -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v -run :check
 
 # Register names
 # Each flop takes the name of the bit that it drives inside its own module, so that equivalence and
@@ -67,6 +69,25 @@ abc -D $::env(SYNTH_PERIOD_PS) -constr $out/synth/abc.constr {*}$liberty_args {*
 
 splitnets
 opt_clean -purge
+
+# Register names again
+# opt_dff rebuilds a flop under a generated name where it folds a reset or enable across a flattened
+# boundary (u_cfg.rsp_value[31:24]), and the new cell keeps only the hdlname attribute of the old one.
+# The names are put back from it after the last optimisation, and synthesis stops on any flop left unnamed.
+yosys cd $::env(DESIGN_TOP)
+set sequential {t:DFF* t:SDF* %u t:DHL* %u t:DLL* %u t:ICG* %u}
+set unnamed [string trim [tee -q -s result.string select -list {*}$sequential n:\$* %i]]
+foreach cell [split $unnamed "\n"] {
+  if {$cell eq ""} continue
+  set name [string range $cell [string length $::env(DESIGN_TOP)/] end]
+  if {![regexp {attribute \\hdlname "([^"]+)"} [tee -q -s result.string dump $name] -> hdlname]} {
+    error "synth: flop $name has a generated name and no hdlname"
+  }
+  yosys rename $name "\\[join $hdlname .]"
+}
+select -assert-none {*}$sequential n:\$* %i
+yosys cd ..
+
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 check -assert -mapped

@@ -3,7 +3,8 @@
 set corner $::env(OWN_CORNER)
 set mode $::env(OWN_MODE)
 set report_file $::env(OWN_REPORT)
-array set limit {insertion 350 skew 80 phy_early 60 phy_late 140 enable_setup 0 enable_hold 0 sram_gates 13}
+array set limit {insertion 350 skew 80 phy_early 60 phy_late 140 enable_setup 0 enable_hold 0 sram_gates 13
+  lead_low 10 lead_high 30 sdp_lead_low 0 read_early 140 read_late 215}
 
 # One corner a session, the SRAMs' typical view with it
 suppress_message STA 1212
@@ -367,6 +368,8 @@ foreach region [lsort [dict keys $regions]] {
   }
 }
 
+set leads {}
+
 # SRAM gate table
 # Each SRAM gate with its region, the arrivals at its clock pin and at the SRAM clock pin below it, the
 # SRAM pin's lead on the registers of its region, and its enable's slack
@@ -412,6 +415,7 @@ foreach gate $sram_gates {
     set last [expr {$register_late eq "" ? "-" : [format %.1f [expr {$register_late - $late}]]}]
     lappend lines [format $row $name [dict get $labels $region] $clock_early $clock_late [format %.1f $early] [format %.1f $late] \
       $first $last $setup $hold]
+    lappend leads [list $label $early $late $first]
   }
 }
 if {[llength $sram_gates] < $limit(sram_gates)} {
@@ -419,6 +423,50 @@ if {[llength $sram_gates] < $limit(sram_gates)} {
 }
 lappend lines "" "The SRAM pin's late arrival is its insertion. Its lead is the early arrival of the region's earliest register" \
   "less its own early arrival, and the late arrival of the region's latest register less its own late arrival."
+
+# SRAM lead table
+# The tile and queue write pins lead their region's earliest register by lead_low to lead_high, the SDP pin
+# leads its region's by at least sdp_lead_low, and the queue read pins on the ungated branch stand at
+# read_early to read_late nominal (late arrival without the 5% derate). Judged at SS only.
+set lead_row "%-50s %-12s %10s  %-14s %s"
+lappend lines "" [format $lead_row "SRAM clock pin ($corner, $mode)" Kind "Figure" "Band (ps)" Verdict]
+foreach entry [lsort -index 0 $leads] {
+  lassign $entry label early late first
+  if {[string match *u_queue_ram.u_macro/rclk $label]} {
+    set kind "queue read"
+    set figure [expr {$late / 1.05}]
+    set low $limit(read_early)
+    set high $limit(read_late)
+    set band "$low to $high"
+  } elseif {[string match u_sdp.* $label]} {
+    set kind "SDP"
+    set figure $first
+    set low $limit(sdp_lead_low)
+    set high ""
+    set band "$low or more"
+  } else {
+    set kind [expr {[string match *u_tile_ram.* $label] ? "tile" : "queue write"}]
+    set figure $first
+    set low $limit(lead_low)
+    set high $limit(lead_high)
+    set band "$low to $high"
+  }
+  if {$figure eq "-"} {
+    fail "SRAM clock pin $label: no register in its region to lead"
+    lappend lines [format $lead_row $label $kind - $band "no region"]
+    continue
+  }
+  set inside [expr {$figure >= $low && ($high eq "" || $figure <= $high)}]
+  set verdict [expr {$inside ? "in band" : "outside"}]
+  if {$corner ne "ss"} {
+    set verdict "not judged at $corner"
+  } elseif {!$inside} {
+    fail [format "SRAM clock pin %s (%s): %.1f ps, outside %s ps" $label $kind $figure $band]
+  }
+  lappend lines [format $lead_row $label $kind [format %.1f $figure] $band $verdict]
+}
+lappend lines "" "The figure is the lead on the region's earliest register at early arrivals, and for a queue read pin its" \
+  "nominal arrival (late arrival / 1.05)."
 
 # Gate enables
 # The regional gates with the setup and hold slack at their enable pins

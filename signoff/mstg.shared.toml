@@ -1,4 +1,4 @@
-# Settings of mstg's sign-off that the tree's design and its ECOs share
+# Settings of mstg's sign-off that a metal-only fix's configuration shares with the block's
 
 # Modes
 [[mode]]

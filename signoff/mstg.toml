@@ -1,4 +1,4 @@
-# Sign-off of mstg: the tree's design, release 1.2's layout
+# Sign-off of mstg
 include = ["signoff/mstg.limits.toml", "signoff/mstg.shared.toml"]
 design = "design.json"
 

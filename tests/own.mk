@@ -3,9 +3,8 @@
 .PHONY: own own-cases trunk-report trunk-report-case shares shares-case sram-hold sram-hold-case scan-shift scan-shift-case scan-phy-case
 .PHONY: worst-paths worst-paths-case
 
-# The released layout is the ECO's
-OWN_DB ?= $(ECO_NAK_FLOW)/final.odb
-OWN_SCAN_NETLIST ?= $(ECO_NAK_FLOW)/final.v
+OWN_DB ?= $(FLOW_OUT)/final.odb
+OWN_SCAN_NETLIST ?= $(FLOW_OUT)/final.v
 OWN_OUT ?= build/own
 OWN_SESSIONS := ss_func ss_shift ff_func ff_shift
 
@@ -40,7 +39,8 @@ trunk-report-case: | $(HANDOFF_LIBS_SS)
 	@test -s $(OWN_OUT)/trunk_case/ss_func.txt || { grep -v STA-1212 $(OWN_OUT)/trunk_case/ss_func.log | tail -5; echo "trunk report: the planted case wrote no report"; exit 1; }
 	@for miss in "skew under" "PHY row" "insertion of" "u_gate_ctl.*/ENA setup" "SRAM clock pin g_stream.3..u_stream.u_tile_ram.u_macro/clk has no SRAM gate" \
 	    "SRAM gate g_stream.3..u_stream.u_tile_ram.u_gate clocks no SRAM" "SRAM clock pin g_stream.1..u_stream.u_queue_ram.u_macro/rclk: insertion" \
-	    "SRAM gate u_sdp.u_sdp_ram.u_gate/ENA setup"; do \
+	    "SRAM gate u_sdp.u_sdp_ram.u_gate/ENA setup" "SRAM clock pin g_stream.2..u_stream.u_queue_ram.u_macro/wclk (queue write): .*outside" \
+	    "SRAM clock pin g_stream.1..u_stream.u_queue_ram.u_macro/rclk (queue read): .*outside"; do \
 	  grep -q "^FAIL: .*$$miss" $(OWN_OUT)/trunk_case/ss_func.txt || { echo "trunk report: no FAIL for $$miss"; exit 1; }; \
 	done
 	@grep -E "^FAIL" $(OWN_OUT)/trunk_case/ss_func.txt

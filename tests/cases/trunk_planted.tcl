@@ -73,7 +73,7 @@ $early_clock connect [[[lindex $planted_gates 0] findITerm GCLK] getNet]
 
 # PHY row: a port register on that gated leaf
 foreach inst [$planted_block getInsts] {
-  if {[string match u_phy_port.* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+  if {[string match u_phy_port.* [$inst getName]] && ![$inst isDoNotTouch] && [$inst findITerm CLK] ne "NULL"} {
     [$inst findITerm CLK] disconnect
     [$inst findITerm CLK] connect $leaf_net
     break
@@ -98,3 +98,6 @@ planted_delay [planted_sram_pin [planted_sram_gate {g_stream[1].u_stream.u_queue
 
 # SRAM enable: twenty hold buffers ahead of the SDP SRAM gate's enable
 planted_delay [[planted_sram_gate {u_sdp.u_sdp_ram.u_gate.u_icg}] findITerm ENA] 20 planted_sram_enable HB4xp67_ASAP7_75t_L
+
+# SRAM lead: three pads ahead of the queue write clock of stream 2, which leave it behind its region
+planted_delay [planted_sram_pin [planted_sram_gate {g_stream[2].u_stream.u_queue_ram.u_gate_write.u_icg}]] 3 planted_sram_lead
