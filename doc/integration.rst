@@ -107,18 +107,21 @@ Generated tables
   a first line that names the generator, the commit and the run.
 
 Spare cell list
-  ``spares.csv`` has one row a spare cell of ``final.odb`` (see *Metal-only
-  fixes*) under a first line that names its generator. Its columns are the
-  instance, the group, the cell and its master, the unit, the clock region,
-  the place in µm (``x_um`` and ``y_um``, the lower-left corner as in DEF) and
-  the orientation, the clock net, and the fix that wired the spare (``release
-  1.3`` for the twelve that release 1.3 uses, empty for a spare that is still
-  tied). Names are given without the escapes of
-  the netlist, as ``g_stream[1].u_stream.spare_g05_BUFx2_0``. A flop's region
-  is the regional gate or branch buffer above its clock pin, found through the
-  tree's buffers (``u_gate_ctl.g_gate[0].u_gate.u_icg``, ``clock_mux``,
-  ``clock_phy_west``), or its clock pin where there is none (``hclk``,
-  ``auxclk``). Gates have no region and no clock.
+  ``spares.csv`` has one row a spare cell and one row a revision cell of
+  ``final.odb`` (see *Metal-only fixes*) under a first line that names its
+  generator. Its columns are the instance, the kind (``spare`` or
+  ``revision``), the group of a spare, the bit of a revision cell, the cell
+  and its master, the unit, the clock region, the place in µm (``x_um`` and
+  ``y_um``, the lower-left corner as in DEF) and the orientation, the clock
+  net, the bit net of a revision cell that drives one, and the fix that wired
+  the spare (``release 1.3`` for the twelve that release 1.3 uses, empty for a
+  spare that is still tied and in every row of release 2.0). Names are given
+  without the escapes of the netlist, as
+  ``g_stream[1].u_stream.spare_g05_BUFx2_0``. A flop's region is the regional
+  gate or branch buffer above its clock pin, found through the tree's buffers
+  (``u_gate_ctl.g_gate[0].u_gate.u_icg``, ``clock_mux``, ``clock_phy_west``),
+  or its clock pin where there is none (``hclk``, ``auxclk``). Gates and
+  revision cells have no region and no clock.
 
 The SRAMs have a typical view only, which both models and every timing figure
 use with a 10% derate. Figures that depend on SRAM timing or power are
@@ -135,8 +138,9 @@ fails on any FAIL and on anything that it cannot read. ``make
 handoff-check-cases`` gives each check a bad input from
 ``tests/cases/handoff_*`` and passes only when the check fails on it. Most
 cases spoil a copy of one view. The spare cases that remove a spare, leave an
-input open, connect a spare's output to logic or move a flop's clock spoil a
-copy of ``final.odb`` instead, which the check of ``spares.csv`` then reads.
+input open, connect a spare's output to logic, wire a spare as a fix would,
+move a flop's clock, or move or remove a revision cell spoil a copy of
+``final.odb`` instead, which the check of ``spares.csv`` then reads.
 
 ==========================  ================================================================================
 View                        Read by, and judged against
@@ -168,7 +172,10 @@ View                        Read by, and judged against
                             logic and its output loaded, every other spare with every input on a net that only
                             tie cells drive and every output without a load; each flop on its listed clock net
                             below its listed region and its unit's own, and the spare stage's count of groups
-                            and the plan's cells in each
+                            and the plan's cells in each; every revision bit with both cells of its pair listed
+                            and placed as listed, the two within 1 µm of each other and all sixteen within a
+                            5 µm square, exactly one of them driving logic that reaches only registers of
+                            ``u_cfg``, the other unloaded, cells and bit nets ``dont_touch``
 ==========================  ================================================================================
 
 The read-back of the constraints needs sign-off's output of the same layout
@@ -547,12 +554,51 @@ configuration: no cell added, removed, resized or moved, and at most the
 37 nets routed again. The time that a fix takes from the base, and what this
 one changed, are in runs ``signoff_09_nak`` and ``signoff_10_eco``.
 
-The ``ID`` register has no revision field, and a metal-only fix cannot add a
-register, so software tells the two releases apart by their behaviour: one
-LINK_ADDRESS with ``body_length`` 3 gets the NAK ``81`` from release 1.3, and
-``SB_COUNT1`` rises, while release 1.2 gives no reply and
-``SB_COUNT0[23:16]`` rises. The next base carries a revision field driven by
-tie cells, which a metal fix can change.
+Release 1.2's ``ID`` register has no revision field, so software tells
+release 1.3 from it by behaviour: one LINK_ADDRESS with ``body_length`` 3 gets
+the NAK ``81`` from release 1.3, and ``SB_COUNT1`` rises, while release 1.2
+gives no reply and ``SB_COUNT0[23:16]`` rises. From release 2.0 on, software
+reads ``REVISION`` instead (see *Revision pairs*).
+
+Revision pairs
+~~~~~~~~~~~~~~
+
+``REVISION`` (0x009) gives the base revision from the RTL in bits [15:8] and
+the metal revision in bits [7:0]. Each metal-revision bit b comes from its own
+pair of tie cells in ``u_cfg``, ``u_cfg.g_revision[b].u_bit.u_tiehi``
+(``TIEHIx1_ASAP7_75t_L``) and ``u_cfg.g_revision[b].u_bit.u_tielo``
+(``TIELOx1_ASAP7_75t_L``). The bit net ``u_cfg.g_revision[b].u_bit.level``
+runs from one of the two into the register read logic, and the other cell is
+left unloaded. Release 2.0 ships metal revision 8'h00, so every bit net is on
+its ``TIELO``, and each ``TIEHI`` drives only a net of its own with no load
+(``u_cfg.g_revision[b].u_bit.tie_high``).
+
+The sixteen cells stand as one group beside the register read logic of
+``u_cfg``, two pairs a row with the ``TIEHI`` left of the ``TIELO``, so the
+two cells of a pair are 0.27 µm apart centre to centre. The cells and the
+eight bit nets are ``dont_touch`` from the floorplan on, and the cells are
+``LOCKED`` from placement on, so that no later legalization moves them. Without
+``dont_touch``, the placer's tie repair would put a new tie beside each load
+and delete both cells of the pair, and a fix would have nothing to move the
+bit to. ``spares.csv`` lists the sixteen cells with
+the kind ``revision``, their bit and place, and the bit net on the loaded
+cell, and ``make handoff-check`` fails on a pair that is missing or split.
+
+A metal-only fix that changes bit b moves the bit net to the other cell of
+its pair. To set the bit, the fix clears ``dont_touch`` on the pair and the
+bit net, disconnects ``tie_high`` from pin H of ``u_tiehi`` and removes that
+net, moves ``u_cfg.g_revision[b].u_bit.level`` from pin L of ``u_tielo`` to
+pin H of ``u_tiehi``, sets ``dont_touch`` again and routes the bit net again.
+Pin L of ``u_tielo`` is then left open. Clearing a bit is the same move the
+other way. Each fix sets the metal revision to a value that no earlier layout
+of its base has read, so that software can tell every layout apart:
+
+================  ==============================================
+``REVISION``      Layout
+================  ==============================================
+32'h00002000      release 2.0, the base layers as built
+32'h000020nn      a metal-only fix on release 2.0 (nn not 00)
+================  ==============================================
 
 Estimates
 ---------

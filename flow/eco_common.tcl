@@ -167,11 +167,13 @@ proc eco_placement {} {
 proc eco_route_changes {prefix before placed report} {
   set block [ord::get_db_block]
   set changed_cells 0
+  set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
+        lappend locked $inst
       }
     } else {
       incr changed_cells
@@ -179,10 +181,9 @@ proc eco_route_changes {prefix before placed report} {
   }
   set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
   detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-      $inst setPlacementStatus PLACED
-    }
+  # Cells locked before the round, such as the revision pairs, stay locked.
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 
   set after [eco_connections]

@@ -47,7 +47,7 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set fix [expr {[dict exists $used $name] ? [dict get $used $name] : ""}]
   dict unset used $name
-  lappend rows [list $name $group $cell $master $unit $region [um $x] [um $y] [$inst getOrient] $clock $fix]
+  lappend rows [list $name spare $group "" $cell $master $unit $region [um $x] [um $y] [$inst getOrient] $clock "" $fix]
 }
 if {[dict size $used]} {
   error "handoff spares: the fix's list names [join [dict keys $used] {, }], which is no spare of the database"
@@ -56,15 +56,44 @@ if {![llength $rows]} {
   error "handoff spares: no spare cell in $::env(HANDOFF_DB)"
 }
 
+# One row a revision cell, with the bit net on the loaded one
+set revision_rows {}
+set metal_revision 0
+dict for {bit cells} [revision_cells] {
+  foreach inst $cells {
+    set name [plain [$inst getName]]
+    set master [[$inst getMaster] getName]
+    set unit ""
+    foreach {prefix label} $spare_units {
+      if {[string first $prefix $name] == 0} {
+        set unit $label
+      }
+    }
+    set net ""
+    if {[llength [output_loads $inst]]} {
+      set net [plain [[output_net $inst] getName]]
+      if {[string match TIEHI* $master] && [string is integer -strict $bit]} {
+        set metal_revision [expr {$metal_revision | (1 << $bit)}]
+      }
+    }
+    lassign [$inst getLocation] x y
+    lappend revision_rows [list $name revision "" $bit [base_cell $master] $master $unit "" [um $x] [um $y] [$inst getOrient] "" $net ""]
+  }
+}
+
 set view $::env(HANDOFF_OUT)/spares.csv
 set stream [open $view.partial w]
 puts $stream "# mstg spare cells of [file tail $::env(HANDOFF_DB)], written by scripts/handoff_spares.tcl (make handoff)"
-puts $stream "instance,group,cell,master,unit,region,x_um,y_um,orientation,clock,fix"
-foreach row [lsort -index 1 [lsort -index 0 $rows]] {
+puts $stream "instance,kind,group,bit,cell,master,unit,region,x_um,y_um,orientation,clock,net,fix"
+foreach row [lsort -index 2 [lsort -index 0 $rows]] {
+  puts $stream [join $row ,]
+}
+foreach row [lsort -dictionary -index 3 [lsort -index 0 $revision_rows]] {
   puts $stream [join $row ,]
 }
 close $stream
 file rename -force $view.partial $view
-set groups [llength [lsort -unique [lmap row $rows {lindex $row 1}]]]
+set groups [llength [lsort -unique [lmap row $rows {lindex $row 2}]]]
 set wired [llength [lsearch -all -not -exact [lmap row $rows {lindex $row end}] ""]]
-puts "handoff spares: [llength $rows] spares in $groups groups, $flops flops, $wired wired by a fix, written to $view"
+puts [format "handoff spares: %d spares in %d groups, %d flops, %d wired by a fix, %d revision cells (metal revision 8'h%02x), written to %s" \
+  [llength $rows] $groups $flops $wired [llength $revision_rows] $metal_revision $view]

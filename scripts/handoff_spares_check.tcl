@@ -1,9 +1,10 @@
 # Read-back of the spare cell list against the final database
 #
 # Environment: CHECK_DB the final database, CHECK_VIEW the spare list, CHECK_GROUPS the planned number of
-# spare groups. Prints a FAIL line for each miss and the line "spares: PASS|FAIL, ...". A spare that the
-# list marks as wired by a fix must have every input on logic and its output loaded; every other spare must
-# still be tied and unloaded.
+# spare groups, REVISION_CELLS and REVISION_BITS the revision pairs. Prints a FAIL line for each miss and the
+# line "spares: PASS|FAIL, ...". A spare that the list marks as wired by a fix must have every input on logic
+# and its output loaded; every other spare must still be tied and unloaded. Each revision bit must have both
+# cells of its pair, side by side in the group, one driving the read logic and the other unloaded.
 source [file join [file dirname [info script]] handoff_spares_common.tcl]
 
 set failures {}
@@ -27,7 +28,8 @@ foreach inst [$block getInsts] {
 
 # Rows of the list
 set listed [dict create]
-set columns {instance group cell master unit region x_um y_um orientation clock fix}
+set revision_listed [dict create]
+set columns {instance kind group bit cell master unit region x_um y_um orientation clock net fix}
 if {![file exists $::env(CHECK_VIEW)]} {
   fail "no spare list $::env(CHECK_VIEW)"
 } else {
@@ -48,10 +50,20 @@ if {![file exists $::env(CHECK_VIEW)]} {
       continue
     }
     set name [lindex $fields 0]
-    if {[dict exists $listed $name]} {
+    if {[dict exists $listed $name] || [dict exists $revision_listed $name]} {
       fail "$name is listed twice"
     }
-    dict set listed $name [lrange $fields 1 end]
+    switch -- [lindex $fields 1] {
+      spare {
+        dict set listed $name [lrange $fields 2 end]
+      }
+      revision {
+        dict set revision_listed $name [lrange $fields 2 end]
+      }
+      default {
+        fail "$name is listed as kind [lindex $fields 1], neither spare nor revision"
+      }
+    }
   }
   close $stream
 }
@@ -64,7 +76,7 @@ set kept 0
 set wired 0
 set by_group [dict create]
 dict for {name row} $listed {
-  lassign $row group cell master unit region x y orientation clock fix
+  lassign $row group bit cell master unit region x y orientation clock net fix
   dict lappend by_group $group [cell_kind $cell]
   if {![dict exists $in_database $name]} {
     fail "$name is listed and not in the database"
@@ -205,7 +217,129 @@ if {[dict size $by_group] != $::env(CHECK_GROUPS)} {
   fail "[dict size $by_group] groups, the plan has $::env(CHECK_GROUPS)"
 }
 
+# Revision pairs
+# Both cells of a pair stand within 1 um of each other (centre to centre) and the whole group within a
+# square of 5 um, so that a metal-only fix moves each bit net over a short distance inside one group.
+set pair_reach 1.0
+set group_reach 5.0
+set revision_pairs 0
+set metal_revision 0
+set revision_value ""
+if {![info exists ::env(REVISION_CELLS)] || ![info exists ::env(REVISION_BITS)]} {
+  fail "REVISION_CELLS and REVISION_BITS are not set, so the revision pairs cannot be found"
+} else {
+  set owner [lindex [split $::env(REVISION_CELLS) .] 0]
+  set revision [revision_cells]
+  set in_revision [dict create]
+  dict for {bit cells} $revision {
+    foreach inst $cells {
+      dict set in_revision [plain [$inst getName]] $bit
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  dict for {bit cells} $revision {
+    if {![string is integer -strict $bit] || $bit < 0 || $bit >= $::env(REVISION_BITS)} {
+      fail "revision cells [join [lmap inst $cells {plain [$inst getName]}] {, }] belong to no bit from 0 to [expr {$::env(REVISION_BITS) - 1}]"
+    }
+  }
+  for {set bit 0} {$bit < $::env(REVISION_BITS)} {incr bit} {
+    set cells [expr {[dict exists $revision $bit] ? [dict get $revision $bit] : {}}]
+    set masters [lsort [lmap inst $cells {regsub {x1_ASAP7_75t_\w+$} [[$inst getMaster] getName] {}}]]
+    if {$masters ne {TIEHI TIELO}} {
+      fail "revision bit $bit has [expr {[llength $cells] ? [join [lmap inst $cells {plain [$inst getName]}] {, }] : "no cell"}] in the database, not one TIEHI and one TIELO"
+      continue
+    }
+
+    # Each cell listed as it stands, and kept
+    set loaded {}
+    foreach inst $cells {
+      set name [plain [$inst getName]]
+      set master [[$inst getMaster] getName]
+      lassign [$inst getLocation] own_x own_y
+      set box [$inst getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+      set loads [output_loads $inst]
+      set own_net [expr {[llength $loads] ? [plain [[output_net $inst] getName]] : ""}]
+      if {[llength $loads]} {
+        lappend loaded $inst
+      }
+      if {![dict exists $revision_listed $name]} {
+        fail "revision cell $name of bit $bit is not in the list"
+      } else {
+        lassign [dict get $revision_listed $name] group listed_bit cell listed_master unit region x y orientation clock net fix
+        if {$listed_bit ne $bit || $listed_master ne $master || $cell ne [base_cell $master]} {
+          fail "$name is listed as $cell ($listed_master) of bit $listed_bit, the database has $master of bit $bit"
+        }
+        set place [list [um $own_x] [um $own_y] [$inst getOrient]]
+        if {$place ne [list $x $y $orientation]} {
+          fail "$name is listed at $x $y $orientation, placed at [join $place { }]"
+        }
+        if {$net ne $own_net} {
+          fail "$name is listed with bit net '$net', its output drives '$own_net'"
+        }
+      }
+      if {![$inst isPlaced]} {
+        fail "revision cell $name is not placed ([$inst getPlacementStatus])"
+      }
+      if {![$inst isDoNotTouch]} {
+        fail "revision cell $name is not dont_touch"
+      }
+    }
+
+    # The pair side by side
+    lassign $cells first second
+    set first_box [$first getBBox]
+    set second_box [$second getBBox]
+    set apart [expr {(abs(([$first_box xMin] + [$first_box xMax]) - ([$second_box xMin] + [$second_box xMax])) \
+      + abs(([$first_box yMin] + [$first_box yMax]) - ([$second_box yMin] + [$second_box yMax]))) / 2.0 / $dbu}]
+    if {$apart > $pair_reach} {
+      fail [format "revision bit %d is split: %s and %s stand %.2f um apart, more than %.1f um" \
+        $bit [plain [$first getName]] [plain [$second getName]] $apart $pair_reach]
+    }
+
+    # Exactly one cell on the read logic of the owner, the other unloaded
+    if {[llength $loaded] != 1} {
+      fail "revision bit $bit has [llength $loaded] loaded cells, not one"
+      continue
+    }
+    set net [output_net [lindex $loaded 0]]
+    if {![$net isDoNotTouch]} {
+      fail "bit net [plain [$net getName]] of revision bit $bit is not dont_touch"
+    }
+    set registers [read_registers $net]
+    set outside [lsearch -all -inline -not -glob $registers $owner.*]
+    if {![llength $registers]} {
+      fail "bit net [plain [$net getName]] of revision bit $bit reaches no register within 12 gates"
+    } elseif {[llength $outside]} {
+      fail "bit net [plain [$net getName]] of revision bit $bit reaches [join $outside {, }], outside $owner"
+    } elseif {[llength [lsearch -all -inline -glob [output_loads [lindex $loaded 0]] {port *}]]} {
+      fail "bit net [plain [$net getName]] of revision bit $bit reaches a port"
+    } else {
+      incr revision_pairs
+    }
+    if {[string match TIEHI* [[[lindex $loaded 0] getMaster] getName]]} {
+      set metal_revision [expr {$metal_revision | (1 << $bit)}]
+    }
+  }
+  foreach name [dict keys $revision_listed] {
+    if {![dict exists $in_revision $name]} {
+      fail "revision cell $name is listed and not in the database"
+    }
+  }
+  if {[llength $xs]} {
+    set wide [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+    set tall [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$wide > $group_reach || $tall > $group_reach} {
+      fail [format "the revision cells spread over %.2f x %.2f um, more than one group of %.1f um" $wide $tall $group_reach]
+    }
+  }
+  set revision_value [format "8'h%02x" $metal_revision]
+}
+
 set state [expr {[llength $failures] ? "FAIL" : "PASS"}]
-puts [format "spares: %s, %d listed and %d in the database (plan %d, %d groups of %d), %d wired by a fix as listed, %d inputs tied, %d outputs unloaded, %d flops on their listed clock and region, %d dont_touch" \
+puts [format "spares: %s, %d listed and %d in the database (plan %d, %d groups of %d), %d wired by a fix as listed, %d inputs tied, %d outputs unloaded, %d flops on their listed clock and region, %d dont_touch, %d of %s revision pairs whole (metal revision %s)" \
   $state [dict size $listed] [dict size $in_database] $planned $::env(CHECK_GROUPS) [llength $group_cells] \
-  $wired $tied $unloaded $clocked $kept]
+  $wired $tied $unloaded $clocked $kept $revision_pairs [expr {[info exists ::env(REVISION_BITS)] ? $::env(REVISION_BITS) : "?"}] $revision_value]

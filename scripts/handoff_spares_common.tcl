@@ -118,3 +118,74 @@ proc clock_region {net} {
   }
   return [list "" "no clock pin within 64 stages"]
 }
+
+# Revision cells by bit: the TIEHI and TIELO of each mstg_revision_bit instance, found by master and by the
+# instance path of REVISION_CELLS. A cell whose path has no bit index is filed under "".
+proc revision_cells {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^TIE(HI|LO)x} [[$inst getMaster] getName]]} continue
+    set name [plain [$inst getName]]
+    if {![string match $::env(REVISION_CELLS) $name]} continue
+    set bit ""
+    regexp {\[([0-9]+)\][^\[]*$} [join [lrange [split $name .] 0 end-1] .] -> bit
+    dict lappend cells $bit $inst
+  }
+  return $cells
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Pins that a cell's output drives, as INSTANCE/PIN or "port NAME"
+proc output_loads {inst} {
+  set net [output_net $inst]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend loads "port [$bterm getName]"
+  }
+  return $loads
+}
+
+# Registers that a net reaches forward through logic, at most 12 gates deep
+proc read_registers {net} {
+  set frontier [list $net]
+  set seen [dict create]
+  set registers {}
+  for {set depth 0} {$depth < 12 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach current $frontier {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $seen $inst]} continue
+        dict set seen $inst 1
+        if {[regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]]} {
+          lappend registers [plain [$inst getName]]
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [lsort -dictionary $registers]
+}
