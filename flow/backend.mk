@@ -94,7 +94,7 @@ FINAL_GDS := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_2201
 export FINAL_FILL_CELLS FINAL_GDS PLATFORM_DIR
 
 # The project's own checks after sign-off, as make targets
-OWN_CHECKS := trunk-report clock-slew shares sram-hold scan-shift worst-paths xcheck numbered-flops
+OWN_CHECKS := trunk-report clock-slew shares sram-hold scan-shift worst-paths xcheck numbered-flops revision-pairs
 
 # Stage stamps, hashed as in the flow
 $(FLOW_OUT)/stamps/stitch: $(FLOW_OUT)/5_spares.odb flow-force

@@ -492,13 +492,13 @@ foreach hook $hooks {
   set times [lead_region $registers]
   set gclk [get_pins [$gate getName]/GCLK]
   set credit [expr {[lead_arrival $gclk max] - [lead_arrival $gclk min]}]
-  set before [expr {[lindex $times 0] - [lead_arrival $pin min]}]
+  set first_lead [expr {[lindex $times 0] - [lead_arrival $pin min]}]
   # The skew limit is left to the ECO round, since the estimates read the regions' latest registers some
   # 20 ps late.
   lassign [lead_trim ${label}_pad [get_pins $input] $pin $times $credit $::env(CTS_SRAM_LEAD) 1000 \
     $::env(SRAM_PAD_CELLS) {} $::env(CTS_PAD_LIMIT)] lead pads - top
   puts [format "cts: SRAM clock %-52s %d pad buffers (%s), lead %.1f ps from %.1f (band %s, top %.1f), region's registers %.1f to %.1f ps" \
-    [get_full_name $pin] [llength $pads] [join $pads {, }] $lead $before $::env(CTS_SRAM_LEAD) $top {*}$times]
+    [get_full_name $pin] [llength $pads] [join $pads {, }] $lead $first_lead $::env(CTS_SRAM_LEAD) $top {*}$times]
 }
 unset ::lead_refresh
 detailed_placement

@@ -98,14 +98,14 @@ foreach hook [sram_hooks] {
   set times [lead_region [register_clock_pins [[$gate findITerm GCLK] getNet]]]
   set gclk [get_pins [$gate getName]/GCLK]
   set credit [expr {[lead_arrival $gclk max] - [lead_arrival $gclk min]}]
-  set before [expr {[lindex $times 0] - [lead_arrival $sram_pin min]}]
+  set first_lead [expr {[lindex $times 0] - [lead_arrival $sram_pin min]}]
   set band [expr {[string match u_sdp* [get_full_name $sram_pin]] ? $::env(ECO_SDP_LEAD) : $::env(ECO_SRAM_LEAD)}]
   set hook [get_pins "[[$input getInst] getName]/[[$input getMTerm] getName]"]
   lassign [lead_trim ${label}_eco_pad $hook $sram_pin $times $credit $band $::env(SRAM_LEAD_SKEW) \
     $::env(SRAM_PAD_CELLS) $::env(SRAM_TRIM_CELLS) $::env(CTS_PAD_LIMIT)] lead pads trim top
   incr sram_pads [llength $pads]
   puts [format "eco: SRAM clock %-52s %d pad buffers (%s), pin buffer %s, lead %.1f ps from %.1f (band %s, top %.1f), region's registers %.1f to %.1f ps" \
-    [get_full_name $sram_pin] [llength $pads] [join $pads {, }] $trim $lead $before $band $top {*}$times]
+    [get_full_name $sram_pin] [llength $pads] [join $pads {, }] $trim $lead $first_lead $band $top {*}$times]
 }
 puts "eco: $sram_pads SRAM clock pads"
 

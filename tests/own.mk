@@ -154,3 +154,14 @@ worst-paths-case: | $(HANDOFF_LIBS_SS)
 	    if (plain - planted < fall - 0.01 || plain - planted > fall + 0.01) { printf "worst paths case %s: it fell by %.3f ps, not %s ps\n", mode, plain - planted, fall; exit 1 } }' \
 	    || exit 1; \
 	done
+
+# Spare list and revision pairs: the hand-off's spares.csv read back against the final database, every spare
+# tied and unloaded and every revision pair whole (scripts/handoff_spares_check.tcl, as make handoff-check
+# runs it)
+.PHONY: revision-pairs
+revision-pairs: $(HANDOFF_OUT)/spares.csv
+	@mkdir -p $(OWN_OUT)
+	@CHECK_DB=$(OWN_DB) CHECK_VIEW=$< CHECK_GROUPS="$(HANDOFF_SPARE_GROUPS)" \
+	  $(OPENROAD) -exit -no_init -threads $(HANDOFF_THREADS) scripts/handoff_spares_check.tcl > $(OWN_OUT)/revision_pairs.log 2>&1; \
+	  status=$$?; grep -E "^(FAIL|spares|revision)" $(OWN_OUT)/revision_pairs.log; \
+	  grep -q "^spares: PASS" $(OWN_OUT)/revision_pairs.log && test $$status -eq 0
