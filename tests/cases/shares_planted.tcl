@@ -6,7 +6,7 @@ foreach inst [$planted_block getInsts] {
   set gated [[$inst findITerm GCLK] getNet]
   set clock [[$inst findITerm CLK] getNet]
   foreach iterm [$gated getITerms] {
-    if {[$iterm getInst] eq $inst} continue
+    if {[$iterm getInst] eq $inst || [[$iterm getInst] isDoNotTouch]} continue
     $iterm disconnect
     $iterm connect $clock
   }
@@ -14,7 +14,7 @@ foreach inst [$planted_block getInsts] {
 
 foreach inst [$planted_block getInsts] {
   set name [[$inst getMaster] getName]
-  if {$name in {SDFHx1_ASAP7_75t_L AO21x1_ASAP7_75t_L}} {
+  if {$name in {SDFHx1_ASAP7_75t_L AO21x1_ASAP7_75t_L} && ![$inst isDoNotTouch]} {
     $inst swapMaster [[ord::get_db] findMaster [string map {_L _SL} $name]]
   }
 }
