@@ -112,7 +112,7 @@ $(FLOW_OUT)/stamps/route: $(FLOW_OUT)/7_shift.odb flow-force
 $(FLOW_OUT)/stamps/eco_shift: $(FLOW_OUT)/8_route.odb flow-force
 	$(call stamp,$< $(FLOW_OUT)/8_route.spef flow/eco_shift.tcl flow/eco_common.tcl flow/common.tcl $(SHIFT_SDC) flow/sdc/mstg.shift.sdc /opt/signoff/sdc.tcl,$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(ECO_HOLD_MARGIN) $(ECO_SRAM_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_HOLD_BUFFER_FF) $(ECO_HOLD_BUFFER_SS) $(PLACE_PAD))
 $(FLOW_OUT)/stamps/eco: $(FLOW_OUT)/8_shift.odb flow-force
-	$(call stamp,$< $(FLOW_OUT)/8_shift.spef flow/eco.tcl flow/sram_lead.tcl flow/eco_report.tcl flow/eco_sram.tcl flow/eco_common.tcl flow/common.tcl $(FLOW_SDC_FILES) $(SHIFT_SDC) flow/sdc/mstg.shift.sdc,$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SRAM_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_HOLD_BUFFER_FF) $(ECO_HOLD_BUFFER_SS) $(ECO_HOLD_BUFFER_SETUP_SS) $(ECO_REPORT_MIN_HOLD) $(PLACE_PAD) $(ECO_SRAM_LEAD) $(ECO_SDP_LEAD) $(SRAM_LEAD_SKEW) $(SRAM_PAD_CELLS) $(SRAM_TRIM_CELLS) $(CTS_PAD_LIMIT))
+	$(call stamp,$< $(FLOW_OUT)/8_shift.spef flow/eco.tcl flow/sram_lead.tcl flow/eco_report.tcl flow/eco_sram.tcl flow/eco_setup.tcl flow/eco_common.tcl flow/common.tcl $(FLOW_SDC_FILES) $(SHIFT_SDC) flow/sdc/mstg.shift.sdc,$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SRAM_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_HOLD_BUFFER_FF) $(ECO_HOLD_BUFFER_SS) $(ECO_HOLD_BUFFER_SETUP_SS) $(ECO_REPORT_MIN_HOLD) $(PLACE_PAD) $(ECO_SRAM_LEAD) $(ECO_SDP_LEAD) $(SRAM_LEAD_SKEW) $(SRAM_PAD_CELLS) $(SRAM_TRIM_CELLS) $(CTS_PAD_LIMIT))
 $(FLOW_OUT)/stamps/final: $(FLOW_OUT)/9_eco.odb flow-force
 	$(call stamp,$< flow/final.tcl flow/common.tcl,$(FINAL_FILL_CELLS) $(FINAL_GDS) $(shell klayout -v))
 
@@ -146,6 +146,10 @@ $(FLOW_OUT)/9_eco.odb: $(FLOW_OUT)/stamps/eco
 	    || { grep -v STA-1212 $(FLOW_OUT)/logs/eco_sram.log | tail -20; rm -f $@; exit 1; }; \
 	  grep -E "^eco second:" $(FLOW_OUT)/logs/eco_sram.log; \
 	fi
+	@echo "flow: eco_setup"
+	@$(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/eco_setup.tcl > $(FLOW_OUT)/logs/eco_setup.log 2>&1 \
+	  || { grep -v STA-1212 $(FLOW_OUT)/logs/eco_setup.log | tail -20; rm -f $@; exit 1; }
+	@grep -E "^eco setup:" $(FLOW_OUT)/logs/eco_setup.log
 	@$(MAKE) --no-print-directory eco-report || { rm -f $@; exit 1; }
 
 # Shift-mode timing after both rounds; a hold miss removes the round's database, so that it runs again
