@@ -1077,3 +1077,107 @@ Release 1.4 answers each row.
      - The comment gives the time-out of run ``signoff_08_spares`` and the
        188 s and 1,030 s of run ``signoff_09_nak``, each with its run.
      - ``signoff/mstg.toml``, ``signoff/mstg_nak.toml``
+
+Review of release 1.4 and the release 2.0 plan
+-----------------------------------------------
+
+The release 2.0 plan (*Bingley-MSTG implementation plan*, section *Release
+2.0: the next base*) was read with the requirements and with the block's
+documents and flow scripts as landed at release 1.4. Release 2.0 answers
+each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13.1
+     - Every metal-revision bit is 0 in release 2.0, and placement's
+       ``repair_tie_fanout -separation 1`` puts a new tie beside each load
+       of a TIELO or TIEHI that is not dont_touch, deletes the wrapper's
+       cell, and deletes an unloaded tie with its net. The pairs would be
+       gone while ``equiv``, ``rtl`` and the testbench all pass, since a tie
+       of the same value drives the same pin.
+     - serious
+     - The floorplan stage finds the 16 tie cells and 8 bit nets by query
+       (``flow/revision.tcl``, exactly 8 pairs or the stage stops) and sets
+       them dont_touch. The placement stage places the pairs as one group
+       beside the register read logic of ``u_cfg`` and locks them. The
+       spare list lists each pair as kind ``revision``, and its read-back
+       fails on a missing or split pair.
+     - the spare list's read-back on the final database of run
+       ``signoff_11_base``, with the planted split pair of
+       ``make handoff-check-cases``
+   * - R13.2
+     - With 61 of 304 windows a draw, about 29 uniform draws would be needed
+       to see every window once, and the deck favours windows with signal
+       wire, so windows inside the SRAMs come up about once in 250 draws.
+       Drawing until every window is covered does not end.
+     - serious
+     - The record run adds ten further draws of sign-off's deck
+       (``make drc-seeds``), each of which must pass, and states how many
+       windows their union covers and what the unchecked windows hold
+       (``scripts/drc_coverage.py``, which fails on an empty or unreadable
+       draw, ``make drc-coverage-case``). Full coverage is not planned.
+     - ``make drc-seeds`` on the build of run ``signoff_11_base``
+   * - R13.3
+     - Padding stops at the first step at or past a target, so with the SDP
+       target at its earliest register the pin ended at or after it (13.6 ps
+       after in release 1.2) with any step size. The queue read pins are on
+       the ungated multiplexer branch and have no pads.
+     - moderate
+     - The lead is planned for the nine gated pins only. The tile and queue
+       write pins aim at a lead of 20 ps within 10 to 30 ps. The SDP pin
+       leads as far as the skew limit allows, stopping 5 ps inside it. Pads
+       are one of three flavours of ``BUFx2`` chosen per step, and the ECO
+       round trims with the flavour of the pin buffer
+       (``flow/sram_lead.tcl``). The queue read pins keep 140 to 215 ps.
+       The trunk report judges each pin against its band at SS.
+     - the SRAM lead table of the trunk report in run ``signoff_11_base``,
+       and ``make trunk-report-case`` (a queue write pin padded behind its
+       region must fail)
+   * - R13.4
+     - ``test=malformed`` writes and reads 0x009 as an unmapped address and
+       expects status 1 and data 0, and the model treats global offsets
+       above 8 as unmapped. The four-state Icarus check compiles the RTL
+       with one kit model, the clock gate, so the tie instances would be
+       unknown modules.
+     - minor
+     - The probe moves to 0x00A, the model maps 0x009, and the tie cells'
+       simulation models are in ``rtl/models``, which every RTL simulation
+       of the project compiles. Sign-off's own simulations supply kit cells.
+     - ``test=malformed``, ``make xcheck``, ``make revision-sim``
+   * - R13.5
+     - The floorplan places pins only on the south, north and west edges,
+       yet the spare picture's legend called a 20 µm black band outside the
+       east edge "pins", and the layout picture showed black bars at the row
+       ends of both sides.
+     - minor
+     - The bars were KLayout's name labels of the cells that the pictures
+       load without layout (the row-end ``TAPCELL_ASAP7_75t_L`` cells, for
+       example ``PHY_EDGE_ROW_0_Right_437``, and their neighbours), on no
+       layer. The pictures now hide those labels and draw each signal pin
+       from the DEF where it is: 40 on M4 on the west edge, 73 on M5 on the
+       south edge and 144 on M5 on the north edge.
+     - ``runs/mstg_layout.png`` and ``runs/mstg_spares.png`` of run
+       ``signoff_11_base``
+
+The survivors of review row R7.9 were taken up again for release 2.0. Of the
+three mutants that survived in release 1.4, the one that holds the SE pin of
+stream 3's queue write gate at 1 is now caught: the project's model of the
+queue SRAM fails a run when a clock edge reaches ``wclk`` with ``wen_in``
+low, or ``rclk`` with ``ren_in`` low, after its first two edges (a gate latch
+may start open before reset). The scan-shift run holds every gate open and
+turns that check off with ``+sram_gates_open``. The other two stay survivors
+with their reasons. ``~wlive`` stuck at 0 in the ingress FIFO's ``wfull``
+changes nothing that a port can see, since the reset synchronizer holds the
+FIFO's reset for at least two hclk cycles, so ``wlive`` is never low in a
+cycle where it alone decides ``wfull``. Stream 1's ``queue_we`` stuck at 1 at
+the queue SRAM's ``wen_in`` acts only at edges that the SRAM's gate lets
+through, and the gate lets an edge through only with ``queue_we`` high, so
+the SRAM never sees the difference. Sign-off's mutant run on release 2.0
+catches 28 of 30 and 20 of 20 in control logic.

@@ -8,7 +8,12 @@ in metal and vias, sixteen pins of the logic move to other nets, and no cell
 is added, moved, resized or removed. This document is the plan of that fix,
 written before its layout, and the record of how each point was found.
 
-Since release 1.4 the fix is kept as an ECO. The tree (``rtl/``, ``tb/``,
+Release 2.0 has the NAK in its RTL and no longer holds the fix. The fix's
+scripts, patches and make rules are those of release 1.4 (commit 0095205),
+where the steps below run, and this document keeps them as the worked
+example of a metal-only fix on this block.
+
+In release 1.4 the fix was kept as an ECO. The tree (``rtl/``, ``tb/``,
 ``model/`` and the flow) is release 1.2's design, and ``make final`` builds
 release 1.2's routed database from it. ``eco/nak/`` holds the fix: the RTL,
 model and bench changes as patches (``rtl.patch``, ``model.patch`` and
@@ -190,8 +195,8 @@ netlist equal to the synthesis of the patched copy.
 How the fix is built
 --------------------
 
-``make signoff`` runs these steps from an empty build folder, and none of
-them reads the repository's history:
+In release 1.4, ``make signoff`` ran these steps from an empty build folder,
+and none of them read the repository's history:
 
 #. ``make final`` builds release 1.2's routed database from the tree in
    ``build/flow``, and ``make base`` compares its ``final.odb``,

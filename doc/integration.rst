@@ -8,31 +8,30 @@ chains, and nine SRAM macros. What the block does at its ports is given in
 *Bingley-MSTG interface*, and its structure in *Bingley-MSTG specification*.
 These notes cover what the chip needs to place, connect, time and verify it.
 
-The released layout is release 1.3's metal-only fix on release 1.2's base
-layers, built since release 1.4 as the ECO of ``eco/nak/`` on the tree's
-database. Its figures come from the run ``signoff_10_eco`` and from ``make
-handoff`` and ``make handoff-check`` on that layout, unless a figure names an
-earlier run (``signoff_09_nak``, ``signoff_08_spares``,
+The released layout is release 2.0, a new base built from the tree, with
+the sideband NAK in its RTL and the metal-revision pairs of ``REVISION``. Its
+figures come from the run ``signoff_11_base`` and from ``make handoff`` and
+``make handoff-check`` on that layout, unless a figure names an earlier run
+(``signoff_10_eco``, ``signoff_09_nak``, ``signoff_08_spares``,
 ``signoff_07_recovery`` and ``signoff_06_release``).
 
 Hand-off views
 --------------
 
-The views are built from the final database of the ECO's layout with
+The views are built from the final database with
 
 ::
 
-   make eco-nak-final
+   make final
    make handoff
    make handoff-check
 
-and land in ``$(HANDOFF_FLOW)/handoff`` (``build/eco/nak/flow/handoff`` by
-default). The same targets build and check the views of another flow folder
-when ``HANDOFF_FLOW`` names it, such as ``build/flow`` for the tree's
-release 1.2 layout. ``make handoff`` never reruns the flow. It reads ``final.odb``,
-``final.gds``, ``final.v`` and ``scan/mstg.scan_chains.txt`` as the flow left
-them, and rebuilds a view when that database or the view's script is newer than
-the view.
+and land in ``$(HANDOFF_FLOW)/handoff`` (``build/flow/handoff`` by default).
+The same targets build and check the views of another flow folder, such as a
+metal-only fix's, when ``HANDOFF_FLOW`` names it. ``make handoff`` never
+reruns the flow. It reads ``final.odb``, ``final.gds``, ``final.v`` and
+``scan/mstg.scan_chains.txt`` as the flow left them, and rebuilds a view when
+that database or the view's script is newer than the view.
 
 =========================  ==========  ================================================================================
 File                       Corner      Content
@@ -507,35 +506,25 @@ other nets, and routes 37 nets again. The spare list marks the twelve in its
 ``fix`` column, and ``make handoff-check`` reads them back as wired and the
 other 976 as tied and unloaded.
 
-The fix is kept as an ECO on the tree, whose RTL and scripts are release
-1.2's. ``eco/nak/`` holds the RTL, model and bench changes as patches, the
-fix stage's scripts and their make rules, and ``signoff/mstg_nak.toml`` is
-its sign-off configuration. The steps, as ``make signoff`` runs them from an
-empty build folder, with no use of the repository's history:
+Release 1.4 kept that fix as an ECO on release 1.2's tree (commit 0095205,
+run ``signoff_10_eco``), and its steps are the worked example for the next
+fix on release 2.0. A fix on release 2.0 starts from the tree's build:
 
-#. ``make final`` builds release 1.2's routed database from the tree, and
+#. ``make final`` builds release 2.0's routed database from the tree, and
    ``make base`` compares its ``final.odb``, ``final.def`` and ``final.v``
-   with the checksums of run ``signoff_08_spares``. The fix stage does not
-   start unless all three are equal.
-#. ``make eco-nak-copy`` applies the patches to a copy of ``rtl/``,
-   ``model/`` and ``tb/`` under ``build/eco/nak/src``, and ``make
-   eco-nak-synth`` synthesizes that copy, which is sign-off's reference
-   netlist (``files.synth``).
-#. The fix stage (``eco/nak/fix.tcl``) reads the base's ``final.odb``,
-   finds each point of the fix by query from named registers, rewires the
-   spares and the pins, removes the wires of every net whose pins changed,
-   and routes those nets again with the global router's incremental mode
-   and the detailed router. It stops on a routing violation, then extracts
-   the parasitics.
-#. ``eco/nak/fix_report.tcl`` times the fixed layout in each mode at SS and
-   FF on that extraction, paths through the fix's nets included, and
-   ``eco/nak/fix_final.tcl`` writes ``final.odb``, ``final.def``,
-   ``final.v`` and the GDS to ``build/eco/nak/flow``, with the base's fill
-   and decaps.
-#. Sign-off judges the base with ``signoff/mstg.toml`` and the fixed layout
-   with the ``[frozen]`` table of ``signoff/mstg_nak.toml``, whose
-   ``start`` is the base, and ``make eco-nak-same`` compares the fixed
-   layout's final views with release 1.3's checksums.
+   with the checksums of run ``signoff_11_base`` (``flow/base_2_0.sha256``,
+   written by ``make base-sums``). The fix does not start unless all three
+   are equal.
+#. The fix's RTL, model and bench changes go to a copy, whose synthesis is
+   sign-off's reference netlist (``files.synth``) for the fix.
+#. The fix stage reads the base's ``final.odb``, finds each point of the fix
+   by query from named registers, rewires the spares and the pins, removes
+   the wires of every net whose pins changed, routes those nets again, and
+   extracts the parasitics. Its timing report covers each mode at SS and
+   FF, and its final stage keeps the base's fill and decaps.
+#. The fix's own sign-off configuration includes the locked limits and
+   ``signoff/mstg.shared.toml`` and holds a ``[frozen]`` table whose
+   ``start`` is the base.
 
 ::
 
@@ -543,7 +532,7 @@ empty build folder, with no use of the repository's history:
    start = "$base_flow/final.odb"
    keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
    layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-   except = [...]  # the 37 nets that the fix routes again
+   except = [...]  # the nets that the fix routes again
 
 ``base_layers`` holds the fix to the same cells in the same places, fill
 included, ``pins`` to the same pin shapes and ``outline`` to the same die and
@@ -551,8 +540,9 @@ core. Sign-off holds the listed layers unchanged but for the nets under
 ``except``, so the supply wiring and every net that the fix does not route
 again stay as they were. The fix's own targets are goals of the
 configuration: no cell added, removed, resized or moved, and at most the
-37 nets routed again. The time that a fix takes from the base, and what this
-one changed, are in runs ``signoff_09_nak`` and ``signoff_10_eco``.
+37 nets routed again in release 1.3. The time that a fix takes from the
+base, and what that one changed, are in runs ``signoff_09_nak`` and
+``signoff_10_eco``.
 
 Release 1.2's ``ID`` register has no revision field, so software tells
 release 1.3 from it by behaviour: one LINK_ADDRESS with ``body_length`` 3 gets

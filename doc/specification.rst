@@ -133,17 +133,13 @@ Sideband responder
 ``u_sideband`` fills a 64-byte message buffer from ``aux_rx_*``, checks the
 header CRC4 and body CRC8, and answers LINK_ADDRESS and ENUM_PATH_RESOURCES
 from the topology table on ``aux_tx_*``. A request of the wrong body length
-is refused with a NAK of one message (from release 1.3), which goes through
-the same path as the NAK for an absent port: the top bit of the request's
-port is set when the request is taken, and the first NAK byte is ``81`` or
-``90`` by request. The tree's RTL is release 1.2's, which drops such a
-request, and the NAK comes from the patch ``eco/nak/rtl.patch`` of the
-metal-only fix (*Release 1.3 metal-only fix*), which the released layout is
-built from. A topology packet reaches it as two
-or four 64-bit writes, the first and last of which are marked. No reply
-starts between the first and the last write of a packet, and a first write
-waits (``topo_hold``) while a reply is being sent. A reply therefore never
-mixes two states of a record or of the GUID.
+is refused with a NAK of one message, which goes through the same path as the
+NAK for an absent port: the top bit of the request's port is set when the
+request is taken, and the first NAK byte is ``81`` or ``90`` by request. A
+topology packet reaches it as two or four 64-bit writes, the first and last of
+which are marked. No reply starts between the first and the last write of a
+packet, and a first write waits (``topo_hold``) while a reply is being sent.
+A reply therefore never mixes two states of a record or of the GUID.
 
 Signals between units
 ~~~~~~~~~~~~~~~~~~~~~
@@ -209,9 +205,18 @@ Signal                         Width  Meaning
 =============================  =====  ===============================================================================
 
 ``u_cfg`` reads ``stream_on[S-1:0]`` from gate control to refuse tile loads
-into a stream that is on. It holds ``ID``, bits 0, 1 and 3 of ``ERRORS``, and
-the counts ``MALFORMED_COUNT``, ``LENGTH_ERR_COUNT`` and
+into a stream that is on. It holds ``ID``, ``REVISION``, bits 0, 1 and 3 of
+``ERRORS``, and the counts ``MALFORMED_COUNT``, ``LENGTH_ERR_COUNT`` and
 ``LOAD_REFUSED_COUNT``.
+
+Each bit of the metal revision (``REVISION[7:0]``) comes from its own
+``mstg_revision_bit`` (``u_cfg.g_revision[b].u_bit``), which holds a
+``TIEHIx1_ASAP7_75t_L`` and a ``TIELOx1_ASAP7_75t_L`` side by side. The bit's
+net is on one of them, chosen by the parameter ``METAL_REVISION`` of ``mstg``
+(8'h00 in release 2.0), and the other cell is left unloaded. A metal-only fix
+moves a bit's net from one cell of its pair to the other, so software can tell
+a fixed layout from its base. Synthesis keeps both cells of every pair, and
+the bits reach the read multiplexer as signals, not as constants.
 
 *Gate control and streams.*
 
@@ -518,33 +523,48 @@ In release 1.1 the leaf buffer drove the wire towards the pin, and the tree
 stage's slew mending put 22 repeaters on those wires and sized eight leaf
 buffers up, so each SRAM pin hung 3 to 5 µm from a repeater and each repeater
 stage cost 16 to 27 ps. The pin buffer keeps the leaf net light, and the
-mending then leaves it alone. The tile SRAMs came 11 to 23 ps ahead of their
-regions' earliest registers at SS (run ``signoff_07_recovery``), against the
-27 to 43 ps of hold that *Planned arrivals* expects to gain. On the first
-layout with pin buffers, the tree stage padded five branches by one or two
-steps of about 15 ps on placement estimates, the routed wires then read them
-6 to 19 ps later, and the ECO round, which can only add pads, found every
-gated SRAM pin 0.5 to 26 ps past its target. The tree stage therefore pads
-an SRAM branch only to 25 ps before its target (``CTS_SRAM_PAD_BIAS``) and
-leaves the rest to the ECO round with the routed parasitics.
+mending then leaves it alone.
 
-In release 1.2 (run ``signoff_08_spares``) the ECO padded six of the nine
-gated branches, several one step of about 17 ps past their target. Two of
-the nine SRAMs lead their region's earliest register by 27 ps or more (9.6
-to 31.5 ps, the SDP SRAM -13.6 ps), the skew under each gate is 46.3 to
-68.9 ps, and 1,366 buffers stand in front of SRAM inputs, against 1,075 in
-release 1.1. The skew rule itself bounds the lead: a pin may stand 65 ps
-(derated) below its region's latest register, and the stream regions'
-registers spread over 75 to 90 ps, which leaves the pin about level with the
-earliest register. Finer pad steps are the next thing to try.
+Each gated SRAM pin is brought to a lead on its region's earliest register
+by pads in front of its SRAM gate (``flow/sram_lead.tcl``). A pad is a
+``BUFx2`` in one of three flavours (about 12, 15 and 21 ps at SS), chosen at
+each step so that the lead comes nearest the aim without falling under the
+band, and the ECO round then trims the last few ps by the flavour of the pin
+buffer. A pad only delays the pin, so a step that would take a lead already
+in the band under it is not made. The lead is the early arrival at SS of the
+region's earliest register less the pin's own, as the trunk report reads
+it, and it also stops where the skew under the gate, with the pin counted,
+would pass 75 ps. The tree stage works on placement estimates and pads only
+down to a lead of 55 ps (band 35 to 55 ps), because the routed wires move a
+lead by some ps either way and the ECO round can only pad. The ECO round
+pads the tile and queue write pins into 10 to 30 ps (aim 20 ps) and the SDP
+pin to at most 30 ps, on the routed parasitics.
 
-Two SRAMs cannot reach the planned lead in any case. The tree builder moves the regional
-gate of stream 0 to the west side, some 107 µm from the trunk's tap and
-behind two repeaters, so its SRAM gates (beside it) and its registers start
-late together and its SRAMs lead by about 20 ps. The SDP region's registers
-spread over some 100 ps (205 to 301 ps derated in release 1.1), so within
-80 ps of skew the SDP SRAM's pin can at best come level with the earliest
-register.
+Until release 1.2 (run ``signoff_08_spares``) the pads were whole
+``BUFx2_ASAP7_75t_L`` cells of about 17 ps, and padding stopped at the first
+step at or past a target that the skew rule set, so several branches ended a
+step past it: two of the nine gated SRAMs led their region by 27 ps or more
+(9.6 to 31.5 ps, the SDP SRAM -13.6 ps), and 1,366 buffers stood in front of
+SRAM inputs. The first build of release 2.0 reached the table below at the
+ECO round, before the round's own routing (lead in ps at SS, early
+arrivals).
+
+===============================  ==========  ===========  =====================================
+SRAM clock pin                   Tree stage  ECO round    ECO pads and pin buffer
+===============================  ==========  ===========  =====================================
+stream 0 tile, queue write       15.9, 16.4  18.0, 17.3   none
+stream 1 tile, queue write       14.9, 17.1  13.6, 16.9   none
+stream 2 tile, queue write       20.9, 27.0  19.4, 18.1   pin buffer LVT on the queue
+stream 3 tile, queue write       52.6, 54.3  23.7, 18.3   one RVT pad and an LVT pin buffer on
+                                                          the tile, RVT and SLVT pads on the
+                                                          queue
+SDP                              35.8        18.5         one LVT pad
+===============================  ==========  ===========  =====================================
+
+The tree stage's figures are placement estimates. The SDP region's
+registers spread over 61 ps there (238.8 to 299.7 ps late, early arrival of
+the earliest), so the skew limit left the SDP pin up to 30 ps of lead. The
+figures of the released layout are in *Planned arrivals*.
 
 The enables are late core flops into early gates, which is the case that
 *Path budgets* checks for the regional gates. Here the flop and the gate sit
@@ -587,31 +607,23 @@ Each SRAM gate hangs on a padded branch of its own from the root of its
 region (the regional gate's output, or the multiplexer branch's buffer). A
 sink below an SRAM gate belongs to the region of the regional gate above it,
 so the SRAM clock pin counts in the skew under its regional gate. The SRAM's
-50 ps of hold is taken first from the clock. The tree stage pads each gated
-SRAM's branch so that its pin is as early as the skew under the gate allows,
-65 ps below the region's latest register with the derates and the gate's
-common path credited, but no later than the region's earliest register.
-Padding stops at the first step at or past that target, so a pin can end up
-one pad step late but never early. The other 15 ps are left to the tree
-stage's timing repair, which moved a queue write pin 10 ps earlier and its
-region's latest register 3 ps later than the stage had measured (run
-``cts_03_sram_gates``, where a 75 ps rule gave 85.9 ps of skew), and to the
-routed wires.
-With the region windows of release 1.0 (registers 215 to 290 ps early to
-late, run ``signoff_06_release``) the rule puts the SRAM pins at 190 to
-199 ps early, where release 1.0 had them at about 215 ps, behind the earliest
-register of some regions. That was planned to gain 27 to 43 ps of SRAM input
-hold at SS and 19 to 30 ps at FF, where hold binds. The layouts did not reach
-it, and the plan is now the lead that the rule allows (below). The SRAM
+50 ps of hold is taken first from the clock, so each gated SRAM pin leads
+its region's earliest register. The tile and queue write pins lead by 10 to
+30 ps at SS (early arrivals, as the trunk report reads them), and the SDP
+pin leads by as much as the skew limit leaves, up to 30 ps. The tree and ECO
+stages pad to these leads as *SRAM clock gates* describes. The skew limit
+binds for the SDP SRAM, whose region spread over 94 ps in release 1.2
+(227.5 to 321.0 ps derated), so that within 80 ps its pin could not lead at
+all, and the stage stops 5 ps inside the limit.
+
+The first plan put the pins as early as a rule of 65 ps below the region's
+latest register allowed, to gain 27 to 43 ps of SRAM input hold at SS and 19
+to 30 ps at FF. With regions spread over 75 to 90 ps that rule left the pins
+about level with the earliest register, and releases 1.1 and 1.2 reached the
+leads below with whole pads. Release 2.0 plans the band above and expects
+fewer buffers in front of SRAM inputs than release 1.2's 1,366. The SRAM
 inputs' setup loses the lead from at least 270 ps, and the SRAMs' read paths
 into their regions gain it.
-
-The rule itself limits the lead. In releases 1.1 and 1.2 the stream regions'
-registers spread over 75 to 90 ps (derated), so a pin 65 ps below the latest
-register stands 10 to 25 ps behind the earliest one before the common path
-is credited, and the measured leads over the region's earliest register are
-what remains (runs ``cts_03_sram_gates``, ``signoff_07_recovery`` and
-``signoff_08_spares``):
 
 =======================  ===========  ========================  ===============================
 Run                      Gated SRAMs  Lead (ps, SS)             Buffers in front of SRAM inputs
@@ -620,20 +632,6 @@ Run                      Gated SRAMs  Lead (ps, SS)             Buffers in front
 ``signoff_08_spares``    9            9.6 to 31.5, two of them  1,366
                                       27 or more, SDP -13.6
 =======================  ===========  ========================  ===============================
-
-We therefore plan a lead of 10 to 30 ps for the tile and queue SRAMs and none
-for the SDP SRAM, and about 1,100 to 1,400 buffers in front of SRAM inputs,
-in place of the 400 to 600 first expected. A larger lead needs either a
-regional tree with less spread (a spine that ends nearer the region's
-centre, so that the latest register comes earlier) or finer pad steps than
-the 17 ps of one ``BUFx2_ASAP7_75t_L`` pad, which overshot the target on
-several branches of release 1.2. The next base tries the finer steps first,
-as they change only the tree and ECO stages. Release 1.3 keeps release 1.2's
-base layers, so its clock tree, pads and SRAM-input buffers are release
-1.2's, and only the new wires' coupling moves its arrivals. Placement estimates read such a branch some 30 ps later than the routed
-wires do, while the registers' trees move by 12 to 17 ps (run
-``signoff_02_rebuilt``), so the ECO stage pads each gated SRAM's branch again
-with the routed parasitics, to the same rule.
 
 The queue read pins are on the ungated multiplexer branch, whose skew has no
 target. Their gates sit beside the branch's buffer, and the pins come at 140
@@ -825,6 +823,15 @@ need a horizontal approach. Each macro has a free channel along its pin edge
 for pin access, and sits on the core edge or far enough from it for tapped
 rows. Placement, pins and macros are set by scripts that find objects by
 query.
+
+The sixteen tie cells of ``REVISION``'s metal bits stand as one group beside
+the register read logic of ``u_cfg`` in the north band, two pairs a row, with
+each pair's ``TIEHI`` left of its ``TIELO``. Placement finds that logic from
+the eight bit nets forward to ``rsp_value[7:0]`` and puts the group at its
+centre before timing repair. The cells and bit nets are ``dont_touch`` from
+the floorplan on and the cells are locked from placement on, because the
+placer's tie repair would otherwise replace each loaded tie by a new one
+beside its load and delete the unloaded one (release 2.0).
 
 Pins
 ~~~~
@@ -1095,8 +1102,8 @@ later stage removes, resizes or reuses them. The tree stage frees the flops
 while the trees are built, because the tree builder stops on a ``dont_touch``
 sink, and sets them again after its repair. The spare flops' clock pins toggle
 with their region, which comes to some 0.05 mW at SS. Apart from the decap
-cells and the fill, the spares and their ties are the only cells of the block
-that serve no function.
+cells, the fill and the unloaded cell of each revision pair, the spares and
+their ties are the only cells of the block that serve no function.
 
 Budgets
 -------

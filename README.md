@@ -9,85 +9,71 @@ beat per link clock (825 ps, 77.6 Gb/s). A sideband responder on the AUX
 clock answers LINK_ADDRESS and ENUM_PATH_RESOURCES queries from a programmed
 topology table. The block is one flat ASAP7 level, `mstg`, with nine SRAMs.
 
-![mstg, release 1.4](runs/mstg_layout.png)
+![mstg, release 2.0](runs/mstg_layout.png)
 
-This is **release 1.4** of the block: the commit whose message begins
-"Release 1.4". Its function and layout are release 1.3's, a sideband request
-of the wrong body length answered with a NAK (*Bingley-MSTG interface*,
-*Sideband responder*) by a metal-only fix on release 1.2's base layers. Release
-1.4 keeps that fix in the form that the requirements give for an ECO:
+This is **release 2.0** of the block: the commit whose message begins
+"Release 2.0". It is a new base of the same block, with the same level,
+ports, clocks, memories, outline and locked limits. It folds release 1.3's
+sideband NAK into the RTL and mends what releases 1.2 to 1.4 left for the
+next base:
 
-- the tree (`rtl/`, `tb/`, `model/` and the flow) is **release 1.2's design**,
-  and `make final` builds release 1.2's routed database from it, which `make
-  base` compares with the checksums of run `signoff_08_spares` without any
-  use of git; `signoff/mstg.toml` signs off that database;
-- **`eco/nak/` is release 1.3's fix**: the RTL, model and bench changes as
-  patches, which make applies to a copy under the build folder and never to
-  the tree, the fix stage's scripts and their make rules (`eco/nak/eco.mk`),
-  and the checksums of release 1.3's final views; `signoff/mstg_nak.toml`
-  (design `mstg_nak`) signs off the fixed layout with a `[frozen]` table and
-  the fix's own targets as goals. Both configurations include the locked
-  limits and `signoff/mstg.shared.toml`.
+- the sideband NAK (a LINK_ADDRESS or ENUM_PATH_RESOURCES request of the
+  wrong body length is answered with a NAK) is the RTL's own function, and
+  `eco/nak/` and its configuration `mstg_nak` are gone;
+- `REVISION` (host address 0x009, read-only) gives the base revision 8'h20
+  from the RTL and a metal revision from eight pairs of tie cells, which a
+  metal-only fix can change one bit at a time (*Bingley-MSTG interface*,
+  *Bingley-MSTG integration notes*, *Revision pairs*); release 2.0 reads
+  0x00002000;
+- every functional flop of the final netlist carries its RTL register name
+  (`make numbered-flops`: 0 numbered);
+- the gated SRAM clock pins are padded in steps finer than one pad to a
+  lead of 10 to 30 ps on their regions (the tile and queue write pins), and
+  the SDP pin as far as the skew limit allows;
+- the spare cells are placed again on the new placement, and the spare list
+  lists the revision pairs and fails on a missing or split pair.
 
-The block is **signed off**: one `make signoff SIGNOFF_FLAGS=--record` from an
-empty build folder, in a folder exported from commit 114119d by `git archive`
-with no history, built the base from the tree, signed it off (SIGNOFF PASS
-`mstg`), applied the ECO, signed it off (SIGNOFF PASS `mstg_nak`, with
-`frozen`, `equiv`, `rtl` and `goals` passed), and ran every project check on
-the ECO's layout, whose `final.odb`, `final.def` and `final.v` equal release
-1.3's byte for byte (`runs/signoff_10_eco.rst`). The commits after 114119d
-change no stage of that build: only documents, the run record, a comment in
-the hand-off's make file, the make variable that the read-back's record
-names for a folder outside the repository, and the target `make drc-seeds`
-with its figures, which came after the release commit. `signoff/pending`
-is empty. The released layout is the ECO's, and so are its hand-off views
-(`make handoff`, `make handoff-check`: 16 of 16 views). Sign-off's release
-run, `signoff run signoff/mstg_nak.toml --release` in a folder exported from
-commit 2bb4e89 (which holds this run's `runs/signoff.csv`) on the same build,
-gave SIGNOFF PASS with 30 checks passed, the recorded figures among them (18
-of 18).
+**Release 2.0 is not yet signed off.** The tree holds all of its changes
+(commit 6c0a47c and later), and its record run, one `make signoff
+SIGNOFF_FLAGS=--record` from an empty build folder in a folder exported from
+commit 6c0a47c, is under way. The first build of the release 2.0 flow (from
+the working tree whose stage scripts are commit 6ddea2f's, run `build_11_first`
+in `runs/runs.csv`) was signed off with every check passing but `record`,
+which compares its figures with release 1.4's row of `runs/signoff.csv`
+(setup at SS +1.6 ps against +23.6 ps); its SRAM lead table put all eight
+tile and queue write pins in their band (11.6 to 19.3 ps) and the SDP pin
+14.4 ps ahead. That build had a fault in the ECO round, which sent every net
+to the router again, and the first record build, made after the fix,
+missed setup by 20.8 ps on one select net, which the new setup pass of the
+ECO stage mends (commit 6c0a47c). The signed-off release is still release
+1.4, and the figures below are release 1.4's.
 
-Earlier releases stay buildable at their commits: release 1.3 (commit 624c717,
-run `runs/signoff_09_nak.rst`) made the NAK fix with the RTL changed in place
-and the base rebuilt from the repository's history; release 1.2 (commit
-f3a66f7, run `runs/signoff_08_spares.rst`) added the spare cells and the
-decaps and is the base of the fix; release 1.1 (commit cc6905e, run
-`runs/signoff_07_recovery.rst`) added the SRAM clock gates (63.5 to 41.3 mW);
-release 1.0 (commit 52c6c65, run `runs/signoff_06_release.rst`) was the first
-signed-off layout.
-
-What changed for release 1.4:
-
-- `git diff f3a66f7 -- rtl tb model` is empty, and the three patches of
-  `eco/nak/` are exactly the difference of those folders between f3a66f7 and
-  624c717; applied to a copy they give release 1.3's files;
-- `make eco-nak-same` compares the ECO's final views with release 1.3's
-  checksums, `make drc-windows` lists which of the fix's nets lie in the
-  windows that sign-off's DRC deck checked, and `make drc-seeds` runs that
-  deck on further draws of windows (review row R12.2);
-- CI runs the lock, design and bench of both configurations, and mutants
-  and coverage on the ECO's patched copy, which is the function that ships;
-  the four-state check runs on that copy too;
-- the spare picture's legend stands clear of the east pins (R12.3), and the
-  comment on `patience` names the run of each time (R12.4).
+Earlier releases stay buildable at their commits: release 1.4 (commit
+0095205, run `runs/signoff_10_eco.rst`) held release 1.3's fix as an ECO of
+release 1.2's tree; release 1.3 (commit 624c717, run `runs/signoff_09_nak.rst`)
+made the NAK as a metal-only fix; release 1.2 (commit f3a66f7, run
+`runs/signoff_08_spares.rst`) added the spare cells and the decaps; release
+1.1 (commit cc6905e, run `runs/signoff_07_recovery.rst`) added the SRAM clock
+gates (63.5 to 41.3 mW); release 1.0 (commit 52c6c65, run
+`runs/signoff_06_release.rst`) was the first signed-off layout.
 
 ## RTL freeze and outline
 
 The RTL was frozen at commit 2b68d03. Later RTL changes need a reason from a
-report, a review or a failing test. Two were made since. For release 1.1,
+report, a review or a failing test. Three were made since. For release 1.1,
 the SRAM clock gates of commit a1a07b1, whose reason is sign-off's power of
 release 1.0 (the SRAMs' Liberty charges every clock edge, and the 13 ungated
 SRAM clock pins took most of the SRAMs' 30.1 mW). For release 1.3, the NAK
 for a request of the wrong length in `mstg_sideband` (commit 1a625ae), whose
 reason is the changed specification's failing bench case ("no NAK to request
-01 with body_length 3" in `+test=sideband`). Since release 1.4 that change
-stands as the patch `eco/nak/rtl.patch`, and the tree's `mstg_sideband` is
-release 1.2's. The last changes before
-the freeze each came from a report: the PHY outputs held at 0 in shift mode
-(shift-mode output hold, and review R3), synthesis without FSM recoding and
-the response code set in the host interface (sign-off's register match), and
-the stream's rate terms one cycle after a write (setup,
-`runs/signoff_03_old.rst`).
+01 with body_length 3" in `+test=sideband`); release 1.4 kept it as a patch
+and release 2.0 has it in the tree again. For release 2.0, the `REVISION`
+register (review row R11.3: no revision field, so software could tell a
+fixed layout only by its behaviour). The last changes before the freeze
+each came from a report: the PHY outputs held at 0 in shift mode (shift-mode
+output hold, and review R3), synthesis without FSM recoding and the response
+code set in the host interface (sign-off's register match), and the stream's
+rate terms one cycle after a write (setup, `runs/signoff_03_old.rst`).
 
 The outline is frozen with it: core 182.088 x 151.74 µm (562 rows of
 3,372 sites) and die 186.408 x 156.06 µm with a 2.16 µm margin, which 53%
@@ -98,7 +84,7 @@ area (29,091 µm²) as a goal.
 
 ## Targets and results
 
-Every release 1.4 figure is from run `signoff_10_eco` (`runs/`): one `make
+Every figure in this section is release 1.4's, from run `signoff_10_eco` (`runs/`): one `make
 signoff SIGNOFF_FLAGS=--record` at six threads from an empty build folder, in
 a folder exported from commit 114119d without history, which built and signed
 off the base, applied and signed off the ECO, and ran the project's own checks
@@ -181,109 +167,83 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/mstg.toml --only lock,design,bench` (the tree's
-design: the design description and the twelve testbench runs) and `signoff
-run signoff/mstg_nak.toml --only lock,design,bench,mutants,coverage` on the
-ECO's patched copy (`make eco-nak-copy`), the four-state Icarus check of that
-copy and its failing case, and the flow through global placement of the tree
-with the early sign-off check (`signoff run --early` on the placed database)
-and the floorplan check with its failing case.
+It runs `signoff run signoff/mstg.toml --only lock,design,bench,mutants,coverage`
+(the design description, the twelve testbench runs, mutants and coverage),
+the four-state Icarus check and its failing case, the `REVISION` read with
+two other metal revisions and its failing case, the numbered-flop check's
+failing case, and the flow through global placement with the early sign-off
+check (`signoff run --early` on the placed database) and the floorplan check
+with its failing case.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make report` | the flow through placement and its timing report |
-| `make stitch cts shift-hold route` | scan chains, clock trees, shift-mode hold repair on estimates, routing |
-| `make eco-shift eco final` | the ECO rounds on the routed database (shift-mode hold, then slew, setup and hold with the functional constraints, then a shift-mode report that stops the flow on a hold miss) and the final views with GDS: release 1.2's layout, in `build/flow` |
-| `make spares` | the spare cells after placement (`5_spares.odb`) |
-| `make base` | the tree's final views compared with the checksums of run `signoff_08_spares` (`build/flow/base.ok`) |
-| `make eco-nak-copy`, `make eco-nak-synth` | the patched copy of `rtl/`, `model/` and `tb/` in `build/eco/nak/src`, and its synthesis |
-| `make eco-nak-fix`, `make eco-nak-report`, `make eco-nak-final` | the metal-only fix on the base that passed its check, its timing in both modes at SS and FF, and its final views in `build/eco/nak/flow` |
-| `make eco-nak-same` | the ECO's final views against release 1.3's checksums |
-| `make drc-windows`, `make drc-windows-case` | the fix's nets in the windows that sign-off's DRC deck checked, and the same on a net that the layout does not have (must fail) |
-| `make drc-seeds` | sign-off's DRC on further draws of windows (`--seed`, `DRC_SEEDS`), with the fix's nets looked up in each |
-| `make fix-plan`, `make fix-plan-case`, `make fix-case` | the registers that the patch changes and the fixed netlist against the patched RTL, the same on the unfixed netlist (must fail), and the fix stage on a base with a swapped gate (must stop) |
-| `make signoff` | everything above from an empty build folder, then `signoff run signoff/mstg.toml` on the base and `signoff run signoff/mstg_nak.toml` on the ECO, and the project's own checks on the ECO's layout (trunk report, clock slew, shares, SRAM hold, scan shift, worst paths, four-state check, the checksums of release 1.3, the DRC windows); `SIGNOFF_FLAGS=--record` renews the rows of both names in `runs/signoff.csv` |
+| `make spares`, `make stitch cts shift-hold route` | the spare cells after placement, scan chains, clock trees, shift-mode hold repair on estimates, routing |
+| `make eco-shift eco final` | the ECO rounds on the routed database (shift-mode hold, then the SRAM clock lead, slew, setup and hold with the functional constraints, then a shift-mode report that stops the flow on a hold miss) and the final views with GDS, in `build/flow` |
+| `make signoff` | everything above from an empty build folder, then `signoff run signoff/mstg.toml`, the project's own checks (trunk report with the SRAM lead table, clock slew, shares, SRAM hold, scan shift, worst paths, four-state check, numbered flops) and the final views' checksums (`make base-sums`); `SIGNOFF_FLAGS=--record` renews the row of `mstg` in `runs/signoff.csv` |
+| `make base` | this build's final views against the checksums of release 2.0 (`flow/base_2_0.sha256`), the check that a metal-only fix runs on its start |
+| `make drc-seeds`, `make drc-coverage`, `make drc-coverage-case` | sign-off's DRC on ten further draws of windows (`--seed`, `DRC_SEEDS`), the windows that the draws cover together and what the others hold, and the coverage on an empty and a cut-short draw (must fail) |
+| `make numbered-flops`, `make numbered-flops-case` | flops of the final netlist without a register name (0 required), and the check on a planted netlist |
+| `make revision-sim`, `make revision-sim-case` | `REVISION` read from builds with metal revisions 8'hA5 and 8'h5A, and the same with a bit stuck (must fail) |
 | `make own-cases`, `make eco-report-case`, `make eco-branch-case` | each own check on its planted failing case, the shift-mode report on a 1 ns limit, and the ECO's SRAM branch tracing on a planted repeater and a cut branch |
 | `make compare-layout OTHER=DIR`, `make compare-layout-case` | this build's layout against another build's (GDS by XOR, databases, netlist, first differing stage), and the comparison on a planted moved cell |
-| `make handoff` | the hand-off views of the ECO's final database, the spare list among them (see *Bingley-MSTG integration notes*); in a tree exported without history, `HANDOFF_COMMIT=` names its commit |
+| `make handoff` | the hand-off views of the final database, the spare list with the revision pairs among them (see *Bingley-MSTG integration notes*); in a tree exported without history, `HANDOFF_COMMIT=` names its commit |
 | `make handoff-check`, `make handoff-check-cases` | each view read back in the tool that uses it, and the read-back on its planted faults |
-| `make spare-picture`, `make fix-picture` | the spare groups over the floorplan, and the fix's wiring over the sideband's groups, as PNGs |
+| `make layout-picture`, `make spare-picture`, `make revision-picture` | the routed layout with its pins, the spare groups over the floorplan, and the revision pairs beside `u_cfg`'s read logic, as PNGs |
 | `make handoff-record RUN=NAME` | the PHY-interface table, the trunk report and the read-back record copied into `runs/` |
 
 Stages run with six threads by default (`FLOW_THREADS`, `ROUTE_THREADS`), and
 the figures above come from that count. A run at another count is another
 run. Two builds of one commit at six threads give byte-identical databases.
-A full `make signoff` takes about two hours and ten minutes on this machine
-(run `signoff_10_eco`: the base 61 minutes, the ECO 11, the two sign-offs 20
-each, the own checks 17), and a build needs about 14 GB of memory at the base's ECO stage.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL of release 1.2, one module a file; `rtl/models/` the project's SRAM simulation models |
-| `tb/`, `model/` | the self-checking testbench `mstg_tb` and its reference model, release 1.2's |
+| `rtl/` | SystemVerilog RTL, one module a file; `rtl/models/` the project's simulation models of the SRAMs and tie cells |
+| `tb/`, `model/` | the self-checking testbench `mstg_tb` and its reference model |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and the constraints of both modes in `flow/sdc/` |
-| `eco/nak/` | release 1.3's NAK fix: patches of `rtl/`, `model/` and `tb/`, the fix stage's scripts, its make rules and release 1.3's checksums |
-| `signoff/` | the sign-off configurations of the base (`mstg.toml`) and of the ECO (`mstg_nak.toml`), their shared settings, and the specification's locked limits |
+| `signoff/` | the sign-off configuration (`mstg.toml`), its settings that a metal-only fix's configuration would share, and the specification's locked limits |
 | `doc/` | specification, interface, design review, integration notes, the release 1.3 fix plan |
 | `scripts/`, `tests/` | the project's own checks and their test cases |
 | `runs/` | run records and the run table |
 
 ## Open items
 
-Nothing is open at sign-off. These are the known weaknesses and limits of what was checked:
-
-- The SRAM clock lead is short of the first plan (review rows R8.2, R9.1 and
-  R10.2): two of the nine gated SRAMs lead their region's earliest register
-  by 27 ps or more, and 1,366 buffers stand in front of SRAM inputs. The skew
-  rule under each gate bounds the lead against regional spreads of 75 to
-  90 ps, and the specification now plans the lead that it allows (10 to
-  30 ps, 1,100 to 1,400 buffers). The next base tries finer pad steps, then
-  a regional tree with less spread. Releases 1.3 and 1.4 keep release 1.2's
-  base layers, so these figures are release 1.2's.
-- Synthesis names 10 of the 11,566 functional flops by number (`_114612_`
-  to `_114619_`, `_114641_`, `_114642_`, in `u_cfg`), so integration and a
-  fix cannot find them by their RTL names; every sideband register kept its
-  name. The next base renames the flops again after the last optimisation
-  (review row R10.5).
-- The `ID` register has no revision field, so software tells the fixed
-  layout (releases 1.3 and 1.4) from release 1.2 by its answer to a
-  wrong-length request (integration notes); the next base plans a field on
-  tie cells (review row R11.3).
-- The `rtl` check's failure under load in release 1.2's release run is
-  explained by the timestamps of its folder (a 40-minute time-out of its
-  first comparison, then a fallback read), not by a log line; with
-  `patience = 3` it passed beside a routing stage in 188 s (run
-  `signoff_09_nak`, review row R10.1).
+- Release 2.0's record run, its release run, the hand-off of its layout and
+  the ten further DRC draws are not yet done; until they are, the figures of
+  release 2.0 are those of its first build.
+- The SRAM clock lead of the first build is in its band, but the stream 3
+  queue write pin's 11.6 ps stands 1.6 ps above the band's low end, since
+  the routed wires of the round moved it 6.7 ps from the ECO stage's figure.
+- The ECO round's hold buffers and their routing cost setup that the round
+  reads only on estimates (from +15.6 ps to -20.8 ps on one 75-load select
+  net in the first record build); the setup pass that follows mends it in
+  place, without new buffers.
 - The decap cells' capacitance is not known (the kit gives no Liberty view),
   and nothing measures the droop they save.
-- Three mutants survive (27 of 30 caught). `~wlive` stuck at 0 in the
-  ingress FIFO's full flag acts only in cycles where reset already holds the
-  flag at 1, and stream 1's queue write enable stuck at 1 at the SRAM's
-  `wen_in` writes only the entry at `q_wptr`, which is not readable yet. The
-  third holds a queue write gate's SE at 1: the SRAM is then clocked at every
-  edge of its region, which changes power and no output, so no functional
-  test can see it (review row R7.9).
+- Two mutants survive (28 of 30 caught). `~wlive` stuck at 0 in the ingress
+  FIFO's full flag acts only in cycles where reset already holds the flag,
+  and stream 1's queue write enable stuck at 1 at the SRAM's `wen_in` acts
+  only at edges that the SRAM's gate, whose enable is that same flop, lets
+  through (review row R7.9 and *Review of release 1.4 and the release 2.0
+  plan*).
 - Only OpenSTA has read the timing models' early arcs, which carry the
   condition `!scan_en`, and the host, AUX and scan ports keep one late arc
   without derates (see *Bingley-MSTG integration notes*).
 - The reset sweeps reach every cycle of one transfer of each crossing, twice
   a cycle, in the four reset runs. Sign-off takes at most 12 runs, so they
-  are not runs of their own.
+  are not runs of their own. The `REVISION` read after each of the 14 phase
+  resets of `+test=reset_min` can follow up to three packets queued before
+  the reset; each run's opening reset has it first.
 - The DRC deck runs on a sample of the die's windows (61 of 304), as
-  sign-off draws them. In run `signoff_10_eco` those windows hold wire of
-  25 of the fix's 37 nets (556 of their 1,786 segments, `make
-  drc-windows`), and the other 12 nets lie in no checked window. Five
-  further draws of sign-off's own deck (`make drc-seeds`, seeds 1 to 5 on
-  the same build, each with 0 judged markers) reach wire of all 37 nets
-  and 1,743 of the 1,786 segments. The other 43 segments, of three nets,
-  were checked by the detailed router alone (0 violations), not by the
-  deck (review row R12.2).
+  sign-off draws them; full coverage is not planned (review row R13.2).
 - The testbench does not cover the MTP count's wrap (3.5 ms of link time, over
   the bench's time limit) or two refusals in one cycle, which one host port
   cannot cause.
 - The SRAMs are empty cells in the GDS and black boxes at LVS, because the
   kit has no layout for them.
+- No pending row, no 'tool:' row; no limit was found to misstate the
+  requirements.
