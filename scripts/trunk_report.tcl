@@ -3,8 +3,8 @@
 set corner $::env(OWN_CORNER)
 set mode $::env(OWN_MODE)
 set report_file $::env(OWN_REPORT)
-array set limit {insertion 350 skew 80 phy_early 60 phy_late 140 enable_setup 0 enable_hold 0 sram_gates 13
-  lead_low 10 lead_high 30 sdp_lead_low 0 read_early 140 read_late 215}
+array set limit {insertion 350 skew 80 phy_early 60 phy_late 140 enable_setup 0 enable_hold 0 sram_gates 13}
+array set limit {lead_low 10 lead_high 30 sdp_lead_low 0 read_early 140 read_late 215}
 
 # One corner a session, the SRAMs' typical view with it
 suppress_message STA 1212
