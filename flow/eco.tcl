@@ -140,7 +140,11 @@ set setup_before [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12
 eco_hold_buffers "eco" every_pin hold_margin 1
 puts [format "eco: setup WNS at SS %.1f ps before the hold buffers" $setup_before]
 
-eco_route_changes "eco" $before $placed $reports/eco_drc.rpt
+# Every signal net is routed again. The round's hold buffers cut many nets, and the incremental route of
+# the select of stream 0's aligned_bits (one repair buffer with 75 loads) left it 20.8 ps short of setup and
+# its far loads at 332 ps of slew at FF, where routing every net again gave +1.6 ps and no slew miss
+# (builds build_11_first and record_11_first of release 2.0).
+eco_route_changes "eco" $before $placed $reports/eco_drc.rpt 1
 eco_write_and_extract $::env(FLOW_OUT)/9_eco.odb $::env(FLOW_OUT)/9_eco.spef
 eco_report_corners "eco" "after the round"
 

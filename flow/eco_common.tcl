@@ -163,8 +163,8 @@ proc eco_placement {} {
 # net whose pins changed or moved are removed, so the router connects them afresh. Pin access is computed
 # again first, since new, resized or moved cells have no access points yet and the router stops on such a
 # pin (DRT-1231). If it still stops, every signal wire is dropped, the guides are kept, and the block is
-# routed again.
-proc eco_route_changes {prefix before placed report} {
+# routed again. With every set, each signal net is routed again from the start.
+proc eco_route_changes {prefix before placed report {every 0}} {
   set block [ord::get_db_block]
   set changed_cells 0
   set locked {}
@@ -191,7 +191,7 @@ proc eco_route_changes {prefix before placed report} {
   foreach net [$block getNets] {
     set name [$net getName]
     if {[$net getSigType] in {POWER GROUND}} continue
-    set touched [expr {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]}]
+    set touched [expr {$every || ![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]}]
     if {!$touched} {
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
