@@ -33,20 +33,25 @@ next base:
 - the spare cells are placed again on the new placement, and the spare list
   lists the revision pairs and fails on a missing or split pair.
 
-**Release 2.0 is not yet signed off.** The tree holds all of its changes
-(commit 6c0a47c and later), and its record run, one `make signoff
-SIGNOFF_FLAGS=--record` from an empty build folder in a folder exported from
-commit 6c0a47c, is under way. The first build of the release 2.0 flow (from
-the working tree whose stage scripts are commit 6ddea2f's, run `build_11_first`
-in `runs/runs.csv`) was signed off with every check passing but `record`,
-which compares its figures with release 1.4's row of `runs/signoff.csv`
-(setup at SS +1.6 ps against +23.6 ps); its SRAM lead table put all eight
-tile and queue write pins in their band (11.6 to 19.3 ps) and the SDP pin
-14.4 ps ahead. That build had a fault in the ECO round, which sent every net
-to the router again, and the first record build, made after the fix,
-missed setup by 20.8 ps on one select net, which the new setup pass of the
-ECO stage mends (commit 6c0a47c). The signed-off release is still release
-1.4, and the figures below are release 1.4's.
+**Release 2.0 is not yet signed off.** The tree holds all of its changes,
+and its record run, one `make signoff SIGNOFF_FLAGS=--record` from an empty
+build folder, is under way in a folder exported from commit de89dc0 whose
+ECO-stage scripts were replaced by those of commit 158c89a before the run
+reached that stage, so that every stage's inputs are 158c89a's. Three builds
+came before it. The first (stage scripts of commit 6ddea2f, run
+`build_11_first` in `runs/runs.csv`) passed every sign-off check but
+`record`, which compares its figures with release 1.4's row of
+`runs/signoff.csv` (setup at SS +1.6 ps against +23.6 ps), and its SRAM lead
+table put the eight tile and queue write pins at 11.6 to 19.3 ps and the SDP
+pin 14.4 ps ahead. Its ECO round had sent every net to the router again
+through a fault. With the fault mended, the incremental route of the nets
+that the round's hold buffers cut left one 75-load select net 20.8 ps short
+of setup (run `record_11_first`) and then, after a setup pass sized its
+driver, 332 ps of slew at FF on 20 of its loads (run `record_11_second`,
+sign-off `electrical`). The ECO round now routes every signal net again
+after its hold buffers, and a setup pass sizes cells in place where setup at
+SS is under 5 ps. The signed-off release is still release 1.4, and the
+figures below are release 1.4's unless they say otherwise.
 
 Earlier releases stay buildable at their commits: release 1.4 (commit
 0095205, run `runs/signoff_10_eco.rst`) held release 1.3's fix as an ECO of
@@ -219,9 +224,9 @@ run. Two builds of one commit at six threads give byte-identical databases.
   queue write pin's 11.6 ps stands 1.6 ps above the band's low end, since
   the routed wires of the round moved it 6.7 ps from the ECO stage's figure.
 - The ECO round's hold buffers and their routing cost setup that the round
-  reads only on estimates (from +15.6 ps to -20.8 ps on one 75-load select
-  net in the first record build); the setup pass that follows mends it in
-  place, without new buffers.
+  reads only on estimates (from +15.6 ps to +1.6 ps with every net routed
+  again in the first build, and to -20.8 ps with the cut nets routed
+  incrementally); the setup pass that follows sizes cells in place.
 - The decap cells' capacitance is not known (the kit gives no Liberty view),
   and nothing measures the droop they save.
 - Two mutants survive (28 of 30 caught). `~wlive` stuck at 0 in the ingress
