@@ -1109,9 +1109,10 @@ each row.
        beside the register read logic of ``u_cfg`` and locks them. The
        spare list lists each pair as kind ``revision``, and its read-back
        fails on a missing or split pair.
-     - the spare list's read-back on the final database of run
-       ``signoff_11_base``, with the planted split pair of
-       ``make handoff-check-cases``
+     - ``make revision-pairs`` on the final database of run
+       ``signoff_11_base`` (8 of 8 pairs whole), and ``make
+       handoff-check-cases`` with the planted split and removed pairs
+       (run ``build_11_first``: 22 of 22 cases caught)
    * - R13.2
      - With 61 of 304 windows a draw, about 29 uniform draws would be needed
        to see every window once, and the deck favours windows with signal

@@ -561,10 +561,11 @@ stream 3 tile, queue write       52.6, 54.3  23.7, 18.3   one RVT pad and an LVT
 SDP                              35.8        18.5         one LVT pad
 ===============================  ==========  ===========  =====================================
 
-The tree stage's figures are placement estimates. The SDP region's
-registers spread over 61 ps there (238.8 to 299.7 ps late, early arrival of
-the earliest), so the skew limit left the SDP pin up to 30 ps of lead. The
-figures of the released layout are in *Planned arrivals*.
+The tree stage's figures are placement estimates. In this layout the SDP
+region's registers spread less than in release 1.2 (238.8 ps early to
+299.7 ps late at the ECO round), so the skew limit left the SDP pin up to
+30 ps of lead. The record build of release 2.0 gave the same figures, and
+those of the released layout are in *Planned arrivals*.
 
 The enables are late core flops into early gates, which is the case that
 *Path budgets* checks for the regional gates. Here the flop and the gate sit
@@ -631,7 +632,15 @@ Run                      Gated SRAMs  Lead (ps, SS)             Buffers in front
 ``signoff_07_recovery``  9            tile 11 to 23             1,075
 ``signoff_08_spares``    9            9.6 to 31.5, two of them  1,366
                                       27 or more, SDP -13.6
+``signoff_11_base``      9            11.6 to 19.3, SDP 14.4    987  
 =======================  ===========  ========================  ===============================
+
+Release 2.0 (run ``signoff_11_base``) reached the plan: every tile and queue
+write pin leads its region by 11.6 to 19.3 ps at SS, the SDP pin by 14.4 ps,
+and the queue read pins stand at 146.0 to 186.6 ps nominal. The skew under
+each gate, SRAM pins counted, is 40.7 to 68.7 ps. The stream 3 queue write
+pin is the nearest to the band's edge, since its routed wires took 6.7 ps of
+the lead that the ECO round had set.
 
 The queue read pins are on the ungated multiplexer branch, whose skew has no
 target. Their gates sit beside the branch's buffer, and the pins come at 140

@@ -33,25 +33,25 @@ next base:
 - the spare cells are placed again on the new placement, and the spare list
   lists the revision pairs and fails on a missing or split pair.
 
-**Release 2.0 is not yet signed off.** The tree holds all of its changes,
-and its record run, one `make signoff SIGNOFF_FLAGS=--record` from an empty
-build folder, is under way in a folder exported from commit de89dc0 whose
-ECO-stage scripts were replaced by those of commit 158c89a before the run
-reached that stage, so that every stage's inputs are 158c89a's. Three builds
-came before it. The first (stage scripts of commit 6ddea2f, run
-`build_11_first` in `runs/runs.csv`) passed every sign-off check but
-`record`, which compares its figures with release 1.4's row of
-`runs/signoff.csv` (setup at SS +1.6 ps against +23.6 ps), and its SRAM lead
-table put the eight tile and queue write pins at 11.6 to 19.3 ps and the SDP
-pin 14.4 ps ahead. Its ECO round had sent every net to the router again
-through a fault. With the fault mended, the incremental route of the nets
-that the round's hold buffers cut left one 75-load select net 20.8 ps short
-of setup (run `record_11_first`) and then, after a setup pass sized its
-driver, 332 ps of slew at FF on 20 of its loads (run `record_11_second`,
-sign-off `electrical`). The ECO round now routes every signal net again
-after its hold buffers, and a setup pass sizes cells in place where setup at
-SS is under 5 ps. The signed-off release is still release 1.4, and the
-figures below are release 1.4's unless they say otherwise.
+The block is **signed off** (run `runs/signoff_11_base.rst`): one `make
+signoff SIGNOFF_FLAGS=--record` at six threads from an empty build folder,
+in a folder made from commit de89dc0 by `git archive` whose three ECO-stage
+scripts were replaced by those of commit 158c89a before the run reached
+them (so every stage's inputs are 158c89a's), built the layout and gave
+SIGNOFF PASS `mstg` with 28 checks passed, the lock compared and
+`signoff/pending` empty. Sign-off's release run on that build, the hand-off's read-back and four of the ten further DRC draws were still running when this README was written, so they are open (six draws passed, 206 of 304 windows covered with the record's own). The commits after 158c89a change no
+stage of that build. `make signoff` also ran the project's own checks and
+wrote the final views' checksums for the next metal-only fix's base check
+(`make base-sums`). Every own check passed: the trunk report with its SRAM lead table in both modes at SS and FF, clock slew, shares, SRAM hold, scan shift, worst paths, the four-state check, numbered flops and the revision pairs (`runs/signoff_11_base.rst`). The checksums are in `flow/base_2_0.sha256`.
+
+Three builds came before the record, and each changed the flow (first
+build, run `build_11_first`; first and second record builds, runs
+`record_11_first` and `record_11_second`): the ECO round had sent every net
+to the router through a fault, and with the fault mended the incremental
+route of the nets that its hold buffers cut left one 75-load select net
+20.8 ps short of setup and then 332 ps of slew at FF. The round now routes
+every signal net again after its hold buffers, and a setup pass sizes cells
+in place where setup at SS is under 5 ps.
 
 Earlier releases stay buildable at their commits: release 1.4 (commit
 0095205, run `runs/signoff_10_eco.rst`) held release 1.3's fix as an ECO of
@@ -89,61 +89,56 @@ area (29,091 µm²) as a goal.
 
 ## Targets and results
 
-Every figure in this section is release 1.4's, from run `signoff_10_eco` (`runs/`): one `make
-signoff SIGNOFF_FLAGS=--record` at six threads from an empty build folder, in
-a folder exported from commit 114119d without history, which built and signed
-off the base, applied and signed off the ECO, and ran the project's own checks
-on the ECO's layout. Release 1.3's figures (run `signoff_09_nak`) stand
-beside them. The layout is the same, so the figures are too.
+Every release 2.0 figure is from run `signoff_11_base` (`runs/signoff_11_base.rst`), and every release
+1.4 figure from run `signoff_10_eco`.
 
-| Target | Specification | Release 1.4 | Release 1.3 |
+| Target | Specification | Release 2.0 | Release 1.4 |
 |---|---|---|---|
-| Sign-off, both modes, SS and FF | SIGNOFF PASS | `mstg_nak` (the ECO): PASS, 29 checks passed (`frozen`, `equiv`, `rtl` and `goals` among them); `mstg` (the tree's base): PASS, 28 passed; lock compared, nothing pending | PASS, 29 checks passed |
-| Base | the tree's build equal to release 1.2 | EQUAL, 3 of 3 files, no use of git | EQUAL, rebuilt from the history |
-| Final views | release 1.3's | `final.odb`, `final.def`, `final.v` equal byte for byte (`make eco-nak-same`) | (the reference) |
-| Base layers (`frozen`) | no cell added, removed, resized or moved; base layers, pins, outline, ports and clock tree kept; M1 to M9 kept but for the fix's nets | 0 added, 0 removed, 0 resized, 0 moved; 37 nets rerouted; 24 of 24 items | the same |
-| Equivalence | fixed netlist equal to the patched RTL's synthesis and to the patched RTL | `equiv` 6 of 6, `rtl` 7 of 7 | 6 of 6, 7 of 7 |
-| Setup slack, func | at least 0 | +23.5 ps at SS, +118.4 ps at FF | +23.5, +118.4 |
-| Hold slack, func and shift | at least 0 | +8.3 ps (func) and +8.4 ps (shift) at FF, +25.6 ps at SS | +8.3, +8.4, +25.6 |
-| Fix's paths (sideband, auxclk) | met | setup +8,202 ps at SS, hold +72.0 ps at FF (fix report) | +8,202, +72.0 |
-| SRAM input hold at FF | at least 10 ps (own check) | 12.4 ps or more (`make sram-hold`), 1,366 buffers in front of SRAM inputs | 12.4, 1,366 |
-| PHY outputs, 536 ps from the lclk pin | met | setup +25.9 ps at SS, hold +17.0 ps at FF | +25.9, +17.0 |
-| lclk insertion | at most 350 ps | latest gated sink 321.0 ps (derated, SS) | 321.0 |
-| PHY port registers | 60 to 140 ps | 65.6 to 97.0 ps (derated, SS), spare flops included | 65.6 to 97.0 |
-| Skew under each regional gate | at most 80 ps | 46.3 to 68.9 ps, SRAM clock pins and spare flops included | 46.3 to 68.9 |
-| SRAM gate enables | setup and hold met, SS and FF, both modes | setup 376.8 ps or more, hold 122.3 ps or more (13 gates, four sessions) | 376.8, 122.3 |
-| Clock slew | 50 ps clock-path limit at SS and FF (own check); at most 54 ps at TT in sign-off's clock check | worst 47.2 ps at SS and 44.5 ps at FF over 14,910 clock-tree pins (`make clock-slew`); 29.6 ps at TT in sign-off | 47.2, 44.5; 29.6 |
-| Gated share of lclk flops | at least 70% | 77.5% | 77.5% |
-| SLVT share of instances | at most 28% | 3.0% | 3.0% |
-| Static IR drop | at most 3% a rail | 0.82% (estimate, SRAM power from the stated figures) | 0.82% |
-| DRC, routing, LVS | no class of error beyond a stock block's | pass (0 judged markers, 0 router markers, no open or short); the deck's windows hold wire of 25 of the fix's 37 nets, and of all 37 with five further draws | pass |
+| Sign-off, both modes, SS and FF | SIGNOFF PASS | PASS, 28 checks passed, lock compared, nothing pending (`equiv` 6 of 6, `rtl` 7 of 7, `gatesim` 24 of 24 among them) | `mstg_nak` PASS, 29 checks passed; `mstg` (the base) PASS, 28 |
+| Setup slack, func | at least 0 | +7.3 ps at SS, +118.2 ps at FF (output `phy_lane_en[1]`; +206.2 ps register to register) | +23.5 ps at SS, +118.4 ps at FF |
+| Hold slack, func and shift | at least 0 | +8.0 ps (func) and +1.7 ps (shift, output `host_rsp_tdata[61]`) at FF, +25.7 ps at SS | +8.3 ps (func) and +8.4 ps (shift) at FF, +25.6 ps at SS |
+| SRAM clock lead at SS (trunk report) | tile and queue write pins 10 to 30 ps ahead of their region's earliest register, SDP pin ahead, queue read pins 140 to 215 ps | tile and queue write pins 11.6 to 19.3 ps, all in band; SDP 14.4 ps; read pins 146.0 to 186.6 ps | 9.6 to 31.5 ps, two of them 27 or more; SDP -13.6 ps; read pins 144.7 to 184.1 ps |
+| Buffers in front of SRAM inputs | fewer than release 1.2's 1,366 | 987 (`make sram-hold`) | 1,366 |
+| SRAM input hold at FF | at least 10 ps (own check) | 16.5 ps or more | 12.4 ps or more |
+| PHY outputs, 536 ps from the lclk pin | met | setup +27.9 ps at SS, hold +17.6 ps at FF (strobe input; outputs +91.1 ps) | setup +25.9 ps at SS, hold +17.0 ps at FF |
+| lclk insertion | at most 350 ps | latest gated sink 319.1 ps (derated, SS) | 321.0 ps |
+| PHY port registers | 60 to 140 ps | 65.4 to 94.0 ps (derated, SS), spare flops included | 65.6 to 97.0 ps |
+| Skew under each regional gate | at most 80 ps, SRAM pins counted | 40.7 to 68.7 ps, SRAM clock pins and spare flops included | 46.3 to 68.9 ps |
+| SRAM gate enables | setup and hold met, SS and FF, both modes | setup 370.2 ps or more, hold 119.2 ps or more (13 gates, four sessions) | setup 376.8 ps or more, hold 122.3 ps or more |
+| Clock slew | 50 ps clock-path limit at SS and FF (own check) | worst 43.2 ps at SS and 42.6 ps at FF over 14,944 clock-tree pins (`make clock-slew`); 30.6 ps at TT in sign-off | 47.2 ps at SS, 44.5 ps at FF; 29.6 ps at TT in sign-off |
+| Gated share of lclk flops | at least 70% | 77.4% | 77.5% |
+| SLVT share of instances | at most 28% | 3.2% | 3.0% |
+| Static IR drop | at most 3% a rail | 0.93% | 0.82% |
+| DRC, routing, LVS | no class of error beyond a stock block's | pass: 0 judged markers in the record's 61 windows, 0 router markers, LVS 7 of 7 | pass |
+| Numbered flops in the final netlist | 0 (own check) | 0 of 11,564 functional flops (`make numbered-flops`) | 10, in `u_cfg` |
+| Revision pairs | 8 pairs whole, `REVISION` reads 0x00002000 | 8 of 8 pairs whole and dont_touch, metal revision 8'h00 (`make revision-pairs`); `REVISION` reads 0x00002000 in the testbench and the gate simulations | no `REVISION` register |
 | Die area (goal) | at most 29,091 µm² | 29,091 µm² | 29,091 µm² |
-| Scan | 8 chains, none mixing clocks | 8 chains shift through (longest 1,566 flops), 104 spare flops off the chains; PHY outputs at 0 on all 2,078 shift edges | the same |
-| Four-state check | no control output unknown after reset | pass (the patched copy) | pass |
+| Cells | nearest 50,000 logic cells | 57,877 logic cells after synthesis (63,755 in all), 67,377 placed cells before fill, 11,564 registers | 57,815 logic cells (the patched copy's synthesis) |
+| Scan | 8 chains, none mixing clocks | 8 chains shift through (longest 1,566 flops), 104 spare flops off the chains; PHY outputs at 0 on all 2,078 shift edges | 8 chains, longest 1,566 flops, PHY outputs at 0 on 2,078 shift edges |
+| Four-state check | no control output unknown after reset | pass | pass |
 | Link rate (`bench_link_gbps`) | at least 77.5 Gb/s | 77.576 Gb/s | 77.576 Gb/s |
-| Testbench | every run passes, RTL and netlists | 12 of 12 runs (17 of 17 bench items) on the patched copy, and 12 of 12 on the tree; gate simulations 24 of 24 | 12 of 12; 24 of 24 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 20 of 20 (the patched copy) | 27 of 30, 20 of 20 |
-| Coverage | 90% of lines and of branches | 100% and 100% (the patched copy) | 100% and 100% |
-| Spare cells | about 1% to 2% of the standard cells | 988 spares in 52 groups, 12 wired by the fix, 976 tied and unloaded | the same |
-| Power, workload at SS | at most 53 mW (aim 50) | 41.42 mW | 41.42 mW |
+| Testbench | every run passes, RTL and netlists | 12 of 12 runs (17 of 17 bench items); gate simulations 24 of 24 | 12 of 12 runs; gate simulations 24 of 24 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 20 of 20 | 27 of 30, 20 of 20 |
+| Coverage | 90% of lines and of branches | 100% and 100% | 100% and 100% |
+| Spare cells | about 1.5% of the standard cells | 988 in 52 groups (1.5% of 67,377 placed cells), all tied and unloaded, and the 16 revision cells | 988 in 52 groups, 12 wired by the fix |
+| Power, workload at SS | at most 53 mW | 41.51 mW | 41.42 mW |
 
 The SRAMs have typical-only Liberty, timed with a 10% derate, so every figure
 that involves them is an estimate.
 
 ### Power
 
-Sign-off's power at the workload at SS, by its own figures. The fix's twelve
-spares and wires changed none of them at this precision, and release 1.4
-(run `signoff_10_eco`, the same layout) gave release 1.3's figures:
+Sign-off's power at the workload at SS, by its own figures (release 2.0 from
+run `signoff_11_base`; releases 1.3 and 1.4 share one layout):
 
-| Figure (mW) | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 |
-|---|---|---|---|---|
-| `power_mw` | 63.50 | 41.27 | 41.42 | 41.42 |
-| `macro_power_mw` (Liberty + the stated 15.0) | 45.06 (30.1 + 15.0) | 22.74 (7.7 + 15.0) | 22.74 (7.7 + 15.0) | 22.74 (7.7 + 15.0) |
-| `clock_power_mw` | 8.05 | 8.18 | 8.26 | 8.26 |
-| `sequential_power_mw` | 7.63 | 7.63 | 7.70 | 7.70 |
-| `combinational_power_mw` | 2.77 | 2.72 | 2.73 | 2.73 |
-| `leakage_power_mw` | 2.31 | 2.33 | 2.34 | 2.34 |
+| Figure (mW) | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 and 1.4 | Release 2.0 |
+|---|---|---|---|---|---|
+| `power_mw` | 63.50 | 41.27 | 41.42 | 41.42 | 41.51 |
+| `macro_power_mw` (Liberty + the stated 15.0) | 45.06 (30.1 + 15.0) | 22.74 (7.7 + 15.0) | 22.74 (7.7 + 15.0) | 22.74 (7.7 + 15.0) | 22.76 (7.8 + 15.0) |
+| `clock_power_mw` | 8.05 | 8.18 | 8.26 | 8.26 | 8.21 |
+| `sequential_power_mw` | 7.63 | 7.63 | 7.70 | 7.70 | 7.72 |
+| `combinational_power_mw` | 2.77 | 2.72 | 2.73 | 2.73 | 2.81 |
+| `leakage_power_mw` | 2.31 | 2.33 | 2.34 | 2.34 | 2.35 |
 
 By instance (`power/instances.tsv`, compared by `scripts/power_compare.py`),
 the spares and their tie cells take 0.08 mW, almost all of it the spare
@@ -217,12 +212,16 @@ run. Two builds of one commit at six threads give byte-identical databases.
 
 ## Open items
 
-- Release 2.0's record run, its release run, the hand-off of its layout and
-  the ten further DRC draws are not yet done; until they are, the figures of
-  release 2.0 are those of its first build.
-- The SRAM clock lead of the first build is in its band, but the stream 3
-  queue write pin's 11.6 ps stands 1.6 ps above the band's low end, since
-  the routed wires of the round moved it 6.7 ps from the ECO stage's figure.
+- Release 2.0's release run (`signoff run signoff/mstg.toml --release`),
+  the hand-off's read-back on its layout and DRC draws 7 to 10 had not
+  finished when this was written (run `signoff_11_base`).
+- Shift-mode hold at FF is +1.7 ps (output `host_rsp_tdata[61]`), against
+  +8.4 ps in release 1.4; it passes with little margin.
+- The stream 3 queue write pin's lead of 11.6 ps stands 1.6 ps above the
+  band's low end, since the routed wires moved it 6.7 ps from the ECO
+  round's figure.
+- The integration notes' figure tables still give release 1.2's values,
+  each under that heading.
 - The ECO round's hold buffers and their routing cost setup that the round
   reads only on estimates (from +15.6 ps to +1.6 ps with every net routed
   again in the first build, and to -20.8 ps with the cut nets routed
