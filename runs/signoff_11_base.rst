@@ -196,13 +196,18 @@ union over all ten are not part of this record.
 Release run and hand-off
 ------------------------
 
-The release run (``signoff run signoff/mstg.toml --release`` in a folder exported from commit 3d3308b,
-which holds this run's ``runs/signoff.csv``, on the record's build) and ``make handoff`` with ``make
-handoff-check`` (``HANDOFF_COMMIT=3d3308b``, in the same folder) were still running when this record was
-written, so neither result is part of it. On the first build, ``make handoff-check`` passed 16 of 16
-views and ``make handoff-check-cases`` caught 22 of 22 planted faults. The layout, spare and revision
-pictures (``runs/mstg_layout.png``, ``runs/mstg_spares.png``, ``runs/mstg_revision.png``) are the record
-build's.
+The release run, ``signoff run signoff/mstg.toml --release --out build/signoff/release`` in a folder
+exported from commit 3d3308b (which holds this run's ``runs/signoff.csv``) on the record's build, beside
+the hand-off and the DRC draws::
+
+  SIGNOFF PASS mstg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It took 2,010 s, and its ``record`` check compared the recorded figures. ``make handoff
+HANDOFF_COMMIT=3d3308b`` and ``make handoff-check`` in the same folder passed 16 of 16 views (566 s), with
+the spare list's read-back of the 988 spares and the eight revision pairs among them. ``make
+handoff-check-cases`` ran on the first build only (22 of 22 planted faults caught). The layout, spare and
+revision pictures (``runs/mstg_layout.png``, ``runs/mstg_spares.png``, ``runs/mstg_revision.png``) are the
+record build's.
 
 What was not done or not checked
 --------------------------------
