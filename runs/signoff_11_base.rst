@@ -202,7 +202,7 @@ the hand-off and the DRC draws::
 
   SIGNOFF PASS mstg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-It took 2,010 s, and its ``record`` check compared the recorded figures. ``make handoff
+It took 2,010 s, and its ``record`` check passed 18 of 18 recorded figures. The PHY table, the trunk report and the read-back record of the hand-off are in ``runs/signoff_11_base_phy_timing.rst``, ``runs/signoff_11_base_trunk_report.txt`` and ``runs/signoff_11_base_handoff_check.txt``. ``make handoff
 HANDOFF_COMMIT=3d3308b`` and ``make handoff-check`` in the same folder passed 16 of 16 views (566 s), with
 the spare list's read-back of the 988 spares and the eight revision pairs among them. ``make
 handoff-check-cases`` ran on the first build only (22 of 22 planted faults caught). The layout, spare and
