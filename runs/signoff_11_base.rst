@@ -176,22 +176,13 @@ DRC draws
 ---------
 
 The ten further draws of sign-off's deck (``make drc-seeds``, two at a time at four threads, beside the
-release run and the hand-off) had finished six when this record was written, each passing::
+release run and the hand-off) each passed with 0 judged markers, and ``make drc-seeds`` then ran the
+coverage over the record's own draw and the ten::
 
-  seed 1: PASS  drc          3 of 3 items passed, 840 s
-  seed 2: PASS  drc          3 of 3 items passed, 834 s
-  seed 3: PASS  drc          3 of 3 items passed, 589 s
-  seed 4: PASS  drc          3 of 3 items passed, 625 s
-  seed 5: PASS  drc          3 of 3 items passed, 942 s
-  seed 6: PASS  drc          3 of 3 items passed, 897 s
+  drc coverage: 231 of 304 windows checked by 11 draws; the 73 unchecked hold 84% of the SRAM area, 4% of the standard-cell area and 8% of the signal wire
 
-``make drc-coverage`` over the record's own draw and those six::
-
-  drc coverage: 206 of 304 windows checked by 7 draws; the 98 unchecked hold 89% of the SRAM area, 12% of the standard-cell area and 16% of the signal wire
-
-60 of the 98 unchecked windows are more than half SRAM (95% of such windows), and they hold 1,146 µm² of
-standard cells and 16% of the signal wire. Seeds 7 to 10 were still running; their verdicts and the
-union over all ten are not part of this record.
+Most unchecked windows lie over the SRAMs, which the deck's draw seldom picks, as the review expected
+(``build/flow/drc_coverage.txt`` gives each window). Full coverage was not planned.
 
 Release run and hand-off
 ------------------------

@@ -39,7 +39,7 @@ in a folder made from commit de89dc0 by `git archive` whose three ECO-stage
 scripts were replaced by those of commit 158c89a before the run reached
 them (so every stage's inputs are 158c89a's), built the layout and gave
 SIGNOFF PASS `mstg` with 28 checks passed, the lock compared and
-`signoff/pending` empty. Sign-off's release run, `signoff run signoff/mstg.toml --release` in a folder exported from commit 3d3308b on the same build, gave SIGNOFF PASS with 29 checks passed, the recorded figures among them, and `make handoff-check` passed 16 of 16 views. Six of the ten further DRC draws had passed when the record was written (206 of 304 windows covered with the record's own draw). The commits after 158c89a change no
+`signoff/pending` empty. Sign-off's release run, `signoff run signoff/mstg.toml --release` in a folder exported from commit 3d3308b on the same build, gave SIGNOFF PASS with 29 checks passed, the recorded figures among them, and `make handoff-check` passed 16 of 16 views. All ten further DRC draws (`make drc-seeds`) passed, and with the record's own draw they cover 231 of the 304 windows; the 73 unchecked hold 84% of the SRAM area, 4% of the standard-cell area and 8% of the signal wire. The commits after 158c89a change no
 stage of that build. `make signoff` also ran the project's own checks and
 wrote the final views' checksums for the next metal-only fix's base check
 (`make base-sums`). Every own check passed: the trunk report with its SRAM lead table in both modes at SS and FF, clock slew, shares, SRAM hold, scan shift, worst paths, the four-state check, numbered flops and the revision pairs (`runs/signoff_11_base.rst`). The checksums are in `flow/base_2_0.sha256`.
@@ -212,10 +212,10 @@ run. Two builds of one commit at six threads give byte-identical databases.
 
 ## Open items
 
-- DRC draws 7 to 10 had not finished when the record was written, so the
-  coverage figure is that of the record's draw and six further draws.
 - `make handoff-check-cases` ran on the first build (22 of 22), not on the
-  record's layout; CI last ran at commit 2ebb1d3 (passed, 734 s).
+  record's layout. CI (`.ci/run` on a clean clone with an empty HOME) passed
+  at commit 3d3308b (1,791 s beside other runs); the later commits change
+  documents and run records only.
 - Shift-mode hold at FF is +1.7 ps (output `host_rsp_tdata[61]`), against
   +8.4 ps in release 1.4; it passes with little margin.
 - The stream 3 queue write pin's lead of 11.6 ps stands 1.6 ps above the
