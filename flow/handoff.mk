@@ -5,6 +5,10 @@
 HANDOFF_FLOW ?= $(FLOW_OUT)
 HANDOFF_FINAL_SCRIPT ?= flow/final.tcl
 
+# Metal revision of the layout handed off (hex), which the spare list's read-back expects
+REVISION_METAL ?= 00
+export CHECK_METAL_REVISION := $(REVISION_METAL)
+
 .PHONY: handoff handoff-check handoff-check-cases handoff-record phy-table-case spare-picture
 comma := ,
 space := $(subst ,, )

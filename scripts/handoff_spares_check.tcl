@@ -1,7 +1,8 @@
 # Read-back of the spare cell list against the final database
 #
 # Environment: CHECK_DB the final database, CHECK_VIEW the spare list, CHECK_GROUPS the planned number of
-# spare groups, REVISION_CELLS and REVISION_BITS the revision pairs. Prints a FAIL line for each miss and the
+# spare groups, REVISION_CELLS and REVISION_BITS the revision pairs, CHECK_METAL_REVISION (hex, optional) the
+# metal revision that the layout's release sets. Prints a FAIL line for each miss and the
 # line "spares: PASS|FAIL, ...". A spare that the list marks as wired by a fix must have every input on logic
 # and its output loaded; every other spare must still be tied and unloaded. Each revision bit must have both
 # cells of its pair, side by side in the group, one driving the read logic and the other unloaded.
@@ -337,6 +338,10 @@ if {![info exists ::env(REVISION_CELLS)] || ![info exists ::env(REVISION_BITS)]}
     }
   }
   set revision_value [format "8'h%02x" $metal_revision]
+  if {[info exists ::env(CHECK_METAL_REVISION)] && $::env(CHECK_METAL_REVISION) ne ""
+      && $metal_revision != [scan $::env(CHECK_METAL_REVISION) %x]} {
+    fail "metal revision $revision_value, the layout's release has 8'h$::env(CHECK_METAL_REVISION)"
+  }
 }
 
 set state [expr {[llength $failures] ? "FAIL" : "PASS"}]

@@ -13,7 +13,7 @@ own_session = OWN_DB=$(OWN_DB) OWN_REPORT=$(2).txt OWN_CORNER=$(3) OWN_MODE=$(4)
   $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) scripts/$(1).tcl > $(2).log 2>&1
 
 own: trunk-report clock-slew shares sram-hold scan-shift worst-paths
-own-cases: trunk-report-case clock-slew-case shares-case sram-hold-case scan-shift-case scan-phy-case phy-table-case worst-paths-case
+own-cases: trunk-report-case clock-slew-case shares-case sram-hold-case scan-shift-case scan-phy-case phy-table-case worst-paths-case revision-pairs-case
 
 # Trunk report: the region table at SS in func, the SRAM gates and the gate enables in both modes at both corners
 # The sessions read sign-off's views of the sequential libraries, as the hand-off's do, because with the
@@ -158,10 +158,18 @@ worst-paths-case: | $(HANDOFF_LIBS_SS)
 # Spare list and revision pairs: the hand-off's spares.csv read back against the final database, every spare
 # tied and unloaded and every revision pair whole (scripts/handoff_spares_check.tcl, as make handoff-check
 # runs it)
-.PHONY: revision-pairs
+.PHONY: revision-pairs revision-pairs-case
 revision-pairs: $(HANDOFF_OUT)/spares.csv
 	@mkdir -p $(OWN_OUT)
-	@CHECK_DB=$(OWN_DB) CHECK_VIEW=$< CHECK_GROUPS="$(HANDOFF_SPARE_GROUPS)" \
+	@CHECK_DB=$(OWN_DB) CHECK_VIEW=$< CHECK_GROUPS="$(HANDOFF_SPARE_GROUPS)" CHECK_METAL_REVISION=$(REVISION_METAL) \
 	  $(OPENROAD) -exit -no_init -threads $(HANDOFF_THREADS) scripts/handoff_spares_check.tcl > $(OWN_OUT)/revision_pairs.log 2>&1; \
 	  status=$$?; grep -E "^(FAIL|spares|revision)" $(OWN_OUT)/revision_pairs.log; \
 	  grep -q "^spares: PASS" $(OWN_OUT)/revision_pairs.log && test $$status -eq 0
+
+# The same read-back against metal revision 8'hff, which no layout sets, must fail
+revision-pairs-case: $(HANDOFF_OUT)/spares.csv
+	@mkdir -p $(OWN_OUT)
+	@if CHECK_DB=$(OWN_DB) CHECK_VIEW=$< CHECK_GROUPS="$(HANDOFF_SPARE_GROUPS)" CHECK_METAL_REVISION=ff \
+	    $(OPENROAD) -exit -no_init -threads $(HANDOFF_THREADS) scripts/handoff_spares_check.tcl > $(OWN_OUT)/revision_pairs_case.log 2>&1; then \
+	  echo "revision pairs passed against metal revision 8'hff"; exit 1; fi
+	@grep -E "^FAIL: metal revision" $(OWN_OUT)/revision_pairs_case.log

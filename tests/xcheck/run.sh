@@ -2,7 +2,7 @@
 # Four-state Icarus simulation of the RTL; fails on any unknown control output after reset
 set -euo pipefail
 cd "$(dirname "$0")/../.."
-out=build/xcheck
+out="${XCHECK_OUT:-build/xcheck}"
 mkdir -p "$out"
 withhold="${1:-}"
 

@@ -1,0 +1,350 @@
+Bingley-MSTG release notes
+==========================
+
+Every release of ``mstg`` is one flat ASAP7 level with the same ports,
+clocks, memories, outline and locked limits. Each was signed off by one
+``make signoff`` run, whose record in ``runs/`` carries the run's name, and
+each stays buildable at its commit. Release 1.3 is a metal-only fix on
+release 1.2, and release 1.4 keeps that fix as an ECO on release 1.2's tree.
+
+=======  =======  =======================  ==========================================  ===========  ===========  =======
+Release  Commit   Record run               Change                                      Setup at SS  Hold at FF   Power
+                                                                                       (ps)         func, shift  (mW)
+                                                                                                    (ps)
+=======  =======  =======================  ==========================================  ===========  ===========  =======
+1.0      52c6c65  ``signoff_06_release``   first signed-off layout                     +15.9        +8.4, +6.3   63.50
+1.1      cc6905e  ``signoff_07_recovery``  SRAM clock gates                            +22.6        +8.0, +4.3   41.27
+1.2      f3a66f7  ``signoff_08_spares``    spare cells and decaps                      +23.6        +8.3, +8.4   41.42
+1.3      624c717  ``signoff_09_nak``       NAK for a wrong length, as a metal fix      +23.5        +8.3, +8.4   41.42
+1.4      0095205  ``signoff_10_eco``       release 1.3's fix as an ECO of the tree     +23.5        +8.3, +8.4   41.42
+2.0      dfb0025  ``signoff_11_base``      new base with the NAK and ``REVISION``      +7.3         +8.0, +1.7   41.51
+=======  =======  =======================  ==========================================  ===========  ===========  =======
+
+Power is sign-off's figure at the workload at SS.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base of the same block. It folds release 1.3's
+sideband NAK into the RTL and mends what releases 1.2 to 1.4 left for the
+next base:
+
+- The sideband NAK (a LINK_ADDRESS or ENUM_PATH_RESOURCES request of the
+  wrong body length is answered with a NAK) is the RTL's own function, and
+  ``eco/nak/`` and its configuration ``mstg_nak`` are gone.
+- ``REVISION`` (host address 0x009, read-only) gives the base revision 8'h20
+  from the RTL and a metal revision from eight pairs of tie cells, which a
+  metal-only fix can change one bit at a time (*Bingley-MSTG interface*, and
+  *Bingley-MSTG integration notes*, *Revision pairs*). Release 2.0 reads
+  0x00002000.
+- Every functional flop of the final netlist carries its RTL register name
+  (``make numbered-flops``: 0 numbered).
+- The gated SRAM clock pins are padded in steps finer than one pad to a lead
+  of 10 to 30 ps on their regions (the tile and queue write pins), and the SDP
+  pin as far as the skew limit allows.
+- The spare cells are placed again on the new placement, and the spare list
+  lists the revision pairs and fails on a missing or split pair.
+
+The record run ``signoff_11_base`` was one ``make signoff
+SIGNOFF_FLAGS=--record`` at six threads from an empty build folder. The
+folder was made from commit de89dc0 by ``git archive``, and its three ECO-stage
+scripts were replaced by those of commit 158c89a before the run reached them,
+so every stage's inputs are 158c89a's. It gave SIGNOFF PASS ``mstg`` with 28
+checks passed, the lock compared and ``signoff/pending`` empty. Every own
+check passed: the trunk report with its SRAM lead table in both modes at SS
+and FF, clock slew, shares, SRAM hold, scan shift, worst paths, the
+four-state check, numbered flops and the revision pairs. The run also wrote
+the final views' checksums for the next metal-only fix's base check
+(``make base-sums``, ``flow/base_2_0.sha256``). The commits after 158c89a
+change no stage of that build.
+
+Sign-off's release run, ``signoff run signoff/mstg.toml --release`` in a
+folder exported from commit 3d3308b on the same build, gave SIGNOFF PASS with
+29 checks passed, the recorded figures among them, and ``make handoff-check``
+passed 16 of 16 views. All ten further DRC draws (``make drc-seeds``) passed.
+With the record's own draw they cover 231 of the 304 windows, and the 73
+unchecked hold 84% of the SRAM area, 4% of the standard-cell area and 8% of
+the signal wire. CI (``.ci/run`` on a clean clone with an empty HOME) passed
+at commit 3d3308b in 1,791 s beside other runs.
+
+Three builds came before the record, and each changed the flow (runs
+``build_11_first``, ``record_11_first`` and ``record_11_second``). The ECO
+round had sent every net to the router through a fault, which took setup at
+SS from +15.6 ps before the round to +1.6 ps after it. With the fault mended,
+the incremental route of the nets that the round's hold buffers cut left one
+75-load select net 20.8 ps short of setup, and then 332 ps of slew at FF. The
+round now routes every signal net again after its hold buffers, and a setup
+pass sizes cells in place where setup at SS is under 5 ps.
+
+Release 2.0 against release 1.4, from runs ``signoff_11_base`` and
+``signoff_10_eco``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 28 24
+
+   * - Target
+     - Specification
+     - Release 2.0
+     - Release 1.4
+   * - Sign-off, both modes, SS and FF
+     - SIGNOFF PASS
+     - PASS, 28 checks passed, lock compared, nothing pending (``equiv`` 6 of 6, ``rtl`` 7 of 7, ``gatesim`` 24 of 24 among them)
+     - ``mstg_nak`` PASS, 29 checks passed, and ``mstg`` (the base) PASS, 28
+   * - Setup slack, func
+     - at least 0
+     - +7.3 ps at SS, +118.2 ps at FF (output ``phy_lane_en[1]``, +206.2 ps register to register)
+     - +23.5 ps at SS, +118.4 ps at FF
+   * - Hold slack, func and shift
+     - at least 0
+     - +8.0 ps (func) and +1.7 ps (shift, output ``host_rsp_tdata[61]``) at FF, +25.7 ps at SS
+     - +8.3 ps (func) and +8.4 ps (shift) at FF, +25.6 ps at SS
+   * - SRAM clock lead at SS (trunk report)
+     - tile and queue write pins 10 to 30 ps ahead of their region's earliest register, SDP pin ahead, queue read pins 140 to 215 ps
+     - tile and queue write pins 11.6 to 19.3 ps, all in band, SDP 14.4 ps, read pins 146.0 to 186.6 ps
+     - 9.6 to 31.5 ps, two of them 27 or more, SDP -13.6 ps, read pins 144.7 to 184.1 ps
+   * - Buffers in front of SRAM inputs
+     - fewer than release 1.2's 1,366
+     - 987 (``make sram-hold``)
+     - 1,366
+   * - SRAM input hold at FF
+     - at least 10 ps (own check)
+     - 16.5 ps or more
+     - 12.4 ps or more
+   * - PHY outputs, 536 ps from the lclk pin
+     - met
+     - setup +27.9 ps at SS, hold +17.6 ps at FF (strobe input, outputs +91.1 ps)
+     - setup +25.9 ps at SS, hold +17.0 ps at FF
+   * - lclk insertion
+     - at most 350 ps
+     - latest gated sink 319.1 ps (derated, SS)
+     - 321.0 ps
+   * - PHY port registers
+     - 60 to 140 ps
+     - 65.4 to 94.0 ps (derated, SS), spare flops included
+     - 65.6 to 97.0 ps
+   * - Skew under each regional gate
+     - at most 80 ps, SRAM pins counted
+     - 40.7 to 68.7 ps, SRAM clock pins and spare flops included
+     - 46.3 to 68.9 ps
+   * - SRAM gate enables
+     - setup and hold met, SS and FF, both modes
+     - setup 370.2 ps or more, hold 119.2 ps or more (13 gates, four sessions)
+     - setup 376.8 ps or more, hold 122.3 ps or more
+   * - Clock slew
+     - 50 ps clock-path limit at SS and FF (own check)
+     - worst 43.2 ps at SS and 42.6 ps at FF over 14,944 clock-tree pins (``make clock-slew``), 30.6 ps at TT in sign-off
+     - 47.2 ps at SS, 44.5 ps at FF, 29.6 ps at TT in sign-off
+   * - Gated share of lclk flops
+     - at least 70%
+     - 77.4%
+     - 77.5%
+   * - SLVT share of instances
+     - at most 28%
+     - 3.2%
+     - 3.0%
+   * - Static IR drop
+     - at most 3% a rail
+     - 0.93%
+     - 0.82%
+   * - DRC, routing, LVS
+     - no class of error beyond a stock block's
+     - pass, 0 judged markers in the record's 61 windows, 0 router markers, LVS 7 of 7
+     - pass
+   * - Numbered flops in the final netlist
+     - 0 (own check)
+     - 0 of 11,564 functional flops (``make numbered-flops``)
+     - 10, in ``u_cfg``
+   * - Revision pairs
+     - 8 pairs whole, ``REVISION`` reads 0x00002000
+     - 8 of 8 pairs whole and dont_touch, metal revision 8'h00 (``make revision-pairs``), ``REVISION`` 0x00002000 in the testbench and the gate simulations
+     - no ``REVISION`` register
+   * - Die area (goal)
+     - at most 29,091 µm²
+     - 29,091 µm²
+     - 29,091 µm²
+   * - Cells
+     - nearest 50,000 logic cells
+     - 57,877 logic cells after synthesis (63,755 in all), 67,377 placed cells before fill, 11,564 registers
+     - 57,815 logic cells (the patched copy's synthesis)
+   * - Scan
+     - 8 chains, none mixing clocks
+     - 8 chains shift through (longest 1,566 flops), 104 spare flops off the chains, PHY outputs at 0 on all 2,078 shift edges
+     - 8 chains, longest 1,566 flops, PHY outputs at 0 on 2,078 shift edges
+   * - Four-state check
+     - no control output unknown after reset
+     - pass
+     - pass
+   * - Link rate (``bench_link_gbps``)
+     - at least 77.5 Gb/s
+     - 77.576 Gb/s
+     - 77.576 Gb/s
+   * - Testbench
+     - every run passes, RTL and netlists
+     - 12 of 12 runs (17 of 17 bench items), gate simulations 24 of 24
+     - 12 of 12 runs, gate simulations 24 of 24
+   * - Mutants
+     - 26 of 30, and 14 of 20 in control logic
+     - 28 of 30, 20 of 20
+     - 27 of 30, 20 of 20
+   * - Coverage
+     - 90% of lines and of branches
+     - 100% and 100%
+     - 100% and 100%
+   * - Spare cells
+     - about 1.5% of the standard cells
+     - 988 in 52 groups (1.5% of 67,377 placed cells), all tied and unloaded, and the 16 revision cells
+     - 988 in 52 groups, 12 wired by the fix
+   * - Power, workload at SS
+     - at most 53 mW
+     - 41.51 mW
+     - 41.42 mW
+
+When it was released, release 2.0 also left these items open:
+
+- ``make handoff-check-cases`` ran on the first build (22 of 22), not on the
+  record's layout.
+- The ECO round's hold buffers and their routing cost setup that the round
+  reads only on estimates (from +15.6 ps to +1.6 ps with every net routed
+  again in the first build, and to -20.8 ps with the cut nets routed
+  incrementally). The setup pass that follows sizes cells in place.
+- The decap cells' capacitance is not known, and nothing measures the droop
+  that they save.
+- Two mutants survive (28 of 30 caught). ``~wlive`` stuck at 0 in the
+  ingress FIFO's full flag acts only in cycles where reset already holds the
+  flag, and stream 1's queue write enable stuck at 1 at the SRAM's ``wen_in``
+  acts only at edges that the SRAM's gate, whose enable is that same flop,
+  lets through (*Bingley-MSTG design review*, row R7.9 and *Review of release
+  1.4 and the release 2.0 plan*).
+- The reset sweeps reach every cycle of one transfer of each crossing, twice
+  a cycle, in the four reset runs, since sign-off takes at most 12 runs. The
+  ``REVISION`` read after each of the 14 phase resets of ``+test=reset_min``
+  can follow up to three packets queued before the reset, and each run's
+  opening reset has it first.
+- The testbench does not cover the MTP count's wrap (3.5 ms of link time,
+  over the bench's time limit) or two refusals in one cycle, which one host
+  port cannot cause.
+
+Release 1.4
+-----------
+
+Release 1.4 kept release 1.3's function and layout, and held the fix as the
+ECO of ``eco/nak/`` on release 1.2's tree. The RTL, model and testbench
+changes were patches that make applied to a copy, and
+``signoff/mstg_nak.toml`` signed off the fixed layout. Run ``signoff_10_eco``,
+one ``make signoff SIGNOFF_FLAGS=--record`` in a folder exported from commit
+114119d without history, gave SIGNOFF PASS ``mstg`` (28 passed) and
+``mstg_nak`` (29 passed, ``frozen``, ``equiv``, ``rtl`` and ``goals`` among
+them). The base compared equal to release 1.2, and the ECO's final views
+equalled release 1.3's byte for byte. The release run passed 30 checks
+(record 18 of 18), and the hand-off passed 16 of 16 views and 20 of 20
+planted faults. Its figures are in the table of release 2.0 above.
+
+Release 1.3
+-----------
+
+Release 1.3 made the NAK for a request of the wrong body length as a
+metal-only fix on release 1.2's base layers. Twelve sideband spares were
+wired and 37 nets routed again, and no cell was added, removed, resized or
+moved. The layout was built at commit 21deb56 by run ``signoff_09_nak``,
+which rebuilt release 1.2 from its commit, found it equal to the recorded
+checksums, applied the fix and gave SIGNOFF PASS with 29 checks passed
+(``frozen``, ``equiv`` and ``rtl`` among them). The release run passed 30
+checks. Setup was +23.5 ps at SS and +118.4 ps at FF, and hold +8.3 ps
+(func) and +8.4 ps (shift) at FF.
+
+Release 1.2
+-----------
+
+Release 1.2 added 988 spare cells in 52 groups beside the logic of every
+unit, 3,231 decap cells beside the clock drivers and PHY registers, and a pin
+buffer beside each SRAM clock pin. Run ``signoff_08_spares`` was one ``make
+signoff SIGNOFF_FLAGS=--record`` from an empty build folder at commit ff83c08.
+Setup was +23.6 ps at SS, hold +8.3 ps (func) and +8.4 ps (shift) at FF, and
+1,366 buffers stood in front of SRAM inputs. Two builds of that commit at six
+threads gave byte-identical databases (``make compare-layout``), and a run at
+another thread count is another run.
+
+Release 1.1
+-----------
+
+Release 1.1 added a clock gate in front of each of the 13 SRAM clock pins,
+which took the power at the workload from 63.5 to 41.3 mW. Run
+``signoff_07_recovery`` gave setup +22.6 ps at SS, hold +8.0 ps (func) and
++4.3 ps (shift) at FF, and 1,075 buffers in front of SRAM inputs against
+release 1.0's 1,667.
+
+Release 1.0
+-----------
+
+Release 1.0 was the first signed-off layout (run ``signoff_06_release``),
+at 63.5 mW with ungated SRAM clocks and 990 hold buffers in the ECO. Setup was
++15.9 ps at SS, and hold +8.4 ps (func) and +6.3 ps (shift) at FF.
+
+RTL freeze and outline
+----------------------
+
+The RTL was frozen at commit 2b68d03. Later RTL changes need a reason from a
+report, a review or a failing test, and three were made since:
+
+- For release 1.1, the SRAM clock gates of commit a1a07b1. The reason is
+  sign-off's power of release 1.0, because the SRAMs' Liberty charges every
+  clock edge, and the 13 ungated SRAM clock pins took most of the SRAMs'
+  30.1 mW.
+- For release 1.3, the NAK for a request of the wrong length in
+  ``mstg_sideband`` (commit 1a625ae). The reason is the changed
+  specification's failing bench case ("no NAK to request 01 with body_length
+  3" in ``+test=sideband``). Release 1.4 kept it as a patch, and release 2.0
+  has it in the tree again.
+- For release 2.0, the ``REVISION`` register (review row R11.3), since
+  without a revision field software could tell a fixed layout only by its
+  behaviour.
+
+The last changes before the freeze each came from a report: the PHY outputs
+held at 0 in shift mode (shift-mode output hold, and review R3), synthesis
+without FSM recoding and the response code set in the host interface
+(sign-off's register match), and the stream's rate terms one cycle after a
+write (setup, run ``signoff_03_old``).
+
+The outline is frozen with the RTL. The core is 182.088 x 151.74 µm (562
+rows of 3,372 sites) and the die 186.408 x 156.06 µm with a 2.16 µm margin,
+which 53% utilization and 1.2:1 gave for the netlist of the frozen RTL's
+predecessor (9,133.7 µm² of cells after the scan swap and 5,488.6 µm² of
+SRAMs). It is set by ``FP_CORE_SIZE`` in ``flow/flow.mk``, and the locked
+limits hold its die area (29,091 µm²) as a goal.
+
+Power by release
+----------------
+
+Sign-off's power at the workload at SS, by its own figures (releases 1.3 and
+1.4 share one layout):
+
+==========================  ===========  ===========  ===========  ============  ===========
+Figure (mW)                 Release 1.0  Release 1.1  Release 1.2  1.3 and 1.4   Release 2.0
+==========================  ===========  ===========  ===========  ============  ===========
+``power_mw``                63.50        41.27        41.42        41.42         41.51
+``macro_power_mw``          45.06        22.74        22.74        22.74         22.76
+``clock_power_mw``          8.05         8.18         8.26         8.26          8.21
+``sequential_power_mw``     7.63         7.63         7.70         7.70          7.72
+``combinational_power_mw``  2.77         2.72         2.73         2.73          2.81
+``leakage_power_mw``        2.31         2.33         2.34         2.34          2.35
+==========================  ===========  ===========  ===========  ============  ===========
+
+``macro_power_mw`` is the SRAMs' Liberty figure plus the stated 15.0 mW:
+30.1 mW of Liberty in release 1.0, 7.7 mW in releases 1.1 to 1.4 and 7.8 mW
+in release 2.0. The stated 15 mW (1.5 mW for each tile and queue SRAM and
+3 mW for the SDP SRAM, in the drop analysis) did not change.
+
+Release 1.1's saving was the SRAM clock gates'. By instance
+(``power/instances.tsv``, compared by ``scripts/power_compare.py``), the queue
+SRAMs went from 20.97 to 3.98 mW, the tile SRAMs from 7.91 to 3.55 mW and the
+SDP SRAM from 1.18 to 0.20 mW. The SRAMs' Liberty charges 1.345 pJ at every
+edge of a clock pin whatever the SRAM does, and has no lower figure for a
+deselected SRAM, so the saving at the SRAM clock pins is that Liberty's. A
+memory whose clock power falls when it is deselected would save less from the
+gates.
+
+In release 1.2 the spares and their tie cells took 0.08 mW, almost all of it
+the spare flops' clock pins, and the clock buffers 0.07 mW more (the SRAM pin
+buffers and the spare flops' load). The decap cells count nothing, as the kit
+gives them no Liberty view.
