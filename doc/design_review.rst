@@ -1182,3 +1182,116 @@ the queue SRAM's ``wen_in`` acts only at edges that the SRAM's gate lets
 through, and the gate lets an edge through only with ``queue_we`` high, so
 the SRAM never sees the difference. Sign-off's mutant run on release 2.0
 catches 28 of 30 and 20 of 20 in control logic.
+
+Review of release 2.0 and the release 2.1 plan
+-----------------------------------------------
+
+The release 2.1 plan (*Bingley-MSTG implementation plan*, section *Release
+2.1: a metal-only fix on release 2.0*) was read with the requirements and
+with the block's RTL, documents and flow scripts as landed at release 2.0.
+The function was traced through ``mstg_sideband``. Rows R14.7 to R14.10 come
+from the review of release 2.0 as landed. Release 2.1 answers each row, and
+the runs that cover them are those of run ``signoff_12_crcnak`` unless a row
+names another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14.1
+     - Both scan choices for the used spare flop fail a check already in the
+       tree. Off the chains with SE and SI tied, a flop that the spare list
+       marks as wired fails the read-back (an input on a tie net). On a
+       chain, the hand-off's chain view refuses a spare flop and writes no
+       view.
+     - serious
+     - The flop stays off the chains with every input on logic: SE the new
+       accept, SI ``crc8_bad`` through a spare buffer, D its own state
+       through a spare inverter. *Release 2.1 metal-only fix*, section *The
+       flop and its polarity*, gives the effect on test coverage.
+     - the spare list's read-back (``make revision-pairs`` on the fixed
+       layout) and the chain view of ``make handoff-check``
+   * - R14.2
+     - A CRC-bad LINK_ADDRESS with no reply busy counts in
+       ``SB_COUNT0[15:8]``, and the NAK's message in ``SB_COUNT0[31:24]``
+       when its last byte is taken, where the plan called the reply counter
+       unchanged.
+     - minor
+     - The specification patch says so, and the bench reads both counters
+       after each case.
+     - ``+test=sideband`` of the patched bench
+   * - R14.3
+     - ``flow/base_2_0.sha256`` holds the three final views only, so a
+       differing base cannot name its first differing stage from the
+       repository.
+     - minor
+     - A differing base stops the fix before any edit (the fix stage's
+       stamp depends on the base check's verdict file), and the check
+       prints each view's digest beside the listed one.
+     - the base check of the record run
+   * - R14.4
+     - Sign-off's register match names a register after its output net, and
+       the spare flop's QN net is ``<instance>_q``, which names no RTL
+       register.
+     - minor
+     - Tried as planned and changed. With the QN net named after the
+       register, ``equiv`` takes the flop's state for the register and
+       ``rtl`` the net's value, which differ on a QN-only flop, so one of
+       the two failed in each polarity. The QN net takes a name of its own
+       (``crcnak_reply_crc_n``), and both checks pair the flop by function.
+     - ``equiv`` and ``rtl`` of ``mstg_crcnak``, and the development runs
+       named in *Release 2.1 metal-only fix*
+   * - R14.5
+     - DRC draws judged per net left 43 of 1,786 segments of release 1.4's
+       fix unchecked, and new pin-access vias are where an ECO route most
+       often breaks a rule.
+     - minor
+     - ``make drc-fix-seeds`` draws further windows until every window that
+       holds a pin or via of a changed net is checked, at most twenty draws,
+       and lists any left with what it holds (``scripts/drc_fix_windows.py``,
+       which fails on a net that the layout lacks,
+       ``make drc-fix-windows-case``).
+     - ``make drc-fix-seeds`` on the record build
+   * - R14.6
+     - If the netlist's enable of ``answered`` is the accept net itself,
+       widening accept in place counts the CRC NAK in ``SB_COUNT1``.
+     - minor
+     - The fix plan's check showed that it is (``_026804_`` also enables
+       ``dropped``), so the five counter loads move to a separate net that
+       is release 2.0's accept.
+     - ``make fix-plan`` (diff and verify) and ``equiv``
+   * - R14.7
+     - Run ``signoff_11_base`` was made in an export whose three ECO scripts
+       were replaced while it routed, and no second build of one commit was
+       compared with it.
+     - moderate
+     - Release 2.1's base check is a rebuild of release 2.0 from one
+       commit, and every record run is made from one export with no file
+       changed while it runs.
+     - run ``base_12_rebuild`` (an export of 0348a1b, EQUAL 3 of 3) and the
+       base check of the record run
+   * - R14.8
+     - The README carries every release's history, build story and open
+       items at length (19 KB).
+     - minor
+     - The README keeps the design, the picture, the targets of release 2.1
+       against 2.0, how it is built and signed off, and the open items. The
+       history moved to *Bingley-MSTG release notes*.
+     - ``README.md`` and *Bingley-MSTG release notes*
+   * - R14.9
+     - The integration notes' figure tables still stand under release 1.2's
+       heading.
+     - minor
+     - The tables are renewed from the release 2.1 run, each naming its run.
+     - *Bingley-MSTG integration notes*
+   * - R14.10
+     - ``make handoff-check-cases`` ran on the first release 2.0 build, not
+       on the record's layout.
+     - minor
+     - It runs on the released layout of release 2.1.
+     - the hand-off of the record build
