@@ -1233,7 +1233,8 @@ names another.
      - A differing base stops the fix before any edit (the fix stage's
        stamp depends on the base check's verdict file), and the check
        prints each view's digest beside the listed one.
-     - the base check of the record run
+     - the base check of run ``signoff_12_crcnak`` (EQUAL, 3 of 3), and
+       ``make base-check-case`` (a changed digest must stop the check)
    * - R14.4
      - Sign-off's register match names a register after its output net, and
        the spare flop's QN net is ``<instance>_q``, which names no RTL
@@ -1256,7 +1257,10 @@ names another.
        and lists any left with what it holds (``scripts/drc_fix_windows.py``,
        which fails on a net that the layout lacks,
        ``make drc-fix-windows-case``).
-     - ``make drc-fix-seeds`` on the record build
+     - ``make drc-fix-seeds`` on the development build of the fix, whose
+       final database is byte-identical to run ``signoff_12_crcnak``'s: 20
+       draws, each passing, checked 23 of the 30 windows. The 7 left are
+       listed in the run record.
    * - R14.6
      - If the netlist's enable of ``answered`` is the accept net itself,
        widening accept in place counts the CRC NAK in ``SB_COUNT1``.

@@ -8,30 +8,63 @@ chains, and nine SRAM macros. What the block does at its ports is given in
 *Bingley-MSTG interface*, and its structure in *Bingley-MSTG specification*.
 These notes cover what the chip needs to place, connect, time and verify it.
 
-The released layout is release 2.0, a new base built from the tree, with
-the sideband NAK in its RTL and the metal-revision pairs of ``REVISION``. Its
-figures come from the run ``signoff_11_base`` and from ``make handoff`` and
-``make handoff-check`` on that layout, unless a figure names an earlier run
-(``signoff_10_eco``, ``signoff_09_nak``, ``signoff_08_spares``,
-``signoff_07_recovery`` and ``signoff_06_release``).
+The released layout is release 2.1, a metal-only fix on release 2.0's base
+layers. Release 2.0 is the base that the tree builds, with the sideband NAK
+in its RTL and the metal-revision pairs of ``REVISION``. Release 2.1 also
+answers a sideband request whose body CRC8 is wrong with a NAK of reason 03,
+and its ``REVISION`` reads 32'h00002001. Its cells, their places and the fill
+are those of release 2.0, and it differs in metal and vias alone (*Release
+2.1 metal-only fix*). The README states whether each layout has been signed
+off.
+
+The figures in these notes come from earlier layouts (runs
+``signoff_06_release`` to ``signoff_11_base``), and a table or sentence that
+names a release gives that release's figures. Release 2.1's own figures are
+not in these notes yet.
 
 Hand-off views
 --------------
 
-The views are built from the final database with
+The views of release 2.1 are built from the fixed layout's final database in
+``build/eco/crcnak/flow``, and read back, with
 
 ::
 
-   make final
-   make handoff
-   make handoff-check
+   make eco-crcnak-final
+   make eco-crcnak-signoff
+   make handoff HANDOFF_FLOW=build/eco/crcnak/flow HANDOFF_FINAL_SCRIPT=eco/crcnak/fix_final.tcl \
+       HANDOFF_FIX_NAME=crcnak REVISION_METAL=01
+   make handoff-check HANDOFF_FLOW=build/eco/crcnak/flow HANDOFF_FINAL_SCRIPT=eco/crcnak/fix_final.tcl \
+       HANDOFF_FIX_NAME=crcnak REVISION_METAL=01 HANDOFF_SIGNOFF=build/signoff/mstg_crcnak
 
-and land in ``$(HANDOFF_FLOW)/handoff`` (``build/flow/handoff`` by default).
-The same targets build and check the views of another flow folder, such as a
-metal-only fix's, when ``HANDOFF_FLOW`` names it. ``make handoff`` never
-reruns the flow. It reads ``final.odb``, ``final.gds``, ``final.v`` and
-``scan/mstg.scan_chains.txt`` as the flow left them, and rebuilds a view when
-that database or the view's script is newer than the view.
+``make eco-crcnak-final`` builds release 2.0 from the tree and checks it
+against its checksums before the fix stage runs (see *Metal-only fixes*).
+``make eco-crcnak-signoff`` writes sign-off's output of the fixed layout,
+which the read-back of the constraints needs. ``make signoff`` runs both
+among its own steps. The variables select the layout that is handed off:
+
+========================  ==============================  ========================================================================
+Variable                  Release 2.1                     Meaning, and the value for release 2.0
+========================  ==============================  ========================================================================
+``HANDOFF_FLOW``          ``build/eco/crcnak/flow``       flow folder whose final views are handed off (``build/flow``)
+``HANDOFF_FINAL_SCRIPT``  ``eco/crcnak/fix_final.tcl``    script that wrote the GDS and netlist, as ``MANIFEST`` names it
+                                                          (``flow/final.tcl``)
+``HANDOFF_FIX_NAME``      ``crcnak``                      name that the spare list's ``fix`` column gives the spares that the fix
+                                                          wired (empty)
+``REVISION_METAL``        ``01``                          metal revision in hex that the spare list's read-back expects of the
+                                                          revision pairs (``00``)
+``HANDOFF_SIGNOFF``       ``build/signoff/mstg_crcnak``   sign-off's output of the same layout (``build/signoff/mstg``)
+========================  ==============================  ========================================================================
+
+The same variables go to ``make handoff-check-cases`` and ``make
+handoff-record``. Without them the targets hand off release 2.0, the tree's
+own layout. The views land in ``$(HANDOFF_FLOW)/handoff``. ``make handoff``
+runs no flow stage of its own. It reads ``final.odb``, ``final.gds``,
+``final.v`` and ``scan/mstg.scan_chains.txt`` as the flow left them, and
+rebuilds a view when that database or the view's script is newer than the
+view. Note that the make rules of ``eco/crcnak/`` stand behind the fixed
+layout's ``final.odb``, so make first runs again any stage of the fix, or of
+the base below it, whose inputs have changed since the build.
 
 =========================  ==========  ================================================================================
 File                       Corner      Content
@@ -64,9 +97,10 @@ clock edge. Views that are built (GDS, netlist, SPEF, Liberty) are not kept in
 the repository; ``MANIFEST`` ties them to their database.
 
 GDS and netlist
-  ``mstg.gds`` and ``mstg.v`` are the final stage's ``final.gds`` and
-  ``final.v``. The layout's top cell is ``mstg``, 186.408 x 156.06 µm, with a
-  text label on each pin. The kit has no GDS for the three SRAM macros, so the
+  ``mstg.gds`` and ``mstg.v`` are the ``final.gds`` and ``final.v`` of the
+  final stage, which for release 2.1 is ``eco/crcnak/fix_final.tcl``. The
+  layout's top cell is ``mstg``, 186.408 x 156.06 µm, with a text label on
+  each pin. The kit has no GDS for the three SRAM macros, so the
   flow merges them as empty cells of their own names, ``fakeram_256x64`` (the
   four tile SRAMs), ``fakeregfile_128x64`` (the four queue SRAMs) and
   ``fakeram7_64x256`` (the SDP SRAM). DRC and LVS treat them as black boxes at
@@ -75,7 +109,9 @@ GDS and netlist
 Scan chain list
   ``mstg.scan_chains.txt`` is traced from ``mstg.v`` and written only when the
   netlist agrees with the list that scan stitching wrote, chain by chain, in
-  ports, clock, length and flop order.
+  ports, clock, length and flop order. The fix changes no chain, so the fixed
+  layout's flow folder holds the base's list, and the view is traced again
+  from the fixed netlist.
 
 Parasitics
   The platform has one set of extraction rules (``rcx_patterns.rules``) and no
@@ -113,9 +149,10 @@ Spare cell list
   and its master, the unit, the clock region, the place in µm (``x_um`` and
   ``y_um``, the lower-left corner as in DEF) and the orientation, the clock
   net, the bit net of a revision cell that drives one, and the fix that wired
-  the spare (``release 1.3`` for the twelve that release 1.3 uses, empty for a
-  spare that is still tied and in every row of release 2.0). Names are given
-  without the escapes of the netlist, as
+  the spare. That column reads ``crcnak`` for the fifteen spares that release
+  2.1 wires, from the fix stage's own list (``fix/spares_used.txt``), and it
+  is empty for a spare that is still tied and in every row of release 2.0.
+  Names are given without the escapes of the netlist, as
   ``g_stream[1].u_stream.spare_g05_BUFx2_0``. A flop's region is the regional
   gate or branch buffer above its clock pin, found through the tree's buffers
   (``u_gate_ctl.g_gate[0].u_gate.u_icg``, ``clock_mux``, ``clock_phy_west``),
@@ -174,7 +211,8 @@ View                        Read by, and judged against
                             and the plan's cells in each; every revision bit with both cells of its pair listed
                             and placed as listed, the two within 1 µm of each other and all sixteen within a
                             5 µm square, exactly one of them driving logic that reaches only registers of
-                            ``u_cfg``, the other unloaded, cells and bit nets ``dont_touch``
+                            ``u_cfg``, the other unloaded, cells and bit nets ``dont_touch``, and the metal
+                            revision that the loaded cells give equal to ``REVISION_METAL``
 ==========================  ================================================================================
 
 The read-back of the constraints needs sign-off's output of the same layout
@@ -189,9 +227,10 @@ figures.
 
 The summary and the record give paths relative to the repository, and a
 folder outside it by its make variable (``$(HANDOFF_FLOW)``,
-``$(HANDOFF_SIGNOFF)``). The read-back of the release 1.0 layout with the
-models of *Timing models and the PHY table* gave 15 PASS lines and no FAIL,
-every timing figure equal to sign-off's within 0.1 ps.
+``$(HANDOFF_SIGNOFF)``). The read-back of release 2.0's layout (run
+``signoff_11_base``) gave 16 PASS lines and no FAIL, every timing figure
+equal to sign-off's within 0.1 ps and metal revision 8'h00. The read-back of
+release 2.1's layout has not been run yet.
 
 Physical integration
 --------------------
@@ -319,12 +358,12 @@ the constraints (a ``BUFx4_ASAP7_75t_L``, as sign-off models the port), so the
 figures contain that cell's few ps; the chip's own driver takes its place.
 
 =====================================  ======================================================
-Figure                                 Release 1.2 value
+Figure                                 Release 2.1 value (run ``signoff_12_crcnak``)
 =====================================  ======================================================
-PHY row clock arrival, SS              65.6 to 97.0 ps (71 registers)
-PHY row clock arrival, FF              42.9 to 66.9 ps
-least PHY setup slack, SS and FF       +25.9 ps (``phy_tx_data[60]``), +118.4 ps (``phy_lane_en[0]``)
-least PHY hold slack, SS and FF        +73.7 ps, +17.0 ps (both ``phy_blk_start``)
+PHY row clock arrival, SS              65.4 to 94.0 ps (71 registers)
+PHY row clock arrival, FF              43.1 to 64.3 ps
+least PHY setup slack, SS and FF       +27.9 ps (``phy_tx_valid``), +118.2 ps (``phy_lane_en[1]``)
+least PHY hold slack, SS and FF        +72.8 ps, +17.6 ps (both ``phy_blk_start``)
 =====================================  ======================================================
 
 The specification places the PHY row 60 to 140 ps after the pin at SS. The
@@ -383,13 +422,13 @@ at SS, where the specification sets them; FF figures are reported without a
 verdict, and an enable that misses fails in any session.
 
 ==============================================  ================================================
-Figure                                          Release 1.2 value
+Figure                                          Release 2.1 value (run ``signoff_12_crcnak``)
 ==============================================  ================================================
-latest lclk insertion, SS                       321.0 ps (gated sink, derated)
-skew under the regional gates, SS               46.3 to 68.9 ps, SRAM clock pins included
-least regional gate enable setup and hold       +48.8 ps setup (SS), +96.6 ps hold (FF)
-least SRAM gate enable setup and hold           +376.8 ps setup (SS), +122.3 ps hold (FF)
-SRAM clock pins, SS, late                       151.9 to 282.7 ps
+latest lclk insertion, SS                       319.4 ps (gated sink, derated)
+skew under the regional gates, SS               40.7 to 68.9 ps, SRAM clock pins included
+least regional gate enable setup and hold       +49.1 ps setup (SS), +102.1 ps hold (FF)
+least SRAM gate enable setup and hold           +370.2 ps setup (SS), +119.2 ps hold (FF)
+SRAM clock pins, SS, late                       153.3 to 279.6 ps
 ==============================================  ================================================
 
 Scan
@@ -401,15 +440,16 @@ and the scan flops form eight chains. Chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``, and a chain never mixes clocks. ``mstg.scan_chains.txt``
 holds the order. The chains are balanced within each clock, with five on lclk
 and two on auxclk, so that the longest is as short as eight chains of single
-clocks allow. The lengths below are those of the release 1.2 layout, whose
-chain list comes with the hand-off. The spare flops (see *Metal-only fixes*)
+clocks allow. The lengths below are those of the release 2.1 layout (run
+``signoff_12_crcnak``), whose chain list comes with the hand-off and is
+release 2.0's. The spare flops (see *Metal-only fixes*)
 are scan flops too, but they stay off the chains, and the chain list gives
 their count.
 
 =======  ========  ================================================  ==================================
 Chains   Clock     Flops                                             Length
 =======  ========  ================================================  ==================================
-0 to 4   lclk      the link domain                                   1566, 1565, 1566, 1565, 1566
+0 to 4   lclk      the link domain                                   1565, 1565, 1566, 1565, 1565
 5        hclk      ``u_host_if`` and the FIFOs' hclk halves          1270
 6 and 7  auxclk    ``u_sideband`` and the handshakes' auxclk halves  1227, 1227
 =======  ========  ================================================  ==================================
@@ -499,32 +539,39 @@ The decap cells beside the clock trees and the PHY row are fill to OpenROAD,
 so a fix script must never call ``remove_fillers``, which would delete them
 and change the base layers.
 
-Release 1.3 is the first such fix, on release 1.2's base layers (*Release
-1.3 metal-only fix*). It wires twelve spares of the sideband (six of group
-43, five of group 49 and one of group 46), moves sixteen pins of the logic to
-other nets, and routes 37 nets again. The spare list marks the twelve in its
-``fix`` column, and ``make handoff-check`` reads them back as wired and the
-other 976 as tied and unloaded.
-
-Release 1.4 kept that fix as an ECO on release 1.2's tree (commit 0095205,
-run ``signoff_10_eco``), and its steps are the worked example for the next
-fix on release 2.0. A fix on release 2.0 starts from the tree's build:
+Release 2.1 is the first fix on release 2.0 (*Release 2.1 metal-only
+fix*). It is kept as an ECO, so the tree's RTL, model, testbench,
+constraints and stage scripts stay release 2.0, and ``make final`` still
+builds release 2.0's layout. ``eco/crcnak/`` holds the fix: the RTL, model,
+testbench and specification changes as patches, the fix stage's scripts
+(``fix.tcl``, ``fix_report.tcl`` and ``fix_final.tcl``) and their make rules
+(``eco.mk``). ``signoff/mstg_crcnak.toml`` signs off the fixed layout and
+``signoff/mstg.toml`` the base. ``make signoff`` takes these steps from an
+empty build folder:
 
 #. ``make final`` builds release 2.0's routed database from the tree, and
    ``make base`` compares its ``final.odb``, ``final.def`` and ``final.v``
-   with the checksums of run ``signoff_11_base`` (``flow/base_2_0.sha256``,
-   written by ``make base-sums``). The fix does not start unless all three
-   are equal.
-#. The fix's RTL, model and bench changes go to a copy, whose synthesis is
-   sign-off's reference netlist (``files.synth``) for the fix.
-#. The fix stage reads the base's ``final.odb``, finds each point of the fix
-   by query from named registers, rewires the spares and the pins, removes
-   the wires of every net whose pins changed, routes those nets again, and
-   extracts the parasitics. Its timing report covers each mode at SS and
-   FF, and its final stage keeps the base's fill and decaps.
-#. The fix's own sign-off configuration includes the locked limits and
-   ``signoff/mstg.shared.toml`` and holds a ``[frozen]`` table whose
-   ``start`` is the base.
+   with the checksums of run ``signoff_11_base`` (``flow/base_2_0.sha256``).
+   A base that differs in any of the three stops the fix before any edit,
+   and the check names the views that differ.
+#. ``make eco-crcnak-copy`` applies the patches without fuzz to a copy of
+   ``rtl/``, ``model/``, ``tb/`` and ``doc/`` under ``build/eco/crcnak/src``.
+   The synthesis of that copy is sign-off's reference netlist
+   (``files.synth``) for the fix.
+#. The fix stage reads the base's ``final.odb`` and finds each point of the
+   fix by query from named registers. It stops before any edit when a step
+   finds no pin, more than one, or a gate of another type. It then wires the
+   spares, moves revision bit 0, removes the wires of every net whose pins
+   changed and routes those nets again with the global router's incremental
+   mode and the detailed router. A routing violation stops it, and the
+   parasitics are extracted last.
+#. ``fix_report.tcl`` times the fixed layout in each mode at SS and FF, and
+   ``fix_final.tcl`` writes its final views to ``build/eco/crcnak/flow``
+   with the base's fill and decaps. The chain list and the spare stage's log
+   are the base's, because the fix changes neither.
+#. Sign-off judges the fixed layout with the ``[frozen]`` table of
+   ``signoff/mstg_crcnak.toml``, and ``make fix-plan`` checks the fixed
+   netlist against the patched RTL's gates (``scripts/fix_plan.py``).
 
 ::
 
@@ -532,23 +579,47 @@ fix on release 2.0. A fix on release 2.0 starts from the tree's build:
    start = "$base_flow/final.odb"
    keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
    layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-   except = [...]  # the nets that the fix routes again
+   except = [...]  # the 36 nets that the fix routes again and the 2 that the router moves
 
 ``base_layers`` holds the fix to the same cells in the same places, fill
 included, ``pins`` to the same pin shapes and ``outline`` to the same die and
 core. Sign-off holds the listed layers unchanged but for the nets under
 ``except``, so the supply wiring and every net that the fix does not route
 again stay as they were. The fix's own targets are goals of the
-configuration: no cell added, removed, resized or moved, and at most the
-37 nets routed again in release 1.3. The time that a fix takes from the
-base, and what that one changed, are in runs ``signoff_09_nak`` and
-``signoff_10_eco``.
+configuration. No cell may be added, removed, resized or moved, at most 38
+nets may be routed again, and the testbench must read ``REVISION`` as
+32'h00002001.
 
-Release 1.2's ``ID`` register has no revision field, so software tells
-release 1.3 from it by behaviour: one LINK_ADDRESS with ``body_length`` 3 gets
-the NAK ``81`` from release 1.3, and ``SB_COUNT1`` rises, while release 1.2
-gives no reply and ``SB_COUNT0[23:16]`` rises. From release 2.0 on, software
-reads ``REVISION`` instead (see *Revision pairs*).
+The fix wires 15 spares of the sideband, seven of group 44 (nearest the
+accept term) and eight of group 46 (beside the reply registers and the
+transmit byte). The spare list's ``fix`` column names the fifteen
+``crcnak``, and ``make handoff-check`` reads them back as wired and every
+other spare as tied and unloaded. One of
+the fifteen is the flop ``u_sideband.spare_g46_SDFHx1_0`` on auxclk, which
+holds the new register ``reply_crc``. It stays off the scan chains with every
+input on logic (SE the load enable, SI the new value and D its own state
+through a spare inverter), because the chain view refuses a spare flop on a
+chain and the spare list's read-back refuses a wired spare with an input on
+a tie net. Its QN net, ``u_sideband.crcnak_reply_crc_n``, carries the
+complement of ``reply_crc``.
+
+The spares keep their names, and the fix's new nets are all named
+``u_sideband.crcnak_*``, so both can be found in the hand-off netlist. The
+one other new net is the unloaded net of revision bit 0's TIELO (see
+*Revision pairs*). The detailed router also moves the wires of two nets
+outside the fix, ``_006785_`` and ``_057786_``, near (40, 124) µm, because an
+M2 wire of ``_057786_`` crosses the H pin of revision bit 0's TIEHI, which
+drove no wire in the base. The fix stage lists such nets in
+``fix/moved.txt``, and sign-off's ``except`` names both beside the 36 nets
+that the fix routes again.
+
+Release 1.3 was the block's first metal-only fix, on release 1.2's base
+layers (*Release 1.3 metal-only fix*). It wired twelve sideband spares and
+routed 37 nets again, and release 1.4 kept it in the same ECO form on
+release 1.2's tree (runs ``signoff_09_nak`` and ``signoff_10_eco``). Release
+1.2's ``ID`` register has no revision field, so software told release 1.3
+from it by behaviour alone. Release 2.0 took that NAK into its RTL, so every
+spare of release 2.0 is tied.
 
 Revision pairs
 ~~~~~~~~~~~~~~
@@ -561,7 +632,10 @@ pair of tie cells in ``u_cfg``, ``u_cfg.g_revision[b].u_bit.u_tiehi``
 runs from one of the two into the register read logic, and the other cell is
 left unloaded. Release 2.0 ships metal revision 8'h00, so every bit net is on
 its ``TIELO``, and each ``TIEHI`` drives only a net of its own with no load
-(``u_cfg.g_revision[b].u_bit.tie_high``).
+(``u_cfg.g_revision[b].u_bit.tie_high``). Release 2.1 ships 8'h01. Its bit 0
+net is on the pair's ``TIEHI``, whose ``tie_high`` net is removed, and the
+``TIELO`` drives a new net of its own with no load
+(``u_cfg.g_revision[0].u_bit.tie_low``). Bits 1 to 7 stay on their ``TIELO``.
 
 The sixteen cells stand as one group beside the register read logic of
 ``u_cfg``, two pairs a row with the ``TIEHI`` left of the ``TIELO``, so the
@@ -576,19 +650,30 @@ cell, and ``make handoff-check`` fails on a pair that is missing or split.
 
 A metal-only fix that changes bit b moves the bit net to the other cell of
 its pair. To set the bit, the fix clears ``dont_touch`` on the pair and the
-bit net, disconnects ``tie_high`` from pin H of ``u_tiehi`` and removes that
-net, moves ``u_cfg.g_revision[b].u_bit.level`` from pin L of ``u_tielo`` to
-pin H of ``u_tiehi``, sets ``dont_touch`` again and routes the bit net again.
-Pin L of ``u_tielo`` is then left open. Clearing a bit is the same move the
-other way. Each fix sets the metal revision to a value that no earlier layout
-of its base has read, so that software can tell every layout apart:
+bit net, disconnects ``tie_high`` from pin H of ``u_tiehi`` and removes that net,
+moves ``u_cfg.g_revision[b].u_bit.level`` from pin L of ``u_tielo`` to pin H
+of ``u_tiehi``, and connects pin L to a new unloaded net,
+``u_cfg.g_revision[b].u_bit.tie_low``, as the patched RTL's synthesis names
+it. It then sets ``dont_touch`` again and routes the bit net again. Clearing
+a bit is the same move the other way. Each fix sets the metal revision to a
+value that no earlier layout of its base has read, so that software can tell
+every layout apart:
 
-================  ==============================================
+================  ==================================================================
 ``REVISION``      Layout
-================  ==============================================
+================  ==================================================================
 32'h00002000      release 2.0, the base layers as built
-32'h000020nn      a metal-only fix on release 2.0 (nn not 00)
-================  ==============================================
+32'h00002001      release 2.1, the CRC8 NAK fix on release 2.0 (bit 0 on its ``TIEHI``)
+32'h000020nn      a later metal-only fix on release 2.0 (nn neither 00 nor 01)
+================  ==================================================================
+
+Software can also tell release 2.1 from release 2.0 by its behaviour. A
+LINK_ADDRESS with ``body_length`` 2 and a wrong body CRC8 gets the NAK ``81``
+with reason 03 from release 2.1 and no reply from release 2.0. Both releases
+count it as a CRC8 error in ``SB_COUNT0[15:8]``, and release 2.1 also counts
+its NAK message in ``SB_COUNT0[31:24]`` when the NAK's last byte is taken.
+*Bingley-MSTG interface*, section *Sideband responder*, as the patched copy
+gives it, lists every case.
 
 Estimates
 ---------
@@ -619,5 +704,10 @@ What is open
   without the derates, so their hold through the models is optimistic, and
   only OpenSTA has read the PHY ports' conditional early arcs.
 - The read-back of ``spares.csv`` checks that a spare marked as wired by a
-  fix is wired, not that it is wired as the fix plan says; the fix's function
-  rests on sign-off's ``equiv`` and ``rtl``.
+  fix is wired, not that it is wired as the fix plan says. The function of
+  release 2.1's fix rests on sign-off's ``equiv`` and ``rtl`` and on ``make
+  fix-plan``.
+- The ``reply_crc`` flop of release 2.1 is not scanned, so its state cannot
+  be set or observed through the chains. The faults of its pins and of the
+  reason gates can be tested only through functional paths from scanned
+  flops, and no test-coverage figure is computed for the block.

@@ -5,7 +5,8 @@ Every release of ``mstg`` is one flat ASAP7 level with the same ports,
 clocks, memories, outline and locked limits. Each was signed off by one
 ``make signoff`` run, whose record in ``runs/`` carries the run's name, and
 each stays buildable at its commit. Release 1.3 is a metal-only fix on
-release 1.2, and release 1.4 keeps that fix as an ECO on release 1.2's tree.
+release 1.2, release 1.4 keeps that fix as an ECO on release 1.2's tree, and
+release 2.1 is a metal-only fix on release 2.0 in that ECO form.
 
 =======  =======  =======================  ==========================================  ===========  ===========  =======
 Release  Commit   Record run               Change                                      Setup at SS  Hold at FF   Power
@@ -18,9 +19,34 @@ Release  Commit   Record run               Change                               
 1.3      624c717  ``signoff_09_nak``       NAK for a wrong length, as a metal fix      +23.5        +8.3, +8.4   41.42
 1.4      0095205  ``signoff_10_eco``       release 1.3's fix as an ECO of the tree     +23.5        +8.3, +8.4   41.42
 2.0      dfb0025  ``signoff_11_base``      new base with the NAK and ``REVISION``      +7.3         +8.0, +1.7   41.51
+2.1      pending  ``signoff_12_crcnak``    NAK of reason 03 for a bad CRC8, metal fix  +7.3         +8.0, +1.8   41.51
 =======  =======  =======================  ==========================================  ===========  ===========  =======
 
 Power is sign-off's figure at the workload at SS.
+
+Release 2.1
+-----------
+
+Release 2.1 is the first metal-only fix on release 2.0. A LINK_ADDRESS or
+ENUM_PATH_RESOURCES request whose body CRC8 fails, in a message that is
+otherwise well formed and has a ``body_length`` of at least 2, is answered
+with the NAK of reason 03 when no reply is busy, and ``REVISION`` reads
+0x00002001. The tree stays release 2.0, and ``eco/crcnak/`` holds the RTL,
+model, testbench and specification changes as patches, the fix stage and
+its make rules. The fix wires 15 spares of the sideband's groups 44 and 46,
+one of them the flop that holds ``reply_crc``, moves revision bit 0 to its
+TIEHI, and adds, moves, resizes or removes no cell (*Release 2.1 metal-only
+fix*).
+
+Its record run, ``signoff_12_crcnak``, was one ``make signoff
+SIGNOFF_FLAGS=--record`` from an empty build folder in an export of commit
+45b3539. It rebuilt release 2.0 EQUAL to ``flow/base_2_0.sha256``, the
+first build of one commit compared with release 2.0's record, and gave
+SIGNOFF PASS for ``mstg`` (28 checks) and ``mstg_crcnak`` (29 checks) with
+every own check passing on both layouts. The fixed layout keeps release
+2.0's setup, functional hold, power and clock figures within 0.3 ps and
+0.01 mW, and its shift-mode hold moves from +1.7 to +1.8 ps at FF and from
++17.2 to +20.8 ps at SS (``runs/signoff_12_crcnak.rst``).
 
 Release 2.0
 -----------

@@ -28,3 +28,4 @@ record_11_first,eco,-20.8,-207.8,7.0,0,0,,,first record build (export of 2ebb1d3
 record_11_second,signoff,16.5,0.0,8.1,0,0,,,second record build (export of 6c0a47c) with the setup pass: setup +16.5 ps at SS in the flow; sign-off failed electrical (20 loads of stream 0's aligned_bits select at 332 ps of slew at FF against 320 ps) and was stopped; slack passed
 signoff_11_base,signoff,7.3,0.0,1.7,0,0,9689,57877,release 2.0: SIGNOFF PASS with the lock (28 passed) from one make signoff in an empty folder with 158c89a's inputs; SRAM lead 11.6 to 19.3 ps (tile and queue write) and SDP 14.4 ps; 987 SRAM-input buffers; 0 numbered flops; 8 revision pairs whole; all own checks pass
 drc_seeds_11,drc,,,,,0,,,sign-off's DRC on ten further draws (--seed 1 to 10) of run signoff_11_base's layout: each PASS with 0 judged markers; with the record's draw 231 of 304 windows covered; the 73 unchecked hold 84% of the SRAM area
+base_12_rebuild,final,,,,,,,,rebuild of release 2.0 in an empty build folder from an export of 0348a1b (one commit; 95 min beside other runs): make base gave final.odb final.def and final.v EQUAL to flow/base_2_0.sha256 (3 of 3 byte-identical)

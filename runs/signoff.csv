@@ -15,6 +15,23 @@ mstg,setup_slack_ns,0.007319
 mstg,synth_cells,63755
 mstg,timed_endpoints,48260
 mstg,wire_length_um,409475
+mstg_crcnak,bench_link_gbps,77.576
+mstg_crcnak,bench_revision,8193
+mstg_crcnak,bench_workload_end_ns,10535.7
+mstg_crcnak,bench_workload_start_ns,5466.9
+mstg_crcnak,cell_area_um2,9689.15
+mstg_crcnak,core_area_um2,27630
+mstg_crcnak,die_area_um2,29090.8
+mstg_crcnak,excepted_endpoints,572
+mstg_crcnak,exceptions,19
+mstg_crcnak,hold_slack_ns,0.001806
+mstg_crcnak,max_delays_ns,12.075
+mstg_crcnak,period_ns,0.825
+mstg_crcnak,power_mw,41.5127
+mstg_crcnak,setup_slack_ns,0.007318
+mstg_crcnak,synth_cells,63915
+mstg_crcnak,timed_endpoints,48266
+mstg_crcnak,wire_length_um,410472
 mstg_nak,bench_link_gbps,77.576
 mstg_nak,bench_workload_end_ns,10535.7
 mstg_nak,bench_workload_start_ns,5466.9

@@ -118,3 +118,12 @@ fix-case: | $(FLOW_LIBS) $(BACKEND_FAST_LIBS)
 endif
 
 -include $(ECO_CRCNAK_DIR)/plan.mk
+
+# The fix's wiring over the sideband's spare groups, for the run record: the routed nets and the nets
+# that the router moved
+.PHONY: fix-picture
+fix-picture: $(ECO_CRCNAK_FLOW)/final.def
+	@test -s $(ECO_CRCNAK_FLOW)/handoff/spares.csv || { echo "fix picture: make the fixed layout's spare list first (make handoff with HANDOFF_FLOW=$(ECO_CRCNAK_FLOW))"; exit 1; }
+	@cat $(ECO_CRCNAK_FLOW)/fix/rerouted.txt $(ECO_CRCNAK_FLOW)/fix/moved.txt | grep -v "tie_low" > $(ECO_CRCNAK_FLOW)/fix/pictured.txt
+	@klayout -zz -r scripts/fix_picture.py -rd layout_file=$(ECO_CRCNAK_FLOW)/final.def -rd lefs=$(subst $(space),$(comma),$(strip $(FLOW_LEFS))) \
+	  -rd spares=$(ECO_CRCNAK_FLOW)/handoff/spares.csv -rd nets=$(ECO_CRCNAK_FLOW)/fix/pictured.txt -rd out=$(ECO_CRCNAK_FLOW)/fix.png

@@ -51,7 +51,7 @@ fix-plan-case: $(FIX_PLAN_OUT)/old_rtl.json $(FIX_PLAN_OUT)/new_rtl.json
 # A window of sign-off's grid that holds a pin or a via of a changed net must be checked by some draw.
 # Further draws run two at a time until every such window is checked or DRC_FIX_MAX_DRAWS draws are in,
 # sign-off's own draw counted, and the window report ends the rule either way.
-DRC_FIX_NETS ?= $(ECO_CRCNAK_FLOW)/fix/rerouted.txt
+DRC_FIX_NETS ?= $(ECO_CRCNAK_FLOW)/fix/changed.txt
 DRC_FIX_DEF ?= $(ECO_CRCNAK_FLOW)/final.def
 DRC_FIX_GDS ?= $(ECO_CRCNAK_FLOW)/final.gds
 DRC_FIX_SIGNOFF ?= $(ECO_CRCNAK_SIGNOFF)
@@ -67,7 +67,11 @@ DRC_FIX_DRAWS ?= $(DRC_FIX_OWN) $(patsubst %/report.json,%,$(wildcard $(addsuffi
 drc_fix_windows = $(DRC_FIX_PYTHON) scripts/drc_fix_windows.py --def $(DRC_FIX_DEF) --gds $(DRC_FIX_GDS) \
   --lefs $(subst $(space),$(comma),$(strip $(FLOW_LEFS)))
 
-drc-fix-windows:
+# The nets that the fix routed again and those that the router moved
+$(ECO_CRCNAK_FLOW)/fix/changed.txt: $(ECO_CRCNAK_FLOW)/fix/rerouted.txt $(ECO_CRCNAK_FLOW)/fix/moved.txt
+	@cat $^ | grep -v '^$$' > $@.partial && mv $@.partial $@
+
+drc-fix-windows: $(DRC_FIX_NETS)
 	@$(drc_fix_windows) --nets $(DRC_FIX_NETS) $(addprefix --draw ,$(DRC_FIX_DRAWS)) --report $(DRC_FIX_REPORT)
 
 drc-fix-windows-case:
@@ -79,7 +83,7 @@ drc-fix-windows-case:
 	  || { tail -3 $(DRC_FIX_REPORT:.txt=_case.log); exit 1; }
 
 # A step stops the rule when a draw fails or the report fails for any reason but unchecked windows.
-drc-fix-seeds: | $(ECO_CRCNAK_SRC)/design.json
+drc-fix-seeds: $(DRC_FIX_NETS) | $(ECO_CRCNAK_SRC)/design.json
 	@test -s $(DRC_FIX_GDS) && test -s $(DRC_FIX_DEF) && test -s $(DRC_FIX_NETS) \
 	  || { echo "drc fix seeds: no $(DRC_FIX_GDS), $(DRC_FIX_DEF) or $(DRC_FIX_NETS)"; exit 1; }
 	@mkdir -p $(DRC_FIX_SEED_OUT) $(dir $(DRC_FIX_REPORT))

@@ -12,47 +12,52 @@ topology table. The block is one flat ASAP7 level, `mstg`, with nine SRAMs.
 ![mstg, release 2.0](runs/mstg_layout.png)
 
 This is **release 2.1**, a metal-only fix on release 2.0. A sideband request
-whose body CRC8 is wrong is now answered with a NAK of reason 03, and
-`REVISION` reads 0x00002001 (*Bingley-MSTG interface*, *Sideband responder*).
-The tree stays release 2.0, and `eco/crcnak/` holds the fix as patches that
-make applies to a copy, with a fix stage on release 2.0's final database.
-`signoff/mstg_crcnak.toml` signs off the fixed layout and `signoff/mstg.toml`
-the base. Release 2.1 has not been run yet and is **not signed off**. Earlier
+whose body CRC8 is wrong is answered with a NAK of reason 03, and `REVISION`
+reads 0x00002001 (*Bingley-MSTG interface*, *Sideband responder*, as the fix's
+specification patch gives it). The tree stays release 2.0, and `eco/crcnak/`
+holds the fix as patches that make applies to a copy, with a fix stage on
+release 2.0's final database that wires 15 spares of the sideband
+(*Release 2.1 metal-only fix*). `signoff/mstg_crcnak.toml` signs off the fixed
+layout and `signoff/mstg.toml` the base. Release 2.1 is signed off: it is
+the commit whose message begins "Release 2.1", and its layout is built from
+commit 45b3539 (run `signoff_12_crcnak`, described in
+`runs/signoff_12_crcnak.rst`). Earlier
 releases are described in *Bingley-MSTG release notes*.
 
 ## Targets and results
 
-Release 2.0's figures are from run `signoff_11_base`, built with the inputs
-of commit 158c89a and released at commit dfb0025. The SRAMs have
+Release 2.1's figures are from run `signoff_12_crcnak` (an export of commit
+45b3539) and its hand-off, and release 2.0's from run `signoff_11_base`, built
+with the inputs of commit 158c89a and released at commit dfb0025. The SRAMs have
 typical-only Liberty, timed with a 10% derate, so every figure that involves
 them is an estimate.
 
-| Target | Specification | Release 2.1 | Release 2.0 (`signoff_11_base`) |
+| Target | Specification | Release 2.1 (`signoff_12_crcnak`) | Release 2.0 (`signoff_11_base`) |
 |---|---|---|---|
-| Sign-off, both modes, SS and FF | SIGNOFF PASS | not yet run | PASS, 28 checks, nothing pending |
-| Fix: cells added, removed, resized or moved | 0 | not yet run | not a fix |
-| Fix: spares and nets | under 20 spares (one a flop), under 50 nets | not yet run | not a fix |
-| `REVISION`, revision pairs | 0x00002001, 8 pairs whole | not yet run | 0x00002000, 8 of 8 |
-| Setup slack, func | at least 0 | not yet run | +7.3 ps at SS, +118.2 ps at FF |
-| Hold slack, func and shift | at least 0 | not yet run | +8.0 ps func and +1.7 ps shift at FF |
-| PHY interface, 536 ps | met | not yet run | setup +27.9 ps SS, hold +17.6 ps FF |
-| lclk insertion | at most 350 ps | not yet run | 319.1 ps |
-| PHY port registers | 60 to 140 ps | not yet run | 65.4 to 94.0 ps |
-| Skew under each regional gate | at most 80 ps | not yet run | 40.7 to 68.7 ps |
-| SRAM clock lead, tile and queue write | 10 to 30 ps | not yet run | 11.6 to 19.3 ps |
-| SRAM input hold at FF | at least 10 ps | not yet run | 16.5 ps, 987 buffers |
-| Clock slew, SS and FF | at most 50 ps | not yet run | 43.2 and 42.6 ps |
-| Gated share of lclk flops | at least 70% | not yet run | 77.4% |
-| SLVT share of instances | at most 28% | not yet run | 3.2% |
-| Static IR drop | at most 3% a rail | not yet run | 0.93% |
-| DRC, routing, LVS | no error class beyond a stock block's | not yet run | pass, LVS 7 of 7 |
-| Power, workload at SS | at most 53 mW | not yet run | 41.51 mW |
-| Scan | 8 chains, none mixing clocks | not yet run | 8 chains, longest 1,566 flops |
-| Four-state check | no control output unknown | not yet run | pass |
-| Link rate | at least 77.5 Gb/s | not yet run | 77.576 Gb/s |
-| Testbench, RTL and netlists | every run passes | not yet run | 12 of 12 runs, 24 of 24 gate runs |
-| Mutants | 26 of 30, 14 of 20 in control | not yet run | 28 of 30, 20 of 20 |
-| Coverage, lines and branches | 90% | not yet run | 100% and 100% |
+| Sign-off, both modes, SS and FF | SIGNOFF PASS | PASS, 29 checks, nothing pending | PASS, 28 checks, nothing pending |
+| Fix: cells added, removed, resized or moved | 0 | 0, 0, 0, 0 | not a fix |
+| Fix: spares and nets | under 20 spares (one a flop), under 50 nets | 15 spares (one a flop), 37 nets changed, 38 routed or moved | not a fix |
+| `REVISION`, revision pairs | 0x00002001, 8 pairs whole | 0x00002001, 8 of 8 (metal 8'h01) | 0x00002000, 8 of 8 |
+| Setup slack, func | at least 0 | +7.3 ps at SS, +118.2 ps at FF | +7.3 ps at SS, +118.2 ps at FF |
+| Hold slack, func and shift | at least 0 | +8.0 ps func and +1.8 ps shift at FF | +8.0 ps func and +1.7 ps shift at FF |
+| PHY interface, 536 ps | met | setup +27.9 ps SS, hold +17.6 ps FF | setup +27.9 ps SS, hold +17.6 ps FF |
+| lclk insertion | at most 350 ps | 319.4 ps | 319.1 ps |
+| PHY port registers | 60 to 140 ps | 65.4 to 94.0 ps | 65.4 to 94.0 ps |
+| Skew under each regional gate | at most 80 ps | 40.7 to 68.9 ps | 40.7 to 68.7 ps |
+| SRAM clock lead, tile and queue write | 10 to 30 ps | 11.6 to 19.5 ps | 11.6 to 19.3 ps |
+| SRAM input hold at FF | at least 10 ps | 16.5 ps, 987 buffers | 16.5 ps, 987 buffers |
+| Clock slew, SS and FF | at most 50 ps | 43.3 and 42.7 ps | 43.2 and 42.6 ps |
+| Gated share of lclk flops | at least 70% | 77.4% | 77.4% |
+| SLVT share of instances | at most 28% | 3.2% | 3.2% |
+| Static IR drop | at most 3% a rail | 0.93% | 0.93% |
+| DRC, routing, LVS | no error class beyond a stock block's | pass, LVS 7 of 7 | pass, LVS 7 of 7 |
+| Power, workload at SS | at most 53 mW | 41.51 mW | 41.51 mW |
+| Scan | 8 chains, none mixing clocks | 8 chains, longest 1,566 flops | 8 chains, longest 1,566 flops |
+| Four-state check | no control output unknown | pass | pass |
+| Link rate | at least 77.5 Gb/s | 77.576 Gb/s | 77.576 Gb/s |
+| Testbench, RTL and netlists | every run passes | 12 of 12 runs, 24 of 24 gate runs | 12 of 12 runs, 24 of 24 gate runs |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
+| Coverage, lines and branches | 90% | 100% and 100% | 100% and 100% |
 
 ## Building and signing off
 
@@ -85,10 +90,14 @@ figure comes from that count.
 
 ## Closed and open
 
-Release 2.0 is signed off. Its record run gave SIGNOFF PASS `mstg` with the lock
-compared and every own check passing, its release run passed 29 checks,
-`make handoff-check` passed 16 of 16 views, and ten further DRC draws found
-0 judged markers. `signoff/pending` is empty, and no limit was found to
+Release 2.1 is signed off. Run `signoff_12_crcnak`, one `make signoff
+SIGNOFF_FLAGS=--record` from an empty build folder in an export of commit
+45b3539 with no file changed while it ran, rebuilt release 2.0 EQUAL to
+`flow/base_2_0.sha256`, applied the fix and gave SIGNOFF PASS for `mstg`
+(28 checks) and `mstg_crcnak` (29 checks, `frozen`, `equiv`, `rtl` and
+`goals` among them), with the lock compared, `signoff/pending` empty and
+every own check passing on both layouts. The release run `signoff run signoff/mstg_crcnak.toml --release` on that
+build passed 30 checks, `record` 19 of 19 among them (1,484 s). No limit was found to
 misstate the requirements.
 
 Only a new base can mend these:
@@ -97,17 +106,26 @@ Only a new base can mend these:
   (`q_wptr[1]` to `aligned_bits[57]`), one buffer driving 75 loads.
 - The ECO round adds 807 hold buffers and then routes every signal net
   again, since an incremental route of the cut nets left that select short.
-- Shift-mode hold at FF is +1.7 ps on `host_rsp_tdata[61]`.
+- Shift-mode hold at FF is +1.8 ps on `host_rsp_tdata[61]` (release 2.0:
+  +1.7 ps).
 
 Other open items:
 
-- `make handoff-check-cases` ran on the first release 2.0 build (22 of 22),
-  not on the released layout. CI last passed at commit 3d3308b.
-- Release 2.0's record run had three ECO scripts of 158c89a put into its
-  export of de89dc0 while it ran, and no build of one commit has been
-  compared with it. Release 2.1's base check will be the first.
+- Sign-off's DRC deck checks 61 of 304 windows a draw. With 20 further
+  draws, 23 of the 30 windows that hold a pin or via of the fix's 39 changed
+  or moved nets were checked, all passing. The 7 left (5,8 5,9 5,10 5,11
+  8,10 8,11 9,11) hold vias and two pins of the fix's nets, and six of them
+  are half or more SRAM. The draws ran on the
+  development build of the fix, whose final database is byte-identical to
+  the record's (`runs/signoff_12_crcnak.rst`).
+- The fix moves two wires of other nets (`_006785_`, `_057786_`) to reach
+  the pin of revision bit 0's TIEHI, which drove no wire in the base.
+- The spare flop that holds `reply_crc` is not on a scan chain, and no
+  test-coverage figure is computed for the block.
+- The QN net of that flop does not take the register's name as planned,
+  since `equiv` and `rtl` then disagree on its polarity (*Release 2.1
+  metal-only fix*).
 - The stream 3 queue write pin leads by 11.6 ps, 1.6 ps inside its band.
-- The integration notes' figure tables still give release 1.2's values.
 - Two mutants survive (review row R7.9).
 - The decap cells' capacitance is not known, as the kit has no Liberty view
   of them.
@@ -116,8 +134,6 @@ Other open items:
   derates.
 - The reset sweeps run inside the four reset runs, since sign-off takes at
   most 12 runs.
-- The DRC draws have checked 231 of the 304 windows. The 73 unchecked hold
-  84% of the SRAM area, and full coverage is not planned.
 - The testbench does not cover the MTP count's wrap (3.5 ms of link time) or
   two refusals in one cycle, which one host port cannot cause.
 - The SRAMs are empty cells in the GDS and black boxes at LVS, since the kit
