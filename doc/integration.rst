@@ -17,10 +17,11 @@ are those of release 2.0, and it differs in metal and vias alone (*Release
 2.1 metal-only fix*). The README states whether each layout has been signed
 off.
 
-The figures in these notes come from earlier layouts (runs
-``signoff_06_release`` to ``signoff_11_base``), and a table or sentence that
-names a release gives that release's figures. Release 2.1's own figures are
-not in these notes yet.
+The figure tables of the PHY interface, the clock tree and the scan chains
+give release 2.1's figures (run ``signoff_12_crcnak`` and its hand-off).
+Other figures come from earlier layouts (runs ``signoff_06_release`` to
+``signoff_11_base``), and a sentence that names a release gives that
+release's figures.
 
 Hand-off views
 --------------
@@ -230,7 +231,8 @@ folder outside it by its make variable (``$(HANDOFF_FLOW)``,
 ``$(HANDOFF_SIGNOFF)``). The read-back of release 2.0's layout (run
 ``signoff_11_base``) gave 16 PASS lines and no FAIL, every timing figure
 equal to sign-off's within 0.1 ps and metal revision 8'h00. The read-back of
-release 2.1's layout has not been run yet.
+release 2.1's layout (run ``signoff_12_crcnak``) gave 16 PASS lines and no
+FAIL, with 15 spares wired by the fix as listed and metal revision 8'h01.
 
 Physical integration
 --------------------

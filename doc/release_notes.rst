@@ -19,7 +19,7 @@ Release  Commit   Record run               Change                               
 1.3      624c717  ``signoff_09_nak``       NAK for a wrong length, as a metal fix      +23.5        +8.3, +8.4   41.42
 1.4      0095205  ``signoff_10_eco``       release 1.3's fix as an ECO of the tree     +23.5        +8.3, +8.4   41.42
 2.0      dfb0025  ``signoff_11_base``      new base with the NAK and ``REVISION``      +7.3         +8.0, +1.7   41.51
-2.1      pending  ``signoff_12_crcnak``    NAK of reason 03 for a bad CRC8, metal fix  +7.3         +8.0, +1.8   41.51
+2.1      100eb39  ``signoff_12_crcnak``    NAK of reason 03 for a bad CRC8, metal fix  +7.3         +8.0, +1.8   41.51
 =======  =======  =======================  ==========================================  ===========  ===========  =======
 
 Power is sign-off's figure at the workload at SS.

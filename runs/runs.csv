@@ -29,3 +29,5 @@ record_11_second,signoff,16.5,0.0,8.1,0,0,,,second record build (export of 6c0a4
 signoff_11_base,signoff,7.3,0.0,1.7,0,0,9689,57877,release 2.0: SIGNOFF PASS with the lock (28 passed) from one make signoff in an empty folder with 158c89a's inputs; SRAM lead 11.6 to 19.3 ps (tile and queue write) and SDP 14.4 ps; 987 SRAM-input buffers; 0 numbered flops; 8 revision pairs whole; all own checks pass
 drc_seeds_11,drc,,,,,0,,,sign-off's DRC on ten further draws (--seed 1 to 10) of run signoff_11_base's layout: each PASS with 0 judged markers; with the record's draw 231 of 304 windows covered; the 73 unchecked hold 84% of the SRAM area
 base_12_rebuild,final,,,,,,,,rebuild of release 2.0 in an empty build folder from an export of 0348a1b (one commit; 95 min beside other runs): make base gave final.odb final.def and final.v EQUAL to flow/base_2_0.sha256 (3 of 3 byte-identical)
+signoff_12_crcnak,signoff,7.3,0.0,1.8,0,0,9689,57885,release 2.1: one make signoff in an empty folder from an export of 45b3539: release 2.0 rebuilt EQUAL; SIGNOFF PASS mstg (28) and mstg_crcnak (29 with frozen equiv rtl goals); 15 spares wired and 37 nets changed; every own check passes on both layouts; release run 30 passed
+drc_fix_12,drc,,,,,0,,,sign-off's DRC on 20 further draws (--seed 1 to 20) of the development build of the fix (final.odb byte-identical to run signoff_12_crcnak's): each PASS; 23 of the 30 windows with a pin or via of the fix's 39 changed or moved nets checked; 7 unchecked

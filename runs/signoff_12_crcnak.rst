@@ -119,6 +119,20 @@ mutants, coverage                              28 of 30, 20 of 20; 100%    28 of
 On the fixed layout the trunk report's insertion, skew and lead figures differ from the base's by 0.1 to
 0.3 ps, and its clock slew by 0.1 ps.
 
+Release run and hand-off
+------------------------
+
+``signoff run signoff/mstg_crcnak.toml --release`` on this build gave SIGNOFF PASS mstg_crcnak, 30 passed,
+with ``record`` 19 of 19 (1,484 s). ``make handoff`` of the fixed layout (``HANDOFF_FLOW=build/eco/crcnak/flow``,
+``HANDOFF_FINAL_SCRIPT=eco/crcnak/fix_final.tcl``, ``HANDOFF_FIX_NAME=crcnak``, ``REVISION_METAL=01``,
+``HANDOFF_SIGNOFF=build/signoff/mstg_crcnak``, ``HANDOFF_COMMIT=45b3539``) wrote 16 views in 631 s, and
+``make handoff-check`` read them back with 16 PASS lines and no FAIL (324 s), the spare list with 15 spares
+wired by the fix as listed and metal revision 8'h01. ``make handoff-check-cases`` caught 22 of 22 planted
+faults on this layout (423 s). The PHY table, the trunk report and the read-back record are in
+``runs/signoff_12_crcnak_phy_timing.rst``, ``runs/signoff_12_crcnak_trunk_report.txt`` and
+``runs/signoff_12_crcnak_handoff_check.txt``. The pictures in ``runs/`` (layout, spares, revision pairs with
+metal revision 8'h01, and the fix's wiring) are of this build.
+
 What is open
 ------------
 

@@ -9,7 +9,7 @@ beat per link clock (825 ps, 77.6 Gb/s). A sideband responder on the AUX
 clock answers LINK_ADDRESS and ENUM_PATH_RESOURCES queries from a programmed
 topology table. The block is one flat ASAP7 level, `mstg`, with nine SRAMs.
 
-![mstg, release 2.0](runs/mstg_layout.png)
+![mstg, release 2.1](runs/mstg_layout.png)
 
 This is **release 2.1**, a metal-only fix on release 2.0. A sideband request
 whose body CRC8 is wrong is answered with a NAK of reason 03, and `REVISION`
@@ -97,7 +97,10 @@ SIGNOFF_FLAGS=--record` from an empty build folder in an export of commit
 (28 checks) and `mstg_crcnak` (29 checks, `frozen`, `equiv`, `rtl` and
 `goals` among them), with the lock compared, `signoff/pending` empty and
 every own check passing on both layouts. The release run `signoff run signoff/mstg_crcnak.toml --release` on that
-build passed 30 checks, `record` 19 of 19 among them (1,484 s). No limit was found to
+build passed 30 checks, `record` 19 of 19 among them (1,484 s). The hand-off
+of the fixed layout passed `make handoff-check` (16 of 16 views) and
+`make handoff-check-cases` (22 of 22 planted faults caught); its excerpts
+and the layout, spare, revision and fix pictures are in `runs/`. No limit was found to
 misstate the requirements.
 
 Only a new base can mend these:
