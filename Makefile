@@ -10,7 +10,6 @@ all: place
 include flow/flow.mk
 include flow/backend.mk
 include flow/base.mk
-include eco/crcnak/eco.mk
 include flow/drc.mk
 include flow/handoff.mk
 include flow/compare.mk
@@ -48,26 +47,13 @@ check-floorplan-case: $(FLOW_OUT)/4_global_place.odb
 # CI: synthesis through global placement, the early sign-off check and the floorplan check
 ci-flow: early check-floorplan
 
-# The whole run: release 2.0's layout from the tree and its base check against the released checksums, then
-# side by side the sign-off of that layout with the own checks on it, and the fix of eco/crcnak on it with
-# its sign-off, the own checks on the fixed layout and the fix plan's check. The base check stops the run
-# before any edit when the rebuilt layout differs. Every later part always runs, and the target fails if
-# any does.
-# SIGNOFF_FLAGS=--record renews the rows of mstg and mstg_crcnak in runs/signoff.csv from this run.
-.PHONY: signoff signoff-base signoff-fix
+# The whole run: the layout from an empty build folder, its sign-off, then the own checks on it and the
+# checksums of its final views for the next metal-only fix. Every later part always runs, and the target
+# fails if any does. SIGNOFF_FLAGS=--record renews the row of mstg in runs/signoff.csv from this run.
+.PHONY: signoff
 SIGNOFF_FLAGS ?=
-signoff: $(BASE_OK)
-	@$(MAKE) --no-print-directory -j 2 -k signoff-base signoff-fix
-
-signoff-base: $(BASE_OK)
+signoff: $(FLOW_OUT)/final.gds
 	@status=0; \
 	signoff run signoff/mstg.toml -D flow_out=$(FLOW_OUT) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) base-sums || status=1; \
-	exit $$status
-
-signoff-fix: $(BASE_OK)
-	@status=0; \
-	$(MAKE) --no-print-directory eco-crcnak-signoff || status=1; \
-	$(MAKE) --no-print-directory eco-crcnak-own || status=1; \
-	$(MAKE) --no-print-directory fix-plan || status=1; \
 	exit $$status

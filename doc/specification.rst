@@ -135,11 +135,17 @@ header CRC4 and body CRC8, and answers LINK_ADDRESS and ENUM_PATH_RESOURCES
 from the topology table on ``aux_tx_*``. A request of the wrong body length
 is refused with a NAK of one message, which goes through the same path as the
 NAK for an absent port: the top bit of the request's port is set when the
-request is taken, and the first NAK byte is ``81`` or ``90`` by request. A
-topology packet reaches it as two or four 64-bit writes, the first and last of
-which are marked. No reply starts between the first and the last write of a
-packet, and a first write waits (``topo_hold``) while a reply is being sent.
-A reply therefore never mixes two states of a record or of the GUID.
+request is taken, and the first NAK byte is ``81`` or ``90`` by request.
+From release 2.1 a request whose body CRC8 fails, in a message that is
+otherwise well formed and has a ``body_length`` of at least 2, is taken the
+same way. The top port bit is then set as well, and one more register, loaded
+when the request is taken, turns the NAK's reason byte from 04 to 03. The
+message still counts as a CRC8 error, because the counters judge a CRC8 error
+before an accepted request. A topology packet reaches it as two or four 64-bit
+writes, the first and last of which are marked. No reply starts between the
+first and the last write of a packet, and a first write waits (``topo_hold``)
+while a reply is being sent. A reply therefore never mixes two states of a
+record or of the GUID.
 
 Signals between units
 ~~~~~~~~~~~~~~~~~~~~~
@@ -213,10 +219,11 @@ Each bit of the metal revision (``REVISION[7:0]``) comes from its own
 ``mstg_revision_bit`` (``u_cfg.g_revision[b].u_bit``), which holds a
 ``TIEHIx1_ASAP7_75t_L`` and a ``TIELOx1_ASAP7_75t_L`` side by side. The bit's
 net is on one of them, chosen by the parameter ``METAL_REVISION`` of ``mstg``
-(8'h00 in release 2.0), and the other cell is left unloaded. A metal-only fix
-moves a bit's net from one cell of its pair to the other, so software can tell
-a fixed layout from its base. Synthesis keeps both cells of every pair, and
-the bits reach the read multiplexer as signals, not as constants.
+(8'h00 in release 3.0), and the other cell is left
+unloaded. A metal-only fix moves a bit's net from one cell of its pair to the
+other, so software can tell a fixed layout from its base. Synthesis keeps
+both cells of every pair, and the bits reach the read multiplexer as signals,
+not as constants.
 
 *Gate control and streams.*
 

@@ -77,7 +77,7 @@ module mstg_cfg #(
     localparam logic [11:0] ADDR_SB_COUNT0        = 12'h700;
     localparam logic [11:0] ADDR_SB_COUNT1        = 12'h701;
     localparam logic [31:0] ID_VALUE              = 32'h4D535447;
-    localparam logic [7:0]  BASE_REVISION         = 8'h20;
+    localparam logic [7:0]  BASE_REVISION         = 8'h30;
 
     typedef enum logic [2:0] {
         S_HEAD,
