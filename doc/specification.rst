@@ -231,7 +231,9 @@ not as constants.
 Signal                     Width  Source          Meaning
 =========================  =====  ==============  ==================================================================
 ``stream_on``              S      ``u_gate_ctl``  its own copy of each ``CTRL.on``, taken from the bus at k+1
-``run``                    S      ``u_gate_ctl``  ``stream_on[s] & (level[s] < 120)``, combinational
+``run_next``               S      ``u_gate_ctl``  the run decision for the registers as they will be after the edge
+``run_gate``               S      ``u_gate_ctl``  ``stream_on[s] & (level[s] < 120)`` in every cycle, a register
+``run_copy``               18     stream s        copies of ``run_gate[s]`` that enable the stream's registers
 ``level[s]``               8      ``u_gate_ctl``  ``q_wptr[s] - q_rptr[s]``, read as ``QSTATUS``
 ``clk_stream``             S      ``u_gate_ctl``  the stream gates' outputs
 ``clk_sdp``, ``clk_load``  1, 1   ``u_gate_ctl``  the SDP and tile-load gates' outputs
@@ -444,8 +446,8 @@ read pointer can only have moved on.
 Each gate is an ``mstg_clock_gate`` in ``u_gate_ctl`` (``g_gate[s].u_gate``,
 ``u_gate_sdp`` and ``u_gate_load``), holding one ``ICGx2_ASAP7_75t_L`` named
 ``u_icg`` or a larger ICG. Its SE pin is driven by ``scan_en``, so shift mode
-holds every gate open. Gate control makes each enable combinationally from
-registers on the ungated branch and the queue pointers. The copies of
+holds every gate open. Gate control makes each enable from registers on the
+ungated branch. The copies of
 ``busy``, ``sdp_load_pending`` and ``tile_load_active`` are its own ungated
 registers, because a flag that sits behind a gate would reach its own gate's
 enable too late.
@@ -453,7 +455,7 @@ enable too late.
 =========  ==============================================================
 Gate       Enable
 =========  ==============================================================
-stream s   ``run[s] | wr_take[s] | load_open[s] | rst_l``
+stream s   ``run_gate[s] | wr_take[s] | load_open[s] | rst_l``
 SDP        ``sdp_gate_req | wr_take_sdp | sdp_load_pending_copy | rst_l``
 tile load  ``in_valid | cfg_busy_copy | rst_l | rst_h_l``
 =========  ==============================================================
@@ -464,6 +466,72 @@ counts only writes that a clock edge let through, and the stream gate closes
 one cycle after the level reaches high water. The ICG latches its enable while
 lclk is low, so an enable computed in the cycle after edge c decides whether
 edge c+1 passes.
+
+Registered run decision
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A stream's run decision is a register. Gate control loads
+``u_gate_ctl.run_gate[s]`` on the ungated lclk with ``run_next[s]``, the
+decision for the queue pointers and ``stream_on`` as they will be after the
+edge. In every cycle ``run_gate[s]`` therefore equals
+``stream_on[s] & (level[s] < 120)`` of the present registers, as the
+combinational ``run`` of release 2.1 did, and the gate still closes one cycle
+after the level reaches high water. The subtraction and the compare now end at
+a flop instead of at the stream's load enables.
+
+The level after an edge is the present level, one more or one less, modulo
+256. We compare all three with 120 from the present pointers, and two late
+signals pick one of them. The write step is the stream's ``queue_we`` at an
+edge that its gate passes, and the read step is the multiplexer's
+``issue[s]`` (the port ``q_issue``). The ICG latches ``ENA | SE`` while lclk is
+low, so the gate passes an edge exactly when its enable or ``scan_en`` was
+high in the cycle before. A ``queue_we`` that waits behind a closed gate is not
+counted, because ``q_wptr`` moves only at edges that the gate lets through. For
+example, at a level of 119 with a write step and no read step the decision
+falls, and with both steps it stays high. Reset needs no term of its own,
+because ``stream_on`` is cleared at a reset edge and ``run_next`` is then low.
+
+Each stream holds 18 more copies, ``g_stream[s].u_stream.run_copy[17:0]``,
+which load the same ``run_next[s]``. Every copy is clocked from the ungated
+lclk and cleared by ``rst_l``. A copy behind the stream's own gate would miss
+the edge at which the gate reopens, and the stream would then lose a cycle at
+every reopening. ``run_gate`` drives the gate enable and the run bit of
+``QSTATUS``. Each ``run_copy`` bit drives at most 32 flops of one pipeline
+stage, as the table shows. Synthesis keeps all 76 copies as separate flops
+under their RTL names (``u_gate_ctl.run_gate[0]_reg``,
+``g_stream[0].u_stream.run_copy[0]_reg``).
+
+====  ===============================================================================================  =====
+Copy  Registers that the copy enables                                                                  Flops
+====  ===============================================================================================  =====
+0     ``acc``, ``acc_cleared``, ``pixel_due``, ``position_valid``                                       29
+1     ``h``, ``v``, ``position_column``, ``position_pixel``, ``position_flush``, ``position_hmark``,    32
+      ``position_vmark``
+2     ``position_v``, ``position_bpc_step``, ``line_step``, ``issue_valid``, ``issue_kind``,            24
+      ``tile_ce``
+3     ``issue_info``, ``hold_info``                                                                     32
+4     ``hold_valid``, ``hold_kind``, ``hold_rgb[23:0]``                                                 27
+5     ``hold_rgb[47:24]``                                                                               24
+6     ``pixel_valid``, ``pixel_kind``, ``pixel_info``, ``fill``                                         25
+7     ``pixel_rgb[23:0]``                                                                               24
+8     ``pixel_rgb[47:24]``                                                                              24
+9     ``aligned_valid``, ``aligned_kind``, ``aligned_info``, ``aligned_fine``, ``aligned_carry``,       32
+      ``aligned_partial``, ``aligned_bits[7:0]``
+10    ``aligned_bits[39:8]``                                                                            32
+11    ``aligned_bits[71:40]``                                                                           32
+12    ``aligned_bits[103:72]``                                                                          32
+13    ``word_open[31:0]``                                                                               32
+14    ``word_open[63:32]``                                                                              32
+15    ``queue_we``, ``queue_wtag``, ``queue_wdata[20:0]``                                               24
+16    ``queue_wdata[41:21]``                                                                            21
+17    ``queue_wdata[63:42]``                                                                            22
+====  ===============================================================================================  =====
+
+The copies are ungated flops whose loads lie in the stream's gated region, so
+the clock tree hangs each stream's copies and its ``run_gate`` on a branch of
+their own from the gates' clock net, padded to the mean arrival of that region.
+The copy-to-load paths then need no long hold delay. The proof of the form is
+described under *Proof of the run decision*.
 
 SRAM clock gates
 ~~~~~~~~~~~~~~~~

@@ -30,6 +30,16 @@ read_slang {*}$slang_args {*}$::env(DESIGN_FILES)
 setattr -unset init
 hierarchy -check -top $::env(DESIGN_TOP)
 
+# Run copies
+# The copies of a stream's run decision (run_gate in gate control, run_copy in the stream) share their input,
+# and synthesis would merge them into one flop. Each bit is made a flop of its own here and kept.
+yosys proc
+set run_copies {w:run_gate w:run_copy %u %ci1}
+techmap {*}$run_copies {t:$dff} %i
+select -assert-none {*}$run_copies {t:$dff} %i
+select -assert-min 1 {*}$run_copies {t:$_DFF_P_} %i
+setattr -set keep 1 {*}$run_copies {t:$_DFF_P_} %i
+
 # Generic synthesis
 # The stock adder map (FAx1, HAxp5) and the fine-grained ABC pass give slow adders on ASAP7,
 # so arithmetic goes through the Kogge-Stone carry map and waits for the final ABC run.

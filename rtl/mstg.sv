@@ -142,7 +142,7 @@ module mstg #(
     logic                 sdp_load_pending;
 
     // gate control outputs
-    logic [STREAMS-1:0] run;
+    logic [STREAMS-1:0] run_next;
     logic [STREAMS-1:0] wr_take;
     logic               wr_take_sdp;
     logic [STREAMS-1:0] stream_on;
@@ -150,6 +150,8 @@ module mstg #(
     // queues
     logic [STREAMS-1:0][7:0]  q_wptr;
     logic [STREAMS-1:0][7:0]  q_rptr;
+    logic [STREAMS-1:0]       q_we;
+    logic [STREAMS-1:0]       q_issue;
     logic [STREAMS-1:0][6:0]  q_raddr;
     logic [STREAMS-1:0]       q_ren;
     logic [STREAMS-1:0][63:0] q_rdata;
@@ -301,6 +303,8 @@ module mstg #(
         .reg_wdata        (reg_wdata),
         .q_wptr           (q_wptr),
         .q_rptr           (q_rptr),
+        .q_we             (q_we),
+        .q_issue          (q_issue),
         .tile_load_active (tile_load_active),
         .in_valid         (in_valid),
         .cfg_busy         (cfg_busy),
@@ -309,7 +313,7 @@ module mstg #(
         .clk_stream       (clk_stream),
         .clk_sdp          (clk_sdp),
         .clk_load         (clk_load),
-        .run              (run),
+        .run_next         (run_next),
         .wr_take          (wr_take),
         .wr_take_sdp      (wr_take_sdp),
         .stream_on        (stream_on),
@@ -323,7 +327,7 @@ module mstg #(
             .rclk       (lclk),
             .rst_l      (rst_l),
             .scan_en    (scan_en),
-            .run        (run[s]),
+            .run_next   (run_next[s]),
             .wr_take    (wr_take[s]),
             .reg_addr   (reg_addr),
             .reg_wdata  (reg_wdata),
@@ -334,6 +338,7 @@ module mstg #(
             .q_raddr    (q_raddr[s]),
             .q_ren      (q_ren[s]),
             .q_wptr     (q_wptr[s]),
+            .q_we       (q_we[s]),
             .q_rdata    (q_rdata[s]),
             .q_tag      (q_tag[s]),
             .reg_rdata  (stream_rdata[s])
@@ -351,6 +356,7 @@ module mstg #(
         .q_raddr        (q_raddr),
         .q_ren          (q_ren),
         .q_rptr         (q_rptr),
+        .q_issue        (q_issue),
         .reg_wr         (reg_wr),
         .reg_addr       (reg_addr),
         .reg_wdata      (reg_wdata),

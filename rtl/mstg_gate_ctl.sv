@@ -1,7 +1,8 @@
 // Run decisions and regional clock gates of the link domain.
 // A stream runs while it is on and its queue level, the difference of the two queue pointers, is below high water.
-// Every gate enable is an OR of flops on this ungated branch, the pointer compare and the link reset, so a gate
-// closes one cycle after its queue reaches high water and is held open while the link domain is in reset.
+// We hold that decision in flops on the ungated branch, loaded from the next state of the pointers and of
+// stream_on, so that in every cycle it equals the compare of the present registers and a gate still closes one
+// cycle after its queue reaches high water. Every gate is held open while the link domain is in reset.
 
 module mstg_gate_ctl #(
   parameter int STREAMS = 4
@@ -20,6 +21,8 @@ module mstg_gate_ctl #(
 
   input  logic [STREAMS-1:0][7:0] q_wptr,
   input  logic [STREAMS-1:0][7:0] q_rptr,
+  input  logic [STREAMS-1:0]      q_we,
+  input  logic [STREAMS-1:0]      q_issue,
   input  logic [STREAMS-1:0]      tile_load_active,
   input  logic                    in_valid,
   input  logic                    cfg_busy,
@@ -27,7 +30,7 @@ module mstg_gate_ctl #(
   input  logic                    sdp_load_pending,
 
   output logic [STREAMS-1:0]      stream_on,
-  output logic [STREAMS-1:0]      run,
+  output logic [STREAMS-1:0]      run_next,
   output logic [STREAMS-1:0]      wr_take,
   output logic                    wr_take_sdp,
   output logic [STREAMS-1:0]      clk_stream,
@@ -40,37 +43,88 @@ module mstg_gate_ctl #(
   localparam logic [7:0] QSTATUS_OFFSET = 8'h07;
   localparam logic [3:0] SDP_GROUP = 4'h6;
 
-  logic [STREAMS-1:0][7:0] level;
-  logic [STREAMS-1:0]      group_hit;
-  logic [STREAMS-1:0]      load_open;
+  logic [STREAMS-1:0][7:0]  level;
+  logic [STREAMS-1:0]       group_hit;
+  logic [STREAMS-1:0]       stream_on_next;
+  logic [STREAMS-1:0]       load_open;
+  logic [STREAMS-1:0]       gate_en;
+  logic [STREAMS-1:0]       gate_pass;
+  logic [STREAMS-1:0]       write_step;
+  logic [STREAMS-1:0]       below_now;
+  logic [STREAMS-1:0]       below_up;
+  logic [STREAMS-1:0]       below_down;
+  logic [STREAMS-1:0]       below_next;
+  logic [STREAMS-1:0]       run_gate;
   logic [STREAMS-1:0][31:0] qstatus_rdata;
-  logic                    cfg_busy_copy;
-  logic                    in_valid_copy;
-  logic                    sdp_load_pending_copy;
+  logic                     cfg_busy_copy;
+  logic                     in_valid_copy;
+  logic                     sdp_load_pending_copy;
 
-  // Queue levels and run decisions
-  for (genvar s = 0; s < STREAMS; s++) begin : g_level
-    assign level[s] = q_wptr[s] - q_rptr[s];
-    assign run[s] = stream_on[s] & (level[s] < HIGH_WATER);
+  // Register writes seen on the ungated branch
+  for (genvar s = 0; s < STREAMS; s++) begin : g_group
     assign group_hit[s] = reg_addr[11:8] == 4'(s + 1);
   end
 
-  // Register writes seen on the ungated branch
+  // The copy of CTRL.on follows at the edge where the stream itself takes the write, so that a stream that is
+  // switched on runs first at the next edge, with its new bpc and timing already in place.
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      if (rst_l) begin
+        stream_on_next[s] = 1'b0;
+      end else if (wr_take[s] && reg_addr[7:0] == CTRL_OFFSET) begin
+        stream_on_next[s] = reg_wdata[0];
+      end else begin
+        stream_on_next[s] = stream_on[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stream_on <= stream_on_next;
+  end
+
   always_ff @(posedge clk) begin
     if (rst_l) begin
-      stream_on <= '0;
       wr_take <= '0;
       wr_take_sdp <= 1'b0;
     end else begin
-      // The copy of CTRL.on follows at the edge where the stream itself takes the write, so that a stream that
-      // is switched on runs first at the next edge, with its new bpc and timing already in place.
-      for (int s = 0; s < STREAMS; s++) begin
-        if (wr_take[s] && reg_addr[7:0] == CTRL_OFFSET) begin
-          stream_on[s] <= reg_wdata[0];
-        end
-      end
       wr_take <= {STREAMS{reg_wr}} & group_hit;
       wr_take_sdp <= reg_wr && reg_addr[11:8] == SDP_GROUP;
+    end
+  end
+
+  // Next run decisions
+  // The level after the edge is the present level plus one, minus one or unchanged, so we make all three compares
+  // from the present pointers and let the late step signals choose. The write pointer moves only at an edge that
+  // the stream's gate passes, which is known from the gate's enable and scan_en in the cycle before. The pointers'
+  // reset needs no term, because stream_on_next is low under reset.
+  for (genvar s = 0; s < STREAMS; s++) begin : g_level
+    assign level[s] = q_wptr[s] - q_rptr[s];
+    assign below_now[s] = level[s] < HIGH_WATER;
+    assign below_up[s] = 8'(level[s] + 8'd1) < HIGH_WATER;
+    assign below_down[s] = 8'(level[s] - 8'd1) < HIGH_WATER;
+
+    assign gate_pass[s] = gate_en[s] | scan_en;
+    assign write_step[s] = gate_pass[s] & q_we[s];
+
+    always_comb begin
+      case ({write_step[s], q_issue[s]})
+        2'b10: below_next[s] = below_up[s];
+        2'b01: below_next[s] = below_down[s];
+        default: below_next[s] = below_now[s];
+      endcase
+    end
+
+    assign run_next[s] = stream_on_next[s] & below_next[s];
+  end
+
+  // Run decisions of the gates and QSTATUS
+  // Each stream holds its own copies of this register for its loads. Synthesis keeps every copy.
+  always_ff @(posedge clk) begin
+    if (rst_l) begin
+      run_gate <= '0;
+    end else begin
+      run_gate <= run_next;
     end
   end
 
@@ -93,9 +147,11 @@ module mstg_gate_ctl #(
 
   // Regional clock gates
   for (genvar s = 0; s < STREAMS; s++) begin : g_gate
+    assign gate_en[s] = run_gate[s] | wr_take[s] | load_open[s] | rst_l;
+
     mstg_clock_gate u_gate (
       .clk     (clk),
-      .en      (run[s] | wr_take[s] | load_open[s] | rst_l),
+      .en      (gate_en[s]),
       .test_en (scan_en),
       .gclk    (clk_stream[s])
     );
@@ -117,7 +173,7 @@ module mstg_gate_ctl #(
 
   // QSTATUS read data
   for (genvar s = 0; s < STREAMS; s++) begin : g_qstatus
-    assign qstatus_rdata[s] = (group_hit[s] && reg_addr[7:0] == QSTATUS_OFFSET) ? {23'd0, run[s], level[s]} : 32'd0;
+    assign qstatus_rdata[s] = (group_hit[s] && reg_addr[7:0] == QSTATUS_OFFSET) ? {23'd0, run_gate[s], level[s]} : 32'd0;
   end
 
   always_comb begin

@@ -24,6 +24,7 @@ module mstg_slot_mux #(
   output logic [STREAMS-1:0][6:0]    q_raddr,
   output logic [STREAMS-1:0]         q_ren,
   output logic [STREAMS-1:0][7:0]    q_rptr,
+  output logic [STREAMS-1:0]         q_issue,
 
   // Register bus and table writes
   input  logic                       reg_wr,
@@ -277,6 +278,7 @@ module mstg_slot_mux #(
     assign in_hand[s] = 3'(ahead_count[s]) + 3'(q_ren[s]) + 3'(landing[s]);
     assign in_hand_limit[s] = 3'd2 + 3'(sel_stream[s]) + 3'(claim[s]);
     assign issue[s] = (q_wptr[s] != q_rptr[s]) & (in_hand[s] <= in_hand_limit[s]);
+    assign q_issue[s] = issue[s];
 
     always_ff @(posedge clk) begin
       if (rst_l) begin

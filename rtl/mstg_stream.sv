@@ -3,6 +3,8 @@
 // token (pixel, line flush, horizontal or vertical marker) that travels through the tile SRAM read and the pixel
 // formatter into the queue. The stream moves only in cycles in which run is high. Other edges of its gated clock
 // (register writes, tile loads) only complete the SRAM read and the queue write that are already under way.
+// Run is held in copies on the ungated clock, each driving one group of loads, and every copy equals gate
+// control's own run register.
 
 module mstg_stream #(
   parameter int INDEX = 0
@@ -11,7 +13,7 @@ module mstg_stream #(
   input  logic        rclk,
   input  logic        rst_l,
   input  logic        scan_en,
-  input  logic        run,
+  input  logic        run_next,
 
   input  logic        wr_take,
   input  logic [11:0] reg_addr,
@@ -28,6 +30,7 @@ module mstg_stream #(
   input  logic [6:0]  q_raddr,
   input  logic        q_ren,
   output logic [7:0]  q_wptr,
+  output logic        q_we,
   output logic [63:0] q_rdata,
   output logic [1:0]  q_tag
 );
@@ -50,6 +53,31 @@ module mstg_stream #(
 
   localparam logic [31:0] HMARK_WORD = 32'hB5B5_B5B5;
   localparam logic [31:0] VMARK_WORD = 32'hB6B6_B6B6;
+
+  // Run copies
+  // Each copy drives at most 32 flops of one pipeline stage. A wide register takes the copies that follow the
+  // first copy of its group, one for each slice.
+  localparam int RUN_RATE = 0;
+  localparam int RUN_TIMING = 1;
+  localparam int RUN_POSITION = 2;
+  localparam int RUN_INFO = 3;
+  localparam int RUN_HOLD = 4;
+  localparam int RUN_PIXEL = 6;
+  localparam int RUN_ALIGNED = 9;
+  localparam int RUN_WORD = 13;
+  localparam int RUN_QUEUE = 15;
+  localparam int RUN_COPIES = 18;
+
+  // The copies share their input, and synthesis keeps each of them as a flop of its own.
+  logic [RUN_COPIES-1:0] run_copy;
+
+  always_ff @(posedge rclk) begin
+    if (rst_l) begin
+      run_copy <= '0;
+    end else begin
+      run_copy <= {RUN_COPIES{run_next}};
+    end
+  end
 
   // Stream registers
   // The rate terms (M - N and 2M - N) and the last position of a line and of a frame are derived when their registers
@@ -170,7 +198,7 @@ module mstg_stream #(
       acc <= '0;
       acc_cleared <= 1'b1;
       pixel_due <= !rate_step[25];
-    end else if (run) begin
+    end else if (run_copy[RUN_RATE]) begin
       acc <= pixel_due ? acc_plus_step : acc_plus_m;
       acc_cleared <= 1'b0;
       pixel_due <= pixel_due ? !ahead_plus_step[26] : !ahead_plus_m[26];
@@ -183,10 +211,12 @@ module mstg_stream #(
   logic [11:0] h;
   logic [11:0] v;
   logic        advance;
+  logic        position_take;
   logic        h_wrap;
   logic        v_wrap;
 
-  assign advance = run && pixel_due;
+  assign advance = run_copy[RUN_TIMING] && pixel_due;
+  assign position_take = run_copy[RUN_POSITION] && pixel_due;
   assign h_wrap = h >= h_last;
   assign v_wrap = v >= v_last;
 
@@ -239,7 +269,7 @@ module mstg_stream #(
   always_ff @(posedge clk) begin
     if (rst_l || stop) begin
       position_valid <= 1'b0;
-    end else if (run) begin
+    end else if (run_copy[RUN_RATE]) begin
       position_valid <= pixel_due;
     end
   end
@@ -250,8 +280,13 @@ module mstg_stream #(
       position_flush <= line_active && h_past_active == 13'd0;
       position_hmark <= line_active && h_past_active == 13'd1;
       position_vmark <= line_last && h_past_active == 13'd2;
-      position_v <= v;
       position_column <= h[3:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (position_take) begin
+      position_v <= v;
       position_bpc_step <= position_step;
       line_step <= position_step;
     end
@@ -260,6 +295,7 @@ module mstg_stream #(
   // Token issue and tile SRAM inputs
   // The issue stage empties at every edge: its token moves on with the SRAM read that the same edge performs.
   logic        issue_take;
+  logic        info_take;
   logic        token_valid;
   logic [1:0]  token_kind;
   logic [15:0] token_info;
@@ -275,7 +311,8 @@ module mstg_stream #(
   logic [63:0] tile_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign issue_take = run && position_valid;
+  assign issue_take = run_copy[RUN_POSITION] && position_valid;
+  assign info_take = run_copy[RUN_INFO] && position_valid;
   assign token_valid = position_pixel || position_flush || position_hmark || position_vmark;
 
   always_comb begin
@@ -303,6 +340,8 @@ module mstg_stream #(
   always_ff @(posedge clk) begin
     if (issue_take) begin
       issue_kind <= token_kind;
+    end
+    if (info_take) begin
       issue_info <= token_info;
     end
   end
@@ -363,7 +402,7 @@ module mstg_stream #(
       hold_valid <= 1'b0;
     end else begin
       read_valid <= issue_valid || (read_valid && hold_valid);
-      hold_valid <= !run && (hold_valid || read_valid);
+      hold_valid <= !run_copy[RUN_HOLD] && (hold_valid || read_valid);
     end
   end
 
@@ -375,10 +414,15 @@ module mstg_stream #(
   end
 
   always_ff @(posedge clk) begin
-    if (!run && !hold_valid) begin
-      hold_kind <= read_kind;
+    if (!run_copy[RUN_INFO] && !hold_valid) begin
       hold_info <= read_info;
-      hold_rgb <= tile_rdata[47:0];
+    end
+    if (!run_copy[RUN_HOLD] && !hold_valid) begin
+      hold_kind <= read_kind;
+      hold_rgb[23:0] <= tile_rdata[23:0];
+    end
+    if (!run_copy[RUN_HOLD + 1] && !hold_valid) begin
+      hold_rgb[47:24] <= tile_rdata[47:24];
     end
   end
 
@@ -396,16 +440,21 @@ module mstg_stream #(
   always_ff @(posedge clk) begin
     if (rst_l || stop) begin
       pixel_valid <= 1'b0;
-    end else if (run) begin
+    end else if (run_copy[RUN_PIXEL]) begin
       pixel_valid <= head_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (run && head_valid) begin
+    if (run_copy[RUN_PIXEL] && head_valid) begin
       pixel_kind <= head_kind;
       pixel_info <= head_info;
-      pixel_rgb <= head_rgb;
+    end
+    if (run_copy[RUN_PIXEL + 1] && head_valid) begin
+      pixel_rgb[23:0] <= head_rgb[23:0];
+    end
+    if (run_copy[RUN_PIXEL + 2] && head_valid) begin
+      pixel_rgb[47:24] <= head_rgb[47:24];
     end
   end
 
@@ -419,6 +468,7 @@ module mstg_stream #(
   logic [47:0]  pixel_packed;
   logic [5:0]   fill;
   logic [6:0]   fill_sum;
+  logic [103:0] aligned_next;
   logic         aligned_valid;
   logic [1:0]   aligned_kind;
   logic [15:0]  aligned_info;
@@ -436,11 +486,12 @@ module mstg_stream #(
   assign pixel_packed = 48'(blue_top) | ((48'(green_top) << 6) << pixel_step) | ((48'(red_top) << 12) << (5'(pixel_step) << 1));
 
   assign fill_sum = 7'(fill) + 7'(pixel_length);
+  assign aligned_next = 104'(pixel_packed) << {fill[5:3], 3'd0};
 
   always_ff @(posedge clk) begin
     if (rst_l || stop) begin
       fill <= '0;
-    end else if (run && pixel_valid) begin
+    end else if (run_copy[RUN_PIXEL] && pixel_valid) begin
       if (pixel_kind == KIND_PIXEL) begin
         fill <= fill_sum[5:0];
       end else if (pixel_kind == KIND_FLUSH) begin
@@ -452,19 +503,28 @@ module mstg_stream #(
   always_ff @(posedge clk) begin
     if (rst_l || stop) begin
       aligned_valid <= 1'b0;
-    end else if (run) begin
+    end else if (run_copy[RUN_ALIGNED]) begin
       aligned_valid <= pixel_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (run && pixel_valid) begin
+    if (run_copy[RUN_ALIGNED] && pixel_valid) begin
       aligned_kind <= pixel_kind;
       aligned_info <= pixel_info;
-      aligned_bits <= 104'(pixel_packed) << {fill[5:3], 3'd0};
       aligned_fine <= fill[2:0];
       aligned_carry <= fill_sum[6];
       aligned_partial <= fill != 6'd0;
+      aligned_bits[7:0] <= aligned_next[7:0];
+    end
+    if (run_copy[RUN_ALIGNED + 1] && pixel_valid) begin
+      aligned_bits[39:8] <= aligned_next[39:8];
+    end
+    if (run_copy[RUN_ALIGNED + 2] && pixel_valid) begin
+      aligned_bits[71:40] <= aligned_next[71:40];
+    end
+    if (run_copy[RUN_ALIGNED + 3] && pixel_valid) begin
+      aligned_bits[103:72] <= aligned_next[103:72];
     end
   end
 
@@ -472,6 +532,7 @@ module mstg_stream #(
   logic [110:0] word_shifted;
   logic [63:0]  word_merged;
   logic [63:0]  word_open;
+  logic [63:0]  word_open_next;
   logic         word_emit;
   logic [63:0]  word_value;
   logic [1:0]   word_tag;
@@ -500,14 +561,24 @@ module mstg_stream #(
     endcase
   end
 
+  always_comb begin
+    word_open_next = word_open;
+    if (aligned_kind == KIND_PIXEL) begin
+      word_open_next = aligned_carry ? 64'(word_shifted[110:64]) : word_merged;
+    end else if (aligned_kind == KIND_FLUSH) begin
+      word_open_next = '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_l || stop) begin
       word_open <= '0;
-    end else if (run && aligned_valid) begin
-      if (aligned_kind == KIND_PIXEL) begin
-        word_open <= aligned_carry ? 64'(word_shifted[110:64]) : word_merged;
-      end else if (aligned_kind == KIND_FLUSH) begin
-        word_open <= '0;
+    end else begin
+      if (run_copy[RUN_WORD] && aligned_valid) begin
+        word_open[31:0] <= word_open_next[31:0];
+      end
+      if (run_copy[RUN_WORD + 1] && aligned_valid) begin
+        word_open[63:32] <= word_open_next[63:32];
       end
     end
   end
@@ -524,14 +595,20 @@ module mstg_stream #(
     if (rst_l) begin
       queue_we <= 1'b0;
     end else begin
-      queue_we <= run && aligned_valid && word_emit;
+      queue_we <= run_copy[RUN_QUEUE] && aligned_valid && word_emit;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (run && aligned_valid && word_emit) begin
-      queue_wdata <= word_value;
+    if (run_copy[RUN_QUEUE] && aligned_valid && word_emit) begin
       queue_wtag <= word_tag;
+      queue_wdata[20:0] <= word_value[20:0];
+    end
+    if (run_copy[RUN_QUEUE + 1] && aligned_valid && word_emit) begin
+      queue_wdata[41:21] <= word_value[41:21];
+    end
+    if (run_copy[RUN_QUEUE + 2] && aligned_valid && word_emit) begin
+      queue_wdata[63:42] <= word_value[63:42];
     end
   end
 
@@ -550,6 +627,7 @@ module mstg_stream #(
   end
 
   assign q_tag = tags[q_raddr];
+  assign q_we = queue_we;
 
   mstg_queue_ram u_queue_ram (
     .scan_en (scan_en),
