@@ -18,6 +18,7 @@ include tests/names.mk
 include tests/revision.mk
 -include tests/own.mk
 include tests/slew.mk
+include tests/prove.mk
 
 # Physical flow
 synth: $(FLOW_OUT)/synth/mstg.v

@@ -22,5 +22,5 @@ xcheck-case:
 	  echo "xcheck passed with lclk_rst_n withheld"; exit 1; fi
 	@grep -E "^XCHECK FAIL" build/xcheck/case.log
 
-ci: bench xcheck xcheck-case revision-sim revision-sim-case numbered-flops-case ci-flow check-floorplan-case
-	@echo "ci: 9 passed, 0 failed"
+ci: bench xcheck xcheck-case prove prove-case revision-sim revision-sim-case numbered-flops-case ci-flow check-floorplan-case
+	@echo "ci: 11 passed, 0 failed"
