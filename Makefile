@@ -19,6 +19,7 @@ include tests/revision.mk
 -include tests/own.mk
 include tests/slew.mk
 include tests/prove.mk
+include flow/revision_trial.mk
 
 # Physical flow
 synth: $(FLOW_OUT)/synth/mstg.v
@@ -48,12 +49,16 @@ check-floorplan-case: $(FLOW_OUT)/4_global_place.odb
 # CI: synthesis through global placement, the early sign-off check and the floorplan check
 ci-flow: early check-floorplan
 
-# The whole run: the layout from an empty build folder, its sign-off, then the own checks on it and the
-# checksums of its final views for the next metal-only fix. Every later part always runs, and the target
-# fails if any does. SIGNOFF_FLAGS=--record renews the row of mstg in runs/signoff.csv from this run.
-.PHONY: signoff
+# The whole run: the layout from an empty build folder, then side by side its sign-off with the own checks
+# on it and the checksums of its final views for the next metal-only fix, the eight revision trials, and the
+# hold gap table. Every part always runs, and the target fails if any does.
+# SIGNOFF_FLAGS=--record renews the row of mstg in runs/signoff.csv from this run.
+.PHONY: signoff signoff-layout
 SIGNOFF_FLAGS ?=
 signoff: $(FLOW_OUT)/final.gds
+	@$(MAKE) --no-print-directory -k -j 3 signoff-layout revision-trial hold-gap
+
+signoff-layout: $(FLOW_OUT)/final.gds
 	@status=0; \
 	signoff run signoff/mstg.toml -D flow_out=$(FLOW_OUT) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) base-sums || status=1; \

@@ -1299,3 +1299,93 @@ names another.
      - minor
      - It runs on the released layout of release 2.1.
      - the hand-off of the record build
+
+Review of release 2.1 and the release 3.0 plan
+-----------------------------------------------
+
+The release 3.0 plan (*Bingley-MSTG implementation plan*, section *Release
+3.0: the next base*) was read with the requirements and the tree as landed at
+release 2.1, looking for faults in ordinary operation, at resets and mode
+changes, and against the budgets. Rows R15.6 and R15.7 come from release 2.1
+as it landed. Release 3.0 answers each row, and the runs that cover them are
+those of run ``signoff_13_base`` unless a row names another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15.1
+     - A run copy clocked behind its own stream's gate misses the edge at
+       which the gate reopens. Stream 0 fills to high water at edge E, the
+       gate blocks E+1 onward, reads resume at edge R and the ungated copy
+       loads 1, but a gated copy holds 0, so the stream loses a cycle at
+       every reopening (and the gate's own copy would never reopen). A
+       proof with one implied global clock updates gated flops at every
+       step and passes that design.
+     - serious
+     - Every copy (``run_gate`` and ``run_copy``) is on the ungated lclk,
+       and the write pointer's next state counts ``queue_we`` only at an
+       edge that the gate passes. The tree hangs each stream's copies on a
+       branch padded to their loads' region. The proof models every clock
+       and the ICG latch.
+     - ``make prove`` (k-induction with Z3 and Yices, a reopening reached on
+       a trace from reset) and ``make prove-case`` (the copies on the gated
+       clock fail both, while the single-clock model passes them)
+   * - R15.2
+     - The tree stage leaves the gated SRAM pins 35 to 55 ps ahead, and the
+       post-route round pads them into their bands, which takes 9 to 19 ps
+       of FF hold from every input of those SRAMs after routing. Release
+       2.0's round then needed 807 buffers (513 of them for its own pads).
+     - serious
+     - Before routing, each gated SRAM pin carries a hold uncertainty of the
+       delay that padding it to the late end of its band adds at FF, with
+       the SRAM margin on top, at the tree stage and again at global route
+       (``sram_hold_projection``). The margins come from the hold gap table.
+     - the route and ECO logs of the record run (hold buffers by stage) and
+       ``make hold-gap``
+   * - R15.3
+     - If bit 1's net crosses bit 0's TIEHI pin, a trial that flips all
+       eight bits reroutes bit 1's net, which is excepted, and passes. The
+       next real fix of bit 0 alone then moves bit 1's net.
+     - moderate
+     - Eight trials, each flipping one bit on its own copy of the final
+       database and excepting only that bit's nets.
+     - ``make revision-trial``
+   * - R15.4
+     - The revision simulation expects base revision 8'h20 and its case
+       greps for it, and CI names ``signoff/mstg_crcnak.toml`` and
+       ``eco/crcnak/``, so ``make ci`` fails at the fold.
+     - minor
+     - The fold changes the expected base revision, the case and the CI
+       targets with it.
+     - ``make ci`` at the fold commit 87fed61 (9 passed)
+   * - R15.5
+     - A copy of the tree's bench alone has neither the CRC NAK cases nor
+       the ``FIGURE revision`` line.
+     - minor
+     - ``tb/`` equals the locked bench, the tree's bench with release 2.1's
+       bench patch applied without fuzz. The expected ``REVISION`` stays in
+       the model.
+     - sign-off's lock check and bench (``bench_revision`` 12288 as a goal)
+   * - R15.6
+     - The H pin of revision bit 0's TIEHI drove no wire in release 2.0, and
+       release 2.1's router moved ``_006785_`` and ``_057786_`` to reach it.
+     - minor
+     - Routing obstructions keep other nets off each pair's unused cell from
+       global routing to the final views, where they are removed.
+     - ``make revision-trial`` on the record build, and
+       ``make revision-trial-case`` on release 2.0's layout
+   * - R15.7
+     - Release 2.1's ``reply_crc`` flop is off the chains, so its pins are
+       tested only through functional paths, and the block has no
+       fault-coverage figure.
+     - minor
+     - ``reply_crc`` is an ordinary register of ``mstg_sideband`` on a scan
+       chain. No fault-coverage figure is computed, which stays an open
+       item.
+     - the scan stitch log and the chain view of the hand-off

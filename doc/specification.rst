@@ -533,6 +533,33 @@ their own from the gates' clock net, padded to the mean arrival of that region.
 The copy-to-load paths then need no long hold delay. The proof of the form is
 described under *Proof of the run decision*.
 
+Proof of the run decision
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make prove`` runs SBY on the whole ``mstg`` with ``scan_en`` at 0. lclk,
+hclk and auxclk are free inputs (``multiclock on``), so any waveform and any
+relation between them is covered, every gate is the ICG's latch model, every
+flop, latch and memory starts in an arbitrary state, and the three SRAM
+macros are cut, so their outputs are free at every step. ``lclk_rst_n`` is
+held low for the first four lclk edges and is free after them. From the first
+edge at which the link reset is asserted inside the block, every
+``run_gate[s]`` and ``run_copy[k]`` must equal ``stream_on[s] &&
+(q_wptr[s] - q_rptr[s]) < 120`` at every step, with the pointers read from
+the stream and the multiplexer themselves. k-induction proves it with Z3 and
+with Yices (depth 2), and three more assertions show that the reset edge comes
+within the first three lclk edges, so the check cannot start vacuously late.
+
+The cover runs a concrete trace from reset through the host port, with the
+clocks equal, and must reach a reopening of stream 0's gate after its queue
+reached high water with every assertion holding on the way. It is found by
+bounded model checking of a negated assertion, because the cover mode of
+smtbmc took several seconds a step over some 390 steps. ``make prove-case``
+moves ``run_copy`` onto the stream's gated clock and must fail both: the
+induction fails on the 18 copies of stream 0, and the trace shows the edge at
+which ``q_rptr`` moves, ``run_gate[0]`` loads 1 and the copies stay at 0. The
+same bad design passes under one implied global clock with the gates as
+wires, which is why the proof models the clocks as they are.
+
 SRAM clock gates
 ~~~~~~~~~~~~~~~~
 

@@ -18,6 +18,10 @@ CTS_TRUNK_PITCH := 80
 CTS_TRUNK_BUFFER := BUFx16f_ASAP7_75t_SL
 CTS_BRANCH_BUFFER := BUFx12f_ASAP7_75t_SL
 CTS_PAD_BUFFER := BUFx4_ASAP7_75t_SL
+# Each stream's 19 run copies hang on a buffer from the gates' branch, padded with slow cells to the arrival
+# of the stream's gated region (some 140 ps after the gates' clock pins)
+CTS_RUN_BUFFER := BUFx12f_ASAP7_75t_SL
+CTS_RUN_PAD_BUFFER := BUFx2_ASAP7_75t_R
 
 # SRAM clock branches: the buffer for an SRAM clock pin without a gate, the leaf buffer that drives the wire
 # from the gate to the SRAM, the pin buffer beside the SRAM, and how far the gate may stand from its root
@@ -47,14 +51,14 @@ CTS_PHY_LEAF_BUFFER := BUFx12f_ASAP7_75t_SL
 CTS_MAX_SLEW := 45
 CTS_REACH := 40
 CTS_REACH_BUFFER := BUFx24_ASAP7_75t_SL
-CTS_SETUP_MARGIN := 10
+CTS_SETUP_MARGIN := 25
 CTS_HOLD_MARGIN := 10
 
 export ROUTE_THREADS BACKEND_FAST_LIBS
 export CTS_PLAN_PHY CTS_PLAN_GATE CTS_PLAN_UNGATED CTS_PLAN_QUEUE_READ CTS_PLAN_GATED
 export CTS_SRAM_LEAD ECO_SRAM_LEAD ECO_SDP_LEAD SRAM_LEAD_SKEW SRAM_PAD_CELLS SRAM_TRIM_CELLS
 export CTS_SRAM_BUFFER CTS_SRAM_PAD_BUFFER CTS_SRAM_LEAF_BUFFER CTS_SRAM_PIN_BUFFER CTS_SRAM_GATE_REACH
-export CTS_PAD_LIMIT CTS_TRUNK_PITCH CTS_TRUNK_BUFFER CTS_BRANCH_BUFFER CTS_PAD_BUFFER
+export CTS_PAD_LIMIT CTS_TRUNK_PITCH CTS_TRUNK_BUFFER CTS_BRANCH_BUFFER CTS_PAD_BUFFER CTS_RUN_BUFFER CTS_RUN_PAD_BUFFER
 export CTS_PHY_CLUSTER CTS_PHY_LEAF_BUFFER CTS_BUFFERS CTS_MAX_SLEW CTS_REACH CTS_REACH_BUFFER CTS_SETUP_MARGIN CTS_HOLD_MARGIN
 
 # Shift-mode hold repair after the trees, with the shift constraints alone
@@ -67,13 +71,21 @@ export SHIFT_SDC SHIFT_HOLD_MARGIN
 DECAP_REACH := 3
 ROUTE_LAYER_ADJUSTMENTS := M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2
 ROUTE_OVERFLOW_LIMIT := 0
-export ROUTE_LAYER_ADJUSTMENTS ROUTE_OVERFLOW_LIMIT DECAP_REACH
+# Repair with global-route parasitics, before detailed routing
+# The hold margin is the post-route round's (ECO_HOLD_MARGIN) with the widening from the global-route
+# estimate to the routed extraction on top (the gap table of the run record).
+# On release 2.0's build the gap reached -12.3 ps at a register pin and -9.0 ps at an SRAM input, among the
+# endpoints within 30 ps, and aims of 16 and 27 ps left no endpoint under the round's margins of 8 and 17.
+ROUTE_SETUP_MARGIN := 25
+ROUTE_HOLD_MARGIN := 14
+ROUTE_SRAM_HOLD_MARGIN := 26
+export ROUTE_LAYER_ADJUSTMENTS ROUTE_OVERFLOW_LIMIT DECAP_REACH ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_SRAM_HOLD_MARGIN
 
 # ECO rounds on the routed database, shift mode first, each on the flow's own extraction
 # Hold repair reached its 5 ps margin and then lost about 4 ps to the new wires and to sign-off's
 # extraction, so it aims at 8 ps. SRAM inputs, whose timing view is typical only, keep 10 ps at sign-off:
 # an aim of 15 ps left 10.9 ps by the flow's extraction in a trial, and sign-off's reads some 1.6 ps less.
-ECO_SETUP_MARGIN := 5
+ECO_SETUP_MARGIN := 25
 ECO_HOLD_MARGIN := 8
 ECO_SRAM_HOLD_MARGIN := 17
 ECO_REPORT_MIN_HOLD := 0
@@ -103,18 +115,20 @@ $(FLOW_OUT)/stamps/cts: $(FLOW_OUT)/6_stitch.odb flow-force
 	$(call stamp,$< flow/cts.tcl flow/cts_reach.tcl flow/sram_lead.tcl flow/common.tcl $(FLOW_SDC_FILES),$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(PLACE_PAD) \
 	  $(CTS_PLAN_PHY) $(CTS_PLAN_GATE) $(CTS_PLAN_UNGATED) $(CTS_PLAN_QUEUE_READ) $(CTS_PLAN_GATED) \
 	  $(CTS_SRAM_LEAD) $(SRAM_LEAD_SKEW) $(SRAM_PAD_CELLS) $(CTS_SRAM_BUFFER) $(CTS_SRAM_PAD_BUFFER) $(CTS_SRAM_LEAF_BUFFER) $(CTS_SRAM_PIN_BUFFER) $(CTS_SRAM_GATE_REACH) \
-	  $(CTS_PAD_LIMIT) $(CTS_TRUNK_PITCH) $(CTS_TRUNK_BUFFER) $(CTS_BRANCH_BUFFER) $(CTS_PAD_BUFFER) \
-	  $(CTS_PHY_CLUSTER) $(CTS_PHY_LEAF_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SLEW) $(CTS_REACH) $(CTS_REACH_BUFFER) $(CTS_SETUP_MARGIN) $(CTS_HOLD_MARGIN))
+	  $(CTS_PAD_LIMIT) $(CTS_TRUNK_PITCH) $(CTS_TRUNK_BUFFER) $(CTS_BRANCH_BUFFER) $(CTS_PAD_BUFFER) $(CTS_RUN_BUFFER) $(CTS_RUN_PAD_BUFFER) \
+	  $(CTS_PHY_CLUSTER) $(CTS_PHY_LEAF_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SLEW) $(CTS_REACH) $(CTS_REACH_BUFFER) $(CTS_SETUP_MARGIN) $(CTS_HOLD_MARGIN) \
+	  $(ROUTE_HOLD_MARGIN) $(ROUTE_SRAM_HOLD_MARGIN) $(ECO_SRAM_LEAD) $(ECO_SDP_LEAD))
 $(FLOW_OUT)/stamps/shift_hold: $(FLOW_OUT)/7_cts.odb flow-force
 	$(call stamp,$< flow/shift_hold.tcl flow/common.tcl $(SHIFT_SDC) flow/sdc/mstg.shift.sdc /opt/signoff/sdc.tcl,$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(PLACE_PAD) $(SHIFT_HOLD_MARGIN))
 $(FLOW_OUT)/stamps/route: $(FLOW_OUT)/7_shift.odb flow-force
-	$(call stamp,$< flow/route.tcl flow/decap.tcl flow/common.tcl $(FLOW_SDC_FILES),$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_OVERFLOW_LIMIT) $(PLACE_PAD) $(DECAP_REACH))
+	$(call stamp,$< flow/route.tcl flow/decap.tcl flow/sram_lead.tcl flow/revision.tcl flow/common.tcl $(FLOW_SDC_FILES),$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_OVERFLOW_LIMIT) $(PLACE_PAD) $(DECAP_REACH) \
+	  $(ROUTE_SETUP_MARGIN) $(ROUTE_HOLD_MARGIN) $(ROUTE_SRAM_HOLD_MARGIN) $(ECO_SRAM_LEAD) $(ECO_SDP_LEAD))
 $(FLOW_OUT)/stamps/eco_shift: $(FLOW_OUT)/8_route.odb flow-force
 	$(call stamp,$< $(FLOW_OUT)/8_route.spef flow/eco_shift.tcl flow/eco_common.tcl flow/common.tcl $(SHIFT_SDC) flow/sdc/mstg.shift.sdc /opt/signoff/sdc.tcl,$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(ECO_HOLD_MARGIN) $(ECO_SRAM_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_HOLD_BUFFER_FF) $(ECO_HOLD_BUFFER_SS) $(PLACE_PAD))
 $(FLOW_OUT)/stamps/eco: $(FLOW_OUT)/8_shift.odb flow-force
 	$(call stamp,$< $(FLOW_OUT)/8_shift.spef flow/eco.tcl flow/sram_lead.tcl flow/eco_report.tcl flow/eco_sram.tcl flow/eco_setup.tcl flow/eco_common.tcl flow/common.tcl $(FLOW_SDC_FILES) $(SHIFT_SDC) flow/sdc/mstg.shift.sdc,$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SRAM_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_HOLD_BUFFER_FF) $(ECO_HOLD_BUFFER_SS) $(ECO_HOLD_BUFFER_SETUP_SS) $(ECO_REPORT_MIN_HOLD) $(PLACE_PAD) $(ECO_SRAM_LEAD) $(ECO_SDP_LEAD) $(SRAM_LEAD_SKEW) $(SRAM_PAD_CELLS) $(SRAM_TRIM_CELLS) $(CTS_PAD_LIMIT))
 $(FLOW_OUT)/stamps/final: $(FLOW_OUT)/9_eco.odb flow-force
-	$(call stamp,$< flow/final.tcl flow/common.tcl,$(FINAL_FILL_CELLS) $(FINAL_GDS) $(shell klayout -v))
+	$(call stamp,$< flow/final.tcl flow/revision.tcl flow/common.tcl,$(FINAL_FILL_CELLS) $(FINAL_GDS) $(REVISION_CELLS) $(REVISION_BITS) $(shell klayout -v))
 
 # Stages
 run_backend = @mkdir -p $(FLOW_OUT)/logs; start=$$(date +%s); echo "flow: $(1)"; \
@@ -184,3 +198,16 @@ route: $(FLOW_OUT)/8_route.odb
 eco-shift: $(FLOW_OUT)/8_shift.odb
 eco: $(FLOW_OUT)/9_eco.odb
 final: $(FLOW_OUT)/final.gds
+
+# Hold gap at FF between the global-route estimate and the routed extraction, endpoint by endpoint, for the
+# run record; the planted case leaves one register pin untimed on the routed side and must fail the pairing
+.PHONY: hold-gap hold-gap-case
+HOLD_GAP_OUT ?= $(FLOW_OUT)/hold_gap
+hold-gap: $(FLOW_OUT)/8_route.odb | $(BACKEND_FAST_LIBS)
+	python3 scripts/hold_gap.py --flow $(FLOW_OUT) --out $(HOLD_GAP_OUT) --threads $(FLOW_THREADS)
+
+hold-gap-case: $(FLOW_OUT)/8_route.odb | $(BACKEND_FAST_LIBS)
+	@if python3 scripts/hold_gap.py --flow $(FLOW_OUT) --out $(HOLD_GAP_OUT)_case --threads $(FLOW_THREADS) \
+	    --case tests/cases/hold_gap_unpaired.tcl > $(FLOW_OUT)/logs/hold_gap_case.log 2>&1; then \
+	  echo "hold gap passed with a register pin untimed"; exit 1; fi
+	@grep -E "cannot be paired" $(FLOW_OUT)/logs/hold_gap_case.log

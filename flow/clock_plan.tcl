@@ -4,7 +4,7 @@
 # between the PHY row, the gates, the ungated branch and the gated regions shows. The tree replaces them.
 set block [ord::get_db_block]
 set plan [dict create]
-foreach kind {phy gates ungated gated sram_gates gated_srams read_gates read_srams} {
+foreach kind {phy gates ungated gated run_copies sram_gates gated_srams read_gates read_srams} {
   dict set plan $kind {}
 }
 
@@ -49,18 +49,21 @@ foreach iterm [[[$block findBTerm lclk] getNet] getITerms] {
     }
   } elseif {[string match u_phy_port.* [$inst getName]]} {
     dict lappend plan phy [clock_sink_pin $iterm]
+  } elseif {[string match *.u_stream.run_copy* [$inst getName]] || [string match u_gate_ctl.run_gate* [$inst getName]]} {
+    # The run copies sit on the ungated clock, and the tree brings them to their gated loads' arrival.
+    dict lappend plan run_copies [clock_sink_pin $iterm]
   } else {
     dict lappend plan ungated [clock_sink_pin $iterm]
   }
 }
 
 foreach {kind latency} [list phy $::env(CLOCK_PLAN_PHY) gates $::env(CLOCK_PLAN_GATE) ungated $::env(CLOCK_PLAN_UNGATED) \
-    gated $::env(CLOCK_PLAN_GATED) sram_gates $::env(CLOCK_PLAN_SRAM_GATE) gated_srams $::env(CLOCK_PLAN_GATED_SRAM) \
+    gated $::env(CLOCK_PLAN_GATED) run_copies $::env(CLOCK_PLAN_GATED) sram_gates $::env(CLOCK_PLAN_SRAM_GATE) gated_srams $::env(CLOCK_PLAN_GATED_SRAM) \
     read_gates $::env(CLOCK_PLAN_READ_GATE) read_srams $::env(CLOCK_PLAN_QUEUE_READ)] {
   if {[llength [dict get $plan $kind]]} {
     set_clock_latency $latency [dict get $plan $kind]
   }
 }
-puts [format "clock plan: %d PHY row, %d gate, %d ungated, %d gated, %d SRAM gate and %d gated SRAM clock pins, %d queue read gates and SRAM clock pins" \
-  [llength [dict get $plan phy]] [llength [dict get $plan gates]] [llength [dict get $plan ungated]] [llength [dict get $plan gated]] \
+puts [format "clock plan: %d PHY row, %d gate, %d ungated, %d gated, %d run copy, %d SRAM gate and %d gated SRAM clock pins, %d queue read gates and SRAM clock pins" \
+  [llength [dict get $plan phy]] [llength [dict get $plan gates]] [llength [dict get $plan ungated]] [llength [dict get $plan gated]] [llength [dict get $plan run_copies]] \
   [llength [dict get $plan sram_gates]] [llength [dict get $plan gated_srams]] [llength [dict get $plan read_gates]] [llength [dict get $plan read_srams]]]

@@ -94,6 +94,7 @@ set phy_sinks {}
 set gate_sinks {}
 set cross_sinks {}
 set mux_sinks {}
+set run_sinks [dict create]
 set sram_pins {}
 foreach iterm [$lclk getITerms] {
   set inst [$iterm getInst]
@@ -111,6 +112,9 @@ foreach iterm [$lclk getITerms] {
     lappend phy_sinks $iterm
   } elseif {[regexp {^u_(ingress_fifo|response_fifo|topo_handshake|count_handshake|[lha]rst_lclk)\.} $name]} {
     lappend cross_sinks $iterm
+  } elseif {[regexp {^g_stream\\?\[([0-9]+)\\?\]\.u_stream\.run_copy} $name -> stream]
+            || [regexp {^u_gate_ctl\.run_gate\\?\[([0-9]+)\\?\]} $name -> stream]} {
+    dict lappend run_sinks $stream $iterm
   } else {
     lappend mux_sinks $iterm
   }
@@ -138,8 +142,9 @@ foreach pin $sram_pins {
   [lindex $pin 0] disconnect
 }
 set sram_gates [llength [lsearch -all -inline -not [lmap pin $sram_pins {expr {[lindex $pin 0] eq [lindex $pin 2]}}] 1]]
-puts [format "cts: lclk sinks: %d PHY row, %d gates, %d multiplexer branch, %d crossing branch, %d SRAM clock pins (%d behind SRAM gates)" \
-  [llength $phy_sinks] [llength $gate_sinks] [llength $mux_sinks] [llength $cross_sinks] [llength $sram_pins] $sram_gates]
+set run_count [llength [concat {*}[dict values $run_sinks]]]
+puts [format "cts: lclk sinks: %d PHY row, %d gates, %d multiplexer branch, %d crossing branch, %d run copies, %d SRAM clock pins (%d behind SRAM gates)" \
+  [llength $phy_sinks] [llength $gate_sinks] [llength $mux_sinks] [llength $cross_sinks] $run_count [llength $sram_pins] $sram_gates]
 
 # Root buffer at the lclk pin
 set pin_box [[lindex [[$block findBTerm lclk] getBPins] 0] getBBox]
@@ -202,6 +207,16 @@ lappend trunk_nets $gate_net {*}$phy_nets
 move_sinks $gate_sinks $gate_net
 move_sinks $mux_sinks $mux_net
 move_sinks $cross_sinks $cross_net
+
+# Run copies
+# Each stream's copies of its run decision are ungated flops whose loads lie in the stream's gated region.
+# They and the gate's own copy, whose input paths come from that region too, hang on a buffer of their own
+# from the gates' branch, which is padded below to the region's mean
+# arrival, so that the paths from the copies to their loads need no long hold delay.
+dict for {stream sinks} $run_sinks {
+  lassign [centroid $sinks] x y
+  move_sinks $sinks [clock_buffer clock_run_$stream $::env(CTS_RUN_BUFFER) $gate_net $x [expr {$y - $y % $row_height}] lclk_run_$stream]
+}
 
 set index 0
 foreach entry $gates {
@@ -347,6 +362,9 @@ proc report_tree {title} {
     set gate [lindex $entry 0]
     report_group [lindex [split [$gate getName] .] end-1] [tree_sinks [[$gate findITerm GCLK] getNet]]
   }
+  foreach net [lsort [lmap net [$block getNets] {expr {[string match lclk_run_* [$net getName]] ? [$net getName] : [continue]}}]] {
+    report_group "run copies [string range $net 9 end]" [tree_sinks [$block findNet $net]]
+  }
   foreach clock {hclk auxclk} {
     report_group $clock [tree_sinks [[$block findBTerm $clock] getNet]]
   }
@@ -358,7 +376,10 @@ report_tree "arrivals from the tree builder"
 # stays more than half a buffer's delay below its planned arrival. A buffered branch is padded at the input of its own buffer,
 # where each step adds a small fixed delay, and a gated branch between its gate and the tree. The trunk
 # is sized so that no branch comes out late.
-proc pad_branch {label driver target} {
+proc pad_branch {label driver target {cell ""}} {
+  if {$cell eq ""} {
+    set cell $::env(CTS_PAD_BUFFER)
+  }
   set gate [string match ICG* [[$driver getMaster] getName]]
   set step 0
   set delay 20.0
@@ -373,10 +394,10 @@ proc pad_branch {label driver target} {
     set previous $mean
     incr step
     if {$gate} {
-      insert_buffer -buffer_cell $::env(CTS_PAD_BUFFER) -net [get_nets [$net getName]] \
+      insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
         -buffer_name "${label}_pad_$step" -net_name "${label}_padded_$step"
     } else {
-      insert_buffer -buffer_cell $::env(CTS_PAD_BUFFER) -load_pins [get_pins "[$driver getName]/A"] \
+      insert_buffer -buffer_cell $cell -load_pins [get_pins "[$driver getName]/A"] \
         -buffer_name "${label}_pad_$step" -net_name "${label}_padded_$step"
     }
     estimate_parasitics -placement
@@ -395,6 +416,12 @@ foreach entry $gates {
   regsub {\.u_icg$} $label {} label
   regsub -all {\\|\[|\]} $label {} label
   pad_branch $label $gate $::env(CTS_PLAN_GATED)
+}
+foreach entry $gates {
+  set gate [lindex $entry 0]
+  if {![regexp {g_gate\\?\[([0-9]+)\\?\]} [$gate getName] -> stream] || ![dict exists $run_sinks $stream]} continue
+  lassign [spread [tree_sinks [lindex $entry 1]]] - mean -
+  pad_branch run_$stream [$block findInst clock_run_$stream] [format %.1f $mean] $::env(CTS_RUN_PAD_BUFFER)
 }
 
 # SRAM clock branches
@@ -529,7 +556,10 @@ set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100
+sram_hold_projection "cts" [expr {$::env(ROUTE_SRAM_HOLD_MARGIN) - $::env(ROUTE_HOLD_MARGIN)}]
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 20
+sram_hold_projection_clear
+puts "cts: [llength [get_cells -quiet hold*]] hold buffers"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -112,7 +112,8 @@ proc reach_buffer {net point loads} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $net
-  set driven [odb::dbNet_create $::reach_block $name]
+  # The net takes a name of its own, since a net named like its cell gets no parasitics in the SPEF.
+  set driven [odb::dbNet_create $::reach_block ${name}_net]
   $driven setSigType CLOCK
   [$inst findITerm Y] connect $driven
   foreach iterm $loads {

@@ -19,47 +19,6 @@ global_route -start_incremental
 # (ECO_SRAM_LEAD) in steps finer than one pad (flow/sram_lead.tcl).
 source [file join [file dirname [info script]] sram_lead.tcl]
 
-proc register_clock_pins {net} {
-  set pins {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-        set below [[$inst findITerm Y] getNet]
-        if {$below ne "NULL"} {
-          lappend nets $below
-        }
-      } elseif {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]
-                && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-        lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-      }
-    }
-  }
-  return $pins
-}
-
-# The SRAM clock pin below a net, through the leaf buffer and any repeaters of the tree stage
-proc sram_below {net} {
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set load [$iterm getInst]
-      if {[[$load getMaster] isBlock]} {
-        return [get_pins "[$load getName]/[[$iterm getMTerm] getName]"]
-      }
-      if {[string match BUF* [[$load getMaster] getName]]} {
-        set next [[$load findITerm Y] getNet]
-      }
-    }
-    set net $next
-  }
-  return ""
-}
-
 # The hook of each SRAM clock branch: the input of an SRAM gate, or of the buffer of an SRAM clock pin
 # without a gate, with the SRAM pin and the branch's label
 proc sram_hooks {} {
@@ -140,11 +99,10 @@ set setup_before [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12
 eco_hold_buffers "eco" every_pin hold_margin 1
 puts [format "eco: setup WNS at SS %.1f ps before the hold buffers" $setup_before]
 
-# Every signal net is routed again. The round's hold buffers cut many nets, and the incremental route of
-# the select of stream 0's aligned_bits (one repair buffer with 75 loads) left it 20.8 ps short of setup and
-# its far loads at 332 ps of slew at FF, where routing every net again gave +1.6 ps and no slew miss
-# (builds build_11_first and record_11_first of release 2.0).
-eco_route_changes "eco" $before $placed $reports/eco_drc.rpt 1
+# Only the nets whose pins changed or moved are routed again. Release 2.0 routed every signal net here,
+# because the incremental route of stream 0's aligned_bits select (one repair buffer with 75 loads) left it
+# 20.8 ps short of setup; that select is now the stream's registered run copies.
+eco_route_changes "eco" $before $placed $reports/eco_drc.rpt
 eco_write_and_extract $::env(FLOW_OUT)/9_eco.odb $::env(FLOW_OUT)/9_eco.spef
 eco_report_corners "eco" "after the round"
 

@@ -100,14 +100,23 @@ proc eco_hold_buffers {prefix accept margin_of check_setup} {
         -group_path_count 100000 -endpoint_path_count 1] {
       set pin [get_property $path endpoint]
       set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "" || $iterm eq "NULL" || ![{*}$accept $path]} continue
-      set margin [{*}$margin_of $pin]
+      # An output port takes its delay buffers on the net that drives it, with the register margin.
+      set port ""
+      if {$iterm eq "" || $iterm eq "NULL"} {
+        set port [[ord::get_db_block] findBTerm [get_full_name $pin]]
+        if {$port eq "NULL" || [$port getIoType] ne "OUTPUT"} continue
+        set margin $::env(ECO_HOLD_MARGIN)
+      } elseif {![{*}$accept $path]} {
+        continue
+      } else {
+        set margin [{*}$margin_of $pin]
+      }
       set slack [get_property $path slack]
       if {$slack >= $margin} continue
       set count [expr {int(ceil(($margin - $slack) / $delay))}]
       set name [get_full_name $pin]
       if {![dict exists $needed $name] || [lindex [dict get $needed $name] 1] < $count} {
-        dict set needed $name [list $pin $count]
+        dict set needed $name [list $pin $count $port]
       }
     }
   }
@@ -115,7 +124,7 @@ proc eco_hold_buffers {prefix accept margin_of check_setup} {
   set added 0
   set held 0
   dict for {name entry} $needed {
-    lassign $entry pin count
+    lassign $entry pin count port
     if {$check_setup} {
       set setup [get_property [lindex [find_timing_paths -path_delay max -corner ss -to $pin] 0] slack]
       set room [expr {max(0, int(floor(($setup - $::env(ECO_SETUP_MARGIN)) / $::env(ECO_HOLD_BUFFER_SETUP_SS))))}]
@@ -128,8 +137,13 @@ proc eco_hold_buffers {prefix accept margin_of check_setup} {
     }
     for {set step 0} {$step < $count} {incr step} {
       incr added
-      insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $pin \
-        -buffer_name ${label}_hold_$added -net_name ${label}_hold_net_$added
+      if {$port ne ""} {
+        insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -net [get_nets [[$port getNet] getName]] \
+          -buffer_name ${label}_hold_$added -net_name ${label}_hold_net_$added
+      } else {
+        insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $pin \
+          -buffer_name ${label}_hold_$added -net_name ${label}_hold_net_$added
+      }
     }
   }
   puts "$prefix: $added delay buffers in front of [dict size $needed] pins, $held pins held back by setup"

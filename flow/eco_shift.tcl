@@ -68,9 +68,9 @@ eco_hold_buffers "eco shift" shift_only shift_margin 0
 
 eco_route_changes "eco shift" $before $placed $reports/eco_shift_drc.rpt
 
-# The tree stage gives each repeater's net the repeater's own name (clock_reach_N), which a Verilog netlist
-# cannot hold beside the cell, and sign-off then found no parasitics on those nets. They take a suffix here,
-# before the extraction that the later stages read.
+# A net named like a cell, which a Verilog netlist cannot hold beside the cell and which gets no parasitics
+# in the SPEF, takes a suffix here, before the extraction that the later stages read. The tree stage names
+# its repeaters' nets apart, so none is expected.
 set renamed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {

@@ -3,6 +3,10 @@ source [file join [file dirname [info script]] common.tcl]
 read_db $::env(FLOW_OUT)/9_eco.odb
 set out $::env(FLOW_OUT)
 
+# The revision pairs' routing obstructions come out, so the final database holds none
+source [file join [file dirname [info script]] revision.tcl]
+revision_unblock [revision_pairs]
+
 # Fill
 # Plain filler cells of every threshold flavour, since each row segment takes the implant of its neighbours.
 # Decap cells go in before routing (routing stage), since here they would put M1 shapes beside the finished

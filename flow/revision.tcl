@@ -310,3 +310,91 @@ proc revision_check {pairs stage} {
   puts [format "revision: %d pairs after %s, dont_touch and LOCKED, group at %.3f %.3f to %.3f %.3f um" \
     [dict size $pairs] $stage {*}[lmap value $box {expr {$value / double($dbu)}}]]
 }
+
+# Keep-out boxes of one pair, as a list of layer and box {x0 y0 x1 y1} in database units
+# A metal fix moves the bit to the unused cell, whose pin then needs a free path on M2 to the loaded cell's
+# pin, where the bit's own wire starts. M2 and M3 are kept clear from the far edge of the unused cell to one
+# M2 pitch short of the loaded pin's tall bar, so the loaded cell keeps the access that it is routed by. M1
+# takes only the gap between the cells, because a box over a pin stops the router's pin access. The boxes
+# stay half an M2 pitch inside the row, clear of the supply rails on M1 and M2.
+proc revision_keepout {pair} {
+  lassign $pair loaded unloaded net
+  set tech [ord::get_db_tech]
+  set pitch [[$tech findLayer M2] getPitch]
+  set used [$loaded getBBox]
+  set free [$unloaded getBBox]
+  if {[$used yMin] != [$free yMin]} {
+    error "revision: [string map {\\ {}} [$loaded getName]] and its pair lie in different rows"
+  }
+
+  set bar ""
+  foreach iterm [$loaded getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    foreach shape [$iterm getGeometries] {
+      lassign $shape layer rect
+      if {[$layer getName] ne "M1"} continue
+      if {$bar eq "" || [$rect dy] > [lindex $bar 2]} {
+        set bar [list [$rect xMin] [$rect xMax] [$rect dy]]
+      }
+    }
+  }
+  if {$bar eq ""} {
+    error "revision: the output pin of [string map {\\ {}} [$loaded getName]] has no M1 shape"
+  }
+
+  set bottom [expr {[$free yMin] + $pitch / 2}]
+  set top [expr {[$free yMax] - $pitch / 2}]
+  if {[$free xMin] < [$used xMin]} {
+    set wide [list [$free xMin] $bottom [expr {[lindex $bar 0] - $pitch}] $top]
+    set gap [list [$free xMax] $bottom [$used xMin] $top]
+  } else {
+    set wide [list [expr {[lindex $bar 1] + $pitch}] $bottom [$free xMax] $top]
+    set gap [list [$used xMax] $bottom [$free xMin] $top]
+  }
+  set boxes {}
+  if {[lindex $gap 2] > [lindex $gap 0]} {
+    lappend boxes M1 $gap
+  }
+  lappend boxes M2 $wide M3 $wide
+  return $boxes
+}
+
+# Routing obstructions over every pair's unused cell, set before detailed routing and kept through the
+# post-route rounds, so that no other net's wire or via lies where a metal fix will route the bit
+proc revision_block {pairs} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set count 0
+  dict for {bit pair} $pairs {
+    foreach {layer box} [revision_keepout $pair] {
+      odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box
+      incr count
+    }
+  }
+  puts "revision: $count routing obstructions over the unused cells of [dict size $pairs] pairs"
+}
+
+# The obstructions come out before the final views, so that the final database holds none and a fix's
+# route finds the keep-outs free. The stage stops unless every one of them is found.
+proc revision_unblock {pairs} {
+  set block [ord::get_db_block]
+  set expected [dict create]
+  dict for {bit pair} $pairs {
+    foreach {layer box} [revision_keepout $pair] {
+      dict set expected "$layer $box" $bit
+    }
+  }
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set key "[[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    if {![dict exists $expected $key]} continue
+    odb::dbObstruction_destroy $obstruction
+    dict unset expected $key
+    incr removed
+  }
+  if {[dict size $expected]} {
+    error "revision: [dict size $expected] routing obstructions of the pairs are missing (bits [lsort -unique -integer [dict values $expected]])"
+  }
+  puts "revision: $removed routing obstructions removed, [llength [$block getObstructions]] left in the block"
+}

@@ -29,6 +29,12 @@ proc report_corners {stage} {
   }
 }
 
+# Revision pairs
+# Other nets are kept off each pair's unused cell from here to the final views, so that a metal fix moves
+# a bit by its own nets alone (flow/revision.tcl).
+source [file join [file dirname [info script]] revision.tcl]
+revision_block [revision_pairs]
+
 # Global route
 # The router must leave capacity for pin access on M2 and M3, where the cells' pins and the SRAMs' M4 pins
 # crowd, so those layers give up the most. A congested result stops the flow here: detailed routing of
@@ -50,8 +56,18 @@ report_corners "global route"
 # The tree and the placement repair saw wires estimated from placement, so the first repair with routed
 # lengths happens here, and only the nets that legalization moved are routed again.
 repair_design
-repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 20
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
+
+# Hold at FF, before detailed routing
+# The margin is the post-route round's own and the widening from the global-route estimate to the routed
+# extraction, read endpoint by endpoint in the gap table of the run record. Each gated SRAM pin is held as
+# if already padded to the late end of its band, so the round's pads leave its inputs their margin.
+source [file join [file dirname [info script]] sram_lead.tcl]
+sram_hold_projection "route" [expr {$::env(ROUTE_SRAM_HOLD_MARGIN) - $::env(ROUTE_HOLD_MARGIN)}]
+set hold_before [llength [get_cells -quiet hold*]]
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent 20
+sram_hold_projection_clear
+puts "route: [expr {[llength [get_cells -quiet hold*]] - $hold_before}] hold buffers at global route, [llength [get_cells -quiet hold*]] in all"
 set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
 global_route -start_incremental
 detailed_placement

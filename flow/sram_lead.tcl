@@ -9,19 +9,19 @@ proc lead_changed {} {
   }
 }
 
-proc lead_arrival {pin side} {
+proc lead_arrival {pin side {corner ss}} {
   sta::find_requireds
   set found {}
   set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
   while {[$paths has_next]} {
     set path [$paths next]
-    if {[regexp {^\S+ ss \^\S+ \S+ \^ \(clock prop\)} [$path tag]]} {
+    if {[regexp "^\\S+ $corner \\^\\S+ \\S+ \\^ \\(clock prop\\)" [$path tag]]} {
       lappend found [expr {[$path arrival] * 1e12}]
     }
   }
   $paths finish
   if {![llength $found]} {
-    error "sram lead: no propagated rising clock at SS at [get_full_name $pin]"
+    error "sram lead: no propagated rising clock at $corner at [get_full_name $pin]"
   }
   return [tcl::mathfunc::$side {*}$found]
 }
@@ -142,4 +142,120 @@ proc lead_better {trial current low aim} {
     return [expr {$trial > $current}]
   }
   return [expr {abs($trial - $aim) < abs($current - $aim)}]
+}
+
+proc register_clock_pins {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set below [[$inst findITerm Y] getNet]
+        if {$below ne "NULL"} {
+          lappend nets $below
+        }
+      } elseif {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]
+                && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $pins
+}
+
+# The SRAM clock pin below a net, through the leaf buffer and any repeaters of the tree stage
+proc sram_below {net} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[[$load getMaster] isBlock]} {
+        return [get_pins "[$load getName]/[[$iterm getMTerm] getName]"]
+      }
+      if {[string match BUF* [[$load getMaster] getName]]} {
+        set next [[$load findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Hold before routing at the gated SRAM clock pins
+# The ECO round pads each gated SRAM pin into its band on routed parasitics, and that takes hold from every
+# input of the SRAM after routing. Before routing, each pin gets a hold uncertainty of the delay that padding
+# it from its present lead to the late end of its band would add at FF, with the SRAM inputs' wider margin
+# (extra) on top. The pad's delay at FF is taken in proportion to the pin's clock arrival at the two corners.
+proc sram_hold_projection {prefix extra} {
+  set block [ord::get_db_block]
+  set pins 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set sram_pin [sram_below [[$inst findITerm GCLK] getNet]]
+    if {$sram_pin eq ""} continue
+    set region ""
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32 && $region eq ""} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} break
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        set region $driver
+      } elseif {[string match BUF* [[$driver getMaster] getName]]} {
+        set net [[$driver findITerm A] getNet]
+      } else {
+        break
+      }
+    }
+    # The queue read gates hang on the ungated branch and are not padded.
+    if {$region eq ""} continue
+    set name [get_full_name $sram_pin]
+    set band [expr {[string match u_sdp* $name] ? $::env(ECO_SDP_LEAD) : $::env(ECO_SRAM_LEAD)}]
+    set earliest [lindex [lead_region [register_clock_pins [[$region findITerm GCLK] getNet]]] 0]
+    set arrival_ss [lead_arrival $sram_pin min ss]
+    set arrival_ff [lead_arrival $sram_pin min ff]
+    set shift_ss [expr {max(0.0, $earliest - $arrival_ss - [lindex $band 0])}]
+    set shift_ff [expr {$shift_ss * $arrival_ff / $arrival_ss}]
+    # A pin's uncertainty replaces the clock's own, which is read here from the change that a zero makes.
+    # The queue SRAMs' write inputs are the w* pins, checked against wclk.
+    set prefix_of_inputs [expr {[string match */wclk $name] ? "w" : ""}]
+    set inputs {}
+    foreach iterm [[[sta::sta_to_db_pin $sram_pin] getInst] getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$iterm isInputSignal] && [$mterm getSigType] eq "SIGNAL" && [string match $prefix_of_inputs* [$mterm getName]]} {
+        lappend inputs [get_pins "[[$iterm getInst] getName]/[$mterm getName]"]
+      }
+    }
+    # It replaces the setup uncertainty too, which is read and set back the same way.
+    set before [get_property [lindex [find_timing_paths -path_delay min -corner ff -to $inputs] 0] slack]
+    set setup_before [get_property [lindex [find_timing_paths -path_delay max -corner ss -to $inputs] 0] slack]
+    set_clock_uncertainty -hold 0 $sram_pin
+    set_clock_uncertainty -setup 0 $sram_pin
+    set clock_own [expr {[get_property [lindex [find_timing_paths -path_delay min -corner ff -to $inputs] 0] slack] - $before}]
+    set setup_own [expr {[get_property [lindex [find_timing_paths -path_delay max -corner ss -to $inputs] 0] slack] - $setup_before}]
+    set_clock_uncertainty -hold [expr {$clock_own + $shift_ff + $extra}] $sram_pin
+    set_clock_uncertainty -setup $setup_own $sram_pin
+    lappend ::sram_projected $sram_pin
+    incr pins
+    puts [format "%s: SRAM clock %-52s lead %.1f ps at SS, held as %.1f ps later at FF with %.1f ps of margin over the clock's %.1f ps" \
+      $prefix $name [expr {$earliest - $arrival_ss}] $shift_ff $extra $clock_own]
+  }
+  if {$pins != 9} {
+    error "$prefix: $pins gated SRAM clock pins found, not 9"
+  }
+}
+
+proc sram_hold_projection_clear {} {
+  foreach pin $::sram_projected {
+    unset_clock_uncertainty -setup -hold $pin
+  }
+  set ::sram_projected {}
 }
