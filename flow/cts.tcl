@@ -417,6 +417,40 @@ foreach entry $gates {
   regsub -all {\\|\[|\]} $label {} label
   pad_branch $label $gate $::env(CTS_PLAN_GATED)
 }
+# Early sinks
+# The tree builder can hang a lone far register on an upper buffer of a regional tree, and that register
+# then arrives well ahead of its region. It widens the skew under the gate and leaves the region's SRAM pin
+# no room for its lead (the SDP region reached 73.5 ps of skew, and its SRAM pin -7 ps of lead, in a
+# development build). Each register more than CTS_EARLY_SPREAD ps ahead of its region's mean gets pads in
+# front of its clock pin.
+proc pad_early_sinks {label net} {
+  set pins [tree_sinks $net]
+  lassign [spread $pins] - mean -
+  set padded 0
+  set sinks 0
+  foreach pin $pins {
+    set step 0
+    while {[nominal $pin] < $mean - $::env(CTS_EARLY_SPREAD) && $step < $::env(CTS_EARLY_PADS)} {
+      incr step
+      incr padded
+      insert_buffer -buffer_cell $::env(CTS_PAD_BUFFER) -load_pins $pin \
+        -buffer_name "${label}_early_$padded" -net_name "${label}_early_net_$padded"
+      estimate_parasitics -placement
+    }
+    if {$step} {
+      incr sinks
+    }
+  }
+  puts [format "cts: %-22s %d early sinks padded with %d buffers, region mean %.1f ps" $label $sinks $padded $mean]
+}
+foreach entry $gates {
+  set gate [lindex $entry 0]
+  regsub {^u_gate_ctl\.} [$gate getName] {} label
+  regsub {\.u_icg$} $label {} label
+  regsub -all {\\|\[|\]} $label {} label
+  pad_early_sinks $label [lindex $entry 1]
+}
+
 foreach entry $gates {
   set gate [lindex $entry 0]
   if {![regexp {g_gate\\?\[([0-9]+)\\?\]} [$gate getName] -> stream] || ![dict exists $run_sinks $stream]} continue
