@@ -18,10 +18,12 @@ CTS_TRUNK_PITCH := 80
 CTS_TRUNK_BUFFER := BUFx16f_ASAP7_75t_SL
 CTS_BRANCH_BUFFER := BUFx12f_ASAP7_75t_SL
 CTS_PAD_BUFFER := BUFx4_ASAP7_75t_SL
-# Each stream's 19 run copies hang on a buffer from the gates' branch, padded with slow cells to the arrival
-# of the stream's gated region (some 140 ps after the gates' clock pins)
+# Each stream's 19 run copies hang on leaf buffers of CTS_RUN_CLUSTER copies below a buffer from the gates'
+# branch, padded with slow cells to the arrival of the stream's gated region (some 140 ps after the gates'
+# clock pins)
 CTS_RUN_BUFFER := BUFx12f_ASAP7_75t_SL
 CTS_RUN_PAD_BUFFER := BUFx2_ASAP7_75t_R
+CTS_RUN_CLUSTER := 7
 # A register more than CTS_EARLY_SPREAD ps ahead of its regional tree's mean gets up to CTS_EARLY_PADS pads
 CTS_EARLY_SPREAD := 12
 CTS_EARLY_PADS := 4
@@ -52,6 +54,8 @@ CTS_PHY_LEAF_BUFFER := BUFx12f_ASAP7_75t_SL
 # The tree aims 5 ps under the constraints' 50 ps clock-path limit, since routing moved clock slews by up to
 # +12% of their estimate (up to +30% on a few nets).
 CTS_MAX_SLEW := 45
+# clknet_4_5__leaf_lclk_mux, estimated at 41.8 ps, routed to 51.6 ps at SS in a development build
+CTS_REACH_SLEW := 38
 CTS_REACH := 40
 CTS_REACH_BUFFER := BUFx24_ASAP7_75t_SL
 CTS_SETUP_MARGIN := 25
@@ -61,8 +65,8 @@ export ROUTE_THREADS BACKEND_FAST_LIBS
 export CTS_PLAN_PHY CTS_PLAN_GATE CTS_PLAN_UNGATED CTS_PLAN_QUEUE_READ CTS_PLAN_GATED
 export CTS_SRAM_LEAD ECO_SRAM_LEAD ECO_SDP_LEAD SRAM_LEAD_SKEW SRAM_PAD_CELLS SRAM_TRIM_CELLS
 export CTS_SRAM_BUFFER CTS_SRAM_PAD_BUFFER CTS_SRAM_LEAF_BUFFER CTS_SRAM_PIN_BUFFER CTS_SRAM_GATE_REACH
-export CTS_PAD_LIMIT CTS_TRUNK_PITCH CTS_TRUNK_BUFFER CTS_BRANCH_BUFFER CTS_PAD_BUFFER CTS_RUN_BUFFER CTS_RUN_PAD_BUFFER CTS_EARLY_SPREAD CTS_EARLY_PADS
-export CTS_PHY_CLUSTER CTS_PHY_LEAF_BUFFER CTS_BUFFERS CTS_MAX_SLEW CTS_REACH CTS_REACH_BUFFER CTS_SETUP_MARGIN CTS_HOLD_MARGIN
+export CTS_PAD_LIMIT CTS_TRUNK_PITCH CTS_TRUNK_BUFFER CTS_BRANCH_BUFFER CTS_PAD_BUFFER CTS_RUN_BUFFER CTS_RUN_PAD_BUFFER CTS_RUN_CLUSTER CTS_EARLY_SPREAD CTS_EARLY_PADS
+export CTS_PHY_CLUSTER CTS_PHY_LEAF_BUFFER CTS_BUFFERS CTS_MAX_SLEW CTS_REACH_SLEW CTS_REACH CTS_REACH_BUFFER CTS_SETUP_MARGIN CTS_HOLD_MARGIN
 
 # Shift-mode hold repair after the trees, with the shift constraints alone
 SHIFT_SDC := flow/sdc/mstg.shift_flow.sdc
@@ -118,8 +122,8 @@ $(FLOW_OUT)/stamps/cts: $(FLOW_OUT)/6_stitch.odb flow-force
 	$(call stamp,$< flow/cts.tcl flow/cts_reach.tcl flow/sram_lead.tcl flow/common.tcl $(FLOW_SDC_FILES),$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(PLACE_PAD) \
 	  $(CTS_PLAN_PHY) $(CTS_PLAN_GATE) $(CTS_PLAN_UNGATED) $(CTS_PLAN_QUEUE_READ) $(CTS_PLAN_GATED) \
 	  $(CTS_SRAM_LEAD) $(SRAM_LEAD_SKEW) $(SRAM_PAD_CELLS) $(CTS_SRAM_BUFFER) $(CTS_SRAM_PAD_BUFFER) $(CTS_SRAM_LEAF_BUFFER) $(CTS_SRAM_PIN_BUFFER) $(CTS_SRAM_GATE_REACH) \
-	  $(CTS_PAD_LIMIT) $(CTS_TRUNK_PITCH) $(CTS_TRUNK_BUFFER) $(CTS_BRANCH_BUFFER) $(CTS_PAD_BUFFER) $(CTS_RUN_BUFFER) $(CTS_RUN_PAD_BUFFER) $(CTS_EARLY_SPREAD) $(CTS_EARLY_PADS) \
-	  $(CTS_PHY_CLUSTER) $(CTS_PHY_LEAF_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SLEW) $(CTS_REACH) $(CTS_REACH_BUFFER) $(CTS_SETUP_MARGIN) $(CTS_HOLD_MARGIN) \
+	  $(CTS_PAD_LIMIT) $(CTS_TRUNK_PITCH) $(CTS_TRUNK_BUFFER) $(CTS_BRANCH_BUFFER) $(CTS_PAD_BUFFER) $(CTS_RUN_BUFFER) $(CTS_RUN_PAD_BUFFER) $(CTS_RUN_CLUSTER) $(CTS_EARLY_SPREAD) $(CTS_EARLY_PADS) \
+	  $(CTS_PHY_CLUSTER) $(CTS_PHY_LEAF_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SLEW) $(CTS_REACH_SLEW) $(CTS_REACH) $(CTS_REACH_BUFFER) $(CTS_SETUP_MARGIN) $(CTS_HOLD_MARGIN) \
 	  $(ROUTE_HOLD_MARGIN) $(ROUTE_SRAM_HOLD_MARGIN) $(ECO_SRAM_LEAD) $(ECO_SDP_LEAD))
 $(FLOW_OUT)/stamps/shift_hold: $(FLOW_OUT)/7_cts.odb flow-force
 	$(call stamp,$< flow/shift_hold.tcl flow/common.tcl $(SHIFT_SDC) flow/sdc/mstg.shift.sdc /opt/signoff/sdc.tcl,$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(PLACE_PAD) $(SHIFT_HOLD_MARGIN))

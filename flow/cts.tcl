@@ -213,9 +213,28 @@ move_sinks $cross_sinks $cross_net
 # They and the gate's own copy, whose input paths come from that region too, hang on a buffer of their own
 # from the gates' branch, which is padded below to the region's mean
 # arrival, so that the paths from the copies to their loads need no long hold delay.
+# A stream's copies spread over its whole region, so the branch's buffer drives one leaf buffer for every
+# CTS_RUN_CLUSTER copies, grouped by halving the longer side of their box.
+proc bisect {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set ordered [lmap item [lsort -integer -index 0 [lmap iterm $iterms {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]] {lindex $item 1}]
+  set half [expr {[llength $ordered] / 2}]
+  return [concat [bisect [lrange $ordered 0 $half-1] $limit] [bisect [lrange $ordered $half end] $limit]]
+}
 dict for {stream sinks} $run_sinks {
   lassign [centroid $sinks] x y
-  move_sinks $sinks [clock_buffer clock_run_$stream $::env(CTS_RUN_BUFFER) $gate_net $x [expr {$y - $y % $row_height}] lclk_run_$stream]
+  set run_net [clock_buffer clock_run_$stream $::env(CTS_RUN_BUFFER) $gate_net $x [expr {$y - $y % $row_height}] lclk_run_$stream]
+  set group 0
+  foreach members [bisect $sinks $::env(CTS_RUN_CLUSTER)] {
+    lassign [centroid $members] x y
+    move_sinks $members [clock_buffer clock_run_${stream}_$group $::env(CTS_RUN_BUFFER) $run_net $x [expr {$y - $y % $row_height}] lclk_run_${stream}_$group]
+    incr group
+  }
 }
 
 set index 0
@@ -362,7 +381,7 @@ proc report_tree {title} {
     set gate [lindex $entry 0]
     report_group [lindex [split [$gate getName] .] end-1] [tree_sinks [[$gate findITerm GCLK] getNet]]
   }
-  foreach net [lsort [lmap net [$block getNets] {expr {[string match lclk_run_* [$net getName]] ? [$net getName] : [continue]}}]] {
+  foreach net [lsort [lmap net [$block getNets] {expr {[regexp {^lclk_run_[0-9]+$} [$net getName]] ? [$net getName] : [continue]}}]] {
     report_group "run copies [string range $net 9 end]" [tree_sinks [$block findNet $net]]
   }
   foreach clock {hclk auxclk} {
