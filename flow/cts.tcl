@@ -441,25 +441,29 @@ foreach entry $gates {
 # then arrives well ahead of its region. It widens the skew under the gate and leaves the region's SRAM pin
 # no room for its lead (the SDP region reached 73.5 ps of skew, and its SRAM pin -7 ps of lead, in a
 # development build). Each register more than CTS_EARLY_SPREAD ps ahead of its region's mean gets pads in
-# front of its clock pin.
+# front of its clock pin, one for every CTS_EARLY_PAD_DELAY ps that it is short, from one timing pass.
 proc pad_early_sinks {label net} {
   set pins [tree_sinks $net]
-  lassign [spread $pins] - mean -
+  set times [lmap pin $pins {nominal $pin}]
+  set sum 0.0
+  foreach time $times {
+    set sum [expr {$sum + $time}]
+  }
+  set mean [expr {$sum / [llength $times]}]
+  set floor [expr {$mean - $::env(CTS_EARLY_SPREAD)}]
   set padded 0
   set sinks 0
-  foreach pin $pins {
-    set step 0
-    while {[nominal $pin] < $mean - $::env(CTS_EARLY_SPREAD) && $step < $::env(CTS_EARLY_PADS)} {
-      incr step
+  foreach pin $pins time $times {
+    if {$time >= $floor} continue
+    set count [expr {min($::env(CTS_EARLY_PADS), int(ceil(($floor - $time) / $::env(CTS_EARLY_PAD_DELAY))))}]
+    for {set step 0} {$step < $count} {incr step} {
       incr padded
       insert_buffer -buffer_cell $::env(CTS_PAD_BUFFER) -load_pins $pin \
         -buffer_name "${label}_early_$padded" -net_name "${label}_early_net_$padded"
-      estimate_parasitics -placement
     }
-    if {$step} {
-      incr sinks
-    }
+    incr sinks
   }
+  estimate_parasitics -placement
   puts [format "cts: %-22s %d early sinks padded with %d buffers, region mean %.1f ps" $label $sinks $padded $mean]
 }
 foreach entry $gates {
