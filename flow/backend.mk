@@ -25,7 +25,8 @@ CTS_RUN_BUFFER := BUFx12f_ASAP7_75t_SL
 CTS_RUN_PAD_BUFFER := BUFx2_ASAP7_75t_R
 CTS_RUN_CLUSTER := 7
 # A register more than CTS_EARLY_SPREAD ps ahead of its regional tree's mean gets up to CTS_EARLY_PADS pads
-CTS_EARLY_SPREAD := 12
+# (the SDP region's two lone registers stood some 48 ps ahead; at 12 ps the tile-load region took 288 pads)
+CTS_EARLY_SPREAD := 25
 CTS_EARLY_PADS := 4
 CTS_EARLY_PAD_DELAY := 10
 
