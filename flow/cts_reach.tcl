@@ -1,9 +1,11 @@
 # Slow clock nets of the built trees, mended where their wires are long
 # The tree builder moves each listed net's driver to the middle of its H-tree and hangs each sink on the
 # leaf of its region however far that is, and the hand-built nets above and below its trees run as far as
-# what they reach. A net is slow where the estimated slew at one of its loads is over CTS_REACH_SLEW, which
-# stands below the tree's aim (CTS_MAX_SLEW) because routed slews came out up to 23% over the estimate,
-# and CTS_REACH um is how far a load may lie from its driver.
+# what they reach. A net is slow where the estimated slew at one of its loads is over the tree's aim
+# (CTS_MAX_SLEW), or over CTS_REACH_SLEW on the tree builder's own nets, whose routed slews came out up to
+# 23% over the estimate. A reach buffer on a hand-built PHY leaf delays its far registers (the PHY row
+# reached 150 ps at 38 ps there), so those keep the aim. CTS_REACH um is how far a load may lie from its
+# driver.
 
 set reach_block [ord::get_db_block]
 set reach_dbu [$reach_block getDbUnitsPerMicron]
@@ -198,10 +200,11 @@ proc reach_mend {} {
       set net [lindex $entry 0]
       if {[reach_driver $net] eq ""} continue
       set worst ""
+      set limit [expr {[string match clknet_* [$net getName]] ? $::env(CTS_REACH_SLEW) : $::env(CTS_MAX_SLEW)}]
       foreach iterm [reach_loads $net] {
         set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
         set slew [get_property $pin slew_max]
-        if {$slew > $::env(CTS_REACH_SLEW) && ($worst eq "" || $slew > [lindex $worst 1])} {
+        if {$slew > $limit && ($worst eq "" || $slew > [lindex $worst 1])} {
           set worst [list [get_full_name $pin] $slew]
         }
       }
@@ -392,7 +395,7 @@ proc reach_mend {} {
     lassign $entry net depth pin slew
     puts [format "cts reach: %s is still slow, %.1f ps at %s" [$net getName] $slew $pin]
   }
-  puts "cts reach: $reach_moved drivers moved, $reach_resized resized, $reach_added buffers added, [llength $slow] nets still over $::env(CTS_REACH_SLEW) ps"
+  puts "cts reach: $reach_moved drivers moved, $reach_resized resized, $reach_added buffers added, [llength $slow] nets still slow"
 }
 
 set reach_index 0
