@@ -1216,6 +1216,37 @@ with their region, which comes to some 0.05 mW at SS. Apart from the decap
 cells, the fill and the unloaded cell of each revision pair, the spares and
 their ties are the only cells of the block that serve no function.
 
+Revision pairs
+~~~~~~~~~~~~~~
+
+The eight revision pairs stand as one locked group beside ``u_cfg``'s read
+logic, each pair's two tie cells side by side in one row. A metal-only fix
+moves a bit's net from the loaded cell to the unused one, and it should then
+change that bit's own nets and nothing else. In release 2.1 the H pin of bit
+0's TIEHI lay under wires of two other nets, which the router moved to reach
+it.
+
+From global routing to the final views, each pair's unused cell therefore
+carries routing obstructions: M2 and M3 from the far edge of the unused cell
+to one M2 pitch short of the loaded pin's tall M1 bar, and M1 over the gap
+between the two cells only, since an obstruction over a pin takes away the
+router's access to it. The boxes stay half an M2 pitch inside the row, clear
+of the supply rails. No other net's wire or via is then routed over the
+unused pin or between the cells, and the loaded cell keeps the access that
+its bit is routed by. The final stage removes the 24 obstructions before it
+writes the views and stops unless it finds every one, so the final database
+holds none and a fix's incremental route finds the region free.
+
+``make revision-trial`` shows it on the final database. Each of the eight
+trials takes its own copy, moves one bit to the other cell with the commands
+that a fix stage uses (cut, connect, the bit net's wire destroyed and routed
+again incrementally), checks that detailed routing is clean, and runs
+sign-off's ``frozen`` check against the untouched final database with only
+that bit's net excepted. A trial of all eight at once could hide one bit's
+net crossing another bit's pin. ``make revision-trial-case`` runs the trial
+of bit 0 on release 2.0's layout and must fail, naming ``_006785_`` and
+``_057786_``.
+
 Budgets
 -------
 

@@ -11,17 +11,14 @@ topology table. The block is one flat ASAP7 level, `mstg`, with nine SRAMs.
 
 ![mstg, release 2.1](runs/mstg_layout.png)
 
-This is **release 2.1**, a metal-only fix on release 2.0. A sideband request
-whose body CRC8 is wrong is answered with a NAK of reason 03, and `REVISION`
-reads 0x00002001 (*Bingley-MSTG interface*, *Sideband responder*, as the fix's
-specification patch gives it). The tree stays release 2.0, and `eco/crcnak/`
-holds the fix as patches that make applies to a copy, with a fix stage on
-release 2.0's final database that wires 15 spares of the sideband
-(*Release 2.1 metal-only fix*). `signoff/mstg_crcnak.toml` signs off the fixed
-layout and `signoff/mstg.toml` the base. Release 2.1 is signed off: it is
-the commit whose message begins "Release 2.1", and its layout is built from
-commit 45b3539 (run `signoff_12_crcnak`, described in
-`runs/signoff_12_crcnak.rst`). Earlier
+The tree is **release 3.0**, a new base that is being built and is not yet
+signed off. It carries release 2.1's CRC8 NAK in the RTL (`REVISION` reads
+0x00003000), registers each stream's run decision (proved by `make prove`),
+repairs hold before detailed routing, and keeps other nets off the revision
+pairs' unused cells (`make revision-trial`). Its record run is
+`signoff_13_base`, described in `runs/signoff_13_base.rst` once it has run.
+The signed-off release is still **release 2.1**, commit 100eb39 (run
+`signoff_12_crcnak`), and the figures below are release 2.1's. Earlier
 releases are described in *Bingley-MSTG release notes*.
 
 ## Targets and results
@@ -71,18 +68,20 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs sign-off's lock, design, bench, mutants and coverage checks, the
-four-state check, the `REVISION` read at two other metal revisions, and the
-flow through global placement with the early and floorplan checks, each own
-check also on its planted failing case.
+four-state check, the proof of the run decision, the `REVISION` read at two
+other metal revisions, and the flow through global placement with the early
+and floorplan checks, each own check also on its planted failing case.
 
 | Command | What it does |
 |---|---|
-| `make signoff SIGNOFF_FLAGS=--record` | builds release 2.0 from an empty build folder, checks it against `flow/base_2_0.sha256`, applies the fix, signs off `mstg` and `mstg_crcnak`, runs the own checks and renews `runs/signoff.csv` |
-| `signoff run signoff/mstg_crcnak.toml --release` | the release run on the fixed layout |
-| `make handoff` | the hand-off views of the tree's layout, or with `HANDOFF_FLOW` of the fix's |
+| `make signoff SIGNOFF_FLAGS=--record` | builds the layout from an empty build folder, signs it off, runs the own checks, the eight revision trials and the hold gap table, writes `flow/base_3_0.sha256` and renews `runs/signoff.csv` |
+| `signoff run signoff/mstg.toml --release` | the release run |
+| `make prove` | the proof of the registered run decision |
+| `make revision-trial` | each revision bit moved alone on a copy of the final database, judged by sign-off's `frozen` check |
+| `make hold-gap` | hold at FF on global-route parasitics against the routed extraction, endpoint by endpoint |
+| `make handoff` | the hand-off views of the layout |
 | `make handoff-check` | each view read back in the tool that uses it |
 | `make handoff-check-cases` | the read-back on its planted faults |
-| `make eco-crcnak-copy` | the patched copy of `rtl/`, `model/`, `tb/` and `doc/` |
 | `make drc-seeds` | sign-off's DRC on further draws of windows (`DRC_SEEDS`) |
 
 Stages run at six threads (`FLOW_THREADS`, `ROUTE_THREADS`), and every
