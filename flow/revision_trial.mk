@@ -2,8 +2,8 @@
 
 .PHONY: revision-trial revision-trial-case
 
-# Two trials side by side at two router threads each, since each session of the whole design takes some GB
-# and the frozen check that follows it runs two sessions of one thread
+# Two trials side by side at two router threads each, since the router's session of the whole design peaks
+# near 11 GB and the frozen check that follows it runs two sessions of one thread
 REVISION_TRIAL_DB ?= $(FLOW_OUT)/final.odb
 REVISION_TRIAL_OUT ?= $(FLOW_OUT)/revision_trial
 REVISION_TRIAL_JOBS ?= 2

@@ -69,9 +69,9 @@ foreach object [list $loaded $unloaded $level $own] {
 }
 odb::dbWire_destroy [$level getWire]
 
-# Route of the bit net alone, with the markers of every pass kept
+# Route of the bit net alone
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
-detailed_route -output_drc $out/route_drc.rpt -drc_report_iter_step 1 -verbose 1
+detailed_route -output_drc $out/route_drc.rpt -verbose 1
 if {![design_is_routed]} {
   design_is_routed -verbose
   error "trial: some nets are not routed"
