@@ -16,7 +16,10 @@ signed off. It carries release 2.1's CRC8 NAK in the RTL (`REVISION` reads
 0x00003000), registers each stream's run decision (proved by `make prove`),
 repairs hold before detailed routing, and keeps other nets off the revision
 pairs' unused cells (`make revision-trial`). Its record run is
-`signoff_13_base`, described in `runs/signoff_13_base.rst` once it has run.
+`signoff_13_base`, one `make signoff SIGNOFF_FLAGS=--record` from an empty
+build folder in an export of commit 84e068c, which had not ended when this
+README was written. `.ci/run` passed on a clean clone of commit 832a04b with
+an empty HOME (11 parts, 1,005 s beside the record run).
 The signed-off release is still **release 2.1**, commit 100eb39 (run
 `signoff_12_crcnak`), and the figures below are release 2.1's. Earlier
 releases are described in *Bingley-MSTG release notes*.
