@@ -8,64 +8,61 @@ chains, and nine SRAM macros. What the block does at its ports is given in
 *Bingley-MSTG interface*, and its structure in *Bingley-MSTG specification*.
 These notes cover what the chip needs to place, connect, time and verify it.
 
-The released layout is release 2.1, a metal-only fix on release 2.0's base
-layers. Release 2.0 is the base that the tree builds, with the sideband NAK
-in its RTL and the metal-revision pairs of ``REVISION``. Release 2.1 also
-answers a sideband request whose body CRC8 is wrong with a NAK of reason 03,
-and its ``REVISION`` reads 32'h00002001. Its cells, their places and the fill
-are those of release 2.0, and it differs in metal and vias alone (*Release
-2.1 metal-only fix*). The README states whether each layout has been signed
-off.
+The released layout is release 3.0, a new base that the tree builds with no
+metal fix on it. Its RTL answers a sideband request whose body CRC8 is wrong
+with the NAK of reason 03, as release 2.1's fix did, and each stream's run
+decision is a register. Its revision pairs are placed and routed so that a
+metal-only fix can change a bit by one wire, and ``REVISION`` reads
+32'h00003000. The README states whether each layout has been signed off.
 
-The figure tables of the PHY interface, the clock tree and the scan chains
-give release 2.1's figures (run ``signoff_12_crcnak`` and its hand-off).
-Other figures come from earlier layouts (runs ``signoff_06_release`` to
-``signoff_11_base``), and a sentence that names a release gives that
-release's figures.
+The scan chain lengths are release 3.0's (run ``signoff_13_base``). The
+figure tables of the PHY interface, the timing models and the clock tree give
+release 2.1's figures (run ``signoff_12_crcnak`` and its hand-off), and the
+power table gives figures of releases 1.0 and 1.1. A sentence that names a
+release gives that release's figures.
 
 Hand-off views
 --------------
 
-The views of release 2.1 are built from the fixed layout's final database in
-``build/eco/crcnak/flow``, and read back, with
+The views of release 3.0 are built from the tree's final database in
+``build/flow``, and read back, with
 
 ::
 
-   make eco-crcnak-final
-   make eco-crcnak-signoff
-   make handoff HANDOFF_FLOW=build/eco/crcnak/flow HANDOFF_FINAL_SCRIPT=eco/crcnak/fix_final.tcl \
-       HANDOFF_FIX_NAME=crcnak REVISION_METAL=01
-   make handoff-check HANDOFF_FLOW=build/eco/crcnak/flow HANDOFF_FINAL_SCRIPT=eco/crcnak/fix_final.tcl \
-       HANDOFF_FIX_NAME=crcnak REVISION_METAL=01 HANDOFF_SIGNOFF=build/signoff/mstg_crcnak
+   make signoff
+   make handoff
+   make handoff-check
+   make handoff-check-cases
 
-``make eco-crcnak-final`` builds release 2.0 from the tree and checks it
-against its checksums before the fix stage runs (see *Metal-only fixes*).
-``make eco-crcnak-signoff`` writes sign-off's output of the fixed layout,
-which the read-back of the constraints needs. ``make signoff`` runs both
-among its own steps. The variables select the layout that is handed off:
+``make signoff`` builds the layout and writes sign-off's output of it to
+``build/signoff/mstg``, which the read-back of the constraints needs. The
+hand-off targets take the tree's own layout with their default variables. A
+metal-only fix hands off its own flow folder, and the variables then select
+it:
 
-========================  ==============================  ========================================================================
-Variable                  Release 2.1                     Meaning, and the value for release 2.0
-========================  ==============================  ========================================================================
-``HANDOFF_FLOW``          ``build/eco/crcnak/flow``       flow folder whose final views are handed off (``build/flow``)
-``HANDOFF_FINAL_SCRIPT``  ``eco/crcnak/fix_final.tcl``    script that wrote the GDS and netlist, as ``MANIFEST`` names it
-                                                          (``flow/final.tcl``)
-``HANDOFF_FIX_NAME``      ``crcnak``                      name that the spare list's ``fix`` column gives the spares that the fix
-                                                          wired (empty)
-``REVISION_METAL``        ``01``                          metal revision in hex that the spare list's read-back expects of the
-                                                          revision pairs (``00``)
-``HANDOFF_SIGNOFF``       ``build/signoff/mstg_crcnak``   sign-off's output of the same layout (``build/signoff/mstg``)
-========================  ==============================  ========================================================================
+========================  ========================  ========================================================================
+Variable                  Release 3.0 (default)     Meaning, and the value that release 2.1 gave as a fix on release 2.0
+========================  ========================  ========================================================================
+``HANDOFF_FLOW``          ``build/flow``            flow folder whose final views are handed off (``build/eco/crcnak/flow``)
+``HANDOFF_FINAL_SCRIPT``  ``flow/final.tcl``        script that wrote the GDS and netlist, as ``MANIFEST`` names it
+                                                    (``eco/crcnak/fix_final.tcl``)
+``HANDOFF_FIX_NAME``      empty                     name that the spare list's ``fix`` column gives the spares that the fix
+                                                    wired (``crcnak``)
+``REVISION_METAL``        ``00``                    metal revision in hex that the spare list's read-back expects of the
+                                                    revision pairs (``01``)
+``HANDOFF_SIGNOFF``       ``build/signoff/mstg``    sign-off's output of the same layout (``build/signoff/mstg_crcnak``)
+========================  ========================  ========================================================================
 
 The same variables go to ``make handoff-check-cases`` and ``make
-handoff-record``. Without them the targets hand off release 2.0, the tree's
-own layout. The views land in ``$(HANDOFF_FLOW)/handoff``. ``make handoff``
-runs no flow stage of its own. It reads ``final.odb``, ``final.gds``,
-``final.v`` and ``scan/mstg.scan_chains.txt`` as the flow left them, and
-rebuilds a view when that database or the view's script is newer than the
-view. Note that the make rules of ``eco/crcnak/`` stand behind the fixed
-layout's ``final.odb``, so make first runs again any stage of the fix, or of
-the base below it, whose inputs have changed since the build.
+handoff-record``. The views land in ``$(HANDOFF_FLOW)/handoff``, which is
+``build/flow/handoff`` for release 3.0. ``make handoff`` runs no flow stage
+of its own. It reads ``final.odb``, ``final.gds``, ``final.v`` and
+``scan/mstg.scan_chains.txt`` as the flow left them, and rebuilds a view when
+that database or the view's script is newer than the view, so the layout
+must be built first. A fix's own make rules stand behind its ``final.odb``
+(as ``eco.mk`` did for release 2.1), so for a fix make first runs again any
+stage of the fix, or of the base below it, whose inputs have changed since
+the build.
 
 =========================  ==========  ================================================================================
 File                       Corner      Content
@@ -99,10 +96,10 @@ the repository; ``MANIFEST`` ties them to their database.
 
 GDS and netlist
   ``mstg.gds`` and ``mstg.v`` are the ``final.gds`` and ``final.v`` of the
-  final stage, which for release 2.1 is ``eco/crcnak/fix_final.tcl``. The
-  layout's top cell is ``mstg``, 186.408 x 156.06 µm, with a text label on
-  each pin. The kit has no GDS for the three SRAM macros, so the
-  flow merges them as empty cells of their own names, ``fakeram_256x64`` (the
+  final stage, ``flow/final.tcl`` for release 3.0 and a fix's own final
+  script for a fixed layout. The layout's top cell is ``mstg``, 186.408 x
+  156.06 µm, with a text label on each pin. The kit has no GDS for the three
+  SRAM macros, so the flow merges them as empty cells of their own names, ``fakeram_256x64`` (the
   four tile SRAMs), ``fakeregfile_128x64`` (the four queue SRAMs) and
   ``fakeram7_64x256`` (the SDP SRAM). DRC and LVS treat them as black boxes at
   the chip level too. Their LEF and Liberty come from the kit.
@@ -110,8 +107,8 @@ GDS and netlist
 Scan chain list
   ``mstg.scan_chains.txt`` is traced from ``mstg.v`` and written only when the
   netlist agrees with the list that scan stitching wrote, chain by chain, in
-  ports, clock, length and flop order. The fix changes no chain, so the fixed
-  layout's flow folder holds the base's list, and the view is traced again
+  ports, clock, length and flop order. A metal-only fix that changes no chain
+  keeps the base's list in its flow folder, and the view is then traced again
   from the fixed netlist.
 
 Parasitics
@@ -150,9 +147,11 @@ Spare cell list
   and its master, the unit, the clock region, the place in µm (``x_um`` and
   ``y_um``, the lower-left corner as in DEF) and the orientation, the clock
   net, the bit net of a revision cell that drives one, and the fix that wired
-  the spare. That column reads ``crcnak`` for the fifteen spares that release
-  2.1 wires, from the fix stage's own list (``fix/spares_used.txt``), and it
-  is empty for a spare that is still tied and in every row of release 2.0.
+  the spare. That column is empty in every row of release 3.0, whose spares
+  are all tied. A fix stage lists the spares that it wires in
+  ``fix/spares_used.txt`` of its flow folder, and the column gives them the
+  name in ``HANDOFF_FIX_NAME`` (``crcnak`` for the fifteen spares of release
+  2.1).
   Names are given without the escapes of the netlist, as
   ``g_stream[1].u_stream.spare_g05_BUFx2_0``. A flop's region is the regional
   gate or branch buffer above its clock pin, found through the tree's buffers
@@ -203,7 +202,7 @@ View                        Read by, and judged against
                             each reference pin the one that sign-off picks at that corner, and the project's
                             constraint file the one that sign-off read
 ``phy_timing.rst``          every PHY port at both corners, the window and the PHY row's arrival range
-``trunk_report.txt``        four sessions, nine regions, six gate enables and thirteen SRAM gates in each
+``trunk_report.txt``        four sessions, ten regions, six gate enables and thirteen SRAM gates in each
 ``spares.csv``              OpenROAD: every spare of the database listed, each of the listed cell and placed at
                             its listed place; a spare that the list marks as wired by a fix with every input on
                             logic and its output loaded, every other spare with every input on a net that only
@@ -233,6 +232,8 @@ folder outside it by its make variable (``$(HANDOFF_FLOW)``,
 equal to sign-off's within 0.1 ps and metal revision 8'h00. The read-back of
 release 2.1's layout (run ``signoff_12_crcnak``) gave 16 PASS lines and no
 FAIL, with 15 spares wired by the fix as listed and metal revision 8'h01.
+The read-back of release 3.0's layout (run ``signoff_13_base``) has not been
+run yet.
 
 Physical integration
 --------------------
@@ -397,13 +398,20 @@ the early data and the late clock. The arcs are exact at the constraints'
 10 fF load, and at other loads they follow ``write_timing_model``'s slope.
 
 The read-back holds every PHY port through the model to the PHY table within
-2 ps. On the release 1.0 layout the model is within +0.3 and
--0.1 ps of the table in setup and within +0.5 and -0.3 ps in hold at SS, and
-within 0.2 ps at FF, where the single late arc of release 1.0 was optimistic
-by up to 9.5 ps in setup (``phy_blk_start``) and 40.4 ps in hold
-(``phy_tx_data[21]``). The host, AUX and scan ports keep ``write_timing_model``'s
-single late arc without the derates, so their hold through the model is
-optimistic, and only OpenSTA has read the models.
+2 ps. The table below gives the model's slack less the table's over the 71
+PHY ports, from the most optimistic port to the most pessimistic, in ps. A
+single late arc, as release 1.0's model had, was optimistic by up to 9.5 ps in
+setup (``phy_blk_start``) and 40.4 ps in hold (``phy_tx_data[21]``) on that
+layout. The host, AUX and scan ports keep ``write_timing_model``'s single late
+arc without the derates, so their hold through the model is optimistic, and
+only OpenSTA has read the models.
+
+======  ======================================================  ======================================================
+Corner  Release 2.1, setup (run ``signoff_12_crcnak``)          Release 2.1, hold
+======  ======================================================  ======================================================
+SS      +0.3 (``phy_lane_en[1]``) to -0.1 (``phy_blk_start``)   +0.4 (``phy_blk_start``) to -0.3 (``phy_tx_data[14]``)
+FF      +0.2 (``phy_tx_data[12]``) to +0.0 (``phy_blk_start``)  +0.2 (``phy_blk_start``) to -0.2 (``phy_tx_data[14]``)
+======  ======================================================  ======================================================
 
 Clock tree
 ~~~~~~~~~~
@@ -442,18 +450,18 @@ and the scan flops form eight chains. Chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``, and a chain never mixes clocks. ``mstg.scan_chains.txt``
 holds the order. The chains are balanced within each clock, with five on lclk
 and two on auxclk, so that the longest is as short as eight chains of single
-clocks allow. The lengths below are those of the release 2.1 layout (run
-``signoff_12_crcnak``), whose chain list comes with the hand-off and is
-release 2.0's. The spare flops (see *Metal-only fixes*)
-are scan flops too, but they stay off the chains, and the chain list gives
-their count.
+clocks allow. The lengths below are those of the release 3.0 layout (run
+``signoff_13_base``), from the chain list that scan stitching wrote in that
+run, 11,627 flops in all. The spare flops (see *Metal-only fixes*) are scan
+flops too, but all 104 stay off the chains, and the chain list gives their
+count.
 
 =======  ========  ================================================  ==================================
 Chains   Clock     Flops                                             Length
 =======  ========  ================================================  ==================================
-0 to 4   lclk      the link domain                                   1565, 1565, 1566, 1565, 1565
+0 to 4   lclk      the link domain                                   1580, 1581, 1580, 1581, 1580
 5        hclk      ``u_host_if`` and the FIFOs' hclk halves          1270
-6 and 7  auxclk    ``u_sideband`` and the handshakes' auxclk halves  1227, 1227
+6 and 7  auxclk    ``u_sideband`` and the handshakes' auxclk halves  1228, 1227
 =======  ========  ================================================  ==================================
 
 Every scan flop is an ``SDFH``, which drives the next SI from QN, so each flop
@@ -461,8 +469,8 @@ inverts, and any inverter between flops adds one. ``scan_out[n]`` gives the
 bit shifted in as many edges earlier as the chain has flops, inverted when the
 chain's inversions are odd. The list gives each chain's inversions, and each
 flop's position and the inversions from ``scan_in`` to the bit that it holds.
-Each chain above has as many inversions as flops, so chains 1 and 3 (1565
-flops) and chains 6 and 7 (1227 flops) invert and the others do not.
+Each chain above has as many inversions as flops, so chains 1 and 3 (1581
+flops) and chain 7 (1227 flops) invert and the others do not.
 
 Shift and capture:
 
@@ -470,7 +478,7 @@ Shift and capture:
   through the gates' SE pins, so every flop shifts. ``scan_en`` must be 0 in
   normal operation.
 - The tester drives one 10 ns scan clock into all three clock ports. The
-  longest chain takes 1566 edges (15.7 µs) to load.
+  longest chain takes 1581 edges (15.8 µs) to load.
 - In shift mode every port counts from the scan clock's mean arrival, with
   budgets of 5 ns in and out.
 - The PHY outputs (``phy_tx_data``, ``phy_tx_valid``, ``phy_tx_first`` and
@@ -541,39 +549,46 @@ The decap cells beside the clock trees and the PHY row are fill to OpenROAD,
 so a fix script must never call ``remove_fillers``, which would delete them
 and change the base layers.
 
-Release 2.1 is the first fix on release 2.0 (*Release 2.1 metal-only
-fix*). It is kept as an ECO, so the tree's RTL, model, testbench,
-constraints and stage scripts stay release 2.0, and ``make final`` still
-builds release 2.0's layout. ``eco/crcnak/`` holds the fix: the RTL, model,
-testbench and specification changes as patches, the fix stage's scripts
-(``fix.tcl``, ``fix_report.tcl`` and ``fix_final.tcl``) and their make rules
-(``eco.mk``). ``signoff/mstg_crcnak.toml`` signs off the fixed layout and
-``signoff/mstg.toml`` the base. ``make signoff`` takes these steps from an
-empty build folder:
+Release 3.0 carries no fix, so all 988 spares are tied and unloaded and
+every revision bit is on its ``TIELO``. A fix on release 3.0 is kept as an
+ECO in a folder of its own, ``eco/<name>/``, in the form that release 2.1
+set up, so that the tree stays release 3.0 and ``make final`` still builds
+its layout. Release 2.1's folder ``eco/crcnak/`` and its configuration
+``signoff/mstg_crcnak.toml`` are no longer in the tree. They stay at commit
+100eb39, and their ``fix.tcl``, ``fix_report.tcl``, ``fix_final.tcl``,
+``eco.mk`` and ``plan.mk`` are the pattern to copy into the new folder, with
+the fix's own name in place of ``crcnak``. *Release 2.1 metal-only fix* is
+the worked example of a fix plan. A fix takes these steps from an empty
+build folder:
 
-#. ``make final`` builds release 2.0's routed database from the tree, and
+#. ``make final`` builds release 3.0's routed database from the tree, and
    ``make base`` compares its ``final.odb``, ``final.def`` and ``final.v``
-   with the checksums of run ``signoff_11_base`` (``flow/base_2_0.sha256``).
-   A base that differs in any of the three stops the fix before any edit,
-   and the check names the views that differ.
-#. ``make eco-crcnak-copy`` applies the patches without fuzz to a copy of
-   ``rtl/``, ``model/``, ``tb/`` and ``doc/`` under ``build/eco/crcnak/src``.
-   The synthesis of that copy is sign-off's reference netlist
-   (``files.synth``) for the fix.
-#. The fix stage reads the base's ``final.odb`` and finds each point of the
-   fix by query from named registers. It stops before any edit when a step
-   finds no pin, more than one, or a gate of another type. It then wires the
-   spares, moves revision bit 0, removes the wires of every net whose pins
-   changed and routes those nets again with the global router's incremental
-   mode and the detailed router. A routing violation stops it, and the
-   parasitics are extracted last.
+   with ``flow/base_3_0.sha256``, the checksums that ``make base-sums``
+   wrote in run ``signoff_13_base``. A base that differs in any of the three
+   stops the fix before any edit, and the check names the views that
+   differ.
+#. The folder's patches of the RTL, model, testbench and specification are
+   applied without fuzz to a copy of ``rtl/``, ``model/``, ``tb/`` and
+   ``doc/`` under ``build/eco/<name>/src``. The synthesis of that copy is
+   sign-off's reference netlist (``files.synth``) for the fix.
+#. The fix stage (``fix.tcl``) reads the base's ``final.odb`` and finds each
+   point of the fix by query from named registers. It stops before any edit
+   when a step finds no pin, more than one, or a gate of another type. It
+   then wires the spares, moves the revision bits that the fix changes,
+   removes the wires of every net whose pins changed and routes those nets
+   again with the global router's incremental mode and the detailed router.
+   A routing violation stops it, and the parasitics are extracted last.
 #. ``fix_report.tcl`` times the fixed layout in each mode at SS and FF, and
-   ``fix_final.tcl`` writes its final views to ``build/eco/crcnak/flow``
-   with the base's fill and decaps. The chain list and the spare stage's log
-   are the base's, because the fix changes neither.
-#. Sign-off judges the fixed layout with the ``[frozen]`` table of
-   ``signoff/mstg_crcnak.toml``, and ``make fix-plan`` checks the fixed
-   netlist against the patched RTL's gates (``scripts/fix_plan.py``).
+   ``fix_final.tcl`` writes its final views to ``build/eco/<name>/flow``
+   with the base's fill and decaps. A fix that changes no chain copies the
+   base's chain list and spare log there.
+#. Sign-off judges the fixed layout with the ``[frozen]`` table of the fix's
+   own configuration, ``signoff/mstg_<name>.toml``, and ``make fix-plan``
+   (``plan.mk``) checks the fixed netlist against the patched RTL's gates
+   with ``scripts/fix_plan.py``.
+
+Release 2.1's configuration held its fix to release 2.0's layout with this
+table:
 
 ::
 
@@ -588,56 +603,53 @@ included, ``pins`` to the same pin shapes and ``outline`` to the same die and
 core. Sign-off holds the listed layers unchanged but for the nets under
 ``except``, so the supply wiring and every net that the fix does not route
 again stay as they were. The fix's own targets are goals of the
-configuration. No cell may be added, removed, resized or moved, at most 38
-nets may be routed again, and the testbench must read ``REVISION`` as
-32'h00002001.
+configuration. Release 2.1's goals allowed no cell to be added, removed,
+resized or moved and at most 38 nets to be routed again, and required the
+testbench to read ``REVISION`` as 32'h00002001. A fix on release 3.0 sets
+its goals the same way, with its own count of nets and its own
+``REVISION``.
 
-The fix wires 15 spares of the sideband, seven of group 44 (nearest the
-accept term) and eight of group 46 (beside the reply registers and the
-transmit byte). The spare list's ``fix`` column names the fifteen
-``crcnak``, and ``make handoff-check`` reads them back as wired and every
-other spare as tied and unloaded. One of
-the fifteen is the flop ``u_sideband.spare_g46_SDFHx1_0`` on auxclk, which
-holds the new register ``reply_crc``. It stays off the scan chains with every
-input on logic (SE the load enable, SI the new value and D its own state
-through a spare inverter), because the chain view refuses a spare flop on a
-chain and the spare list's read-back refuses a wired spare with an input on
-a tie net. Its QN net, ``u_sideband.crcnak_reply_crc_n``, carries the
-complement of ``reply_crc``.
+Release 2.1, the first fix on release 2.0, wired 15 spares of the
+sideband, seven of group 44 and eight of group 46, and its spare list's
+``fix`` column named them ``crcnak``. One of them, the flop
+``u_sideband.spare_g46_SDFHx1_0`` on auxclk, held the new register
+``reply_crc``. It stayed off the scan chains with every input on logic (SE
+the load enable, SI the new value and D its own state through a spare
+inverter), because the chain view refuses a spare flop on a chain and the
+spare list's read-back refuses a wired spare with an input on a tie net. The
+fix's new nets were all named ``u_sideband.crcnak_*``. The detailed router
+also moved the wires of two nets outside the fix, ``_006785_`` and
+``_057786_``, near (40, 124) µm, because an M2 wire of ``_057786_`` crossed
+the H pin of revision bit 0's TIEHI, which drove no wire in the base. The
+fix stage listed such nets in ``fix/moved.txt``, and sign-off's ``except``
+named both beside the 36 nets that the fix routed again. Release 3.0 has the
+CRC NAK in its RTL, with ``reply_crc`` an ordinary register on a scan chain.
 
-The spares keep their names, and the fix's new nets are all named
-``u_sideband.crcnak_*``, so both can be found in the hand-off netlist. The
-one other new net is the unloaded net of revision bit 0's TIELO (see
-*Revision pairs*). The detailed router also moves the wires of two nets
-outside the fix, ``_006785_`` and ``_057786_``, near (40, 124) µm, because an
-M2 wire of ``_057786_`` crosses the H pin of revision bit 0's TIEHI, which
-drove no wire in the base. The fix stage lists such nets in
-``fix/moved.txt``, and sign-off's ``except`` names both beside the 36 nets
-that the fix routes again.
+A fix on release 3.0 should move no such wire. Its revision pairs are placed
+and routed so that moving a bit changes only that bit's own nets, as ``make
+revision-trial`` shows bit by bit (see *Revision pairs*), so the fix's
+``except`` list need hold only the nets that it routes again, the bit nets
+among them.
 
 Release 1.3 was the block's first metal-only fix, on release 1.2's base
 layers (*Release 1.3 metal-only fix*). It wired twelve sideband spares and
 routed 37 nets again, and release 1.4 kept it in the same ECO form on
 release 1.2's tree (runs ``signoff_09_nak`` and ``signoff_10_eco``). Release
-1.2's ``ID`` register has no revision field, so software told release 1.3
-from it by behaviour alone. Release 2.0 took that NAK into its RTL, so every
-spare of release 2.0 is tied.
+2.0 took that NAK into its RTL.
 
 Revision pairs
 ~~~~~~~~~~~~~~
 
-``REVISION`` (0x009) gives the base revision from the RTL in bits [15:8] and
-the metal revision in bits [7:0]. Each metal-revision bit b comes from its own
-pair of tie cells in ``u_cfg``, ``u_cfg.g_revision[b].u_bit.u_tiehi``
-(``TIEHIx1_ASAP7_75t_L``) and ``u_cfg.g_revision[b].u_bit.u_tielo``
-(``TIELOx1_ASAP7_75t_L``). The bit net ``u_cfg.g_revision[b].u_bit.level``
-runs from one of the two into the register read logic, and the other cell is
-left unloaded. Release 2.0 ships metal revision 8'h00, so every bit net is on
-its ``TIELO``, and each ``TIEHI`` drives only a net of its own with no load
-(``u_cfg.g_revision[b].u_bit.tie_high``). Release 2.1 ships 8'h01. Its bit 0
-net is on the pair's ``TIEHI``, whose ``tie_high`` net is removed, and the
-``TIELO`` drives a new net of its own with no load
-(``u_cfg.g_revision[0].u_bit.tie_low``). Bits 1 to 7 stay on their ``TIELO``.
+``REVISION`` (0x009) gives the base revision from the RTL in bits [15:8],
+8'h30 for release 3.0, and the metal revision in bits [7:0]. Each
+metal-revision bit b comes from its own pair of tie cells in ``u_cfg``,
+``u_cfg.g_revision[b].u_bit.u_tiehi`` (``TIEHIx1_ASAP7_75t_L``) and
+``u_cfg.g_revision[b].u_bit.u_tielo`` (``TIELOx1_ASAP7_75t_L``). The bit net
+``u_cfg.g_revision[b].u_bit.level`` runs from one of the two into the
+register read logic, and the other cell is left unloaded. Release 3.0 ships
+metal revision 8'h00, so every bit net is on its ``TIELO``, and each
+``TIEHI`` drives only a net of its own with no load
+(``u_cfg.g_revision[b].u_bit.tie_high``).
 
 The sixteen cells stand as one group beside the register read logic of
 ``u_cfg``, two pairs a row with the ``TIEHI`` left of the ``TIELO``, so the
@@ -657,25 +669,45 @@ moves ``u_cfg.g_revision[b].u_bit.level`` from pin L of ``u_tielo`` to pin H
 of ``u_tiehi``, and connects pin L to a new unloaded net,
 ``u_cfg.g_revision[b].u_bit.tie_low``, as the patched RTL's synthesis names
 it. It then sets ``dont_touch`` again and routes the bit net again. Clearing
-a bit is the same move the other way. Each fix sets the metal revision to a
-value that no earlier layout of its base has read, so that software can tell
-every layout apart:
+a bit is the same move the other way.
+
+Such a move should change the bit's own nets and nothing else. From global
+routing to the final views, the flow therefore keeps other nets off each
+pair's unused cell with routing obstructions, on M2 and M3 over the unused
+cell and on M1 over the gap between the two cells, three a pair. No other
+net's wire or via is then routed over the unused pin or between the cells,
+and the loaded cell keeps the pin access that its bit is routed by. The final
+stage removes the 24 obstructions before it writes the views and stops
+unless it finds every one, so ``final.odb`` and the hand-off hold none, and a
+fix's incremental route finds the pair's region free. ``make
+revision-trial`` shows this on the final database. Each of its eight trials
+takes its own copy, moves one bit alone with the commands that a fix stage
+uses, checks that the detailed route is clean, and runs sign-off's
+``frozen`` check against the untouched database with only that bit's nets
+excepted.
+
+Each fix sets the metal revision to a value that no earlier layout of its
+base has read, so that software can tell every layout apart. The base
+revision tells the base: any value with a base revision of 8'h30 is release
+3.0 or a metal-only fix on it.
 
 ================  ==================================================================
 ``REVISION``      Layout
 ================  ==================================================================
-32'h00002000      release 2.0, the base layers as built
+32'h00003000      release 3.0, the base layers as built
+32'h000030nn      a metal-only fix on release 3.0 (nn not 00)
+32'h00002000      release 2.0
 32'h00002001      release 2.1, the CRC8 NAK fix on release 2.0 (bit 0 on its ``TIEHI``)
-32'h000020nn      a later metal-only fix on release 2.0 (nn neither 00 nor 01)
+unmapped          releases 1.0 to 1.4, which answer a read of 0x009 with status 1 and data 0
 ================  ==================================================================
 
-Software can also tell release 2.1 from release 2.0 by its behaviour. A
-LINK_ADDRESS with ``body_length`` 2 and a wrong body CRC8 gets the NAK ``81``
-with reason 03 from release 2.1 and no reply from release 2.0. Both releases
-count it as a CRC8 error in ``SB_COUNT0[15:8]``, and release 2.1 also counts
-its NAK message in ``SB_COUNT0[31:24]`` when the NAK's last byte is taken.
-*Bingley-MSTG interface*, section *Sideband responder*, as the patched copy
-gives it, lists every case.
+Software can also tell releases 2.1 and 3.0 from release 2.0 by their
+behaviour. A LINK_ADDRESS with ``body_length`` 2 and a wrong body CRC8 gets
+the NAK ``81`` with reason 03 from releases 2.1 and 3.0 and no reply from
+release 2.0. All three count it as a CRC8 error in ``SB_COUNT0[15:8]``, and
+releases 2.1 and 3.0 also count the NAK message in ``SB_COUNT0[31:24]``
+when its last byte is taken. *Bingley-MSTG interface*, section *Sideband
+responder*, lists every case.
 
 Estimates
 ---------
@@ -706,10 +738,10 @@ What is open
   without the derates, so their hold through the models is optimistic, and
   only OpenSTA has read the PHY ports' conditional early arcs.
 - The read-back of ``spares.csv`` checks that a spare marked as wired by a
-  fix is wired, not that it is wired as the fix plan says. The function of
-  release 2.1's fix rests on sign-off's ``equiv`` and ``rtl`` and on ``make
-  fix-plan``.
-- The ``reply_crc`` flop of release 2.1 is not scanned, so its state cannot
-  be set or observed through the chains. The faults of its pins and of the
-  reason gates can be tested only through functional paths from scanned
-  flops, and no test-coverage figure is computed for the block.
+  fix is wired, not that it is wired as the fix plan says. The function of a
+  fix rests on sign-off's ``equiv`` and ``rtl`` and on the fix plan's check
+  (``make fix-plan``), as it did for release 2.1.
+- No test-coverage figure is computed for the block. In release 3.0 every
+  functional flop but the 14 of the reset synchronizers is on a chain,
+  ``reply_crc`` among them, while release 2.1's ``reply_crc`` flop was not
+  scanned.

@@ -6,23 +6,97 @@ clocks, memories, outline and locked limits. Each was signed off by one
 ``make signoff`` run, whose record in ``runs/`` carries the run's name, and
 each stays buildable at its commit. Release 1.3 is a metal-only fix on
 release 1.2, release 1.4 keeps that fix as an ECO on release 1.2's tree, and
-release 2.1 is a metal-only fix on release 2.0 in that ECO form.
+release 2.1 is a metal-only fix on release 2.0 in that ECO form. Releases
+2.0 and 3.0 are new bases, and each folds the fix before it into its RTL.
 
-=======  =======  =======================  ==========================================  ===========  ===========  =======
-Release  Commit   Record run               Change                                      Setup at SS  Hold at FF   Power
-                                                                                       (ps)         func, shift  (mW)
-                                                                                                    (ps)
-=======  =======  =======================  ==========================================  ===========  ===========  =======
-1.0      52c6c65  ``signoff_06_release``   first signed-off layout                     +15.9        +8.4, +6.3   63.50
-1.1      cc6905e  ``signoff_07_recovery``  SRAM clock gates                            +22.6        +8.0, +4.3   41.27
-1.2      f3a66f7  ``signoff_08_spares``    spare cells and decaps                      +23.6        +8.3, +8.4   41.42
-1.3      624c717  ``signoff_09_nak``       NAK for a wrong length, as a metal fix      +23.5        +8.3, +8.4   41.42
-1.4      0095205  ``signoff_10_eco``       release 1.3's fix as an ECO of the tree     +23.5        +8.3, +8.4   41.42
-2.0      dfb0025  ``signoff_11_base``      new base with the NAK and ``REVISION``      +7.3         +8.0, +1.7   41.51
-2.1      100eb39  ``signoff_12_crcnak``    NAK of reason 03 for a bad CRC8, metal fix  +7.3         +8.0, +1.8   41.51
-=======  =======  =======================  ==========================================  ===========  ===========  =======
+=======  =======  =======================  ==================================================  ===========  ===========  =======
+Release  Commit   Record run               Change                                              Setup at SS  Hold at FF   Power
+                                                                                               (ps)         func, shift  (mW)
+                                                                                                            (ps)
+=======  =======  =======================  ==================================================  ===========  ===========  =======
+1.0      52c6c65  ``signoff_06_release``   first signed-off layout                             +15.9        +8.4, +6.3   63.50
+1.1      cc6905e  ``signoff_07_recovery``  SRAM clock gates                                    +22.6        +8.0, +4.3   41.27
+1.2      f3a66f7  ``signoff_08_spares``    spare cells and decaps                              +23.6        +8.3, +8.4   41.42
+1.3      624c717  ``signoff_09_nak``       NAK for a wrong length, as a metal fix              +23.5        +8.3, +8.4   41.42
+1.4      0095205  ``signoff_10_eco``       release 1.3's fix as an ECO of the tree             +23.5        +8.3, +8.4   41.42
+2.0      dfb0025  ``signoff_11_base``      new base with the NAK and ``REVISION``              +7.3         +8.0, +1.7   41.51
+2.1      100eb39  ``signoff_12_crcnak``    NAK of reason 03 for a bad CRC8, metal fix          +7.3         +8.0, +1.8   41.51
+3.0      pending  ``signoff_13_base``      new base with the CRC NAK, registered run decision  pending      pending      pending
+=======  =======  =======================  ==================================================  ===========  ===========  =======
 
 Power is sign-off's figure at the workload at SS.
+
+Release 3.0
+-----------
+
+Release 3.0 is a new base of the same block, in every layer. It folds
+release 2.1's CRC8 NAK into the RTL and mends what releases 2.0 and 2.1 left
+for the next base:
+
+- A LINK_ADDRESS or ENUM_PATH_RESOURCES request whose body CRC8 fails, in a
+  message that is otherwise well formed with a ``body_length`` of at least 2,
+  is answered with the NAK of reason 03 by the RTL itself, exactly as the
+  patches of ``eco/crcnak/`` gave it, and ``reply_crc`` is an ordinary
+  register on a scan chain. ``tb/`` is release 2.1's bench, and the lock now
+  holds it. ``eco/crcnak/``, ``signoff/mstg_crcnak.toml`` and
+  ``flow/base_2_0.sha256`` have left the tree, and release 2.1 stays
+  buildable at commit 100eb39.
+- ``REVISION`` reads 0x00003000 (base revision 8'h30, metal revision 8'h00).
+- Each stream's run decision is a register: ``run_gate[s]`` in gate control
+  and ``run_copy[17:0]`` in the stream, 76 flops on the ungated lclk, which
+  load the decision for the pointers and ``stream_on`` after the edge. Each
+  copy enables at most 32 flops, where release 2.1's combinational ``run``
+  reached some 120 formatter registers of a stream through buffers, one of
+  them driving 75. ``make prove`` shows by k-induction, with the three clocks
+  free and the clock gates' latch modelled, that every copy equals
+  ``stream_on && level < 120`` at every step after reset, and ``make
+  prove-case`` shows the proof failing with the copies moved to the stream's
+  gated clock.
+- Hold before detailed routing is repaired with measured margins. The
+  repair on global-route parasitics keeps 14 ps at registers and 26 ps at
+  SRAM inputs, which are the post-route round's margins with the widening
+  from the global-route estimate to the routed extraction that the hold gap
+  table of release 2.0's build gave (``make hold-gap``). SRAM inputs are
+  repaired as if each gated SRAM clock pin were already padded to the late
+  end of its band, so that the post-route round should need few buffers, and
+  that round routes only the nets that it changes.
+- Shift-mode hold gets a margin at its cause. The shift flow constraints
+  take the port reference from every register, and the ECO rounds buffer
+  output ports, where release 2.1's worst shift-mode hold was.
+- The revision pairs' unused cells are kept free of other nets by routing
+  obstructions from global routing until just before the final views, which
+  hold none. ``make revision-trial`` flips each bit alone on a copy of the
+  final database and judges it with sign-off's ``frozen`` check.
+- The hand-off is of the tree's own layout (``build/flow``) with no fix, and
+  the next metal-only fix starts from ``flow/base_3_0.sha256``
+  (*Bingley-MSTG integration notes*, *Metal-only fixes*).
+
+Its record run, ``signoff_13_base``, is one ``make signoff
+SIGNOFF_FLAGS=--record`` at six threads from an empty build folder, in an
+export of commit 84e068c. Beside sign-off and the
+own checks it runs the eight revision trials and the hold gap table, and
+``make base-sums`` writes the final views' checksums for the next metal-only
+fix's base check (``flow/base_3_0.sha256``).
+
+Release 3.0 against release 2.1, from runs ``signoff_13_base`` and
+``signoff_12_crcnak``:
+
+============================  =====================  ===============================================
+Figure                        Release 3.0            Release 2.1
+============================  =====================  ===============================================
+Sign-off                      pending                PASS, ``mstg_crcnak`` 29 checks and ``mstg`` 28
+Setup slack, func, SS         pending                +7.3 ps (``q_wptr[1]`` to ``aligned_bits[57]``
+                                                     of stream 0)
+Hold slack, func, FF          pending                +8.0 ps
+Hold slack, shift, FF         pending                +1.8 ps (output ``host_rsp_tdata[61]``)
+Power, workload at SS         pending                41.51 mW
+Logic cells after synthesis   58,519                 57,885
+Hold buffers, tree            2,770 func, 438 shift  924 func, 780 shift
+Hold buffers, global route    946 (4,154 in all)     72 (1,776 in all)
+Hold buffers, post-route      pending                13 shift round, 807 main round, 29 SRAM pass
+Nets routed again post-route  pending                every signal net
+SRAM-input buffers            pending                987
+============================  =====================  ===============================================
 
 Release 2.1
 -----------

@@ -45,7 +45,9 @@ ROOT = os.path.dirname(HERE)
 CORNERS = ("ss", "ff")
 MODES = ("func", "shift")
 PHY_PORTS = 71
-REGIONS = 9
+# The PHY row, six regional gates and three ungated branches: the multiplexer, the crossings and, since
+# release 3.0, the streams' run copies below the gates' branch
+REGIONS = 10
 # Failures of the spare check shown in the summary and the record; the rest stay in its log
 SPARE_FAILURES_SHOWN = 20
 
