@@ -87,6 +87,9 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 # and that path lost 15 ps of setup (first layout of the run signoff_05_closing), since the repair reads its
 # new nets by wire load. The SRAM inputs keep a wider margin, since their timing view is typical only.
 proc hold_margin {pin} {
+  if {[$pin is_top_level_port]} {
+    return $::env(ECO_HOLD_MARGIN)
+  }
   if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
     return $::env(ECO_SRAM_HOLD_MARGIN)
   }

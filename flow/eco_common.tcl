@@ -93,19 +93,19 @@ proc eco_sram_hold_report {prefix stage} {
 proc eco_hold_buffers {prefix accept margin_of check_setup} {
   set label [string map {" " _} $prefix]
   set needed [dict create]
-  set widest [expr {max($::env(ECO_HOLD_MARGIN), $::env(ECO_SRAM_HOLD_MARGIN))}]
+  set widest [expr {max($::env(ECO_HOLD_MARGIN), $::env(ECO_SHIFT_HOLD_MARGIN), $::env(ECO_SRAM_HOLD_MARGIN))}]
   foreach corner {ss ff} {
     set delay [expr {$corner eq "ss" ? $::env(ECO_HOLD_BUFFER_SS) : $::env(ECO_HOLD_BUFFER_FF)}]
     foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $widest \
         -group_path_count 100000 -endpoint_path_count 1] {
       set pin [get_property $path endpoint]
       set iterm [sta::sta_to_db_pin $pin]
-      # An output port takes its delay buffers on the net that drives it, with the register margin.
+      # An output port takes its delay buffers on the net that drives it.
       set port ""
       if {$iterm eq "" || $iterm eq "NULL"} {
         set port [[ord::get_db_block] findBTerm [get_full_name $pin]]
         if {$port eq "NULL" || [$port getIoType] ne "OUTPUT"} continue
-        set margin $::env(ECO_HOLD_MARGIN)
+        set margin [{*}$margin_of $pin]
       } elseif {![{*}$accept $path]} {
         continue
       } else {

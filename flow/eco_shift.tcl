@@ -61,7 +61,7 @@ proc shift_only {path} {
 }
 
 proc shift_margin {pin} {
-  return $::env(ECO_HOLD_MARGIN)
+  return $::env(ECO_SHIFT_HOLD_MARGIN)
 }
 
 eco_hold_buffers "eco shift" shift_only shift_margin 0
