@@ -109,14 +109,18 @@ eco_route_changes "eco" $before $placed $reports/eco_drc.rpt
 eco_write_and_extract $::env(FLOW_OUT)/9_eco.odb $::env(FLOW_OUT)/9_eco.spef
 eco_report_corners "eco" "after the round"
 
-# SRAM inputs again with the round's own extraction
-# The routed wires of the round's buffers and pads can make an SRAM input's hold come out well below the
-# margin that it was buffered to (17 to 8.4 ps at an SDP input in a trial), so an SRAM input under 12 ps
-# at either corner is buffered once more in a session of its own, since a second detailed route in this
-# one crashed (checkConnectivity break). The stage's rule starts that session after this one has ended, so
-# that two sessions of 13 GB never stand together.
+# A second pass with the round's own extraction
+# The routed wires of the round's buffers and pads can leave a pin well below the margin that it was
+# buffered to (an SDP input at 8.4 ps from 17 in a trial), and the round's resizing and reroutes can take
+# hold from paths that it never buffered (u_slot_mux.beat_index[2] from +9.5 to -12.6 ps at FF in the
+# first record build of release 3.0). So an SRAM input under 12 ps, or any pin under the round's margin
+# less 3 ps, at either corner starts a second pass in a session of its own, since a second detailed route
+# in this one crashed (checkConnectivity break). The stage's rule starts that session after this one has
+# ended, so that two sessions of 13 GB never stand together.
 set second $::env(FLOW_OUT)/9_eco.second
 file delete $second
-if {[eco_sram_hold_report "eco" "after the round"] < 12.0} {
+set sram_worst [eco_sram_hold_report "eco" "after the round"]
+set worst [expr {min([sta::worst_slack_scene [sta::find_scene ss] min], [sta::worst_slack_scene [sta::find_scene ff] min]) * 1e12}]
+if {$sram_worst < 12.0 || $worst < $::env(ECO_HOLD_MARGIN) - 3} {
   close [open $second w]
 }
