@@ -71,12 +71,13 @@ for the next base:
   the next metal-only fix starts from ``flow/base_3_0.sha256``
   (*Bingley-MSTG integration notes*, *Metal-only fixes*).
 
-Its record run, ``signoff_13_base``, is one ``make signoff
+Its first record build, ``signoff_13_base``, was one ``make signoff
 SIGNOFF_FLAGS=--record`` at six threads from an empty build folder, in an
-export of commit 84e068c. Beside sign-off and the
-own checks it runs the eight revision trials and the hold gap table, and
-``make base-sums`` writes the final views' checksums for the next metal-only
-fix's base check (``flow/base_3_0.sha256``).
+export of commit 84e068c. It stopped in the post-route round, which left
+three registers of the slot multiplexer under 0 ps of hold at FF, before
+sign-off, the own checks, the revision trials and ``make base-sums`` could
+run (``runs/signoff_13_base.rst``). Release 3.0 is not yet signed off, and
+the figures below marked pending have no run behind them yet.
 
 Release 3.0 against release 2.1, from runs ``signoff_13_base`` and
 ``signoff_12_crcnak``:

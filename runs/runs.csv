@@ -31,3 +31,5 @@ drc_seeds_11,drc,,,,,0,,,sign-off's DRC on ten further draws (--seed 1 to 10) of
 base_12_rebuild,final,,,,,,,,rebuild of release 2.0 in an empty build folder from an export of 0348a1b (one commit; 95 min beside other runs): make base gave final.odb final.def and final.v EQUAL to flow/base_2_0.sha256 (3 of 3 byte-identical)
 signoff_12_crcnak,signoff,7.3,0.0,1.8,0,0,9689,57885,release 2.1: one make signoff in an empty folder from an export of 45b3539: release 2.0 rebuilt EQUAL; SIGNOFF PASS mstg (28) and mstg_crcnak (29 with frozen equiv rtl goals); 15 spares wired and 37 nets changed; every own check passes on both layouts; release run 30 passed
 drc_fix_12,drc,,,,,0,,,sign-off's DRC on 20 further draws (--seed 1 to 20) of the development build of the fix (final.odb byte-identical to run signoff_12_crcnak's): each PASS; 23 of the 30 windows with a pin or via of the fix's 39 changed or moved nets checked; 7 unchecked
+build_13_first,signoff,30.4,0.0,8.0,0,0,9867.4,58519,first build of the release 3.0 flow (scripts of e5a1c71 without the revision keep-outs): every sign-off check passed but record (setup +30.4 ps against release 2.1's +7.3 ps); goals passed; trunk report (SDP SRAM pin -7.0 ps of lead) and clock slew (51.6 ps at SS) failed
+signoff_13_base,eco,42.3,0.0,-12.6,0,0,,58519,first record build of release 3.0 (export of 84e068c): post-route round left u_slot_mux.beat_index[2] at -12.6 ps of hold at FF and the shift report stopped the build before its final views; 2 hold buffers and 8 SRAM pads post-route; shift round left +1.6 ps at SS

@@ -15,11 +15,12 @@ The tree is **release 3.0**, a new base that is being built and is not yet
 signed off. It carries release 2.1's CRC8 NAK in the RTL (`REVISION` reads
 0x00003000), registers each stream's run decision (proved by `make prove`),
 repairs hold before detailed routing, and keeps other nets off the revision
-pairs' unused cells (`make revision-trial`). Its record run is
-`signoff_13_base`, one `make signoff SIGNOFF_FLAGS=--record` from an empty
-build folder in an export of commit 84e068c, which had not ended when this
-README was written. `.ci/run` passed on a clean clone of commit 832a04b with
-an empty HOME (11 parts, 1,005 s beside the record run).
+pairs' unused cells (`make revision-trial`). Its first record build,
+`signoff_13_base` (an export of commit 84e068c), stopped in the post-route
+round with three hold misses at FF and did not reach sign-off
+(`runs/signoff_13_base.rst`), so release 3.0 is **not signed off**.
+`.ci/run` passed on a clean clone of commit 832a04b with an empty HOME
+(11 parts, 1,005 s beside the record build).
 The signed-off release is still **release 2.1**, commit 100eb39 (run
 `signoff_12_crcnak`), and the figures below are release 2.1's. Earlier
 releases are described in *Bingley-MSTG release notes*.
@@ -92,44 +93,48 @@ figure comes from that count.
 
 ## Closed and open
 
-Release 2.1 is signed off. Run `signoff_12_crcnak`, one `make signoff
-SIGNOFF_FLAGS=--record` from an empty build folder in an export of commit
-45b3539 with no file changed while it ran, rebuilt release 2.0 EQUAL to
-`flow/base_2_0.sha256`, applied the fix and gave SIGNOFF PASS for `mstg`
-(28 checks) and `mstg_crcnak` (29 checks, `frozen`, `equiv`, `rtl` and
-`goals` among them), with the lock compared, `signoff/pending` empty and
-every own check passing on both layouts. The release run `signoff run signoff/mstg_crcnak.toml --release` on that
-build passed 30 checks, `record` 19 of 19 among them (1,484 s). The hand-off
-of the fixed layout passed `make handoff-check` (16 of 16 views) and
-`make handoff-check-cases` (22 of 22 planted faults caught); its excerpts
-and the layout, spare, revision and fix pictures are in `runs/`. No limit was found to
-misstate the requirements.
+Release 2.1 (commit 100eb39, run `signoff_12_crcnak`) is the signed-off
+release; its record, release run and hand-off are described in
+*Bingley-MSTG release notes* and `runs/signoff_12_crcnak.rst`. No limit was
+found to misstate the requirements, and `signoff/pending` is empty.
 
-Only a new base can mend these:
+Release 3.0 in the tree:
 
-- The worst setup path at SS, +7.3 ps, is stream 0's `aligned_bits` select
-  (`q_wptr[1]` to `aligned_bits[57]`), one buffer driving 75 loads.
-- The ECO round adds 807 hold buffers and then routes every signal net
-  again, since an incremental route of the cut nets left that select short.
-- Shift-mode hold at FF is +1.8 ps on `host_rsp_tdata[61]` (release 2.0:
-  +1.7 ps).
+- Done: the fold (`make ci` passed at 87fed61, 9 parts), the registered run
+  decision with its proof and planted case (`make prove`, `make prove-case`),
+  the goals on `setup_slack_ns` (20 ps), `hold_slack_ns` (5 ps) and
+  `bench_revision` (12288) in `signoff/mstg.toml`, hold repair before
+  detailed routing with the SRAM pins held as padded, the incremental
+  post-route round, the revision keep-outs and `make revision-trial`, the
+  hold gap table (`make hold-gap`), and review rows R15.1 to R15.7.
+- A development build (`build_13_first` in `runs/runs.csv`) passed every
+  sign-off check but `record` (setup +30.4 ps at SS against release 2.1's
+  +7.3 ps, hold +8.0 ps at FF in both modes, the goals passing), and failed
+  two own checks, the SDP SRAM pin's lead and one clock net's slew, which
+  commits 1da476b to 84e068c address.
+- The record build `signoff_13_base` stopped in the post-route round
+  (`u_slot_mux.beat_index[2]` at -12.6 ps of hold at FF, and shift-mode hold
+  at +1.6 ps at SS after the shift round). Commits f6a90d1 and f445d1a
+  widen the shift margins and let the round's second pass take any pin
+  under its margin. No record build has run them, so sign-off, the own
+  checks, the revision trials, `flow/base_3_0.sha256`, the release run, the
+  hand-off with its pictures and the ten further DRC draws are all still to
+  be run. The integration notes' figure tables still give release 2.1's
+  figures, each naming its release.
+- The SDP SRAM pin's lead came out at 5.3 ps by the round's own estimate in
+  the record build, with the skew limit capping it at about 9 ps, so sign-off's
+  extraction may still read it under 0.
+- The locked bench passes several wrong forms of the run decision's next
+  state (seen with planted faults), so the proof is their only test, and a
+  third mutant survives in the development build (`sdp_gate_req |
+  wr_take_sdp` stuck at 1, which leaves the SDP gate open and changes no
+  port).
+- The run decision takes 76 copies (each of at most 32 flops), three times
+  the plan's two dozen, since each stream's run enables some 500 flops.
+- No fault-coverage figure is computed (R15.7).
 
-Other open items:
+Other open items, from release 2.1 and earlier:
 
-- Sign-off's DRC deck checks 61 of 304 windows a draw. With 20 further
-  draws, 23 of the 30 windows that hold a pin or via of the fix's 39 changed
-  or moved nets were checked, all passing. The 7 left (5,8 5,9 5,10 5,11
-  8,10 8,11 9,11) hold vias and two pins of the fix's nets, and six of them
-  are half or more SRAM. The draws ran on the
-  development build of the fix, whose final database is byte-identical to
-  the record's (`runs/signoff_12_crcnak.rst`).
-- The fix moves two wires of other nets (`_006785_`, `_057786_`) to reach
-  the pin of revision bit 0's TIEHI, which drove no wire in the base.
-- The spare flop that holds `reply_crc` is not on a scan chain, and no
-  test-coverage figure is computed for the block.
-- The QN net of that flop does not take the register's name as planned,
-  since `equiv` and `rtl` then disagree on its polarity (*Release 2.1
-  metal-only fix*).
 - The stream 3 queue write pin leads by 11.6 ps, 1.6 ps inside its band.
 - Two mutants survive (review row R7.9).
 - The decap cells' capacitance is not known, as the kit has no Liberty view
