@@ -122,9 +122,24 @@ f445d1a  The post-route round's second pass starts when any pin is under the rou
          3 ps at either corner, not only an SRAM input under 12 ps, and buffers every such pin
 =======  ==========================================================================================
 
-A development build from the record's routed stage with the shift change (the shift-hold stage kept at
-10 ps so that routing is not repeated) buffered 70 pins in the shift round. Neither fix has been through
-a record build.
+The development build was run on from its routed stage with both fixes (its shift-hold stage kept at
+10 ps, so that routing was not repeated; ``make eco SHIFT_HOLD_MARGIN=10``). Its tree and route gave the
+record's figures, and its functional round met the same three misses, which the second pass then
+mended::
+
+  eco shift: 70 delay buffers in front of 69 pins, 0 pins held back by setup
+  eco shift: after the round ss setup WNS 4122.7 ps, TNS 0.0 ps, hold WNS 13.3 ps, TNS 0.0 ps
+  eco shift: after the round ff setup WNS 4364.4 ps, TNS 0.0 ps, hold WNS 9.5 ps, TNS 0.0 ps
+  eco: after the round ff setup WNS 119.5 ps, TNS 0.0 ps, hold WNS -12.6 ps, TNS -23.8 ps
+  eco second: 12 delay buffers in front of 8 pins, 0 pins held back by setup
+  eco second: after the pass ff setup WNS 119.5 ps, TNS 0.0 ps, hold WNS 9.5 ps, TNS 0.0 ps
+  eco setup: ss setup WNS 32.8 ps, at least 25 ps, no pass
+  eco report: shift mode after both rounds ss setup WNS 4122.7 ps, TNS 0.0 ps, hold WNS 13.3 ps, TNS 0.0 ps
+  eco report: shift mode after both rounds ff setup WNS 4364.4 ps, TNS 0.0 ps, hold WNS 9.5 ps, TNS 0.0 ps
+
+That is 70, 2 and 12 hold buffers and 8 SRAM pads after routing, 92 in all, against release 2.0's 849.
+These are the flow's own figures. Sign-off, the own checks and the trials were not run on that build,
+and neither fix has been through a record build.
 
 What ran and what did not
 -------------------------

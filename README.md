@@ -19,8 +19,8 @@ pairs' unused cells (`make revision-trial`). Its first record build,
 `signoff_13_base` (an export of commit 84e068c), stopped in the post-route
 round with three hold misses at FF and did not reach sign-off
 (`runs/signoff_13_base.rst`), so release 3.0 is **not signed off**.
-`.ci/run` passed on a clean clone of commit 832a04b with an empty HOME
-(11 parts, 1,005 s beside the record build).
+`.ci/run` passed on a clean clone of commit de6f4a1 with an empty HOME
+(11 parts, 917 s beside other runs).
 The signed-off release is still **release 2.1**, commit 100eb39 (run
 `signoff_12_crcnak`), and the figures below are release 2.1's. Earlier
 releases are described in *Bingley-MSTG release notes*.
@@ -116,7 +116,10 @@ Release 3.0 in the tree:
   (`u_slot_mux.beat_index[2]` at -12.6 ps of hold at FF, and shift-mode hold
   at +1.6 ps at SS after the shift round). Commits f6a90d1 and f445d1a
   widen the shift margins and let the round's second pass take any pin
-  under its margin. No record build has run them, so sign-off, the own
+  under its margin. A development build run on from the routed stage with
+  both met hold at FF in both modes (+9.5 ps) with 92 post-route buffers
+  and setup at SS of +32.8 ps, by the flow's own figures
+  (`runs/signoff_13_base.rst`). No record build has run them, so sign-off, the own
   checks, the revision trials, `flow/base_3_0.sha256`, the release run, the
   hand-off with its pictures and the ten further DRC draws are all still to
   be run. The integration notes' figure tables still give release 2.1's
