@@ -1,6 +1,6 @@
 # mstg back end from the placed database: scan chains, clock trees, routing, ECO, GDS and sign-off
 
-.PHONY: spares stitch cts shift-hold route eco-shift eco eco-report eco-report-case eco-branch-case final
+.PHONY: spares stitch cts shift-hold route eco-shift eco eco-lead eco-report eco-report-case eco-branch-case final
 
 ROUTE_THREADS ?= 6
 BACKEND_FAST_LIBS := $(subst _SS_,_FF_,$(FLOW_LIBS))
@@ -140,7 +140,7 @@ $(FLOW_OUT)/stamps/route: $(FLOW_OUT)/7_shift.odb flow-force
 $(FLOW_OUT)/stamps/eco_shift: $(FLOW_OUT)/8_route.odb flow-force
 	$(call stamp,$< $(FLOW_OUT)/8_route.spef flow/eco_shift.tcl flow/eco_common.tcl flow/common.tcl $(SHIFT_SDC) flow/sdc/mstg.shift.sdc /opt/signoff/sdc.tcl,$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(ECO_HOLD_MARGIN) $(ECO_SHIFT_HOLD_MARGIN) $(ECO_SRAM_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_HOLD_BUFFER_FF) $(ECO_HOLD_BUFFER_SS) $(PLACE_PAD))
 $(FLOW_OUT)/stamps/eco: $(FLOW_OUT)/8_shift.odb flow-force
-	$(call stamp,$< $(FLOW_OUT)/8_shift.spef flow/eco.tcl flow/sram_lead.tcl flow/eco_report.tcl flow/eco_sram.tcl flow/eco_setup.tcl flow/eco_common.tcl flow/common.tcl $(FLOW_SDC_FILES) $(SHIFT_SDC) flow/sdc/mstg.shift.sdc,$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SHIFT_HOLD_MARGIN) $(ECO_SRAM_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_HOLD_BUFFER_FF) $(ECO_HOLD_BUFFER_SS) $(ECO_HOLD_BUFFER_SETUP_SS) $(ECO_REPORT_MIN_HOLD) $(PLACE_PAD) $(ECO_SRAM_LEAD) $(ECO_SDP_LEAD) $(SRAM_LEAD_SKEW) $(SRAM_PAD_CELLS) $(SRAM_TRIM_CELLS) $(CTS_PAD_LIMIT))
+	$(call stamp,$< $(FLOW_OUT)/8_shift.spef flow/eco.tcl flow/sram_lead.tcl flow/eco_report.tcl flow/eco_sram.tcl flow/eco_setup.tcl flow/eco_lead.tcl flow/eco_common.tcl flow/common.tcl $(FLOW_SDC_FILES) $(SHIFT_SDC) flow/sdc/mstg.shift.sdc,$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SHIFT_HOLD_MARGIN) $(ECO_SRAM_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_HOLD_BUFFER_FF) $(ECO_HOLD_BUFFER_SS) $(ECO_HOLD_BUFFER_SETUP_SS) $(ECO_REPORT_MIN_HOLD) $(PLACE_PAD) $(ECO_SRAM_LEAD) $(ECO_SDP_LEAD) $(SRAM_LEAD_SKEW) $(SRAM_PAD_CELLS) $(SRAM_TRIM_CELLS) $(CTS_PAD_LIMIT))
 $(FLOW_OUT)/stamps/final: $(FLOW_OUT)/9_eco.odb flow-force
 	$(call stamp,$< flow/final.tcl flow/revision.tcl flow/common.tcl,$(FINAL_FILL_CELLS) $(FINAL_GDS) $(REVISION_CELLS) $(REVISION_BITS) $(shell klayout -v))
 
@@ -178,7 +178,14 @@ $(FLOW_OUT)/9_eco.odb: $(FLOW_OUT)/stamps/eco
 	@$(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/eco_setup.tcl > $(FLOW_OUT)/logs/eco_setup.log 2>&1 \
 	  || { grep -v STA-1212 $(FLOW_OUT)/logs/eco_setup.log | tail -20; rm -f $@; exit 1; }
 	@grep -E "^eco setup:" $(FLOW_OUT)/logs/eco_setup.log
+	@$(MAKE) --no-print-directory eco-lead || { rm -f $@; exit 1; }
 	@$(MAKE) --no-print-directory eco-report || { rm -f $@; exit 1; }
+
+# Gated SRAM clock leads read again on the round's routed extraction and brought into their bands by the
+# flavours of their branches' buffers
+eco-lead:
+	$(call run_backend,eco_lead,$(ROUTE_THREADS))
+	@grep -E "^eco lead:" $(FLOW_OUT)/logs/eco_lead.log
 
 # Shift-mode timing after both rounds; a hold miss removes the round's database, so that it runs again
 eco-report:
