@@ -232,3 +232,18 @@ hold-gap-case: $(FLOW_OUT)/8_route.odb | $(BACKEND_FAST_LIBS)
 	    --case tests/cases/hold_gap_unpaired.tcl > $(FLOW_OUT)/logs/hold_gap_case.log 2>&1; then \
 	  echo "hold gap passed with a register pin untimed"; exit 1; fi
 	@grep -E "cannot be paired" $(FLOW_OUT)/logs/hold_gap_case.log
+
+# Buffers and delay cells of the final database by the stage that added them, all and those on the SRAM
+# inputs, for the run record; the case gives a folder without the stages' databases, which must fail
+.PHONY: buffer-stages buffer-stages-case
+BUFFER_STAGES_OUT ?= $(FLOW_OUT)/buffer_stages
+buffer-stages:
+	python3 scripts/buffer_stages.py --flow $(FLOW_OUT) --out $(BUFFER_STAGES_OUT) --openroad $(OPENROAD)
+
+buffer-stages-case:
+	@rm -rf $(BUFFER_STAGES_OUT)_case && mkdir -p $(BUFFER_STAGES_OUT)_case/flow
+	@ln -s $(abspath $(FLOW_OUT))/final.odb $(BUFFER_STAGES_OUT)_case/flow/final.odb
+	@if python3 scripts/buffer_stages.py --flow $(BUFFER_STAGES_OUT)_case/flow --out $(BUFFER_STAGES_OUT)_case \
+	    --openroad $(OPENROAD) > $(BUFFER_STAGES_OUT)_case/case.log 2>&1; then \
+	  echo "buffer stages passed a folder without the stages' databases"; exit 1; fi
+	@grep -E "^buffer stages: no .*5_spares.odb" $(BUFFER_STAGES_OUT)_case/case.log
