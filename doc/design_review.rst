@@ -1308,7 +1308,7 @@ The release 3.0 plan (*Bingley-MSTG implementation plan*, section *Release
 release 2.1, looking for faults in ordinary operation, at resets and mode
 changes, and against the budgets. Rows R15.6 and R15.7 come from release 2.1
 as it landed. Release 3.0 answers each row, and the runs that cover them are
-those of run ``signoff_13_base`` unless a row names another.
+those of the record build ``signoff_14_base`` unless a row names another.
 
 .. list-table::
    :header-rows: 1
@@ -1389,3 +1389,29 @@ those of run ``signoff_13_base`` unless a row names another.
        chain. No fault-coverage figure is computed, which stays an open
        item.
      - the scan stitch log and the chain view of the hand-off
+
+Each row of release 3.0 as it stands after the record build ``signoff_14_base``:
+
+- R15.1, resolved: ``make prove`` passes by k-induction with the cover
+  reached, and ``make prove-case`` fails both as required (CI at 832a04b and
+  later); the record's bench (12 of 12 runs) and gate runs (24 of 24) pass
+  with the copies, and its tree stage hangs each stream's 19 copies within
+  4.4 to 17.8 ps of each other.
+- R15.2, resolved: after routing, the SRAM inputs took one buffer (815 in
+  all, 710 of them at the tree stage) and the post-route rounds 20 cells in
+  all, against release 2.0's 849 (``make buffer-stages``); no SRAM input
+  stood under the round's 17 ps after routing (``make hold-gap``).
+- R15.3, resolved as a check: ``make revision-trial`` moves each bit alone on
+  its own copy of the final database and excepts only that bit's net; in
+  the record build it passed bits 0 to 6 and failed bit 7 (see R15.6).
+- R15.4, resolved: ``make ci`` passed at the fold commit 87fed61.
+- R15.5, resolved: sign-off's lock check (3 of 3) and the goal on
+  ``bench_revision`` (12288) pass in the record build.
+- R15.6, open: with the keep-outs, bit 7's trial in the record build still
+  moved another net, an M2 patch on ``_058378_`` some 5 um from the pair near
+  the bit's load, laid by the router as it routed the whole bit net again;
+  the keep-outs cover only the pair. ``make revision-trial-case`` failed
+  bit 0 on release 2.0's final layout, naming ``_006785_`` and
+  ``_057786_`` (run outside the record build).
+- R15.7, open in part: ``u_sideband.reply_crc_reg`` is flop 664 of chain 7
+  in the record build's chain list; no fault-coverage figure is computed.

@@ -21,7 +21,8 @@ Release  Commit   Record run               Change                               
 1.4      0095205  ``signoff_10_eco``       release 1.3's fix as an ECO of the tree             +23.5        +8.3, +8.4   41.42
 2.0      dfb0025  ``signoff_11_base``      new base with the NAK and ``REVISION``              +7.3         +8.0, +1.7   41.51
 2.1      100eb39  ``signoff_12_crcnak``    NAK of reason 03 for a bad CRC8, metal fix          +7.3         +8.0, +1.8   41.51
-3.0      pending  ``signoff_13_base``      new base with the CRC NAK, registered run decision  pending      pending      pending
+3.0      fc21321  ``signoff_14_base``      new base with the CRC NAK, registered run decision  +31.8        +11.0,       41.99
+                                                                                                            +11.0
 =======  =======  =======================  ==================================================  ===========  ===========  =======
 
 Power is sign-off's figure at the workload at SS.
@@ -71,33 +72,64 @@ for the next base:
   the next metal-only fix starts from ``flow/base_3_0.sha256``
   (*Bingley-MSTG integration notes*, *Metal-only fixes*).
 
-Its first record build, ``signoff_13_base``, was one ``make signoff
-SIGNOFF_FLAGS=--record`` at six threads from an empty build folder, in an
-export of commit 84e068c. It stopped in the post-route round, which left
-three registers of the slot multiplexer under 0 ps of hold at FF, before
-sign-off, the own checks, the revision trials and ``make base-sums`` could
-run (``runs/signoff_13_base.rst``). Release 3.0 is not yet signed off, and
-the figures below marked pending have no run behind them yet.
+Its first record build, ``signoff_13_base``, an export of commit 84e068c,
+stopped in the post-route round with three registers of the slot
+multiplexer under 0 ps of hold at FF (``runs/signoff_13_base.rst``).
+Commits f6a90d1 and f445d1a widened the shift-mode margins and let the
+round's second pass take any pin under its margin. A development build then
+found the SDP SRAM pin 2.9 ps behind its region in the trunk report, where
+the round had read +5.3 ps with its pads' nets unrouted, and commit fc21321
+added a lead pass that reads each gated SRAM pin on the round's routed
+extraction and mends its lead by its branch buffers' flavours.
 
-Release 3.0 against release 2.1, from runs ``signoff_13_base`` and
+The record build of release 3.0, ``signoff_14_base``, was one ``make signoff
+SIGNOFF_FLAGS=--record`` at six threads from an empty build folder, in a
+folder made from commit fc21321 by ``git archive``, with no file changed
+while it ran (``runs/signoff_14_base.rst``). It gave SIGNOFF PASS for
+``mstg`` with 28 checks passed, the lock of limits and bench compared and
+``signoff/pending`` empty, the goals on ``setup_slack_ns`` (+31.8 ps),
+``hold_slack_ns`` (+11.0 ps) and ``bench_revision`` (12288) among them.
+Every own check passed: the trunk report with its SRAM lead table in both
+modes at SS and FF, clock slew, shares, SRAM hold, scan shift, worst paths,
+the four-state check, numbered flops and the revision pairs, and ``make
+base-sums`` wrote ``flow/base_3_0.sha256``. The record's ``runs/signoff.csv``
+and checksums are in commit 8d98a94. Seven of the eight revision trials
+passed sign-off's ``frozen`` check with only their bit's net excepted. Bit
+7's failed: rerouting the bit net from its other cell, the detailed router
+laid an M2 patch on ``_058378_``, a net some 5 um from the pair near the
+bit's load, so ``make signoff`` ended with exit status 2 and release 3.0 is
+not complete. Release 2.1 stays the last complete release.
+
+Sign-off's release run, ``signoff run signoff/mstg.toml --release`` in a
+folder exported from commit 8d98a94 on the same build, gave SIGNOFF PASS.
+It passed 29 checks, ``record`` among them. ``make handoff``, ``make
+handoff-check`` (16 of 16 views) and ``make handoff-check-cases`` (22 of 22
+planted faults caught) ran on the record's layout, and all ten further DRC
+draws (``make drc-seeds``) passed; with the record's own draw they cover 230
+of the 304 windows, and the 74 unchecked hold 86% of the SRAM area, 4% of
+the standard-cell area and 8% of the signal wire.
+
+Release 3.0 against release 2.1, from runs ``signoff_14_base`` and
 ``signoff_12_crcnak``:
 
-============================  =====================  ===============================================
-Figure                        Release 3.0            Release 2.1
-============================  =====================  ===============================================
-Sign-off                      pending                PASS, ``mstg_crcnak`` 29 checks and ``mstg`` 28
-Setup slack, func, SS         pending                +7.3 ps (``q_wptr[1]`` to ``aligned_bits[57]``
-                                                     of stream 0)
-Hold slack, func, FF          pending                +8.0 ps
-Hold slack, shift, FF         pending                +1.8 ps (output ``host_rsp_tdata[61]``)
-Power, workload at SS         pending                41.51 mW
-Logic cells after synthesis   58,519                 57,885
-Hold buffers, tree            2,770 func, 438 shift  924 func, 780 shift
-Hold buffers, global route    946 (4,154 in all)     72 (1,776 in all)
-Hold buffers, post-route      pending                13 shift round, 807 main round, 29 SRAM pass
-Nets routed again post-route  pending                every signal net
-SRAM-input buffers            pending                987
-============================  =====================  ===============================================
+============================  ===================================  ===============================================
+Figure                        Release 3.0                          Release 2.1
+============================  ===================================  ===============================================
+Sign-off                      PASS, ``mstg`` 28 checks             PASS, ``mstg_crcnak`` 29 checks and ``mstg`` 28
+Setup slack, func, SS         +31.8 ps (``current_index[0]`` to    +7.3 ps (``q_wptr[1]`` to ``aligned_bits[57]``
+                              ``sdp_armed[2]`` of the SDP          of stream 0)
+                              inserter)
+Hold slack, func, FF          +11.0 ps                             +8.0 ps
+Hold slack, shift, FF         +11.0 ps                             +1.8 ps (output ``host_rsp_tdata[61]``)
+Power, workload at SS         41.99 mW                             41.51 mW
+Logic cells after synthesis   58,519                               57,885
+Hold buffers, tree            2,770 func, 2,928 shift              924 func, 780 shift
+Hold buffers, global route    126 (5,824 in all)                   72 (1,776 in all)
+Buffers added post-route      4 shift round, 16 main round (8      13 shift round, 807 main round, 29 SRAM pass
+                              SRAM pads, 1 hold buffer)
+Nets routed again post-route  8 shift round, 34 main round         every signal net
+SRAM-input buffers            815 (1 after routing)                987
+============================  ===================================  ===============================================
 
 Release 2.1
 -----------
