@@ -111,7 +111,9 @@ checks), and every own check passed; its record is
 passed (29 checks), the hand-off was read back 16 of 16 with 22 of 22
 planted faults caught, and the pictures in `runs/` are of that layout. No
 limit was found to misstate the requirements, and nothing is pending.
-Release 2.1 (commit 100eb39) stays the last complete release.
+Release 2.1 (commit 100eb39) stays the last complete release. `.ci/run`
+passed on a clean clone of commit ad87efa with an empty HOME (11 parts,
+1,073 s); the commits after it change only this README.
 
 Open in release 3.0:
 
