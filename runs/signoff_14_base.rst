@@ -216,7 +216,10 @@ The router routed the net again all the same (4 violations on its first pass, 0 
 
   layer/M2: 1 changes: _058378_ (patch new at 43.906 116.82)
 
-So the patch comes from the route at the bit's load, not from the removal of the old wire. Keeping the
+So the patch comes from the route at the bit's load, not from the removal of the old wire. The bit net's
+one load is ``_108730_/A``, an ``INVx1_ASAP7_75t_L`` at (43.956, 116.910) um, and ``_058378_`` is driven by
+``_108790_/Y``, an ``OA22x2_ASAP7_75t_L`` in the row below at (43.848, 116.640) um: the patch lies at the
+OA22's output, across the row boundary from the inverter's input. Keeping the
 bit nets' loads beside their pairs, inside the keep-outs, or keeping other nets off the loads' pins, are
 the candidate fixes for the next build; neither has been built.
 

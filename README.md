@@ -119,7 +119,8 @@ Open in release 3.0:
 
 - **Revision trial of bit 7 fails** (7 of 8 pass). Rerouting the bit net
   from its other cell, the detailed router laid a patch of M2 on
-  `_058378_`, a net near the bit's load some 5 um from the pair, outside
+  `_058378_` at the output of the OA22 in the row below the bit's load
+  (`_108730_`, an inverter) some 5 um from the pair, outside
   the keep-outs; the same trial passed on the development build. So a
   metal fix of bit 7 on this layout would move a wire of another net, and
   `make signoff` ended with exit status 2. The keep-outs cover only the
