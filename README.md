@@ -113,7 +113,7 @@ planted faults caught, and the pictures in `runs/` are of that layout. No
 limit was found to misstate the requirements, and nothing is pending.
 Release 2.1 (commit 100eb39) stays the last complete release. `.ci/run`
 passed on a clean clone of commit ad87efa with an empty HOME (11 parts,
-1,073 s); the commits after it change only this README.
+1,073 s); the commits after it change only this README and the run record.
 
 Open in release 3.0:
 
