@@ -527,7 +527,7 @@ Metal-only fixes
 
 The base layers hold spare cells, so that a fault found after the masks can
 be fixed in metal and vias alone. There are 52 spare groups of 19 cells,
-given to the units by their share of the standard cells, at least two a unit,
+given to the units as release 1.2 shared them by standard cells, at least two a unit,
 and each placed beside the logic of its part of the unit, from two groups in
 the PHY row and in gate control to nine in the sideband responder. A group
 contains two ``INVx2``, a ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, a
@@ -665,32 +665,31 @@ metal revision 8'h00, so every bit net is on its ``TIELO``, and each
 ``TIEHI`` drives only a net of its own with no load
 (``u_cfg.g_revision[b].u_bit.tie_high``).
 
-The sixteen cells stand as one group beside the register read logic of
-``u_cfg``, two pairs a row with the ``TIEHI`` left of the ``TIELO``, so the
-two cells of a pair are 0.27 µm apart centre to centre. The cells and the
-eight bit nets are ``dont_touch`` from the floorplan on, and the cells are
-``LOCKED`` from placement on, so that no later legalization moves them. Without
-``dont_touch``, the placer's tie repair would put a new tie beside each load
-and delete both cells of the pair, and a fix would have nothing to move the
-bit to. ``spares.csv`` lists the sixteen cells with
+Each bit net has one load, the bit's buffer
+``u_cfg.g_revision[b].u_bit.u_level_buf`` (``BUFx2_ASAP7_75t_L``), which the
+floorplan inserts between the bit net and the read logic and which drives
+that logic through ``u_cfg.g_revision[b].u_bit.level_buf``. The sixteen tie
+cells and the eight buffers stand as one group beside the register read logic
+of ``u_cfg``, two bits a row, each bit as its unused cell, its buffer and its
+loaded cell from left to right (at metal revision 8'h00 the ``TIEHI`` left and
+the ``TIELO`` right), so the two tie cells of a pair are 0.65 µm apart centre
+to centre and the bit net runs only inside the group. The tie cells, the
+buffers and the eight bit nets are ``dont_touch`` from the floorplan on, and
+the cells are ``LOCKED`` from placement on, so that no later legalization
+moves them. Without ``dont_touch``, the placer's tie repair would put a new
+tie beside each load and delete both cells of the pair, and a fix would have
+nothing to move the bit to. ``spares.csv`` lists the sixteen tie cells with
 the kind ``revision``, their bit and place, and the bit net on the loaded
-cell, and ``make handoff-check`` fails on a pair that is missing or split.
-
-A metal-only fix that changes bit b moves the bit net to the other cell of
-its pair. To set the bit, the fix clears ``dont_touch`` on the pair and the
-bit net, disconnects ``tie_high`` from pin H of ``u_tiehi`` and removes that net,
-moves ``u_cfg.g_revision[b].u_bit.level`` from pin L of ``u_tielo`` to pin H
-of ``u_tiehi``, and connects pin L to a new unloaded net,
-``u_cfg.g_revision[b].u_bit.tie_low``, as the patched RTL's synthesis names
-it. It then sets ``dont_touch`` again and routes the bit net again. Clearing
-a bit is the same move the other way.
+cell, and ``make handoff-check`` fails on a pair that is missing or split. A
+fix leaves the buffers as they are.
 
 Such a move should change the bit's own nets and nothing else. From global
 routing to the final views, the flow therefore keeps other nets off each
-pair's unused cell with routing obstructions, on M2 and M3 over the unused
-cell and on M1 over the gap between the two cells, three a pair. No other
-net's wire or via is then routed over the unused pin or between the cells,
-and the loaded cell keeps the pin access that its bit is routed by. The final
+pair's unused cell with routing obstructions, on M2 and M3 from the unused
+cell to the buffer's input and on M1 over the gap between the unused cell and
+the buffer, three a pair. No other net's wire or via is then routed over the
+unused pin or between it and the buffer, and the buffer keeps the input
+access that its bit is routed by. The final
 stage removes the 24 obstructions before it writes the views and stops
 unless it finds every one, so ``final.odb`` and the hand-off hold none, and a
 fix's incremental route finds the pair's region free. ``make

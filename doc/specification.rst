@@ -935,12 +935,20 @@ for pin access, and sits on the core edge or far enough from it for tapped
 rows. Placement, pins and macros are set by scripts that find objects by
 query.
 
-The sixteen tie cells of ``REVISION``'s metal bits stand as one group beside
-the register read logic of ``u_cfg`` in the north band, two pairs a row, with
-each pair's ``TIEHI`` left of its ``TIELO``. Placement finds that logic from
-the eight bit nets forward to ``rsp_value[7:0]`` and puts the group at its
-centre before timing repair. The cells and bit nets are ``dont_touch`` from
-the floorplan on and the cells are locked from placement on, because the
+The sixteen tie cells of ``REVISION``'s metal bits and the eight bit buffers
+stand as one group beside the register read logic of ``u_cfg`` in the north
+band, two bits a row. Each bit takes three cells in a row, from left to
+right: its unused tie cell, its buffer and its loaded tie cell, with one free
+site beside each cell; at metal revision 8'h00 the unused cell is the
+``TIEHI``. The buffer, ``u_cfg.g_revision[b].u_bit.u_level_buf``
+(``BUFx2_ASAP7_75t_L``), is the bit net's one load. The floorplan inserts it
+between the bit net and the read logic, which it drives through a net of its
+own, ``u_cfg.g_revision[b].u_bit.level_buf``, so that the bit net runs only
+inside the group, and its input pin, at its left edge, faces the unused cell.
+Placement finds the read logic from the eight bit nets forward to
+``rsp_value[7:0]`` and puts the group at its centre before timing repair.
+The tie cells, the buffers and the bit nets are ``dont_touch`` from the
+floorplan on and the cells are locked from placement on, because the
 placer's tie repair would otherwise replace each loaded tie by a new one
 beside its load and delete the unloaded one (release 2.0).
 
@@ -1170,8 +1178,23 @@ so they are balanced with their region and a fix needs no clock wiring. A
 spare flop in a gated region counts as gated, and the trunk report and the
 gated share count the spare flops in their region.
 
-Groups are given to the units by their share of the standard cells, 48 in
-all and at least two a unit, so that the PHY row has one at each half.
+Each unit has a fixed number of groups, 52 in all, as in the table below.
+Release 1.2 gave the groups by the units' share of the standard cells (48 by
+share and at least two a unit, so that the PHY row has one at each half).
+From release 3.0 the flow keeps that count as a table, because the share
+moves with placement and took a group from the load unit on one placement.
+
+===========  ======  ===========  ======
+Unit         Groups  Unit         Groups
+===========  ======  ===========  ======
+stream 0     5       SDP          4
+stream 1     5       load         7
+stream 2     5       host         2
+stream 3     5       sideband     9
+multiplexer  6       control      2
+PHY          2
+===========  ======  ===========  ======
+
 Synthesis numbered most gates, so the spare stage finds a unit's cells by
 query. Each register belongs to the unit of its clock region. Gate control
 (``u_gate_ctl``) is a unit apart from the multiplexer, because its gate
@@ -1219,23 +1242,30 @@ their ties are the only cells of the block that serve no function.
 Revision pairs
 ~~~~~~~~~~~~~~
 
-The eight revision pairs stand as one locked group beside ``u_cfg``'s read
-logic, each pair's two tie cells side by side in one row. A metal-only fix
-moves a bit's net from the loaded cell to the unused one, and it should then
-change that bit's own nets and nothing else. In release 2.1 the H pin of bit
-0's TIEHI lay under wires of two other nets, which the router moved to reach
-it.
+The eight revision pairs and their buffers stand as one locked group beside
+``u_cfg``'s read logic, each pair's two tie cells in one row with the bit's
+buffer between them. A metal-only fix moves a bit's net from the loaded cell
+to the unused one, and it should then change that bit's own nets and nothing
+else. In release 2.1 the H pin of bit 0's TIEHI lay under wires of two other
+nets, which the router moved to reach it. In the first record build of
+release 3.0 (run ``signoff_14_base``), whose bit nets ran from the pair to a
+load in the read logic some 5 µm away, the trial of bit 7 routed the whole
+bit net again and the router's repair near that load laid a patch on
+another net. The bit net therefore ends on the bit's buffer, beside the pair,
+and a fix routes it again only inside the group.
 
-From global routing to the final views, each pair's unused cell therefore
-carries routing obstructions: M2 and M3 from the far edge of the unused cell
-to one M2 pitch short of the loaded pin's tall M1 bar, and M1 over the gap
-between the two cells only, since an obstruction over a pin takes away the
-router's access to it. The boxes stay half an M2 pitch inside the row, clear
-of the supply rails. No other net's wire or via is then routed over the
-unused pin or between the cells, and the loaded cell keeps the access that
-its bit is routed by. The final stage removes the 24 obstructions before it
-writes the views and stops unless it finds every one, so the final database
-holds none and a fix's incremental route finds the region free.
+From global routing to the final views, each pair's unused cell carries
+routing obstructions: M2 and M3 from the far edge of the unused cell to one
+M2 pitch short of the tall M1 bar of the buffer's input pin, and M1 over the
+gap between the unused cell and the buffer only, since an obstruction over a
+pin takes away the router's access to it. The boxes stay half an M2 pitch
+inside the row, clear of the supply rails. No other net's wire or via is
+then routed over the unused pin or between it and the buffer, and the
+buffer keeps the input access that its bit is routed by. The final stage
+removes the 24 obstructions before it writes the views and stops unless it
+finds every one, so the final database holds none and a fix's incremental
+route finds the region free. On a layout without bit buffers (release 2.0's)
+the same boxes end one M2 pitch short of the loaded cell's output bar.
 
 ``make revision-trial`` shows it on the final database. Each of the eight
 trials takes its own copy, moves one bit to the other cell with the commands

@@ -142,7 +142,7 @@ $(FLOW_OUT)/stamps/eco_shift: $(FLOW_OUT)/8_route.odb flow-force
 $(FLOW_OUT)/stamps/eco: $(FLOW_OUT)/8_shift.odb flow-force
 	$(call stamp,$< $(FLOW_OUT)/8_shift.spef flow/eco.tcl flow/sram_lead.tcl flow/eco_report.tcl flow/eco_sram.tcl flow/eco_setup.tcl flow/eco_lead.tcl flow/eco_common.tcl flow/common.tcl $(FLOW_SDC_FILES) $(SHIFT_SDC) flow/sdc/mstg.shift.sdc,$(BACKEND_FAST_LIBS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SHIFT_HOLD_MARGIN) $(ECO_SRAM_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_HOLD_BUFFER_FF) $(ECO_HOLD_BUFFER_SS) $(ECO_HOLD_BUFFER_SETUP_SS) $(ECO_REPORT_MIN_HOLD) $(PLACE_PAD) $(ECO_SRAM_LEAD) $(ECO_SDP_LEAD) $(SRAM_LEAD_SKEW) $(SRAM_PAD_CELLS) $(SRAM_TRIM_CELLS) $(CTS_PAD_LIMIT))
 $(FLOW_OUT)/stamps/final: $(FLOW_OUT)/9_eco.odb flow-force
-	$(call stamp,$< flow/final.tcl flow/revision.tcl flow/common.tcl,$(FINAL_FILL_CELLS) $(FINAL_GDS) $(REVISION_CELLS) $(REVISION_BITS) $(shell klayout -v))
+	$(call stamp,$< flow/final.tcl flow/revision.tcl flow/common.tcl,$(FINAL_FILL_CELLS) $(FINAL_GDS) $(REVISION_CELLS) $(REVISION_BITS) $(REVISION_BUFFER) $(shell klayout -v))
 
 # Stages
 run_backend = @mkdir -p $(FLOW_OUT)/logs; start=$$(date +%s); echo "flow: $(1)"; \

@@ -64,14 +64,16 @@ PLACE_DENSITY := 0.62
 PLACE_PAD := 1
 PLACE_REPAIR_TNS := 100
 
-# Spares: groups over the units by their share of the cells, at least SPARE_MIN_GROUPS a unit
-SPARE_GROUPS := 48
-SPARE_MIN_GROUPS := 2
+# Spares: groups by unit, release 1.2's plan (48 by share of the cells, at least two a unit)
+SPARE_UNIT_GROUPS := stream0 5 stream1 5 stream2 5 stream3 5 multiplexer 6 control 2 phy 2 sdp 4 load 7 host 2 sideband 9
 SPARE_PHY_FLOP := SDFHx4_ASAP7_75t_SL
 
 # Revision pairs: the tie cells of the mstg_revision_bit instances, one pair a bit of the metal revision
 REVISION_CELLS := u_cfg.*.u_tie*
 REVISION_BITS := 8
+# Each bit net's one load: a buffer placed between the pair's two cells and kept like them, so that a metal fix
+# that moves the bit routes the bit net again only inside the group
+REVISION_BUFFER := BUFx2_ASAP7_75t_L
 
 # Planned lclk arrivals for timing before the tree (ps)
 CLOCK_PLAN_PHY := 100
@@ -90,8 +92,8 @@ export FLOW_LIBS FLOW_LEFS FLOW_SDC FLOW_DONT_USE
 export SYNTH_PERIOD_PS SYNTH_SEQ_LIB SYNTH_STD_LIBS SYNTH_MACRO_LIBS
 export FP_UTILIZATION FP_ASPECT FP_CORE_SIZE FP_CORE_MARGIN FP_NORTH_BAND FP_SOUTH_BAND FP_SDP_LOGIC FP_PIN_CHANNEL FP_SDP_PIN_CHANNEL FP_MACRO_HALO FP_PIN_CORNER FP_TAP_DISTANCE
 export PDN_STRAP_PITCH PDN_SRAM_STRAP_PITCH
-export ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS PLACE_DENSITY PLACE_PAD PLACE_REPAIR_TNS SPARE_GROUPS SPARE_MIN_GROUPS SPARE_PHY_FLOP
-export REVISION_CELLS REVISION_BITS
+export ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS PLACE_DENSITY PLACE_PAD PLACE_REPAIR_TNS SPARE_UNIT_GROUPS SPARE_PHY_FLOP
+export REVISION_CELLS REVISION_BITS REVISION_BUFFER
 export CLOCK_PLAN_PHY CLOCK_PLAN_GATE CLOCK_PLAN_UNGATED CLOCK_PLAN_GATED CLOCK_PLAN_SRAM_GATE CLOCK_PLAN_GATED_SRAM
 export CLOCK_PLAN_READ_GATE CLOCK_PLAN_QUEUE_READ
 
@@ -116,7 +118,7 @@ $(FLOW_OUT)/lib/%.lib: $(LIB_DIR)/%.lib.gz
 $(FLOW_OUT)/stamps/synth: flow-force
 	$(call stamp,flow/synth.tcl $(DESIGN_FILES) $(wildcard $(DESIGN_JSON)),$(DESIGN_TOP) $(DESIGN_FILES) $(DESIGN_INCLUDES) $(DESIGN_DEFINES) $(DESIGN_PARAMS) $(SYNTH_PERIOD_PS) $(SYNTH_STD_LIBS) $(SYNTH_MACRO_LIBS) $(YOSYS_VERSION))
 $(FLOW_OUT)/stamps/floorplan: $(FLOW_OUT)/synth/mstg.v flow-force
-	$(call stamp,$< flow/floorplan.tcl flow/revision.tcl flow/common.tcl,$(FLOW_LIBS) $(FLOW_LEFS) $(FLOW_DONT_USE) $(FP_UTILIZATION) $(FP_ASPECT) $(FP_CORE_SIZE) $(FP_CORE_MARGIN) $(FP_NORTH_BAND) $(FP_SOUTH_BAND) $(FP_SDP_LOGIC) $(FP_PIN_CHANNEL) $(FP_SDP_PIN_CHANNEL) $(FP_MACRO_HALO) $(FP_PIN_CORNER) $(FP_TAP_DISTANCE) $(REVISION_CELLS) $(REVISION_BITS) $(OPENROAD_VERSION))
+	$(call stamp,$< flow/floorplan.tcl flow/revision.tcl flow/common.tcl,$(FLOW_LIBS) $(FLOW_LEFS) $(FLOW_DONT_USE) $(FP_UTILIZATION) $(FP_ASPECT) $(FP_CORE_SIZE) $(FP_CORE_MARGIN) $(FP_NORTH_BAND) $(FP_SOUTH_BAND) $(FP_SDP_LOGIC) $(FP_PIN_CHANNEL) $(FP_SDP_PIN_CHANNEL) $(FP_MACRO_HALO) $(FP_PIN_CORNER) $(FP_TAP_DISTANCE) $(REVISION_CELLS) $(REVISION_BITS) $(REVISION_BUFFER) $(OPENROAD_VERSION))
 $(FLOW_OUT)/stamps/pdn: $(FLOW_OUT)/1_floorplan.odb flow-force
 	$(call stamp,$< flow/pdn.tcl flow/common.tcl,$(PDN_STRAP_PITCH) $(PDN_SRAM_STRAP_PITCH))
 $(FLOW_OUT)/stamps/scan: $(FLOW_OUT)/2_pdn.odb flow-force
@@ -124,9 +126,9 @@ $(FLOW_OUT)/stamps/scan: $(FLOW_OUT)/2_pdn.odb flow-force
 $(FLOW_OUT)/stamps/global_place: $(FLOW_OUT)/3_scan.odb flow-force
 	$(call stamp,$< flow/global_place.tcl flow/clock_plan.tcl flow/common.tcl $(FLOW_SDC_FILES),$(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(PLACE_DENSITY) $(PLACE_PAD) $(CLOCK_PLAN))
 $(FLOW_OUT)/stamps/place: $(FLOW_OUT)/4_global_place.odb flow-force
-	$(call stamp,$< flow/place.tcl flow/revision.tcl flow/clock_plan.tcl flow/common.tcl $(FLOW_SDC_FILES),$(PLACE_REPAIR_TNS) $(PLACE_PAD) $(CLOCK_PLAN) $(REVISION_CELLS) $(REVISION_BITS))
+	$(call stamp,$< flow/place.tcl flow/revision.tcl flow/clock_plan.tcl flow/common.tcl $(FLOW_SDC_FILES),$(PLACE_REPAIR_TNS) $(PLACE_PAD) $(CLOCK_PLAN) $(REVISION_CELLS) $(REVISION_BITS) $(REVISION_BUFFER))
 $(FLOW_OUT)/stamps/spares: $(FLOW_OUT)/5_place.odb flow-force
-	$(call stamp,$< flow/spares.tcl flow/revision.tcl flow/common.tcl,$(SPARE_GROUPS) $(SPARE_MIN_GROUPS) $(SPARE_PHY_FLOP) $(PLACE_PAD) $(REVISION_CELLS) $(REVISION_BITS))
+	$(call stamp,$< flow/spares.tcl flow/revision.tcl flow/common.tcl,$(SPARE_UNIT_GROUPS) $(SPARE_PHY_FLOP) $(PLACE_PAD) $(REVISION_CELLS) $(REVISION_BITS) $(REVISION_BUFFER))
 $(FLOW_OUT)/stamps/report: $(FLOW_OUT)/5_place.odb flow-force
 	$(call stamp,$< flow/report.tcl flow/clock_plan.tcl flow/common.tcl $(FLOW_SDC_FILES),$(CLOCK_PLAN))
 

@@ -54,7 +54,7 @@ proc revision_pairs {} {
       error "revision: $parent has [llength $loaded] loaded tie cells, not one"
     }
     lassign [lindex $loaded 0] cell net
-    dict set pairs $bit [list $cell [lindex $unloaded 0] $net]
+    dict set pairs $bit [list $cell [lindex $unloaded 0] $net [revision_buffer_of $net]]
   }
 
   set found [lsort -integer [dict keys $pairs]]
@@ -66,6 +66,74 @@ proc revision_pairs {} {
     error "revision: found pairs for bits {$found} matching $::env(REVISION_CELLS), expected bits 0 to [expr {$::env(REVISION_BITS) - 1}]"
   }
   return $pairs
+}
+
+# The bit's buffer: the one load of the bit net, a REVISION_BUFFER named u_level_buf beside the pair's cells,
+# or "" where the bit net has no such buffer (a layout from before release 3.0, or the floorplan before
+# revision_keep has inserted it)
+proc revision_buffer_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+    return ""
+  }
+  set inst [[lindex $loads 0] getInst]
+  if {[[$inst getMaster] getName] ne $::env(REVISION_BUFFER) || ![string match *.u_level_buf [string map {\\ {}} [$inst getName]]]} {
+    return ""
+  }
+  return $inst
+}
+
+# The bit's buffer, inserted between the bit net and its loads in the read logic, so that the bit net runs
+# only inside the group, from the loaded cell to the buffer's input, and a metal fix routes it again there
+# alone. The loads move to a new net on the buffer's output, named level_buf beside the bit net.
+proc revision_buffer_insert {pair} {
+  lassign $pair loaded unloaded net buffer
+  if {$buffer ne ""} {
+    return $buffer
+  }
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(REVISION_BUFFER)]
+  if {$master eq "NULL"} {
+    error "revision: no master $::env(REVISION_BUFFER)"
+  }
+  if {[llength [$net getBTerms]]} {
+    error "revision: bit net [string map {\\ {}} [$net getName]] reaches a port"
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads]} {
+    error "revision: bit net [string map {\\ {}} [$net getName]] has no load"
+  }
+  set raw [$loaded getName]
+  set prefix [string range $raw 0 [string last . $raw]]
+  set buffer [odb::dbInst_create $block $master ${prefix}u_level_buf]
+  set out [odb::dbNet_create $block ${prefix}level_buf]
+  if {$buffer eq "NULL" || $out eq "NULL"} {
+    error "revision: ${prefix}u_level_buf or ${prefix}level_buf exists"
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  foreach iterm [$buffer getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    if {[$mterm getIoType] eq "INPUT"} {
+      $iterm connect $net
+    } else {
+      $iterm connect $out
+    }
+  }
+  return $buffer
 }
 
 # Cells and bit nets kept from repair. Tie repair would otherwise put a new tie beside each load and delete
@@ -83,9 +151,14 @@ proc revision_keep {pairs} {
     }
     dict set supplies $type $supply
   }
+  set buffers 0
   dict for {bit pair} $pairs {
-    lassign $pair loaded unloaded net
-    foreach inst [list $loaded $unloaded] {
+    lassign $pair loaded unloaded net buffer
+    if {$buffer eq ""} {
+      set buffer [revision_buffer_insert $pair]
+      incr buffers
+    }
+    foreach inst [list $loaded $unloaded $buffer] {
       foreach iterm [$inst getITerms] {
         set type [[$iterm getMTerm] getSigType]
         if {$type in {POWER GROUND}} {
@@ -96,9 +169,10 @@ proc revision_keep {pairs} {
     }
     $loaded setDoNotTouch 1
     $unloaded setDoNotTouch 1
+    $buffer setDoNotTouch 1
     $net setDoNotTouch 1
   }
-  puts "revision: [dict size $pairs] tie pairs and their bit nets set dont_touch"
+  puts "revision: $buffers bit buffers ($::env(REVISION_BUFFER)) inserted, [dict size $pairs] tie pairs, their buffers and bit nets set dont_touch"
 }
 
 # The register read logic of u_cfg: the gates from the bit nets forward to the first registers
@@ -136,16 +210,25 @@ proc revision_read_logic {pairs} {
   return [list [dict keys $logic] [lsort -dictionary $registers]]
 }
 
-# Slot of each cell in the group: two pairs a row, TIEHI left of TIELO in each pair, with PLACE_PAD sites on
-# both sides of every cell. Columns are in sites and rows in rows from the group's lower left corner.
+# Slot of each cell in the group: two bits a row, with PLACE_PAD sites on both sides of every cell. A bit with
+# a buffer takes its unused cell, its buffer and its loaded cell from left to right, so that the buffer's input
+# pin, at its left edge in both row orientations, faces the unused cell; a bit without one (a layout from
+# before release 3.0) takes its TIEHI left of its TIELO. Columns are in sites and rows in rows from the
+# group's lower left corner.
 proc revision_slots {pairs site_width} {
   set pad $::env(PLACE_PAD)
   set slots {}
   set row_sites [dict create]
   dict for {bit pair} $pairs {
+    lassign $pair loaded unloaded net buffer
     set row [expr {$bit / 2}]
     set column [expr {[dict exists $row_sites $row] ? [dict get $row_sites $row] : 0}]
-    foreach inst [lsort -command revision_by_master [lrange $pair 0 1]] {
+    if {$buffer ne ""} {
+      set order [list $unloaded $buffer $loaded]
+    } else {
+      set order [lsort -command revision_by_master [list $loaded $unloaded]]
+    }
+    foreach inst $order {
       set width [expr {[[$inst getMaster] getWidth] / $site_width}]
       lappend slots [list $inst $row [expr {$column + $pad}] $width]
       incr column [expr {$width + 2 * $pad}]
@@ -262,7 +345,7 @@ proc revision_place {pairs} {
   }
   set box [revision_extent $pairs]
   puts [format "revision: group of %d cells at %.3f %.3f to %.3f %.3f um, %.2f um from the centre of the read logic" \
-    [expr {2 * [dict size $pairs]}] {*}[lmap value $box {expr {$value / double($dbu)}}] [expr {[lindex $best 0] / double($dbu)}]]
+    [llength $slots] {*}[lmap value $box {expr {$value / double($dbu)}}] [expr {[lindex $best 0] / double($dbu)}]]
 }
 
 # Lower left and upper right corners of the group, in database units
@@ -270,7 +353,7 @@ proc revision_extent {pairs} {
   set xs {}
   set ys {}
   dict for {bit pair} $pairs {
-    foreach inst [lrange $pair 0 1] {
+    foreach inst [lsearch -all -inline -not -exact [list [lindex $pair 0] [lindex $pair 1] [lindex $pair 3]] ""] {
       set box [$inst getBBox]
       lappend xs [$box xMin] [$box xMax]
       lappend ys [$box yMin] [$box yMax]
@@ -285,12 +368,15 @@ proc revision_check {pairs stage} {
   set now [revision_pairs]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   dict for {bit pair} $pairs {
-    lassign $pair loaded unloaded net
-    lassign [dict get $now $bit] now_loaded now_unloaded now_net
-    if {$now_loaded ne $loaded || $now_unloaded ne $unloaded || $now_net ne $net} {
-      error "revision: the pair of bit $bit changed during $stage"
+    lassign $pair loaded unloaded net buffer
+    lassign [dict get $now $bit] now_loaded now_unloaded now_net now_buffer
+    if {$now_loaded ne $loaded || $now_unloaded ne $unloaded || $now_net ne $net || $now_buffer ne $buffer} {
+      error "revision: the pair of bit $bit or its buffer changed during $stage"
     }
-    foreach inst [list $loaded $unloaded] {
+    if {$buffer eq ""} {
+      error "revision: bit $bit has no buffer after $stage"
+    }
+    foreach inst [list $loaded $unloaded $buffer] {
       if {![$inst isDoNotTouch] || [$inst getPlacementStatus] ne "LOCKED"} {
         error "revision: [string map {\\ {}} [$inst getName]] is no longer dont_touch and LOCKED after $stage"
       }
@@ -312,24 +398,32 @@ proc revision_check {pairs stage} {
 }
 
 # Keep-out boxes of one pair, as a list of layer and box {x0 y0 x1 y1} in database units
-# A metal fix moves the bit to the unused cell, whose pin then needs a free path on M2 to the loaded cell's
-# pin, where the bit's own wire starts. M2 and M3 are kept clear from the far edge of the unused cell to one
-# M2 pitch short of the loaded pin's tall bar, so the loaded cell keeps the access that it is routed by. M1
-# takes only the gap between the cells, because a box over a pin stops the router's pin access. The boxes
-# stay half an M2 pitch inside the row, clear of the supply rails on M1 and M2.
+# A metal fix moves the bit to the unused cell, whose pin then needs a free path on M2 to the pin that the bit
+# net ends on: the input of the bit's buffer, which stands between the two tie cells, or on a layout without
+# buffers the loaded cell's output. M2 and M3 are kept clear from the far edge of the unused cell to one M2
+# pitch short of that pin's tall bar, so the pin keeps the access that it is routed by. M1 takes only the
+# gap between the unused cell and its neighbour, because a box over a pin stops the router's pin access. The
+# boxes stay half an M2 pitch inside the row, clear of the supply rails on M1 and M2.
 proc revision_keepout {pair} {
-  lassign $pair loaded unloaded net
+  lassign $pair loaded unloaded net buffer
   set tech [ord::get_db_tech]
   set pitch [[$tech findLayer M2] getPitch]
-  set used [$loaded getBBox]
+  if {$buffer ne ""} {
+    set target $buffer
+    set direction INPUT
+  } else {
+    set target $loaded
+    set direction OUTPUT
+  }
+  set used [$target getBBox]
   set free [$unloaded getBBox]
   if {[$used yMin] != [$free yMin]} {
-    error "revision: [string map {\\ {}} [$loaded getName]] and its pair lie in different rows"
+    error "revision: [string map {\\ {}} [$target getName]] and [string map {\\ {}} [$unloaded getName]] lie in different rows"
   }
 
   set bar ""
-  foreach iterm [$loaded getITerms] {
-    if {![$iterm isOutputSignal]} continue
+  foreach iterm [$target getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [[$iterm getMTerm] getIoType] ne $direction} continue
     foreach shape [$iterm getGeometries] {
       lassign $shape layer rect
       if {[$layer getName] ne "M1"} continue
@@ -339,7 +433,7 @@ proc revision_keepout {pair} {
     }
   }
   if {$bar eq ""} {
-    error "revision: the output pin of [string map {\\ {}} [$loaded getName]] has no M1 shape"
+    error "revision: the [string tolower $direction] pin of [string map {\\ {}} [$target getName]] has no M1 shape"
   }
 
   set bottom [expr {[$free yMin] + $pitch / 2}]

@@ -134,22 +134,25 @@ for {set pass 0} {$pass < 20 && [llength $free]} {incr pass} {
 }
 puts "spares: [dict size $unit_of] cells in units, [llength $free] gates with no unit"
 
-# Group count by each unit's share
+# Cells and groups by unit
 set cells_of [dict create]
 dict for {inst unit} $unit_of {
   dict lappend cells_of $unit $inst
 }
-set in_units 0
-dict for {unit cells} $cells_of {
-  incr in_units [llength $cells]
-}
-set groups_of [dict create]
+
+# The plan's groups are a fixed table by unit. Counted from each build's share, the load unit came out at
+# six groups or seven as the placement moved the numbered gates between units.
+set groups_of [dict create {*}$::env(SPARE_UNIT_GROUPS)]
 foreach {unit prefix} $unit_prefix {
   if {![dict exists $cells_of $unit]} {
     error "spares: no cells found for unit $unit"
   }
-  set share [expr {double([llength [dict get $cells_of $unit]]) / $in_units}]
-  dict set groups_of $unit [expr {max($::env(SPARE_MIN_GROUPS), round($::env(SPARE_GROUPS) * $share))}]
+  if {![dict exists $groups_of $unit]} {
+    error "spares: SPARE_UNIT_GROUPS gives no group count for unit $unit"
+  }
+}
+if {[dict size $groups_of] != [llength $unit_prefix] / 2} {
+  error "spares: SPARE_UNIT_GROUPS names units that the stage does not have ([dict keys $groups_of])"
 }
 
 # Parts of a unit, one for each group

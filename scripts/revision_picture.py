@@ -169,7 +169,7 @@ if len(bit_nets) != BITS:
                        % (len(bit_nets), " ".join(str(bit) for bit in sorted(bit_nets)) or "none", layout_file, BITS))
 revision = sum(1 << bit for bit, net in bit_nets.items() if net["driver"].endswith("u_tiehi"))
 
-# Window over the group and its read logic, from 8 to 20 um on a side, with the group at least 1 um inside
+# Window over the group and the bit nets' loads, from 8 to 20 um on a side, with the group at least 1 um inside
 group = pya.DBox()
 for pair in cells.values():
     for name in pair.values():
@@ -227,9 +227,9 @@ for name, (master, x, y, orient) in components.items():
             others.append(box)
 add_content("other cells", None, 0xc0c0c0, others)
 
-# Read logic, and the tie pairs with each cell's bit over its level
+# Bit net loads (the bits' buffers, or the read logic on a layout without them), and the tie pairs with each cell's bit over its level
 labels = pya.Region()
-add_content("read logic (bit net loads)", 0xa6cee3, 0x1f78b4, [outline(cell) for cell in load_bits])
+add_content("bit net loads", 0xa6cee3, 0x1f78b4, [outline(cell) for cell in load_bits])
 for cell, bits in load_bits.items():
     box = outline(cell)
     labels.insert(label("bit " + ",".join(str(bit) for bit in bits), pya.DPoint(box.center().x, box.top + 0.12), 0.12))
