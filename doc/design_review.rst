@@ -1415,3 +1415,93 @@ Each row of release 3.0 as it stands after the record build ``signoff_14_base``:
   ``_057786_`` (run outside the record build).
 - R15.7, open in part: ``u_sideband.reply_crc_reg`` is flop 664 of chain 7
   in the record build's chain list; no fault-coverage figure is computed.
+
+Review of the revision bit buffers
+----------------------------------
+
+After bit 7's trial failed in ``signoff_14_base``, commit dcb3160 gave each
+bit net a buffer between the pair's two tie cells as its one load, moved the
+keep-outs to end at the buffer's input, and fixed the spare groups by unit
+as a table. That change was read against the requirements, the release 3.0
+plan and rows R15.3 and R15.6, with the flow, hand-off and fix scripts that
+read the revision pairs, and measured on a placed development database of
+dcb3160. Nothing routed was read for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16.1
+     - A final database whose read logic is back on the bit net, or whose
+       buffer was removed or moved, passes the spare read-back, the picture
+       and the trial, which look only at the tie cells and the registers
+       behind them. A tie cell moved by up to 0.35 µm still counts as beside
+       its pair.
+     - moderate
+     - The read-back requires each bit net to end on its buffer alone, a
+       ``dont_touch`` placed ``REVISION_BUFFER`` named ``u_level_buf`` in
+       the pair's row between the two cells, which drives a load.
+     - ``make handoff-check-cases`` (case ``handoff_spares_revision_bypassed``)
+       and the own check ``revision-pairs``
+   * - R16.2
+     - The integration notes lost the steps of a bit move (pins H and L,
+       the new net ``tie_low``, the move the other way).
+     - moderate
+     - The steps are back, with the buffer left as it is.
+     - *Bingley-MSTG integration notes*, *Revision pairs*, read against the
+       trial's commands
+   * - R16.3
+     - The figures, pictures, base checksums and README describe
+       ``signoff_14_base``, a layout without buffers, which the tree no
+       longer builds.
+     - moderate
+     - All of them are renewed from the record build of dcb3160.
+     - the record build ``signoff_15_base``
+   * - R16.4
+     - The integration notes still say that the bit net runs into the read
+       logic.
+     - minor
+     - It runs to the bit's buffer.
+     - *Bingley-MSTG integration notes*, *Revision pairs*
+   * - R16.5
+     - Clearing a bit after a fix routes the bit net from the right-hand
+       cell across the buffer to its input, on the path of the base's own
+       route, which no keep-out holds and no trial checks.
+     - minor
+     - None in release 3.0. The integration notes state it.
+     - open
+   * - R16.6
+     - No trial has run on a layout with buffers, and bit 7's trial passed
+       on one build and failed on the next, so one clean run shows little.
+     - moderate
+     - The record build's eight trials judge the buffered layout.
+     - ``make revision-trial`` in ``signoff_15_base``
+   * - R16.7
+     - The read-back took its expected group count from the spare stage's
+       own log, so a wrong table passes, and a table entry of 0 becomes one
+       group.
+     - minor
+     - The read-back expects the sum of ``SPARE_UNIT_GROUPS``. A stage check
+       of each entry (two or more) is left for the next base, since the
+       spare stage's script stays the record's.
+     - ``make handoff-check`` and ``revision-pairs`` with 52 groups
+   * - R16.8
+     - Comments of ``flow/revision.tcl`` describe a pair as three elements
+       and its check as the pair alone, and the specification said that the
+       flow's placement still gives release 1.1's spare figures.
+     - minor
+     - The specification is corrected. The comments are left for the next
+       base, with the stage script.
+     - reading
+   * - R16.9
+     - The revision picture puts each buffer's bit label over the next
+       row's buffer.
+     - minor
+     - A load inside the group takes no label, since its pair names the
+       bit.
+     - ``make revision-picture`` on the record's layout

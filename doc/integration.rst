@@ -659,8 +659,8 @@ Revision pairs
 metal-revision bit b comes from its own pair of tie cells in ``u_cfg``,
 ``u_cfg.g_revision[b].u_bit.u_tiehi`` (``TIEHIx1_ASAP7_75t_L``) and
 ``u_cfg.g_revision[b].u_bit.u_tielo`` (``TIELOx1_ASAP7_75t_L``). The bit net
-``u_cfg.g_revision[b].u_bit.level`` runs from one of the two into the
-register read logic, and the other cell is left unloaded. Release 3.0 ships
+``u_cfg.g_revision[b].u_bit.level`` runs from one of the two to the bit's
+buffer, and the other cell is left unloaded. Release 3.0 ships
 metal revision 8'h00, so every bit net is on its ``TIELO``, and each
 ``TIEHI`` drives only a net of its own with no load
 (``u_cfg.g_revision[b].u_bit.tie_high``).
@@ -680,8 +680,21 @@ moves them. Without ``dont_touch``, the placer's tie repair would put a new
 tie beside each load and delete both cells of the pair, and a fix would have
 nothing to move the bit to. ``spares.csv`` lists the sixteen tie cells with
 the kind ``revision``, their bit and place, and the bit net on the loaded
-cell, and ``make handoff-check`` fails on a pair that is missing or split. A
-fix leaves the buffers as they are.
+cell, and ``make handoff-check`` fails on a pair that is missing or split, or
+whose bit net has any load but its buffer between the two cells.
+
+A metal-only fix that changes bit b moves the bit net to the other cell of
+its pair and leaves ``u_level_buf`` and ``level_buf`` as they are. To set the
+bit, the fix clears ``dont_touch`` on the pair and the bit net, disconnects
+``tie_high`` from pin H of ``u_tiehi`` and removes that net, and moves
+``u_cfg.g_revision[b].u_bit.level`` from pin L of ``u_tielo`` to pin H of
+``u_tiehi``. Pin L gets a new unloaded net,
+``u_cfg.g_revision[b].u_bit.tie_low``, as the patched RTL's synthesis names
+it. The fix then sets ``dont_touch`` again and routes the bit net again, from
+``u_tiehi`` to the buffer's input. Clearing a bit is the same move the other
+way. Its wire then crosses the buffer to reach the input pin, on the path
+that the base's own route of the bit net took, which no keep-out holds and
+no trial checks.
 
 Such a move should change the bit's own nets and nothing else. From global
 routing to the final views, the flow therefore keeps other nets off each

@@ -1181,19 +1181,9 @@ gated share count the spare flops in their region.
 Each unit has a fixed number of groups, 52 in all, as in the table below.
 Release 1.2 gave the groups by the units' share of the standard cells (48 by
 share and at least two a unit, so that the PHY row has one at each half).
-From release 3.0 the flow keeps that count as a table, because the share
-moves with placement and took a group from the load unit on one placement.
-
-===========  ======  ===========  ======
-Unit         Groups  Unit         Groups
-===========  ======  ===========  ======
-stream 0     5       SDP          4
-stream 1     5       load         7
-stream 2     5       host         2
-stream 3     5       sideband     9
-multiplexer  6       control      2
-PHY          2
-===========  ======  ===========  ======
+From release 3.0 the flow keeps those counts as a table
+(``SPARE_UNIT_GROUPS``), because the share moves with placement and took a
+group from the tile-load unit on one placement of release 3.0.
 
 Synthesis numbered most gates, so the spare stage finds a unit's cells by
 query. Each register belongs to the unit of its clock region. Gate control
@@ -1225,9 +1215,9 @@ The last column gives the median and the largest distance from a unit's
 named registers to the nearest spare. That is 988 spares and 156 tie cells,
 1.6% of the placed standard cells (1.8% with the ties), and 136 µm² of
 spares and 7 µm² of ties. The placed utilization goes from 52.9% to 53.4% of
-the frozen core. The figures are the spare stage's on the placed database of
-release 1.1, which the flow's placement still gives. Of the 104 spare flops,
-62 sit behind regional gates.
+the frozen core. The cell counts and distances are the spare stage's on the
+placed database of release 1.1, and the group counts are the table's, which
+every build keeps. Of the 104 spare flops, 62 sit behind regional gates.
 
 The spares are created after placement's repair and legalization, and
 legalized alone with every other cell locked, so a group spreads over about

@@ -185,8 +185,8 @@ $(HANDOFF_OUT)/spares.csv: $(HANDOFF_DB) $(HANDOFF_FIX_USED) scripts/handoff_spa
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
 HANDOFF_KLAYOUT ?= $(or $(PYTHON_EXE),klayout -b -r)
 HANDOFF_STA ?= sta
-# The spare stage sizes the groups from the units' shares, so the planned count is the one that its log gives
-HANDOFF_SPARE_GROUPS = $(shell sed -n 's/^spares: [0-9]* spares in \([0-9]*\) groups.*/\1/p' $(HANDOFF_FLOW)/logs/spares.log 2>/dev/null)
+# The read-back expects the plan's groups, the sum of the table, and not the spare stage's own count
+HANDOFF_SPARE_GROUPS = $(shell echo '$(SPARE_UNIT_GROUPS)' | awk '{ for (i = 2; i <= NF; i += 2) sum += $$i; print sum }')
 handoff_check = python3 scripts/handoff_check.py --views $(HANDOFF_OUT) --db $(HANDOFF_DB) --signoff $(HANDOFF_SIGNOFF) \
   --flow-out $(HANDOFF_FLOW) --platform $(PLATFORM_DIR) --threads $(HANDOFF_THREADS) --openroad "$(OPENROAD)" --sta "$(HANDOFF_STA)" \
   --klayout "$(HANDOFF_KLAYOUT)" --make "$(MAKE) --no-print-directory FLOW_THREADS=$(HANDOFF_THREADS)" \

@@ -2,10 +2,11 @@
 #
 # Environment: CHECK_DB the final database, CHECK_VIEW the spare list, CHECK_GROUPS the planned number of
 # spare groups, REVISION_CELLS and REVISION_BITS the revision pairs, CHECK_METAL_REVISION (hex, optional) the
-# metal revision that the layout's release sets. Prints a FAIL line for each miss and the
+# metal revision that the layout's release sets, REVISION_BUFFER the master of each bit's buffer. Prints a FAIL line for each miss and the
 # line "spares: PASS|FAIL, ...". A spare that the list marks as wired by a fix must have every input on logic
 # and its output loaded; every other spare must still be tied and unloaded. Each revision bit must have both
-# cells of its pair, side by side in the group, one driving the read logic and the other unloaded.
+# cells of its pair, side by side in the group, one driving the bit's buffer alone and the other unloaded,
+# with the buffer between them in their row and on to the read logic.
 source [file join [file dirname [info script]] handoff_spares_common.tcl]
 
 set failures {}
@@ -218,6 +219,42 @@ if {[dict size $by_group] != $::env(CHECK_GROUPS)} {
   fail "[dict size $by_group] groups, the plan has $::env(CHECK_GROUPS)"
 }
 
+# A bit net's buffer: the net's one load, a REVISION_BUFFER named u_level_buf, dont_touch and placed in the
+# pair's row between its two cells, driving on to the read logic. The result is "" or the fault.
+proc buffer_fault {bit net first second} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set name [plain [$net getName]]
+  if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+    set pins [lmap iterm $loads {string cat [plain [[$iterm getInst] getName]] / [[$iterm getMTerm] getName]}]
+    return "bit net $name of revision bit $bit has [llength $loads] loads ([join $pins {, }]) and [llength [$net getBTerms]] ports, not its buffer alone"
+  }
+  set buffer [[lindex $loads 0] getInst]
+  set buffer_name [plain [$buffer getName]]
+  set master [[$buffer getMaster] getName]
+  if {![string match *.u_level_buf $buffer_name] || $master ne $::env(REVISION_BUFFER)} {
+    return "bit net $name of revision bit $bit ends on $buffer_name ($master), not a $::env(REVISION_BUFFER) named u_level_buf"
+  }
+  if {![$buffer isDoNotTouch] || ![$buffer isPlaced]} {
+    return "buffer $buffer_name of revision bit $bit is not dont_touch and placed"
+  }
+  set box [$buffer getBBox]
+  set left [expr {min([$first xMax], [$second xMax])}]
+  set right [expr {max([$first xMin], [$second xMin])}]
+  if {[$box yMin] != [$first yMin] || [$box yMin] != [$second yMin] || [$box xMin] < $left || [$box xMax] > $right} {
+    return "buffer $buffer_name of revision bit $bit is not between the two cells of its pair in their row"
+  }
+  set out [output_net $buffer]
+  if {$out eq "NULL" || [$out getITermCount] < 2} {
+    return "buffer $buffer_name of revision bit $bit drives no load"
+  }
+  return ""
+}
+
 # Revision pairs
 # Both cells of a pair stand within 1 um of each other (centre to centre) and the whole group within a
 # square of 5 um, so that a metal-only fix moves each bit net over a short distance inside one group.
@@ -226,8 +263,8 @@ set group_reach 5.0
 set revision_pairs 0
 set metal_revision 0
 set revision_value ""
-if {![info exists ::env(REVISION_CELLS)] || ![info exists ::env(REVISION_BITS)]} {
-  fail "REVISION_CELLS and REVISION_BITS are not set, so the revision pairs cannot be found"
+if {![info exists ::env(REVISION_CELLS)] || ![info exists ::env(REVISION_BITS)] || ![info exists ::env(REVISION_BUFFER)]} {
+  fail "REVISION_CELLS, REVISION_BITS and REVISION_BUFFER are not all set, so the revision pairs cannot be found"
 } else {
   set owner [lindex [split $::env(REVISION_CELLS) .] 0]
   set revision [revision_cells]
@@ -310,6 +347,15 @@ if {![info exists ::env(REVISION_CELLS)] || ![info exists ::env(REVISION_BITS)]}
     if {![$net isDoNotTouch]} {
       fail "bit net [plain [$net getName]] of revision bit $bit is not dont_touch"
     }
+
+    # The bit's buffer, the bit net's one load, between the two cells
+    set fault [buffer_fault $bit $net $first_box $second_box]
+    if {$fault ne ""} {
+      fail $fault
+      set whole 0
+    } else {
+      set whole 1
+    }
     set registers [read_registers $net]
     set outside [lsearch -all -inline -not -glob $registers $owner.*]
     if {![llength $registers]} {
@@ -318,7 +364,7 @@ if {![info exists ::env(REVISION_CELLS)] || ![info exists ::env(REVISION_BITS)]}
       fail "bit net [plain [$net getName]] of revision bit $bit reaches [join $outside {, }], outside $owner"
     } elseif {[llength [lsearch -all -inline -glob [output_loads [lindex $loaded 0]] {port *}]]} {
       fail "bit net [plain [$net getName]] of revision bit $bit reaches a port"
-    } else {
+    } elseif {$whole} {
       incr revision_pairs
     }
     if {[string match TIEHI* [[[lindex $loaded 0] getMaster] getName]]} {

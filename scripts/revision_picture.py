@@ -227,11 +227,14 @@ for name, (master, x, y, orient) in components.items():
             others.append(box)
 add_content("other cells", None, 0xc0c0c0, others)
 
-# Bit net loads (the bits' buffers, or the read logic on a layout without them), and the tie pairs with each cell's bit over its level
+# Bit net loads and tie pairs, each tie cell with its bit over its level
+# A load inside the group, the bit's buffer, takes no label of its own, since its pair names the bit.
 labels = pya.Region()
 add_content("bit net loads", 0xa6cee3, 0x1f78b4, [outline(cell) for cell in load_bits])
 for cell, bits in load_bits.items():
     box = outline(cell)
+    if group.contains(box.center()):
+        continue
     labels.insert(label("bit " + ",".join(str(bit) for bit in bits), pya.DPoint(box.center().x, box.top + 0.12), 0.12))
 loaded = []
 unloaded = []
