@@ -5,7 +5,7 @@
 .PHONY: base base-check base-sums base-check-case
 
 BASE_SUMS := flow/base_3_0.sha256
-BASE_RECORD := runs/signoff_14_base.rst
+BASE_RECORD := runs/signoff_15_base.rst
 BASE_OK := $(FLOW_OUT)/base.ok
 BASE_VIEWS := final.odb final.def final.v
 base_check = python3 scripts/base_check.py --flow $(FLOW_OUT) --sums $(BASE_SUMS) --record $(BASE_RECORD) \
