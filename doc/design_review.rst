@@ -1390,30 +1390,30 @@ those of the record build ``signoff_14_base`` unless a row names another.
        item.
      - the scan stitch log and the chain view of the hand-off
 
-Each row of release 3.0 as it stands after the record build ``signoff_14_base``:
+Each row of release 3.0 as it stands after the record build ``signoff_15_base``:
 
 - R15.1, resolved: ``make prove`` passes by k-induction with the cover
   reached, and ``make prove-case`` fails both as required (CI at 832a04b and
   later); the record's bench (12 of 12 runs) and gate runs (24 of 24) pass
   with the copies, and its tree stage hangs each stream's 19 copies within
-  4.4 to 17.8 ps of each other.
-- R15.2, resolved: after routing, the SRAM inputs took one buffer (815 in
-  all, 710 of them at the tree stage) and the post-route rounds 20 cells in
-  all, against release 2.0's 849 (``make buffer-stages``); no SRAM input
+  7.2 to 17.3 ps of each other.
+- R15.2, resolved: after routing, the SRAM inputs took one buffer (772 in
+  all, 684 of them at the tree stage) and the post-route rounds 17 cells in
+  all, against release 2.0's 849 (``make buffer-stages``); one SRAM input
   stood under the round's 17 ps after routing (``make hold-gap``).
-- R15.3, resolved as a check: ``make revision-trial`` moves each bit alone on
-  its own copy of the final database and excepts only that bit's net; in
-  the record build it passed bits 0 to 6 and failed bit 7 (see R15.6).
+- R15.3, resolved: ``make revision-trial`` moves each bit alone on its own
+  copy of the final database and excepts only that bit's net; in the record
+  build it passed all eight bits.
 - R15.4, resolved: ``make ci`` passed at the fold commit 87fed61.
 - R15.5, resolved: sign-off's lock check (3 of 3) and the goal on
   ``bench_revision`` (12288) pass in the record build.
-- R15.6, open: with the keep-outs, bit 7's trial in the record build still
-  moved another net, an M2 patch on ``_058378_`` some 5 um from the pair near
-  the bit's load, laid by the router as it routed the whole bit net again;
-  the keep-outs cover only the pair. ``make revision-trial-case`` failed
-  bit 0 on release 2.0's final layout, naming ``_006785_`` and
-  ``_057786_`` (run outside the record build).
-- R15.7, open in part: ``u_sideband.reply_crc_reg`` is flop 664 of chain 7
+- R15.6, resolved: in ``signoff_14_base`` the keep-outs covered the pair but
+  bit 7's trial routed the bit net out to its load 5 um away and moved a
+  wire of another net there; with each bit net ending on its buffer inside
+  the group (R16), all eight trials of ``signoff_15_base`` passed. ``make
+  revision-trial-case`` failed bit 0 on release 2.0's final layout, naming
+  ``_006785_`` and ``_057786_`` (run outside the record builds).
+- R15.7, open in part: ``u_sideband.reply_crc_reg`` is flop 708 of chain 7
   in the record build's chain list; no fault-coverage figure is computed.
 
 Review of the revision bit buffers
@@ -1505,3 +1505,23 @@ dcb3160. Nothing routed was read for it.
      - A load inside the group takes no label, since its pair names the
        bit.
      - ``make revision-picture`` on the record's layout
+
+Each row of the buffers' change as it stands after ``signoff_15_base``:
+
+- R16.1, resolved: the read-back passed on the record's layout (8 of 8
+  pairs whole) and caught case ``handoff_spares_revision_bypassed``
+  (bit 5's buffer removed, ``make handoff-check-cases`` 23 of 23). The record's own ``revision-pairs`` check ran dcb3160's
+  script, without the buffer test.
+- R16.2, resolved: the steps match ``flow/revision_trial.tcl`` as read.
+- R16.3, resolved: figures, pictures, checksums and README are those of
+  ``signoff_15_base``.
+- R16.4, resolved.
+- R16.5, open: no trial clears a bit after a fix.
+- R16.6, resolved: the eight trials passed on the buffered layout.
+- R16.7, resolved in part: the read-back expected 52 groups from the table;
+  the stage's own check of the entries is open.
+- R16.8, resolved in part: the specification is corrected; the two comments
+  stay until the next base.
+- R16.9, resolved: ``make revision-picture`` on the record's layout drew the
+  buffers without labels, and ``make revision-picture-case`` refused the
+  copy without bit 3's pair.

@@ -18,7 +18,7 @@ what of its release is still open.
 
 The scan chain lengths and the figure tables of the power grid, the PHY
 interface, the timing models and the clock tree are release 3.0's (run
-``signoff_14_base`` and its hand-off). A sentence that names a release gives
+``signoff_15_base`` and its hand-off). A sentence that names a release gives
 that release's figures.
 
 Hand-off views
@@ -232,9 +232,9 @@ folder outside it by its make variable (``$(HANDOFF_FLOW)``,
 equal to sign-off's within 0.1 ps and metal revision 8'h00. The read-back of
 release 2.1's layout (run ``signoff_12_crcnak``) gave 16 PASS lines and no
 FAIL, with 15 spares wired by the fix as listed and metal revision 8'h01.
-The read-back of release 3.0's layout (run ``signoff_14_base``) gave 16 PASS
+The read-back of release 3.0's layout (run ``signoff_15_base``) gave 16 PASS
 lines and no FAIL, every timing figure equal to sign-off's within 0.1 ps and
-metal revision 8'h00, and ``make handoff-check-cases`` caught 22 of 22
+metal revision 8'h00, and ``make handoff-check-cases`` caught 23 of 23
 planted faults.
 
 Physical integration
@@ -271,11 +271,11 @@ rail at SS, measured from its own M6 pins. The drop of the chip's grid down to
 those pins adds to it, so the chip must budget its own share on top.
 
 =====================================  =====================================================================================
-Figure                                 Release 3.0 value (run ``signoff_14_base``)
+Figure                                 Release 3.0 value (run ``signoff_15_base``)
 =====================================  =====================================================================================
-static drop, VDD, at SS                3.55 mV (0.56%), limit 18.9 mV
-static drop, VSS, at SS                4.93 mV (0.78%), limit 18.9 mV
-block power, workload run at SS        41.99 mW: SRAMs 22.8 (Liberty 7.8, stated 15.0), standard cells 19.2
+static drop, VDD, at SS                4.72 mV (0.75%), limit 18.9 mV
+static drop, VSS, at SS                5.00 mV (0.79%), limit 18.9 mV
+block power, workload run at SS        41.97 mW: SRAMs 22.8 (Liberty 7.8, stated 15.0), standard cells 19.2
 tile SRAM (``fakeram_256x64``)         1.5 mW each in the drop analysis, four: 6 mW
 queue SRAM (``fakeregfile_128x64``)    1.5 mW each in the drop analysis, four: 6 mW
 SDP SRAM (``fakeram7_64x256``)         3 mW in the drop analysis, one
@@ -363,12 +363,12 @@ the constraints (a ``BUFx4_ASAP7_75t_L``, as sign-off models the port), so the
 figures contain that cell's few ps; the chip's own driver takes its place.
 
 =====================================  ======================================================
-Figure                                 Release 3.0 value (run ``signoff_14_base``)
+Figure                                 Release 3.0 value (run ``signoff_15_base``)
 =====================================  ======================================================
-PHY row clock arrival, SS              63.7 to 95.5 ps (71 registers)
-PHY row clock arrival, FF              41.2 to 66.1 ps
-least PHY setup slack, SS and FF       +38.3 ps, +114.1 ps (both ``phy_lane_en[3]``)
-least PHY hold slack, SS and FF        +76.1 ps, +19.1 ps (both ``phy_blk_start``)
+PHY row clock arrival, SS              62.7 to 92.7 ps (71 registers)
+PHY row clock arrival, FF              40.9 to 64.1 ps
+least PHY setup slack, SS and FF       +26.7 ps, +109.1 ps (both ``phy_lane_en[1]``)
+least PHY hold slack, SS and FF        +78.3 ps, +21.2 ps (both ``phy_blk_start``)
 =====================================  ======================================================
 
 Release 2.1 (run ``signoff_12_crcnak``) gave a PHY row of 65.4 to 94.0 ps at
@@ -413,10 +413,10 @@ arc without the derates, so their hold through the model is optimistic, and
 only OpenSTA has read the models.
 
 ======  ======================================================  ======================================================
-Corner  Release 3.0, setup (run ``signoff_14_base``)            Release 3.0, hold
+Corner  Release 3.0, setup (run ``signoff_15_base``)            Release 3.0, hold
 ======  ======================================================  ======================================================
-SS      +0.3 (``phy_tx_data[15]``) to -0.1 (``phy_blk_start``)  +0.4 (``phy_blk_start``) to -0.3 (``phy_lane_en[1]``)
-FF      +0.2 (``phy_tx_data[17]``) to +0.0 (``phy_blk_start``)  +0.2 (``phy_blk_start``) to -0.2 (``phy_tx_data[11]``)
+SS      +0.3 (``phy_tx_data[24]``) to -0.1 (``phy_blk_start``)  +0.5 (``phy_blk_start``) to -0.3 (``phy_lane_en[0]``)
+FF      +0.2 (``phy_tx_data[43]``) to +0.0 (``phy_blk_start``)  +0.2 (``phy_blk_start``) to -0.2 (``phy_tx_data[15]``)
 ======  ======================================================  ======================================================
 
 Clock tree
@@ -438,15 +438,15 @@ at SS, where the specification sets them; FF figures are reported without a
 verdict, and an enable that misses fails in any session.
 
 ==============================================  ================================================
-Figure                                          Release 3.0 value (run ``signoff_14_base``)
+Figure                                          Release 3.0 value (run ``signoff_15_base``)
 ==============================================  ================================================
-latest lclk insertion, SS                       313.3 ps (gated sink of ``u_gate_sdp``, derated)
-skew under the regional gates, SS               50.0 to 73.2 ps, SRAM clock pins included
-least regional gate enable setup and hold       +143.3 ps setup (SS), +137.5 ps hold (FF)
-least SRAM gate enable setup and hold           +371.7 ps setup (SS), +131.5 ps hold (FF)
-SRAM clock pins, SS, late                       152.1 to 269.5 ps
-SRAM clock lead, SS, tile and queue write       11.2 to 20.3 ps (band 10 to 30 ps)
-SRAM clock lead, SS, SDP                        8.5 ps (at least 0 ps)
+latest lclk insertion, SS                       318.6 ps (gated sink of ``g_gate[3]``, derated)
+skew under the regional gates, SS               35.6 to 70.7 ps, SRAM clock pins included
+least regional gate enable setup and hold       +123.3 ps setup (SS), +126.3 ps hold (FF)
+least SRAM gate enable setup and hold           +372.4 ps setup (SS), +131.3 ps hold (FF)
+SRAM clock pins, SS, late                       154.4 to 272.5 ps
+SRAM clock lead, SS, tile and queue write       10.4 to 17.8 ps (band 10 to 30 ps)
+SRAM clock lead, SS, SDP                        12.0 ps (at least 0 ps)
 ==============================================  ================================================
 
 Release 2.1 (run ``signoff_12_crcnak``) gave 319.4 ps of insertion and 40.7
@@ -462,7 +462,7 @@ and the scan flops form eight chains. Chain n runs from ``scan_in[n]`` to
 holds the order. The chains are balanced within each clock, with five on lclk
 and two on auxclk, so that the longest is as short as eight chains of single
 clocks allow. The lengths below are those of the release 3.0 layout (run
-``signoff_14_base``), from the chain list that scan stitching wrote in that
+``signoff_15_base``), from the chain list that scan stitching wrote in that
 run, 11,627 flops in all. The spare flops (see *Metal-only fixes*) are scan
 flops too, but all 104 stay off the chains, and the chain list gives their
 count.
@@ -575,7 +575,7 @@ build folder:
 #. ``make final`` builds release 3.0's routed database from the tree, and
    ``make base`` compares its ``final.odb``, ``final.def`` and ``final.v``
    with ``flow/base_3_0.sha256``, the checksums that ``make base-sums``
-   wrote in run ``signoff_14_base``. A base that differs in any of the three
+   wrote in run ``signoff_15_base``. A base that differs in any of the three
    stops the fix before any edit, and the check names the views that
    differ.
 #. The folder's patches of the RTL, model, testbench and specification are
@@ -636,14 +636,14 @@ fix stage listed such nets in ``fix/moved.txt``, and sign-off's ``except``
 named both beside the 36 nets that the fix routed again. Release 3.0 has the
 CRC NAK in its RTL, with ``reply_crc`` an ordinary register on a scan chain.
 
-A fix on release 3.0 should move no such wire. Its revision pairs are placed
-and routed so that moving a bit should change only that bit's own nets, which
-``make revision-trial`` checks bit by bit (see *Revision pairs*). On the
-layout of run ``signoff_14_base`` it holds for bits 0 to 6. Moving bit 7 by
-the commands of a fix stage made the router lay an M2 patch on
-``_058378_``, a net near the bit's load, so a fix that moves bit 7 on this
-layout must list that net in its ``except`` list beside the nets that it
-routes again.
+A fix on release 3.0 should move no such wire. Each bit net ends on its own
+buffer between the pair's cells, and the path from the unused cell to that
+buffer is kept free, so that moving a bit changes only that bit's own nets,
+which ``make revision-trial`` checks bit by bit (see *Revision pairs*). On
+the layout of run ``signoff_15_base`` it holds for all eight bits. On the
+first layout of release 3.0 (run ``signoff_14_base``), whose bit nets ran on
+to the read logic, moving bit 7 laid an M2 patch on another net beside the
+bit's load.
 
 Release 1.3 was the block's first metal-only fix, on release 1.2's base
 layers (*Release 1.3 metal-only fix*). It wired twelve sideband spares and
@@ -710,10 +710,7 @@ revision-trial`` shows this on the final database. Each of its eight trials
 takes its own copy, moves one bit alone with the commands that a fix stage
 uses, checks that the detailed route is clean, and runs sign-off's
 ``frozen`` check against the untouched database with only that bit's nets
-excepted. On the layout of run ``signoff_14_base`` seven trials passed and
-bit 7's failed, as above: the obstructions keep the pair's region free, but
-the trial routes the whole bit net again, and the router's repair reached a
-net near the bit's load.
+excepted. On the layout of run ``signoff_15_base`` all eight trials passed.
 
 Each fix sets the metal revision to a value that no earlier layout of its
 base has read, so that software can tell every layout apart. The base

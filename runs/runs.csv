@@ -34,5 +34,6 @@ drc_fix_12,drc,,,,,0,,,sign-off's DRC on 20 further draws (--seed 1 to 20) of th
 build_13_first,signoff,30.4,0.0,8.0,0,0,9867.4,58519,first build of the release 3.0 flow (scripts of e5a1c71 without the revision keep-outs): every sign-off check passed but record (setup +30.4 ps against release 2.1's +7.3 ps); goals passed; trunk report (SDP SRAM pin -7.0 ps of lead) and clock slew (51.6 ps at SS) failed
 signoff_13_base,eco,42.3,0.0,-12.6,0,0,,58519,first record build of release 3.0 (export of 84e068c): post-route round left u_slot_mux.beat_index[2] at -12.6 ps of hold at FF and the shift report stopped the build before its final views; 2 hold buffers and 8 SRAM pads post-route; shift round left +1.6 ps at SS
 build_14_dev,signoff,32.8,0.0,9.5,0,0,9876.0,58519,development build of signoff_13_base run on from its routed stage with the scripts of f445d1a: every sign-off check passed but record; goals passed; trunk report failed on the SDP SRAM pin at -2.9 ps of lead (the round had read +5.3 ps); with the lead pass of fc21321 it read +8.0 ps and passed; 8 of 8 revision trials passed
-signoff_14_base,signoff,31.8,0.0,11.0,0,0,9991.8,58519,release 3.0: one make signoff in an empty folder from an export of fc21321: SIGNOFF PASS mstg (28 checks with lock and goals); every own check passes; 20 buffers and 42 nets after routing; 815 SRAM-input buffers; SDP lead 8.5 ps after the lead pass
+signoff_14_base,signoff,31.8,0.0,11.0,0,0,9991.8,58519,release 3.0: one make signoff in an empty folder from an export of fc21321: SIGNOFF PASS mstg (28 checks with lock and goals); every own check passes; 20 buffers and 42 nets after routing; 815 SRAM-input buffers; SDP lead 8.5 ps after the lead pass; bit 7's revision trial failed (an M2 patch on _058378_ near the bit's load)
 drc_base_14,drc,,,,,0,,,sign-off's DRC on 10 further draws (--seed 1 to 10) of the layout of run signoff_14_base: each PASS; with the record's draw 230 of 304 windows checked; the 74 unchecked hold 86% of the SRAM area and 4% of the standard-cell area
+signoff_15_base,signoff,26.7,0.0,8.8,0,0,9981.9,58519,release 3.0: one make signoff in an empty folder from an export of dcb3160 (bit buffers and the spare table): SIGNOFF PASS mstg (28 checks with lock and goals); every own check passes; revision trials 8 of 8; 17 buffers and 30 nets after routing; 772 SRAM-input buffers
