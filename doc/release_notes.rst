@@ -21,11 +21,12 @@ Release  Commit   Record run               Change                               
 1.4      0095205  ``signoff_10_eco``       release 1.3's fix as an ECO of the tree             +23.5        +8.3, +8.4   41.42
 2.0      dfb0025  ``signoff_11_base``      new base with the NAK and ``REVISION``              +7.3         +8.0, +1.7   41.51
 2.1      100eb39  ``signoff_12_crcnak``    NAK of reason 03 for a bad CRC8, metal fix          +7.3         +8.0, +1.8   41.51
-3.0      fc21321  ``signoff_14_base``      new base with the CRC NAK, registered run decision  +31.8        +11.0,       41.99
-                                                                                                            +11.0
+3.0      dcb3160  ``signoff_15_base``      new base with the CRC NAK, registered run decision  +26.7        +8.8, +11.7  41.97
 =======  =======  =======================  ==================================================  ===========  ===========  =======
 
-Power is sign-off's figure at the workload at SS.
+Power is sign-off's figure at the workload at SS. The commit is the one that
+the record build was made from; release 3.0 itself is the later commit whose
+message begins "Release 3.0", which adds the record's figures and documents.
 
 Release 3.0
 -----------
@@ -64,10 +65,15 @@ for the next base:
 - Shift-mode hold gets a margin at its cause. The shift flow constraints
   take the port reference from every register, and the ECO rounds buffer
   output ports, where release 2.1's worst shift-mode hold was.
-- The revision pairs' unused cells are kept free of other nets by routing
-  obstructions from global routing until just before the final views, which
-  hold none. ``make revision-trial`` flips each bit alone on a copy of the
-  final database and judges it with sign-off's ``frozen`` check.
+- Each revision bit net ends on a buffer of its own,
+  ``u_cfg.g_revision[b].u_bit.u_level_buf``, placed between the pair's two
+  tie cells, and the path from the unused cell to the buffer is kept free
+  of other nets by routing obstructions from global routing until just
+  before the final views, which hold none. ``make revision-trial`` flips
+  each bit alone on a copy of the final database and judges it with
+  sign-off's ``frozen`` check.
+- The spare groups by unit are a table, release 1.2's 52 groups, since the
+  count from the units' shares moved with placement.
 - The hand-off is of the tree's own layout (``build/flow``) with no fix, and
   the next metal-only fix starts from ``flow/base_3_0.sha256``
   (*Bingley-MSTG integration notes*, *Metal-only fixes*).
@@ -76,59 +82,61 @@ Its first record build, ``signoff_13_base``, an export of commit 84e068c,
 stopped in the post-route round with three registers of the slot
 multiplexer under 0 ps of hold at FF (``runs/signoff_13_base.rst``).
 Commits f6a90d1 and f445d1a widened the shift-mode margins and let the
-round's second pass take any pin under its margin. A development build then
-found the SDP SRAM pin 2.9 ps behind its region in the trunk report, where
-the round had read +5.3 ps with its pads' nets unrouted, and commit fc21321
-added a lead pass that reads each gated SRAM pin on the round's routed
-extraction and mends its lead by its branch buffers' flavours.
+round's second pass take any pin under its margin, and commit fc21321 added
+a lead pass that reads each gated SRAM pin on the round's routed extraction
+and mends its lead by its branch buffers' flavours.
 
-The record build of release 3.0, ``signoff_14_base``, was one ``make signoff
+The second record build, ``signoff_14_base`` (an export of fc21321,
+``runs/signoff_14_base.rst``), gave SIGNOFF PASS with every own check
+passing, and its release run and hand-off passed, but bit 7's revision trial
+failed. Its bit net ran from the pair to a load in the read logic some 5 µm
+away, and routing the net again from the other cell laid an M2 patch on
+``_058378_`` beside that load. Commit dcb3160 ends each bit net on a buffer
+of its own between the pair's cells, so that a fix routes the bit net again
+only inside the group, and fixes the spare groups by unit as a table.
+
+The record build of release 3.0, ``signoff_15_base``, was one ``make signoff
 SIGNOFF_FLAGS=--record`` at six threads from an empty build folder, in a
-folder made from commit fc21321 by ``git archive``, with no file changed
-while it ran (``runs/signoff_14_base.rst``). It gave SIGNOFF PASS for
+folder made from commit dcb3160 by ``git archive``, with no file changed
+while it ran (``runs/signoff_15_base.rst``). It gave SIGNOFF PASS for
 ``mstg`` with 28 checks passed, the lock of limits and bench compared and
-``signoff/pending`` empty, the goals on ``setup_slack_ns`` (+31.8 ps),
-``hold_slack_ns`` (+11.0 ps) and ``bench_revision`` (12288) among them.
-Every own check passed: the trunk report with its SRAM lead table in both
-modes at SS and FF, clock slew, shares, SRAM hold, scan shift, worst paths,
-the four-state check, numbered flops and the revision pairs, and ``make
-base-sums`` wrote ``flow/base_3_0.sha256``. The record's ``runs/signoff.csv``
-and checksums are in commit 8d98a94. Seven of the eight revision trials
-passed sign-off's ``frozen`` check with only their bit's net excepted. Bit
-7's failed: rerouting the bit net from its other cell, the detailed router
-laid an M2 patch on ``_058378_``, a net some 5 um from the pair near the
-bit's load, so ``make signoff`` ended with exit status 2 and release 3.0 is
-not complete. Release 2.1 stays the last complete release.
+``signoff/pending`` empty, the goals on ``setup_slack_ns`` (+26.7 ps),
+``hold_slack_ns`` (+8.8 ps) and ``bench_revision`` (12288) among them.
+Every own check passed, all eight revision trials passed sign-off's
+``frozen`` check with only their bit's net excepted, and ``make signoff``
+ended with exit status 0 after 2 h 30 min. The record's
+``runs/signoff.csv`` and ``flow/base_3_0.sha256`` are in commit c84b0b1.
 
 Sign-off's release run, ``signoff run signoff/mstg.toml --release`` in a
-folder exported from commit 8d98a94 on the same build, gave SIGNOFF PASS.
-It passed 29 checks, ``record`` among them. ``make handoff``, ``make
-handoff-check`` (16 of 16 views) and ``make handoff-check-cases`` (22 of 22
-planted faults caught) ran on the record's layout, and all ten further DRC
-draws (``make drc-seeds``) passed; with the record's own draw they cover 230
-of the 304 windows, and the 74 unchecked hold 86% of the SRAM area, 4% of
-the standard-cell area and 8% of the signal wire.
+folder exported from commit c84b0b1 on the same build, gave
+SIGNOFF PASS with 29 checks passed, ``record`` among them.
+``make handoff``, ``make handoff-check`` (16 of 16 views) and ``make
+handoff-check-cases`` (23 of 23 planted faults caught) ran on the record's
+layout from the same export, and all ten further DRC draws (``make
+drc-seeds``) passed; with the record's own draw they cover 232 of the 304
+windows, and the 72 unchecked hold 84% of the SRAM area, 4% of the
+standard-cell area and 8% of the signal wire.
 
-Release 3.0 against release 2.1, from runs ``signoff_14_base`` and
+Release 3.0 against release 2.1, from runs ``signoff_15_base`` and
 ``signoff_12_crcnak``:
 
 ============================  ===================================  ===============================================
 Figure                        Release 3.0                          Release 2.1
 ============================  ===================================  ===============================================
 Sign-off                      PASS, ``mstg`` 28 checks             PASS, ``mstg_crcnak`` 29 checks and ``mstg`` 28
-Setup slack, func, SS         +31.8 ps (``current_index[0]`` to    +7.3 ps (``q_wptr[1]`` to ``aligned_bits[57]``
-                              ``sdp_armed[2]`` of the SDP          of stream 0)
-                              inserter)
-Hold slack, func, FF          +11.0 ps                             +8.0 ps
-Hold slack, shift, FF         +11.0 ps                             +1.8 ps (output ``host_rsp_tdata[61]``)
-Power, workload at SS         41.99 mW                             41.51 mW
+Setup slack, func, SS         +26.7 ps (``phy_lane_en[1]``)        +7.3 ps (``q_wptr[1]`` to ``aligned_bits[57]``
+                                                                   of stream 0)
+Hold slack, func, FF          +8.8 ps                              +8.0 ps
+Hold slack, shift, FF         +11.7 ps                             +1.8 ps (output ``host_rsp_tdata[61]``)
+Power, workload at SS         41.97 mW                             41.51 mW
 Logic cells after synthesis   58,519                               57,885
-Hold buffers, tree            2,770 func, 2,928 shift              924 func, 780 shift
-Hold buffers, global route    126 (5,824 in all)                   72 (1,776 in all)
-Buffers added post-route      4 shift round, 16 main round (8      13 shift round, 807 main round, 29 SRAM pass
+Hold buffers, tree            2,638 func, 3,035 shift              924 func, 780 shift
+Hold buffers, global route    125 (5,798 in all)                   72 (1,776 in all)
+Buffers added post-route      1 shift round, 16 main round (7      13 shift round, 807 main round, 29 SRAM pass
                               SRAM pads, 1 hold buffer)
-Nets routed again post-route  8 shift round, 34 main round         every signal net
-SRAM-input buffers            815 (1 after routing)                987
+Nets routed again post-route  2 shift round, 28 main round         every signal net
+SRAM-input buffers            772 (1 after routing)                987
+Revision trials               8 of 8                               none (release 2.1's fix moved 2 other nets)
 ============================  ===================================  ===============================================
 
 Release 2.1

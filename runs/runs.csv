@@ -37,3 +37,4 @@ build_14_dev,signoff,32.8,0.0,9.5,0,0,9876.0,58519,development build of signoff_
 signoff_14_base,signoff,31.8,0.0,11.0,0,0,9991.8,58519,release 3.0: one make signoff in an empty folder from an export of fc21321: SIGNOFF PASS mstg (28 checks with lock and goals); every own check passes; 20 buffers and 42 nets after routing; 815 SRAM-input buffers; SDP lead 8.5 ps after the lead pass; bit 7's revision trial failed (an M2 patch on _058378_ near the bit's load)
 drc_base_14,drc,,,,,0,,,sign-off's DRC on 10 further draws (--seed 1 to 10) of the layout of run signoff_14_base: each PASS; with the record's draw 230 of 304 windows checked; the 74 unchecked hold 86% of the SRAM area and 4% of the standard-cell area
 signoff_15_base,signoff,26.7,0.0,8.8,0,0,9981.9,58519,release 3.0: one make signoff in an empty folder from an export of dcb3160 (bit buffers and the spare table): SIGNOFF PASS mstg (28 checks with lock and goals); every own check passes; revision trials 8 of 8; 17 buffers and 30 nets after routing; 772 SRAM-input buffers
+drc_base_15,drc,,,,,0,,,sign-off's DRC on 10 further draws (--seed 1 to 10) of the layout of run signoff_15_base: each PASS; with the record's draw 232 of 304 windows checked; the 72 unchecked hold 84% of the SRAM area and 4% of the standard-cell area
