@@ -11,9 +11,9 @@ topology table. The block is one flat ASAP7 level, `mstg`, with nine SRAMs.
 
 ![mstg, release 3.0](runs/mstg_layout.png)
 
-This is **release 3.0**, a new base of the block in every layer: the commit
-whose message begins "Release 3.0", with the layout built from commit
-dcb3160 in run `signoff_15_base`. That record build gave SIGNOFF PASS with
+This is **release 3.0**, a new base of the block in every layer: commit
+2aebf0d, whose message begins "Release 3.0", with the layout built from
+commit dcb3160 in run `signoff_15_base`. That record build gave SIGNOFF PASS with
 every own check passing, all eight revision trials passed, and the release
 run and the hand-off's read-back passed on it. Release 3.0 carries release
 2.1's CRC8 NAK in the RTL, so `REVISION` reads 0x00003000. Each stream's run
