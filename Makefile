@@ -20,6 +20,8 @@ include tests/revision.mk
 include tests/slew.mk
 include tests/prove.mk
 include flow/revision_trial.mk
+include tests/atpg.mk
+include tests/bench_cases.mk
 
 # Physical flow
 synth: $(FLOW_OUT)/synth/mstg.v

@@ -852,6 +852,7 @@ module mstg_tb;
 
   localparam int CHECK_EXACT = 0;
   localparam int CHECK_QSTATUS = 1;
+  localparam int CHECK_QSTATUS_EXACT = 2;
 
   typedef struct {
     logic [7:0] tag;
@@ -881,6 +882,7 @@ module mstg_tb;
   int qstatus_min_of[int];
   bit sb_zero_of[int];
   int qstatus_max_of[int];
+  bit qstatus_exact_of[int];
 
   always @(negedge hclk) begin
     case (rsp_ready_mode)
@@ -959,6 +961,14 @@ module mstg_tb;
       if (level <= HIGH_WATER - 3 && !running) return 1'b0;
       return 1'b1;
     end
+    // The run bit and the level are registers read in one cycle, so the bit is exactly on && level < 120
+    if (item.kind == CHECK_QSTATUS_EXACT) begin
+      int level = data[7:0];
+      bit running = data[8];
+      if (data[63:9] !== item.value[63:9]) return 1'b0;
+      if (level > item.most || level < item.arg) return 1'b0;
+      return running == (item.alt[0] && level < HIGH_WATER);
+    end
     if (((data ^ item.value) & item.mask) == 64'h0) return 1'b1;
     if (item.has_alt && ((data ^ item.alt) & item.mask) == 64'h0) return 1'b1;
     return 1'b0;
@@ -983,6 +993,9 @@ module mstg_tb;
       if (item.kind == CHECK_QSTATUS)
         fail($sformatf("QSTATUS response %h: level %0d running %b, expected level %0d to %0d", data, data[7:0], data[8],
                        item.arg, item.most));
+      else if (item.kind == CHECK_QSTATUS_EXACT)
+        fail($sformatf("QSTATUS response %h: level %0d running %b, expected level %0d to %0d and running %b", data,
+                       data[7:0], data[8], item.arg, item.most, item.alt[0] && data[7:0] < HIGH_WATER));
       else if (item.has_alt)
         fail($sformatf("response %h, expected %h or %h (mask %h)", data, item.value, item.alt, item.mask));
       else
@@ -1284,6 +1297,7 @@ module mstg_tb;
             item.arg = qstatus_min_of.exists(tx_done) ? qstatus_min_of[tx_done] : 0;
             item.most = qstatus_max_of.exists(tx_done) ? qstatus_max_of[tx_done] : HIGH_WATER + 1;
             alt = 32'(reg_ctrl[s][0]);
+            if (qstatus_exact_of.exists(tx_done)) item.kind = CHECK_QSTATUS_EXACT;
           end
         endcase
       end else if (group == 6) begin
@@ -1794,6 +1808,12 @@ module mstg_tb;
   function automatic void read_qstatus_held(input int s, input int minimum);
     read_qstatus(s, minimum);
     qstatus_max_of[tx_queued] = HIGH_WATER;
+  endfunction
+
+  // A read whose run bit must be exactly on && level < 120, with the level at most 121
+  function automatic void read_qstatus_exact(input int s);
+    read_qstatus(s, 0);
+    qstatus_exact_of[tx_queued] = 1'b1;
   endfunction
 
   // Wait until a stream's queue passes the level, by polling QSTATUS
@@ -2663,6 +2683,57 @@ module mstg_tb;
     wait_sdp_sent(4, 1);
     reg_read(REG_SDP_DESC + 12'd4);
     read_error_counts();
+    wait_responses();
+    high_water_steps();
+  endtask
+
+  // Run decisions at high water
+  // Streams 0 to 2 stand at high water with few slots, so their levels move between about 115 and 121 with a write,
+  // a read, both or neither at each edge. Each read of QSTATUS must show the run bit as on && level < 120 of that
+  // cycle. The reads of a batch are four edges apart, and a batch lands at another phase of the MTP than the last
+  // one, because the host clock drifts against lclk and the gap after each batch changes.
+  localparam int HIGH_WATER_BATCHES = 90;
+  localparam int HIGH_WATER_READS = 8;
+
+  task automatic high_water_reads(input int batches, input bit [STREAMS-1:0] mask);
+    bit saved = host_back_to_back;
+    int s = 0;
+    host_back_to_back = 1'b1;
+    for (int batch = 0; batch < batches; batch++) begin
+      for (int i = 0; i < HIGH_WATER_READS; i++) begin
+        while (!mask[s]) s = (s + 1) % STREAMS;
+        read_qstatus_exact(s);
+        s = (s + 1) % STREAMS;
+      end
+      wait_landed(tx_queued);
+      wait_lclk(batch % 7);
+    end
+    host_back_to_back = saved;
+  endtask
+
+  task automatic high_water_steps();
+    // Write and read steps of running streams, and stream 3 off and empty
+    high_water_reads(HIGH_WATER_BATCHES, 4'b1111);
+
+    // Neither step: with no strobe the levels stand still, at high water or one above
+    phy_pause(0);
+    high_water_reads(4, 4'b0111);
+    phy_run(STROBE_EVERY8);
+
+    // stream_on changed at high water, with reads right behind each CTRL write. Once only, because the word model
+    // follows one restart at a time and stream 1's old words take some 30 MTPs to drain.
+    stream_off(1);
+    high_water_reads(1, 4'b0010);
+    stream_on(1);
+    high_water_reads(2, 4'b0010);
+
+    // A register write opens a stopped stream's gate, which commits the word that waits behind it
+    for (int i = 0; i < 6; i++) begin
+      reg_write(stream_reg(0, OFS_HTOTAL), 30);
+      high_water_reads(1, 4'b0001);
+      wait_lclk(13 * i);
+    end
+    high_water_reads(HIGH_WATER_BATCHES / 3, 4'b0111);
     wait_responses();
   endtask
 

@@ -1,0 +1,2 @@
+# The SDP SRAM's gate held open, so that the macro sees every edge of the SDP region
+/u_gate (/,/);/s/\.en      (ce)/.en      (1'b1)/
