@@ -1064,39 +1064,83 @@ hold check. The scan flop's D pin keeps its Liberty hold check whatever
 (mean arrivals of 146, 180 and 242 ps at SS in the run ``signoff_01_first``),
 so a register on an early tree that feeds a synchronizer's first stage or a
 held word on the lclk tree misses hold by up to 71 ps unless its path is
-delayed. A flow stage of its own after the clock trees repairs hold with the
-shift constraints alone, at the functional repair's margin of 10 ps. A margin
-of 20 ps would also take in some 4,000 scan paths that the functional repair
-left between 10 and 20 ps, and ran out of buffers. The buffers that it adds sit
-on crossing paths whose functional bound is far above their delay.
+delayed.
 
-Routing took about 11 ps of that margin on some scan paths (the scan input
-``scan_in[5]`` into ``u_sdp.image_header[45]`` missed hold by 1.5 ps at FF on
-the first layout of the frozen RTL). The back end therefore has two ECO rounds
-on the routed database, each on the flow's own extraction of the database that
-it starts from. The first puts delay buffers in front of each register pin
-whose shift-mode hold slack is under the margin, where shift mode alone times
-the path (from a port, or between registers of two functional clocks), as
-many as the deficit needs with each buffer's delay taken low. It does not use
-``repair_timing``, which sees only the 10 ns of shift-mode setup in that
-session, and which in a trial buffered a register output that also drives a
-functional path (19 ps of functional setup lost). Paths within one
-functional clock have the same hold in both modes and are left to the second
-round, which repairs slew, setup and hold with the functional constraints and
-so has the last word on functional timing. Both keep a hold margin of 8 ps,
-since a round's repair reached its 5 ps margin and lost about 4 ps to the new
-wires and to sign-off's extraction.
+Hold is repaired five times in the flow, three times with the functional
+constraints and twice with the shift constraints alone. The functional
+repairs read their constraints with ``scan_en`` free, so they also repair
+the scan inputs of paths within one clock.
 
-The second round repairs hold the same way, with a chain of delay buffers in
-front of each failing pin, but a pin gets only as many buffers as its setup
-slack at SS covers with each buffer's delay taken high. ``repair_timing``
-had put a scan input's hold buffer on a register output that also starts a
-stream's longest path, which lost 15 ps of setup, because it reads its new
-nets by wire load. The SRAM inputs, whose paths are also the same in both
-modes, are sized for 17 ps at FF, so that at least 10 ps remains by
-sign-off's extraction, because the SRAMs' timing view is typical only. A
-report of shift-mode timing on the final database follows the two rounds, and
-stops the flow on a hold miss.
+===========================  ==========  ======================  ====================  ===========  =============================================
+Stage                        Mode        Parasitics              Registers and ports   SRAM inputs  Buffers
+===========================  ==========  ======================  ====================  ===========  =============================================
+tree stage                   functional  placement estimates     10 ps                 22 ps        ``repair_timing``
+shift-mode stage             shift       placement estimates     16 ps                 16 ps        ``repair_timing``, at most 5% of the cells
+global route                 functional  global-route estimates  14 ps                 26 ps        ``repair_timing``
+post-route shift round       shift       routed extraction       14 ps                 none         delay buffers, delay taken low
+post-route functional round  functional  routed extraction       8 ps                  17 ps        delay buffers within the pin's setup at SS
+===========================  ==========  ======================  ====================  ===========  =============================================
+
+The SRAM margins before routing are the register margin with 12 ps on top,
+and each gated SRAM clock pin is held as if already padded to the late end
+of its band, so that the post-route round's pads leave the inputs their
+margin. The post-route rounds each read the flow's own extraction of the
+database that they start from.
+
+The shift-mode stage runs after the clock trees, in a session of its own.
+It aims higher than the tree stage because the wires move shift-mode hold
+after it. In the first record build of release 3.0 (run
+``signoff_13_base``) the stage still aimed at the tree stage's 10 ps, and
+the router's repair in the post-route shift round rerouted the net from
+``scan_in4_buffer`` to ``u_sdp.image_header[41]_reg/SI``, which took that
+input from +8.0 to +1.6 ps at SS. The shift round's 14 ps is about the
+functional round's 8 ps with that 6.4 ps on top, and the stage on placement
+estimates aims 2 ps higher at 16 ps. At 16 ps the stage reaches
+the scan paths that the tree stage left between 10 and 16 ps. It added
+2,928 buffers in run ``signoff_14_base`` and 3,035 in run
+``signoff_15_base``, where the first record build's had added fewer than
+450, and global routing then needed 126 and 125 hold buffers against 946.
+The stage may add at most 5% of the cells (``-max_buffer_percent 5``). A
+margin of 20 ps took in some 4,000 scan paths that the functional repair
+had left between 10 and 20 ps, and stopped with ``RSZ-0060`` after 3,472
+buffers (run ``signoff_02_rebuilt``). The buffers that the stage adds on
+crossing paths keep their delay far below the paths' functional bound.
+
+The post-route shift round puts delay buffers (``BUFx2_ASAP7_75t_R``, taken
+as 10 ps at FF and 20 ps at SS) in front of each register pin and output
+port whose shift-mode hold slack is under 14 ps, where shift mode alone times the path
+(from a port, or between registers of two functional clocks), as many as
+the deficit needs. It does not use ``repair_timing``, which sees only the
+10 ns of shift-mode setup in that session, and which in a trial buffered a
+register output that also drives a functional path (19 ps of functional
+setup lost). Paths within one functional clock have the same hold in both
+modes and are left to the functional round, and so are the SRAM inputs.
+The round renames every net named like a cell before its extraction, since
+the SPEF cannot hold both names. In run ``signoff_15_base`` it added one
+buffer.
+
+The post-route functional round repairs slew, setup and hold with the
+functional constraints and so has the last word on functional timing. It
+repairs hold the same way, with a chain of delay buffers in front of each
+pin under 8 ps, but a pin gets only as many buffers as its setup slack over
+25 ps at SS covers with each buffer's delay taken as 50 ps. The shift
+round's buffers are kept as they are, since this round does not see shift
+mode. ``repair_timing`` had put a scan input's hold buffer on a register
+output that also starts a stream's longest path, which lost 14.8 ps of setup
+(run ``signoff_05_closing``), because it reads its new nets by wire load.
+The 8 ps is kept because a repair reached its 5 ps margin and lost about
+4 ps to the new wires and to sign-off's extraction. The SRAM inputs, whose
+paths are the same in both modes, are sized for 17 ps at FF, so that at
+least 10 ps remains by sign-off's extraction, because the SRAMs' timing
+view is typical only. An SRAM input under 12 ps, or any pin under 5 ps (the
+margin less 3 ps), at either corner after the round starts a second pass at
+the same margins in a session of its own. The round's resizing and reroutes
+took ``u_slot_mux.beat_index[2]`` from +9.5 to -12.6 ps at FF in run
+``signoff_13_base``, where only the SRAM inputs started that pass.
+
+A report of shift-mode timing on the final database follows the rounds and
+stops the flow on any hold slack under 0. In run ``signoff_15_base`` it read
++11.7 ps at FF, as sign-off did.
 
 In shift mode every port counts from the scan clock's mean arrival, about
 220 ps at SS, while the PHY row is clocked at 60 to 140 ps. A PHY output would
@@ -1113,9 +1157,106 @@ functional repair and leave the PHY outputs out of the shift-mode hold repair.
 
 OpenSTA passes no clock edge through an ICG whose SE pin is held at 1, so a
 session with ``scan_en`` at 1 by case analysis leaves every gated register
-untimed, while sign-off times them. The flow's shift-mode hold repair
-therefore reads the shift constraints with ``scan_en`` left free, which times
-the D and SI paths of every scan flop.
+untimed, while sign-off times them. The flow's shift-mode repairs therefore
+read the shift constraints with ``scan_en`` left free, which times the D and
+SI paths of every scan flop.
+
+Scan test
+~~~~~~~~~
+
+Chip test loads the chains, lets one clock edge capture, and unloads the
+result while the next pattern loads. We generate the patterns ourselves from
+the final scan netlist, since the machine has no test generator, and every
+figure below counts faults of that netlist.
+
+A load or unload holds ``scan_en`` at 1, the three reset ports at 1 and
+every other input at 0, and pulses the scan clock on all three clock ports
+together. All eight chains shift together for as many edges as the longest
+chain has flops. A shorter chain takes its bits on the last edges of the
+load and shows its unload on the first edges, and it takes 0 on the edges
+before its bits. The capture window between a load and the next unload
+runs as follows.
+
+1. With every clock low, ``scan_en`` falls to 0, the inputs take the
+   pattern's values and each reset port takes the pattern's level. A reset
+   port at 0 clears the first two flops of its synchronizers at once.
+2. The outputs are strobed and compared with the pattern's expected values.
+3. One clock port alone rises and falls. The other two stay low.
+4. The reset ports return to 1 and ``scan_en`` to 1 before the first edge
+   of the unload.
+
+One capture clock a pattern is a rule of the protocol, not a choice of the
+generator. At chip level the test clock reaches ``lclk`` on the south edge,
+``hclk`` on the north and ``auxclk`` on the west by three different paths,
+and no hand-off view can state the skew between two clock pins. With one
+pulse on two ports at once, an ``lclk`` flop could capture a word that an
+``hclk`` flop launched on the same pulse. The crossings are therefore never
+launched and captured by one pulse.
+
+A flop behind a closed regional or SRAM gate keeps its state, because the
+ICG samples ``ENA`` while the clock is low and ``SE`` is 0 in capture. The
+enables come from loaded flops, so the generator controls them like any other
+logic. A reset asserted in the window reaches the third flop of each of its
+synchronizers through the asynchronous clear, and the synchronizers' outputs
+come from scan flops, so both the reset pins and the synchronous resets of
+the logic are tested. The SRAMs are black boxes in capture and their outputs
+are unknown. The PHY outputs show the loaded PHY row while ``scan_en`` is 0,
+so the PHY must be held in reset or in its own test mode during a scan test,
+as in shift. Pattern 0 is the chain test, a load and an unload with no
+capture window.
+
+Fault list and classes
+^^^^^^^^^^^^^^^^^^^^^^
+
+The fault list holds stuck-at-0 and stuck-at-1 on every pin of every cell of
+the final netlist. Equivalent faults are collapsed, but a fault on a fanout
+branch is kept apart from the fault on its stem. Each fault falls into one
+class.
+
+=====  ==========================  ==================================================================
+Class  Name                        Meaning
+=====  ==========================  ==================================================================
+DC     detected by capture         an unmasked output or unload bit of some pattern differs
+DS     detected by the chain test  the chain test with the fault fails in simulation
+UT     tied                        the pin is constant at the stuck value
+UU     unused                      the pin drives nothing that reaches an output, as in the spares
+UB     blocked                     constants stop every path from the pin
+UR     redundant                   a complete search finds no test
+NC     no control point            a test needs a value at an SRAM output
+NO     no observation point        a test needs to observe an SRAM input
+ND     not detected                no pattern detects it, and it is none of the above
+AB     aborted                     the search reached its backtrack limit
+=====  ==========================  ==================================================================
+
+A fault counts as detected by the chain test only where a simulation of the
+chain test with that fault fails. A scan flop's ``SE`` stuck at 1, or a
+clock gate's ``SE`` stuck at 1, still shifts correctly, so those faults are
+left to the capture patterns. Reset faults that no pattern detects count as
+not detected, never as untestable. Test coverage is the detected share of all
+faults less the untestable ones (UT, UU, UB and UR), and fault coverage the
+detected share of all faults.
+
+Pattern file
+^^^^^^^^^^^^
+
+The patterns are a text file. Its header names the netlist with its SHA-256,
+the scan enable, the clocks, the resets, one line for each chain (its ports,
+clock and length) and the inputs and outputs in the order that the patterns
+use. Each pattern gives one ``load`` line and one ``unload`` line for every
+chain, and a capture pattern also gives its capture clock, the input values,
+the reset levels and the expected outputs.
+
+==========================  =====================================================================
+Line                        Content
+==========================  =====================================================================
+``pattern N chain``         pattern 0, the chain test
+``pattern N capture CLK``   a capture pattern on clock port ``CLK``
+``load C BITS``             the value on ``scan_in[C]`` at each of the chain's load edges, first edge first
+``inputs BITS``             the inputs in the header's order
+``resets BITS``             ``lclk_rst_n``, ``hclk_rst_n`` and ``auxclk_rst_n`` in the window
+``outputs BITS``            the outputs strobed before the capture edge, ``X`` where unknown
+``unload C BITS``           ``scan_out[C]`` before each unload edge, first edge first, ``X`` where unknown
+==========================  =====================================================================
 
 Spare cells
 -----------

@@ -11,9 +11,17 @@ REVISION_TRIAL_THREADS ?= 2
 revision_trial = python3 scripts/revision_trial.py --jobs $(REVISION_TRIAL_JOBS) --threads $(REVISION_TRIAL_THREADS) \
   --openroad $(OPENROAD)
 
-# Every bit moved alone on its own copy, each judged by sign-off's frozen check with only its bit net excepted
+# Every bit moved alone on its own copy, each judged by sign-off's frozen check with only its bit net excepted.
+# With the direction both, each bit is then moved back on a copy of its set trial's database and judged
+# against that database. A clear can route its bit net across the bit's buffer, where no keep-out holds the
+# path, so REVISION_CLEAR_REQUIRED=0 lists a failing clear without failing the target.
+REVISION_TRIAL_DIRECTION ?= both
+REVISION_TRIAL_BITS ?= 0 1 2 3 4 5 6 7
+REVISION_TRIAL_SETS ?= $(REVISION_TRIAL_OUT)
+REVISION_CLEAR_REQUIRED ?= 1
 revision-trial:
-	@$(revision_trial) --db $(REVISION_TRIAL_DB) --out $(REVISION_TRIAL_OUT)
+	@$(revision_trial) --db $(REVISION_TRIAL_DB) --out $(REVISION_TRIAL_OUT) --bits $(REVISION_TRIAL_BITS) \
+	  --direction $(REVISION_TRIAL_DIRECTION) --set-trials $(REVISION_TRIAL_SETS) --clear-required $(REVISION_CLEAR_REQUIRED)
 
 # The trial of bit 0 must fail on a layout where the move of that bit moves other nets, such as release 2.0's,
 # whose pin of bit 0's TIEHI lies under a wire of another net. It must fail at the frozen check, with a net
