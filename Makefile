@@ -20,7 +20,9 @@ include tests/revision.mk
 include tests/slew.mk
 include tests/prove.mk
 include flow/revision_trial.mk
+include flow/analysis.mk
 include tests/atpg.mk
+include tests/pattern_sim.mk
 include tests/bench_cases.mk
 
 # Physical flow
@@ -52,16 +54,32 @@ check-floorplan-case: $(FLOW_OUT)/4_global_place.odb
 ci-flow: early check-floorplan
 
 # The whole run: the layout from an empty build folder, then side by side its sign-off with the own checks
-# on it and the checksums of its final views for the next metal-only fix, the eight revision trials, and the
-# hold gap table. Every part always runs, and the target fails if any does.
+# on it, the final views against release 3.0's checksums and then the test views, the revision trials in both
+# directions, and the hold gap table. Every part always runs, and the target fails if any does.
 # SIGNOFF_FLAGS=--record renews the row of mstg in runs/signoff.csv from this run.
-.PHONY: signoff signoff-layout
+.PHONY: signoff signoff-layout signoff-views test-views
 SIGNOFF_FLAGS ?=
 signoff: $(FLOW_OUT)/final.gds
-	@$(MAKE) --no-print-directory -k -j 3 signoff-layout revision-trial hold-gap
+	@$(MAKE) --no-print-directory -k -j 3 signoff-views revision-trial hold-gap
 
 signoff-layout: $(FLOW_OUT)/final.gds
 	@status=0; \
 	signoff run signoff/mstg.toml -D flow_out=$(FLOW_OUT) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) base-sums || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) base-check || status=1; \
 	exit $$status
+
+# The hold classes read sign-off's parasitics, so the test views follow sign-off
+signoff-views: $(FLOW_OUT)/final.gds
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-layout || status=1; \
+	$(MAKE) --no-print-directory test-views || status=1; \
+	exit $$status
+
+# Patterns and fault coverage of the final netlist with their gate-level simulation, the gate bench on the RTL and
+# both netlists, the proofs of the bench's survivors, each planted case of these, and the hold buffers by class
+TEST_VIEWS := atpg pattern-sim atpg-cases pattern-sim-case gate-check gate-check-case sram-gate-cases \
+  survivor-proofs survivor-proofs-case run-decision-cases buffer-stages hold-classes hold-classes-case
+test-views: $(FLOW_OUT)/final.gds
+	@status=0; for target in $(TEST_VIEWS); do \
+	  $(MAKE) --no-print-directory $$target || { echo "test views: $$target FAIL"; status=1; }; \
+	done; exit $$status

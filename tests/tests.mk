@@ -22,5 +22,9 @@ xcheck-case:
 	  echo "xcheck passed with lclk_rst_n withheld"; exit 1; fi
 	@grep -E "^XCHECK FAIL" build/xcheck/case.log
 
-ci: bench xcheck xcheck-case prove prove-case revision-sim revision-sim-case numbered-flops-case ci-flow check-floorplan-case
-	@echo "ci: 11 passed, 0 failed"
+# The test views' planted cases and the gate bench on the RTL, which need no layout
+CI_TEST_VIEWS := atpg-cases pattern-sim-case gate-check-rtl gate-check-case sram-gate-cases survivor-proofs survivor-proofs-case
+
+ci: bench xcheck xcheck-case prove prove-case revision-sim revision-sim-case numbered-flops-case ci-flow check-floorplan-case \
+    $(CI_TEST_VIEWS)
+	@echo "ci: 18 passed, 0 failed"
