@@ -23,6 +23,7 @@ struct Fault {
     int members = 1;
     Kind kind = Kind::Logic;
     bool shift_effect = false;
+    bool next_load = false;  // DS only with the next pattern's load behind the chain test
 };
 
 class FaultList {

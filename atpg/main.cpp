@@ -146,6 +146,13 @@ int main(int argc, char **argv) {
 
     Generator generator(design, list, settings);
     generator.run();
+
+    // Pattern 1 loads while the chain test unloads
+    if (!generator.patterns.empty()) {
+        auto recheck_start = std::chrono::steady_clock::now();
+        if (!recheck_chain_test(design, list, test, generator.patterns[0], settings.threads, error)) return finish(error);
+        chain_seconds += std::chrono::duration<double>(std::chrono::steady_clock::now() - recheck_start).count();
+    }
     generator.statistics.seconds_chain = chain_seconds;
 
     // Files

@@ -90,14 +90,10 @@ bool write_patterns(const std::string &path, const Design &design, const ChainTe
         const std::string &cell = design.instances[design.pins[fault.pin].instance].cell->name;
         groups[{int(fault.result), cell}].push_back(int(f));
     }
-    // A fault that changes the shift without failing the chain test is left out, since no pattern can be
-    // named on which it must not be seen
     std::vector<int> sample;
     for (auto &[key, members] : groups) {
         std::vector<std::pair<uint64_t, int>> ranked;
         for (int f : members) {
-            const Fault &fault = list.faults[f];
-            if (fault.shift_effect && !detected(fault.result)) continue;
             ranked.push_back({mix(facts.settings.seed * 0x9e3779b97f4a7c15ull + uint64_t(f)), f});
         }
         std::sort(ranked.begin(), ranked.end());
@@ -121,8 +117,9 @@ bool write_patterns(const std::string &path, const Design &design, const ChainTe
         simulator.load(batch);
         simulator.run();
         for (size_t s = 0; s < sample.size(); s++) {
-            if (exciting[s].size() >= 2 || detected(list.faults[sample[s]].result)) continue;
-            
+            const Fault &fault = list.faults[sample[s]];
+            if (exciting[s].size() >= 2 || detected(fault.result) || fault.shift_effect) continue;
+
             std::vector<Site> sites = list.sites(design, sample[s]);
             uint64_t active = 0;
             for (const Site &site : sites) {
@@ -149,15 +146,7 @@ bool write_patterns(const std::string &path, const Design &design, const ChainTe
             const Pattern &pattern = *batch[lane];
             out << "pattern " << start + lane + 1 << " capture " << options.clocks[pattern.domain] << "\n";
             for (size_t c = 0; c < design.chains.size(); c++) {
-                const Chain &chain = design.chains[c];
-                int length = int(chain.flops.size());
-                std::string load(length, '0');
-                for (int i = 0; i < length; i++) {
-                    const Flop &flop = design.flops[chain.flops[length - 1 - i]];
-                    int qn = pattern.state[chain.flops[length - 1 - i]];
-                    load[i] = char('0' + ((qn ^ 1 ^ flop.in_parity) & 1));
-                }
-                out << "load " << c << " " << load << "\n";
+                out << "load " << c << " " << chain_load(design, pattern, int(c)) << "\n";
             }
             std::string inputs, resets, outputs;
             for (uint8_t v : pattern.inputs) inputs += char('0' + v);
@@ -198,8 +187,12 @@ bool write_patterns(const std::string &path, const Design &design, const ChainTe
         const Pin &pin = design.pins[fault.pin];
         samples << "fault " << sample[s] << " " << design.instances[pin.instance].name << " "
                 << design.library_pin(fault.pin).name << " " << int(fault.value) << " " << class_name(fault.result) << " ";
+        // A fault that changes the shift is judged on the chain test alone, whose unload the pattern simulation
+        // runs with pattern 1 loading behind it, since the capture model cannot follow what such a fault loads
         if (fault.result == Class::DC) {
             samples << fault.pattern;
+        } else if (fault.shift_effect && !patterns.empty() && (fault.next_load || !detected(fault.result))) {
+            samples << 0;
         } else if (fault.result == Class::DS) {
             samples << 0;
         } else {
@@ -376,7 +369,11 @@ bool write_report(const std::string &path, const Design &design, const FaultList
     out << "  structural untestable faults that the relaxed search could test: " << statistics.structural_contradictions;
     for (auto &example : statistics.contradiction_examples) out << "\n    " << example;
     out << "\n  tests found by the search that the fault simulation did not confirm: " << statistics.unconfirmed << "\n";
-    out << "  faults that change the shift and pass the chain test (counted ND): " << statistics.shift_not_detected << "\n";
+    out << "  faults that change the shift and pass the chain test with scan_in unknown in the unload: "
+        << statistics.shift_not_detected << "\n";
+    out << "    detected by the chain test with pattern 1's load behind it (counted DS): " << test.behind_detected
+        << " of " << test.rechecked << " simulated again\n";
+    out << "    passing it with pattern 1's load behind it (counted ND): " << test.rechecked - test.behind_detected << "\n";
     out << "  reset faults without a test that would otherwise be untestable (counted ND): " << statistics.reset_untestable
         << "\n\n";
 

@@ -23,6 +23,17 @@ ChainTest chain_test_pattern(const Design &design) {
     return test;
 }
 
+std::string chain_load(const Design &design, const Pattern &pattern, int c) {
+    const Chain &chain = design.chains[c];
+    int length = int(chain.flops.size());
+    std::string load(length, '0');
+    for (int i = 0; i < length; i++) {
+        int flop = chain.flops[length - 1 - i];
+        load[i] = char('0' + ((pattern.state[flop] ^ 1 ^ design.flops[flop].in_parity) & 1));
+    }
+    return load;
+}
+
 namespace {
 
 enum class Effect { None, Stuck, Stop, Enable };
@@ -46,8 +57,8 @@ struct ChainEntry {
 
 class ChainTestSimulator {
 public:
-    ChainTestSimulator(const Design &design, FaultList &list, ChainTest &test, int threads)
-        : design_(design), list_(list), test_(test), threads_(threads) {}
+    ChainTestSimulator(const Design &design, FaultList &list, ChainTest &test, int threads, bool recheck)
+        : design_(design), list_(list), test_(test), threads_(threads), recheck_(recheck) {}
 
     bool run(std::string &error);
 
@@ -56,12 +67,14 @@ private:
     FaultList &list_;
     ChainTest &test_;
     int threads_;
+    bool recheck_;
     std::vector<PathPlace> places_;  // by pin
     std::vector<std::vector<int>> subtree_flops_;  // by instance, for clock cells
 
     void find_places();
     std::vector<int> clock_subtree(int instance);
     Effect effect(int fault, std::vector<int> &stopped) const;
+    Word unload_input(int chain, int edge) const;
     uint64_t run_chain_word(int chain, const std::vector<ChainEntry *> &entries, std::vector<uint64_t> &held) const;
     struct EnableScratch {
         std::vector<Word> values;
@@ -173,6 +186,11 @@ static Word apply(Word value, const Injection *injections, int count, int positi
 
 static Word invert(Word value) { return {value.zero, value.one}; }
 
+Word ChainTestSimulator::unload_input(int chain, int edge) const {
+    if (test_.behind.empty()) return word_x;
+    return constant_word(test_.behind[chain][edge] - '0');
+}
+
 // One chain, up to 64 machines: shift the chain test in from an unknown state and compare each unload character
 uint64_t ChainTestSimulator::run_chain_word(int c, const std::vector<ChainEntry *> &entries,
                                             std::vector<uint64_t> &held) const {
@@ -234,7 +252,9 @@ uint64_t ChainTestSimulator::run_chain_word(int c, const std::vector<ChainEntry 
             mismatch |= differs(out, constant_word(unload[k] - '0'));
             if (k == length - 1) break;
         }
-        Word in = t < edges - length ? word_zero : t < edges ? constant_word(load[t - (edges - length)] - '0') : word_x;
+        Word in = t < edges - length ? word_zero
+                  : t < edges         ? constant_word(load[t - (edges - length)] - '0')
+                                      : unload_input(c, t - edges);
         for (int j = length - 1; j >= 0; j--) {
             Word source = j == 0 ? link(0, in) : link(j, invert(state[j - 1]));
             uint64_t keep = stop[j];
@@ -505,7 +525,7 @@ uint64_t ChainTestSimulator::run_enable_word(const std::vector<Machine> &machine
             int length = int(d.chains[c].flops.size());
             Word in = t < edges - length ? word_zero
                       : t < edges         ? constant_word(test_.load[c][t - (edges - length)] - '0')
-                                          : word_x;
+                                          : unload_input(int(c), t - edges);
             finish(scan_in_node[c], in);
         }
         for (int n : dynamic_nodes) evaluate_one(n);
@@ -566,21 +586,26 @@ bool ChainTestSimulator::run(std::string &error) {
     std::vector<std::vector<ChainEntry>> per_chain(design_.chains.size());
     std::vector<int> enable;
     std::vector<int> stopped;
+    // The recheck counts into its own figure, so the first run's counts stay as they were
+    long ignored = 0;
+    auto tally = [&](long &count) { (recheck_ ? ignored : count)++; };
     for (size_t f = 0; f < list_.faults.size(); f++) {
         Fault &fault = list_.faults[f];
-        if (fault.result != Class::Open) continue;
+        bool wanted = recheck_ ? fault.shift_effect && fault.result == Class::ND : fault.result == Class::Open;
+        if (!wanted) continue;
         Effect kind = effect(int(f), stopped);
         if (kind == Effect::None) continue;
         fault.shift_effect = true;
+        if (recheck_) test_.rechecked++;
         if (kind == Effect::Enable) {
             enable.push_back(int(f));
-            test_.enable_faults++;
+            tally(test_.enable_faults);
         } else if (kind == Effect::Stuck) {
             const PathPlace &place = places_[fault.pin];
             ChainEntry entry{int(f), 1, {}, {}};
             entry.stuck.push_back({place.link, place.position});
             per_chain[place.chain].push_back(entry);
-            test_.stuck_faults++;
+            tally(test_.stuck_faults);
         } else {
             std::map<int, std::vector<int>> by_chain;
             for (int flop : stopped) by_chain[design_.flops[flop].chain].push_back(design_.flops[flop].position);
@@ -588,7 +613,7 @@ bool ChainTestSimulator::run(std::string &error) {
                 ChainEntry entry{int(f), 2, {}, positions};
                 per_chain[chain].push_back(entry);
             }
-            test_.clock_faults++;
+            tally(test_.clock_faults);
         }
     }
 
@@ -670,7 +695,7 @@ bool ChainTestSimulator::run(std::string &error) {
         }
         if (proved) {
             hit[enable[i]] = 1;
-            test_.enable_proofs++;
+            tally(test_.enable_proofs);
             continue;
         }
         std::vector<Machine> mine;
@@ -734,16 +759,34 @@ bool ChainTestSimulator::run(std::string &error) {
         }
     }
     for (size_t f = 0; f < list_.faults.size(); f++) {
-        if (hit[f]) list_.faults[f].result = Class::DS;
+        if (!hit[f]) continue;
+        list_.faults[f].result = Class::DS;
+        if (recheck_) {
+            list_.faults[f].next_load = true;
+            test_.behind_detected++;
+        }
     }
-    test_.simulated = test_.stuck_faults + test_.clock_faults + test_.enable_faults;
+    if (!recheck_) test_.simulated = test_.stuck_faults + test_.clock_faults + test_.enable_faults;
     return true;
 }
 
 }  // namespace
 
 bool simulate_chain_test(const Design &design, FaultList &list, ChainTest &test, int threads, std::string &error) {
-    ChainTestSimulator simulator(design, list, test, threads);
+    ChainTestSimulator simulator(design, list, test, threads, false);
+    return simulator.run(error);
+}
+
+bool recheck_chain_test(const Design &design, FaultList &list, ChainTest &test, const Pattern &next, int threads,
+                        std::string &error) {
+    // A chain shorter than the longest takes 0 on the first edges, as in every load
+    int edges = design.max_chain;
+    test.behind.clear();
+    for (size_t c = 0; c < design.chains.size(); c++) {
+        std::string load = chain_load(design, next, int(c));
+        test.behind.push_back(std::string(size_t(edges) - load.size(), '0') + load);
+    }
+    ChainTestSimulator simulator(design, list, test, threads, true);
     return simulator.run(error);
 }
 

@@ -25,7 +25,7 @@ HANDOFF_CORNERS := ss ff
 HANDOFF_MODES := func shift
 HANDOFF_SDCS := $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),mstg_$(corner).$(mode).sdc))
 HANDOFF_VIEWS := mstg.gds mstg.v mstg.scan_chains.txt mstg.lef mstg_ss.spef mstg_ff.spef mstg_ss.lib mstg_ff.lib \
-  $(HANDOFF_SDCS) phy_timing.rst phy_timing.csv trunk_report.txt spares.csv
+  $(HANDOFF_SDCS) phy_timing.rst phy_timing.csv trunk_report.txt spares.csv mstg.patterns fault_summary.txt
 HANDOFF_TRUNK_SESSIONS := ss_func ss_shift ff_func ff_shift
 
 # Sign-off's views of the kit's libraries
@@ -80,6 +80,8 @@ $(HANDOFF_OUT)/MANIFEST: $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_VIEWS))
 	      phy_timing.*) generator="scripts/phy_table.tcl, scripts/handoff_phy.py";; \
 	      trunk_report.txt) generator="scripts/handoff_trunk.tcl (scripts/trunk_report.tcl)";; \
 	      spares.csv) generator="scripts/handoff_spares.tcl";; \
+	      mstg.patterns) generator="atpg/ through make atpg (mstg.patterns)";; \
+	      fault_summary.txt) generator="atpg/ through make atpg (fault_report.txt)";; \
 	    esac; \
 	    printf '%-21s %s  %s\n' $$view $$(sha256sum $$view | cut -d' ' -f1) "$$generator"; \
 	  done; \
@@ -163,6 +165,19 @@ $(HANDOFF_OUT)/trunk_report.txt: $(HANDOFF_DB) scripts/handoff_trunk.tcl scripts
 	  echo "(scripts/trunk_report.tcl with its region table in every session; region limits judged at SS only)"; \
 	  for session in $(HANDOFF_TRUNK_SESSIONS); do echo; cat $(HANDOFF_TRUNK_OUT)/$$session.txt; done; } > $@.partial
 	@mv $@.partial $@
+
+# Scan patterns and the fault summary, from the test generator's run on the same netlist
+# The pattern file names the netlist that it was made from by its SHA-256, which must be the hand-off's.
+HANDOFF_ATPG = $(HANDOFF_FLOW)/atpg
+$(HANDOFF_OUT)/mstg.patterns $(HANDOFF_OUT)/fault_summary.txt &: $(HANDOFF_OUT)/mstg.v $(HANDOFF_ATPG)/mstg.patterns \
+    $(HANDOFF_ATPG)/fault_report.txt
+	@netlist=$$(sha256sum $(HANDOFF_OUT)/mstg.v | cut -d' ' -f1); \
+	for file in mstg.patterns fault_report.txt; do \
+	  head -5 $(HANDOFF_ATPG)/$$file | grep -q "sha256 $$netlist" \
+	    || { echo "handoff: $(HANDOFF_ATPG)/$$file is not of the hand-off netlist"; exit 1; }; \
+	done
+	cp $(HANDOFF_ATPG)/mstg.patterns $(HANDOFF_OUT)/mstg.patterns
+	cp $(HANDOFF_ATPG)/fault_report.txt $(HANDOFF_OUT)/fault_summary.txt
 
 # Spare cells: place, unit, and for a flop its clock net and the regional gate or branch above it
 # The fix column names the fix that wired a spare, from a metal-only fix stage's list (fix/spares_used.txt

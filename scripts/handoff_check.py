@@ -16,6 +16,10 @@ Every view of make handoff is read once and judged:
                         worst setup and hold against sign-off's reports of the same layout
   phy_timing.rst, .csv  every PHY port at both corners, the window and the PHY row's arrival range
   trunk_report.txt      the regions and gate enables at SS and FF in both modes
+  mstg.patterns         the gate-level pattern simulation (tests/atpg/pattern_sim.py) of a sample of the patterns,
+                        the chain test among them, on the hand-off netlist, which the file must name by its SHA-256
+  fault_summary.txt     every class counted once, the coverages and the pattern count as the counts and the pattern
+                        file give them, of the hand-off netlist
   spares.csv            OpenROAD: every spare of the database listed and as listed, its inputs tied and its outputs
                         unloaded unless the list marks it as wired by a fix (then its inputs on logic and its output
                         loaded), each flop on its listed clock and region, the plan's count
@@ -48,6 +52,10 @@ PHY_PORTS = 71
 # The PHY row, six regional gates and three ungated branches: the multiplexer, the crossings and, since
 # release 3.0, the streams' run copies below the gates' branch
 REGIONS = 10
+# The pattern simulation of the read-back: capture patterns simulated through the shift, beside the chain test
+PATTERN_SAMPLES = 16
+FAULT_CLASSES = ("DC", "DS", "UT", "UU", "UB", "UR", "NC", "NO", "ND", "AB")
+UNTESTABLE = ("UT", "UU", "UB", "UR")
 # Failures of the spare check shown in the summary and the record; the rest stay in its log
 SPARE_FAILURES_SHOWN = 20
 
@@ -518,6 +526,77 @@ class Checker:
         self.verdict("trunk_report.txt", failures, f"{len(seen)} sessions ({', '.join(seen)}), {REGIONS} regions and 6 gate "
                      f"enables each, {misses} misses of the targets reported in it", time.time() - start)
 
+    # Scan patterns: the header's netlist, then a sample through the gate-level simulation of the hand-off netlist
+    def check_patterns(self):
+        start = time.time()
+        failures = []
+        netlist = sha256(self.view("mstg.v"))
+        header = open(self.view("mstg.patterns")).read(4096) if os.path.exists(self.view("mstg.patterns")) else ""
+        named = re.search(r"^netlist \S+ sha256 ([0-9a-f]{64})$", header, re.M)
+        if not named:
+            failures.append("no netlist line with a SHA-256 in the pattern file's header")
+        elif named[1] != netlist:
+            failures.append(f"the patterns are of netlist {named[1][:16]}, not of mstg.v ({netlist[:16]})")
+        out = os.path.join(self.out, "pattern_sim")
+        shutil.rmtree(out, ignore_errors=True)
+        command = [sys.executable, "tests/atpg/pattern_sim.py", "run", "--netlist", os.path.abspath(self.view("mstg.v")),
+                   "--patterns", os.path.abspath(self.view("mstg.patterns")), "--samples", str(PATTERN_SAMPLES),
+                   "--threads", str(self.options.threads), "--out", out, "--libs"] + os.environ.get("FLOW_LIBS", "").split()
+        log = os.path.join(self.out, "pattern_sim.log")
+        status, output, seconds = self.run(command, log)
+        lines = [line for line in output.splitlines() if line.startswith(("pattern sim: PASS", "pattern sim: FAIL", "FAIL"))]
+        self.note("mstg.patterns in the gate-level pattern simulation", f"{' '.join(command[:3])} on the hand-off netlist "
+                  f"({seconds:.0f} s, log {log}):\n" + "\n".join(lines[:20]))
+        verdict = [line for line in lines if line.startswith("pattern sim: ")]
+        failures += [line[len("FAIL: "):] for line in lines if line.startswith("FAIL: ")][:10]
+        if status != 0 or not verdict or not verdict[-1].startswith("pattern sim: PASS"):
+            failures.append(f"the pattern simulation exited {status} without PASS ({log})")
+        detail = re.sub(r"^pattern sim: (PASS|FAIL),? ?", "", verdict[-1]) if verdict else "no verdict"
+        self.verdict("mstg.patterns", failures, f"gate-level simulation on the hand-off netlist: {detail}", time.time() - start)
+
+    # Fault summary: the class table adds up and gives the coverages, of the hand-off netlist and its patterns
+    def check_fault_summary(self):
+        start = time.time()
+        failures = []
+        path = self.view("fault_summary.txt")
+        text = open(path).read() if os.path.exists(path) else ""
+        named = re.search(r"^netlist sha256 ([0-9a-f]{64})$", text, re.M)
+        netlist = sha256(self.view("mstg.v"))
+        if not named or named[1] != netlist:
+            failures.append("the summary does not name the hand-off netlist by its SHA-256")
+        counts = {}
+        for name in FAULT_CLASSES + ("all",):
+            row = re.search(rf"^\s+{name}\s+(\d+)\s+(\d+)\b", text, re.M)
+            if row:
+                counts[name] = int(row[1])
+            else:
+                failures.append(f"no row of class {name}")
+        coverage = re.search(r"^\s+test coverage ([\d.]+)%, fault coverage ([\d.]+)%", text, re.M)
+        patterns = re.search(r"^\s+(\d+) patterns: the chain test and (\d+) capture patterns", text, re.M)
+        if not coverage:
+            failures.append("no coverage line")
+        if not patterns:
+            failures.append("no pattern count")
+        if len(counts) == len(FAULT_CLASSES) + 1:
+            total = sum(counts[name] for name in FAULT_CLASSES)
+            if total != counts["all"]:
+                failures.append(f"the classes add up to {total}, not to the {counts['all']} faults of the list")
+            detected = counts["DC"] + counts["DS"]
+            untestable = sum(counts[name] for name in UNTESTABLE)
+            if coverage and counts["all"] > untestable:
+                test = 100.0 * detected / (counts["all"] - untestable)
+                fault = 100.0 * detected / counts["all"]
+                for label, stated, computed in (("test", float(coverage[1]), test), ("fault", float(coverage[2]), fault)):
+                    if abs(stated - computed) > 0.006:
+                        failures.append(f"{label} coverage {stated:.2f}% stated, {computed:.2f}% from the counts")
+        if patterns and os.path.exists(self.view("mstg.patterns")):
+            listed = re.search(r"^patterns (\d+)$", open(self.view("mstg.patterns")).read(1 << 20), re.M)
+            if not listed or int(listed[1]) != int(patterns[1]):
+                failures.append(f"{patterns[1]} patterns stated, the pattern file gives {listed[1] if listed else 'none'}")
+        detail = (f"{counts.get('all', 0)} faults in {len(FAULT_CLASSES)} classes, test coverage {coverage[1]}%, "
+                  f"fault coverage {coverage[2]}%, {patterns[1]} patterns" if coverage and patterns else "unread")
+        self.verdict("fault_summary.txt", failures, detail, time.time() - start)
+
     # Spare cells against the final database
     def check_spares(self):
         log = os.path.join(self.out, "spares.log")
@@ -539,7 +618,7 @@ class Checker:
     def write(self, started):
         order = ["MANIFEST", "mstg.gds", "mstg.lef", "mstg.v", "mstg.scan_chains.txt", "mstg_ss.lib", "mstg_ff.lib",
                  "mstg_ss.spef", "mstg_ff.spef", "mstg_ss.func.sdc", "mstg_ff.func.sdc", "mstg_ss.shift.sdc", "mstg_ff.shift.sdc",
-                 "phy_timing.rst", "trunk_report.txt", "spares.csv"]
+                 "phy_timing.rst", "trunk_report.txt", "spares.csv", "mstg.patterns", "fault_summary.txt"]
         failed = [view for view in self.lines if self.lines[view][0] == "FAIL"]
         head = [self.shown(f"mstg hand-off read-back of {os.path.abspath(self.views)} (make handoff-check, scripts/handoff_check.py)"),
                 f"database {self.database}", self.shown(f"sign-off: {self.signoff_state()[1]}")]
@@ -589,6 +668,8 @@ CHECKS = {
     "phy_timing.csv": ("check_phy_table", {}),
     "trunk_report.txt": ("check_trunk_report", {}),
     "spares.csv": ("check_spares", {}),
+    "mstg.patterns": ("check_patterns", {}),
+    "fault_summary.txt": ("check_fault_summary", {}),
 }
 
 
@@ -617,7 +698,9 @@ def check_all(options):
     checker.check_spares()
     checker.check_models()
     checker.check_timing()
+    checker.check_fault_summary()
     checker.check_scan_netlist()
+    checker.check_patterns()
     return 0 if checker.write(started) else 1
 
 

@@ -513,6 +513,21 @@ def sample_patterns(patterns, count):
     return chain_tests[:1] + chosen
 
 
+def behind(patterns, pattern):
+    """The next pattern of the file, to load during the unload of a faulty run's last pattern as the tester
+    does, with none of its own bits compared."""
+    following = patterns.by_index.get(pattern.index + 1)
+    if following is None:
+        return []
+    blind = Pattern(following.index, following.kind, following.clock)
+    blind.load = dict(following.load)
+    blind.unload = {chain: "X" * len(bits) for chain, bits in following.unload.items()}
+    blind.inputs = following.inputs
+    blind.resets = following.resets
+    blind.outputs = "X" * len(following.outputs)
+    return [blind]
+
+
 def split(items, parts):
     size = -(-len(items) // parts) if items else 0
     return [items[k:k + size] for k in range(0, len(items), size)] if size else []
@@ -711,19 +726,22 @@ def run_patterns(args):
         chosen = [patterns.by_index[i] for i in fault["patterns"]]
         stop = STOP_DEFINITE
         mode = SERIAL if (fault["chains"] or fault["class"] == "DS") else PARALLEL
+        # A fault that disturbs the shift also changes what the last unload shows with the next load behind it
+        if mode == SERIAL:
+            chosen += behind(patterns, chosen[-1])
         jobs.append(Job(len(jobs) + 1, mode, chosen, stop=stop, faults=[fault], label=fault["class"],
                         shifting=fault["shifting"]))
     for group in groups:
         if len(group) == 1:
-            jobs.append(Job(len(jobs) + 1, SERIAL, [patterns.by_index[0]], stop=STOP_DEFINITE, faults=group,
-                            label="DS", shifting=group[0]["shifting"]))
+            jobs.append(Job(len(jobs) + 1, SERIAL, [patterns.by_index[0]] + behind(patterns, patterns.by_index[0]),
+                            stop=STOP_DEFINITE, faults=group, label="DS", shifting=group[0]["shifting"]))
             continue
         mask = 0
         for fault in group:
             for chain in fault["chains"]:
                 mask |= 1 << chain
-        jobs.append(Job(len(jobs) + 1, SERIAL, [patterns.by_index[0]], stop=STOP_CHAINS, stop_chains=mask,
-                        faults=group, label="DS group", shifting=mask))
+        jobs.append(Job(len(jobs) + 1, SERIAL, [patterns.by_index[0]] + behind(patterns, patterns.by_index[0]),
+                        stop=STOP_CHAINS, stop_chains=mask, faults=group, label="DS group", shifting=mask))
 
     if args.plan:
         for job in jobs:
