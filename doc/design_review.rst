@@ -1525,3 +1525,113 @@ Each row of the buffers' change as it stands after ``signoff_15_base``:
 - R16.9, resolved: ``make revision-picture`` on the record's layout drew the
   buffers without labels, and ``make revision-picture-case`` refused the
   copy without bit 3's pair.
+
+Review of the release 3.0.1 plan
+--------------------------------
+
+Release 3.0.1 adds test views to release 3.0's layout and strengthens the
+testbench. Its plan was read against the requirements and the rest of the
+plan, looking for faults in ordinary operation, at resets and mode changes,
+and against the budgets. Rows R17.6 to R17.8 come from reading release 3.0
+as it landed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17.1
+     - A scan flop with ``SE`` stuck at 1 still shifts, and so does a
+       clock gate with ``SE`` stuck at 1, so every chain test passes.
+       Credited to the chain test by pin type, some 11,600 such faults
+       would count as detected with no pattern behind them.
+     - serious
+     - A fault counts as detected by the chain test only where a
+       simulation of the chain test with it fails. ``SE`` stuck at 1 is
+       left to the capture patterns.
+     - the fault report's classes, and the fault sample in the gate-level
+       pattern simulation
+   * - R17.2
+     - A pattern simulation of the good machine alone passes a fault
+       simulator that injects on nets instead of pins, lets a faulty
+       machine ignore a closed gate, or reads an SRAM output as a value.
+     - serious
+     - A sample of faults of every class and cell type is forced onto
+       their pins in the gate-level simulation. Each detected fault must
+       differ on an unmasked bit of its pattern, and each other fault must
+       not. The generator's planted cases include a fault that only a
+       branch can show.
+     - ``make pattern-sim``, ``make atpg-cases`` and
+       ``make pattern-sim-case``
+   * - R17.3
+     - One capture pulse on all three clock ports races every crossing at
+       chip level, because the three ports are reached by three paths and
+       no view carries the skew between them.
+     - serious
+     - One capture clock a pattern, the other two held.
+     - the pattern file's capture clocks and the gate-level pattern
+       simulation
+   * - R17.4
+     - The ``queue_we`` survivor was thought to write the queue SRAM at
+       edges where the design does not, so a proof over SRAM writes would
+       fail.
+     - moderate
+     - A proof from any state, with the write gate and its ICG model, that
+       every edge reaching the macro's ``wclk`` finds ``wen_in`` already at
+       1. The SRAM then takes the same words at the same edges, and the
+       premise does not hold in the functional mode.
+     - ``make survivor-proofs`` and ``make survivor-proofs-case``
+   * - R17.5
+     - With the reset ports held inactive, every flop's synchronous reset
+       input counts as tied and drops out of test coverage.
+     - moderate
+     - The reset ports are pattern inputs, asserted in the capture window.
+       Reset faults that no pattern detects count as not detected.
+     - the fault report's reset row
+   * - R17.6
+     - Release 3.0 has 5,798 hold buffers, against about 2,600 in release
+       2.1, with 3,035 from the shift-hold stage.
+     - moderate
+     - The buffers are classed by the path that each serves, for the next
+       base to set margins per class.
+     - ``make hold-classes``
+   * - R17.7
+     - *Shift-mode timing* gave margins of 10 ps and 8 ps where the flow
+       uses 16 ps and 14 ps.
+     - minor
+     - The specification follows the flow.
+     - reading
+   * - R17.8
+     - No test closes the SDP and tile-load gates, so a stuck-open SDP gate
+       survives the mutant run.
+     - minor
+     - An own gate bench on the RTL and both netlists checks that every
+       regional and SRAM gate closes and reopens as specified, and the
+       SRAM models fail a run on a clock edge without their enable.
+     - ``make gate-check``, ``make gate-check-case`` and
+       ``make sram-gate-cases``
+
+Each row as it stands after the development run ``views_16_dev`` on release 3.0's layout, before
+release 3.0.1's record build:
+
+- R17.1, resolved: the chain test is simulated with each fault, and 11,989 scan-enable faults stuck at 0
+  were decided by it; ``SE`` stuck at 1 is left to capture. The pattern simulation saw each of the 50
+  sampled chain-test faults fail.
+- R17.2, resolved: 304 of 304 sampled detected faults differed on an unmasked bit and 219 of 219 others
+  matched, with pin injection shown by the five-flop case and the generator's branch case. 460 of the
+  523 ran by parallel load and unload, chosen by a structural check.
+- R17.3, resolved: every capture pattern names one clock port, and the simulation pulses that port
+  alone.
+- R17.4, resolved: both survivors are proved equal at the ports (the queue write for the functional
+  mode) and each proof fails on its planted fault. Sign-off's count is unchanged.
+- R17.5, resolved: reset faults are tested through the pattern resets; 70 without a test count as not
+  detected.
+- R17.6, resolved: 5,800 hold buffers classed; 426 to 645 of the 656 on crossings' D paths serve no test.
+- R17.7, resolved: *Shift-mode timing* gives the flow's margins.
+- R17.8, resolved in part: the own gate bench catches the SDP gate held open on the RTL, and passes on
+  both netlists. Sign-off's mutant run still counts it as a survivor, since its bench cannot reach inside
+  the design.

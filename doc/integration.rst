@@ -84,6 +84,8 @@ File                       Corner      Content
 ``trunk_report.txt``       SS and FF   lclk insertion and skew of each region and the gate enables' slack, both modes
 ``spares.csv``             any         spare cells: group, cell, unit, place and orientation, and each flop's clock net
                                        and clock region
+``mstg.patterns``          any         stuck-at scan patterns of ``mstg.v`` (see *Scan test*)
+``fault_summary.txt``      any         the patterns' fault classes and coverages, by kind and by unit
 ``MANIFEST``                           the database's and each file's SHA-256, the script that wrote it and the commit
 =========================  ==========  ================================================================================
 
@@ -203,6 +205,11 @@ View                        Read by, and judged against
                             constraint file the one that sign-off read
 ``phy_timing.rst``          every PHY port at both corners, the window and the PHY row's arrival range
 ``trunk_report.txt``        four sessions, ten regions, six gate enables and thirteen SRAM gates in each
+``mstg.patterns``           the gate-level pattern simulation of the hand-off netlist, with the kit's cell
+                            models: the chain test and 16 capture patterns through the shift, capture and
+                            unload, every unmasked bit equal, and the netlist's SHA-256 the one in the header
+``fault_summary.txt``       the class counts adding up to the fault list, the coverages and the pattern count
+                            as the counts and the pattern file give them, of the hand-off netlist
 ``spares.csv``              OpenROAD: every spare of the database listed, each of the listed cell and placed at
                             its listed place; a spare that the list marks as wired by a fix with every input on
                             logic and its output loaded, every other spare with every input on a net that only
@@ -499,6 +506,49 @@ Shift and capture:
   capture cycle what the chains loaded, so the PHY must be in its own test mode
   or held in reset during a scan test. The path from ``scan_en`` to the PHY
   outputs is not timed.
+
+Scan test
+---------
+
+``mstg.patterns`` holds stuck-at patterns for the hand-off netlist, made by
+the project's own test generator, and ``fault_summary.txt`` the classes of
+its faults. The file form and the classes are given in *Bingley-MSTG
+specification*, section *Scan test*. Chip test applies each pattern as a
+load, a capture window and an unload, and the unload of one pattern is the
+load of the next.
+
+- Load and unload are the shift above, with every reset port at 1 and every
+  other input at 0. A chain shorter than the longest takes its bits on the
+  last edges of the load and shows its unload on the first edges.
+- In the capture window ``scan_en`` is 0, the inputs and the three reset
+  ports take the pattern's values, and the outputs are strobed. Then one
+  rising edge comes on the pattern's capture clock port alone, and the
+  other two clock ports stay low. Chip test must deliver exactly that,
+  because the block's views carry no skew between its clock pins and a
+  pulse on two ports at once can race the crossings.
+- A reset port at 0 in the window clears its synchronizers' first stages
+  at once. It must return to 1 before the first edge of the unload.
+- The PHY outputs show the loaded PHY port registers while ``scan_en`` is 0,
+  so the PHY must be in its own test mode or held in reset. ``X`` marks an
+  output or unload bit that must not be compared, such as a bit behind an
+  SRAM output.
+
+Pattern 0 is the chain test. The figures below are of release 3.0's
+netlist, from the development run ``views_16_dev``, since release 3.0.1's
+record build is still to be run.
+
+======================================  ===============================================================
+Figure                                  Release 3.0's netlist (run ``views_16_dev``)
+======================================  ===============================================================
+patterns                                3,047: the chain test, 1,445 on lclk, 109 on hclk, 1,492 on auxclk
+load of the longest chain               1,581 edges, 15.8 µs at 10 ns
+test time at 10 ns a shift edge         about 48 ms (3,047 loads of 1,581 edges, unloads overlapped)
+pattern file                            72 MB of text
+faults, collapsed                       308,336 (520,158 before collapsing)
+test coverage, fault coverage           96.88%, 94.93%
+not detected for lack of an SRAM        6,656 need an SRAM output, 2,099 an SRAM input observed
+aborted                                 326 (0.11%)
+======================================  ===============================================================
 
 Resets
 ------

@@ -28,6 +28,15 @@ path from the unused cell free, and `make revision-trial` moves each bit
 alone on a copy of the layout and judges it with sign-off's `frozen` check.
 Earlier releases are described in *Bingley-MSTG release notes*.
 
+Release 3.0.1 is in development. It is the same silicon as release 3.0 (the
+RTL, the layout, the GDS and `REVISION` do not change) with the views that
+chip test needs: stuck-at patterns from the project's own test generator
+(`atpg/`), their fault classes and coverage, and a gate-level simulation that
+shows both on the netlist. It also strengthens the testbench where release
+3.0 left it weak. Every part has landed and has run on release 3.0's layout
+(development run `views_16_dev`, below), but its record build, release run
+and hand-off have not yet run, so release 3.0 stays the signed-off release.
+
 ## Targets and results
 
 Release 3.0's figures are from run `signoff_15_base` (an export of commit
@@ -65,6 +74,24 @@ them is an estimate.
 | Coverage, lines and branches | 90% | 100% and 100% | 100% and 100% |
 | Proof of the run decision | proved, not bounded | PASS (k-induction), cover reached | no registered decision |
 
+Release 3.0.1's test views and testbench on release 3.0's layout, from the
+development run `views_16_dev` (the tree at commit 118f23c on the final
+views of `signoff_15_base`). These are not yet a record build's figures.
+
+| Target | Plan | Release 3.0.1 (`views_16_dev`) |
+|---|---|---|
+| Test coverage, stuck-at | measured, no target | 96.88% (collapsed faults), 95.56% uncollapsed |
+| Fault coverage, stuck-at | measured, no target | 94.93%, 94.07% uncollapsed |
+| Faults | every pin of every cell | 520,158, 308,336 after collapsing |
+| Patterns | one capture clock each | 3,047: the chain test, 1,445 on lclk, 109 on hclk, 1,492 on auxclk |
+| Aborted faults | at most 1% | 0.11% (326) |
+| Pattern simulation on the netlist | every unmasked bit equal, each sampled fault as classed | PASS: 17 patterns through the shift and 77 by parallel load, 0 mismatches; 304 of 304 sampled detected faults differ, 219 of 219 others match |
+| Mutants | the SDP survivor caught, the other two caught or proved | sign-off's count 27 of 30 and 20 of 20 (the bench cannot reach the SDP gate); the own gate bench catches the SDP survivor; the other two proved equal at the ports |
+| Run decision's wrong forms | each caught by the bench | 7 of 7 planted forms fail the bench (3 passed release 3.0's) |
+| Gate bench, RTL and both netlists | every gate closes and reopens as specified | PASS on all three |
+| Revision trials, clear after set | 8 | 8 of 8 on release 3.0's set trials |
+| Hold buffers by class | a table | 5,800: 2,752 scan inputs within a tree, 2,007 SRAM inputs, 656 crossings (426 to 645 of them serve no test), 162 within one clock, 223 others |
+
 ## Building and signing off
 
 The project needs the installed tools of this machine: Yosys (with
@@ -78,15 +105,24 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs sign-off's lock, design, bench, mutants and coverage checks, the
 four-state check, the proof of the run decision, the `REVISION` read at two
-other metal revisions, and the flow through global placement with the early
-and floorplan checks, each own check also on its planted failing case.
+other metal revisions, the flow through global placement with the early
+and floorplan checks, the test generator and the pattern simulation on their
+planted netlists, the gate bench on the RTL and the proofs of the bench's two
+survivors, each own check also on its planted failing case.
 
 | Command | What it does |
 |---|---|
-| `make signoff SIGNOFF_FLAGS=--record` | builds the layout from an empty build folder, signs it off, runs the own checks, the eight revision trials and the hold gap table, writes `flow/base_3_0.sha256` and renews `runs/signoff.csv` |
+| `make signoff SIGNOFF_FLAGS=--record` | builds the layout from an empty build folder, signs it off, runs the own checks, compares the final views with `flow/base_3_0.sha256`, then runs the test views (`make test-views`), and beside them the revision trials in both directions and the hold gap table, and renews `runs/signoff.csv` |
+| `make atpg` | stuck-at patterns, the fault report and the fault sample of the final netlist, in `build/flow/atpg` |
+| `make pattern-sim` | the gate-level simulation of a sample of the patterns and of the fault sample on the final netlist |
+| `make atpg-cases pattern-sim-case` | the generator on its planted netlists, and the simulation with a flipped expected bit and misclassed faults |
+| `make gate-check`, `make gate-check-case`, `make sram-gate-cases` | the gate bench on the RTL and both netlists, and on a held-open SDP gate and SRAM gates |
+| `make survivor-proofs`, `make survivor-proofs-case` | the proofs that the ingress FIFO and queue write survivors change no port, and each on its planted fault |
+| `make run-decision-cases` | the bench on each planted wrong form of the run decision (each must fail) |
+| `make hold-classes` | the final database's hold buffers by the path that each serves and the stage that added it |
 | `signoff run signoff/mstg.toml --release` | the release run |
 | `make prove` | the proof of the registered run decision |
-| `make revision-trial` | each revision bit moved alone on a copy of the final database, judged by sign-off's `frozen` check |
+| `make revision-trial` | each revision bit moved alone on a copy of the final database and then moved back, each move judged by sign-off's `frozen` check |
 | `make hold-gap` | hold at FF on global-route parasitics against the routed extraction, endpoint by endpoint |
 | `make buffer-stages` | the final database's buffers and delay cells, and those on the SRAM inputs, by the stage that added them |
 | `make eco-lead` | the post-route lead pass of the gated SRAM clock pins alone (it runs inside the post-route stage) |
@@ -122,30 +158,63 @@ load in the read logic, and routing it again moved a wire of another net
 there. Commit dcb3160 ends each bit net on its own buffer between the
 pair's cells, and fixes the spare groups by unit as a table (52).
 
-Open in release 3.0:
+Release 3.0.1 so far:
 
+- Landed: the test generator, the pattern simulation, the gate bench, the
+  survivor proofs, the run decision's planted forms with the bench's new
+  checks, the hold classes, the clear trials, the test views in the hand-off
+  and its read-back, the specification's *Scan test* and corrected
+  *Shift-mode timing*, and the integration notes' *Scan test*. Each ran on
+  release 3.0's layout in `views_16_dev` (record `runs/views_16_dev.rst`).
+- The lock holds the specification's limits alone again, so the testbench
+  is the project's own. It only gains against release 3.0's: an exact
+  QSTATUS check, reads at high water in the run `test=gates`, and SRAM models
+  that fail a run on a clock edge without their enable.
+- Open: the record build (one `make signoff SIGNOFF_FLAGS=--record` in an
+  export of one commit, whose final views must equal
+  `flow/base_3_0.sha256`), the release run, the hand-off with the pattern
+  file and its read-back, and the release notes' section. Until then no
+  figure of release 3.0.1 is a record's.
+
+Open in release 3.0.1, as measured in `views_16_dev`:
+
+- No coverage target is set. The undetected faults lie mostly around the
+  SRAMs: 6,656 faults need a value at an SRAM output and 2,099 an
+  observation of an SRAM input, since the SRAMs are black boxes with unknown
+  contents in capture. 344 are not detected for other reasons (179 that
+  change the shift and pass the chain test, 70 reset faults), and 326 were
+  aborted at 1,000 backtracks.
+- The generator's redundancy proofs (145 faults) rest on its own complete
+  search, with no independent check.
+- The pattern simulation runs 16 capture patterns and the chain test
+  through the shift, and 462 of its 523 sampled faults by parallel load and
+  unload, chosen by a structural check of what can disturb the shift.
+- Sign-off's mutant count stays 27 of 30: the SDP gate held open changes no
+  port or SRAM pin, so only the own gate bench, which reaches inside the
+  design, catches it. The queue write and ingress FIFO survivors are proved
+  equal at the ports. The queue proof covers the functional mode only.
+- The bench's high-water reads catch three wrong forms by sampling at
+  varied phases, not by prediction, and `stream_on` at the old value is
+  caught only by the start-latency and frame-rate checks.
+- The SRAM-input buffer count of the SRAM hold report and `make
+  buffer-stages` (772) stops at the inverter behind each flop, while 2,007
+  hold buffers serve SRAM inputs by the class table.
 - DRC is sampled: the record's draw and ten further draws (`make
   drc-seeds`, each PASS) cover 232 of the die's 304 windows; the 72
   unchecked hold 84% of the SRAM area, 4% of the standard-cell area and 8%
   of the signal wire, which the router alone checked.
-- No fault-coverage figure is computed (review row R15.7).
-- The revision trials move each bit one way, from the base. Clearing a bit
-  again after a fix routes its net across the buffer, where no keep-out
-  holds the path and no trial has tried it (review row R16.5).
+- The clear trials start from release 3.0's set trials; a real fix that
+  routes other nets over the buffer between setting and clearing is not
+  tried (review row R16.5).
 - The spare stage does not check that each table entry is two or more, and
   two comments of `flow/revision.tcl` still describe a pair without its
   buffer; both wait for the next base, since the stage scripts stay those
   of the record (review rows R16.7 and R16.8).
-- The locked bench passes several wrong forms of the run decision's next
-  state (seen with planted faults), so the proof is their only test. Three
-  mutants survive (27 of 30): the two of review row R7.9 and `sdp_gate_req |
-  wr_take_sdp` stuck at 1, which leaves the SDP gate open and changes no
-  port.
 - The run decision takes 76 copies (each of at most 32 flops), three times
   the plan's two dozen, since each stream's run enables some 500 flops.
-- The shift-hold stage's 16 ps margin added 3,035 delay buffers on the scan
-  paths, which with the run copies takes cell area to 9,982 um2 against
-  release 2.1's 9,689.
+- The shift-hold stage's 16 ps margin added 3,035 delay buffers, 2,253 of
+  them on scan inputs within one regional tree and 655 on crossings' D paths,
+  which one capture clock a pattern makes needless for test.
 - The queue write pin of stream 3 leads its region by 10.4 ps, 0.4 ps inside
   its band.
 
