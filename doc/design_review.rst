@@ -1618,8 +1618,8 @@ as it landed.
 Each row as it stands after the development run ``views_16_dev`` on release 3.0's layout, before
 release 3.0.1's record build:
 
-- R17.1, resolved: the chain test is simulated with each fault, and 11,989 scan-enable faults stuck at 0
-  were decided by it; ``SE`` stuck at 1 is left to capture. The pattern simulation saw each of the 50
+- R17.1, resolved: the chain test is simulated with each of 85,377 faults that can change the shift,
+  11,989 scan-enable faults stuck at 0 among them; ``SE`` stuck at 1 is left to capture. The pattern simulation saw each of the 50
   sampled chain-test faults fail.
 - R17.2, resolved: 304 of 304 sampled detected faults differed on an unmasked bit and 219 of 219 others
   matched, with pin injection shown by the five-flop case and the generator's branch case. 460 of the

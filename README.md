@@ -175,6 +175,9 @@ Release 3.0.1 so far:
   `flow/base_3_0.sha256`), the release run, the hand-off with the pattern
   file and its read-back, and the release notes' section. Until then no
   figure of release 3.0.1 is a record's.
+- `.ci/run` passed on a clean clone of commit 118f23c with an empty HOME
+  (18 parts, 972 s); the commits after it change only this README, the
+  documents and the run records in `runs/`.
 
 Open in release 3.0.1, as measured in `views_16_dev`:
 
