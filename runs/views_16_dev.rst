@@ -70,6 +70,14 @@ were seen failing from both an all-0 and an all-1 start, which is weaker than a 
 possible detects. 460 faults ran by parallel load and unload, chosen by a structural check that they
 cannot disturb the shift, and the simulation stops each faulty run at its first definite difference.
 
+A second fault-free run took 64 capture patterns (22 on lclk, 21 on hclk and 21 on auxclk) and the chain
+test through the shift, with no fault sample, in 1,480 s at four threads::
+
+  pattern sim: PASS, 65 patterns, 0 mismatches; 0 faults, 0 detected seen failing (0 from known starts only), 0 others matching (0 with unknown bits)
+
+It was given the combinational Liberty files alone, so its check of the kit's models against Liberty left
+out the scan flops and the reset synchronizer's flop, which the first run checked.
+
 ``make pattern-sim-case`` (21 s): the five-flop netlist with hand-made patterns passes, and fails with
 one expected bit flipped (``pattern 1: output y is 0, expected 1``) and with three faults given the
 wrong class. Each of the generator's planted netlists passes on its own patterns and fails with a

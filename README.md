@@ -85,7 +85,7 @@ views of `signoff_15_base`). These are not yet a record build's figures.
 | Faults | every pin of every cell | 520,158, 308,336 after collapsing |
 | Patterns | one capture clock each | 3,047: the chain test, 1,445 on lclk, 109 on hclk, 1,492 on auxclk |
 | Aborted faults | at most 1% | 0.11% (326) |
-| Pattern simulation on the netlist | every unmasked bit equal, each sampled fault as classed | PASS: 17 patterns through the shift and 77 by parallel load, 0 mismatches; 304 of 304 sampled detected faults differ, 219 of 219 others match |
+| Pattern simulation on the netlist | every unmasked bit equal, each sampled fault as classed | PASS: 17 patterns through the shift and 77 by parallel load, 0 mismatches; 304 of 304 sampled detected faults differ, 219 of 219 others match; a second run of 65 patterns through the shift, 0 mismatches |
 | Mutants | the SDP survivor caught, the other two caught or proved | sign-off's count 27 of 30 and 20 of 20 (the bench cannot reach the SDP gate); the own gate bench catches the SDP survivor; the other two proved equal at the ports |
 | Run decision's wrong forms | each caught by the bench | 7 of 7 planted forms fail the bench (3 passed release 3.0's) |
 | Gate bench, RTL and both netlists | every gate closes and reopens as specified | PASS on all three |
