@@ -1,0 +1,45 @@
+Release 3.0.1: first record build, stopped at the base check
+============================================================
+
+Run ``signoff_16_views`` is release 3.0.1's first record build, one ``make signoff SIGNOFF_FLAGS=--record``
+at six threads from an empty build folder, in a folder made from commit 118f23c by ``git archive``, with no
+file of that folder changed while it ran. It started at 15:47 and the layout was final at 16:58.
+
+Sign-off passed with release 3.0's figures, as the same layout should::
+
+  SIGNOFF PASS mstg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  PASS  lock         2 of 2 items passed
+  PASS  goals        6 of 6 items passed
+
+================================  =================  ===============================
+Figure                            ``signoff_16_views``  ``signoff_15_base`` (release 3.0)
+================================  =================  ===============================
+setup at SS, func                 +26.69 ps          +26.69 ps
+hold at FF, func and shift        +8.84, +11.74 ps   +8.84, +11.74 ps
+power, workload at SS             41.97 mW           41.97 mW
+static drop                       0.79%              0.79%
+cell area                         9,981.9 um2        9,981.9 um2
+================================  =================  ===============================
+
+Every own check passed (trunk report, clock slew, shares, SRAM hold, scan shift, worst paths, four-state,
+numbered flops, revision pairs). The base check did not compare anything::
+
+  base: no checksum in the run record runs/signoff_15_base.rst
+
+``scripts/base_check.py`` reads a run record's checksums in the forms ``final.odb: equal, identical bytes
+(sha256 ...)`` and ````final.odb`` sha256 ...``, and release 3.0's record quotes them as ``make base-sums``
+prints them (``base sums: final.odb sha256 903578ff80a5e7c6``). Compared by hand, ``final.def`` and
+``final.v`` have release 3.0's SHA-256 and ``final.odb`` does not. 558 bytes differ, between offsets
+1,259,707 and 100,669,630, in lists of object numbers. The routing guides (734,554) and every pin's
+preferred access points (257,278) read back from the two databases are the same in content and order. The
+stage databases are equal up to ``7_cts.odb`` and ``7_shift.odb``, and differ from ``8_1_grt.odb`` on,
+where the stage runs pin access and global routing on six threads. The cause inside that stage is not
+found.
+
+While the revision trials ran, the disk of this machine filled up with old build folders, and the trial
+script stopped on an empty sign-off report after the set trials of bits 0 to 3 had passed (routes of 593
+to 776 s). The folders were removed, and the test views went on.
+
+By the plan, release 3.0.1 stops at this base check. Open for the next record build: the base check's
+reading of the run record, a comparison of the database that its object numbering does not defeat, and
+free disk before the run.

@@ -175,6 +175,23 @@ Release 3.0.1 so far:
   `flow/base_3_0.sha256`), the release run, the hand-off with the pattern
   file and its read-back, and the release notes' section. Until then no
   figure of release 3.0.1 is a record's.
+- Release 3.0.1's first record build, run `signoff_16_views` (one `make
+  signoff SIGNOFF_FLAGS=--record` in an empty build folder, from an export
+  of commit 118f23c, record `runs/signoff_16_views.rst`), cannot release.
+  Its sign-off gave SIGNOFF PASS for `mstg` (28 checks, the lock of limits
+  compared 2 of 2, the goals among them) with release 3.0's figures, and
+  every own check passed. But its base check stopped on release 3.0's run
+  record, which quotes the checksums in the form that `make base-sums`
+  prints and not in a form that `scripts/base_check.py` reads, so it
+  compared nothing. By hand, `final.def` and `final.v` have release 3.0's
+  SHA-256 and `final.odb` does not (558 bytes differ, in lists of object
+  numbers, from the global route stage on). Then the disk filled up with
+  old build folders of this machine while the revision trials ran, and the
+  trial script stopped on an empty sign-off report after four set trials
+  had passed. By the plan, release 3.0.1 stops at the base check. Open:
+  the base check's reading of the run record, a comparison of the
+  database that its object numbering does not defeat, and a new record
+  build.
 - `.ci/run` passed on a clean clone of commit 118f23c with an empty HOME
   (18 parts, 972 s); the commits after it change only this README, the
   documents and the run records in `runs/`.
