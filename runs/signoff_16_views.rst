@@ -11,15 +11,15 @@ Sign-off passed with release 3.0's figures, as the same layout should::
   PASS  lock         2 of 2 items passed
   PASS  goals        6 of 6 items passed
 
-================================  =================  ===============================
-Figure                            ``signoff_16_views``  ``signoff_15_base`` (release 3.0)
-================================  =================  ===============================
-setup at SS, func                 +26.69 ps          +26.69 ps
-hold at FF, func and shift        +8.84, +11.74 ps   +8.84, +11.74 ps
-power, workload at SS             41.97 mW           41.97 mW
-static drop                       0.79%              0.79%
-cell area                         9,981.9 um2        9,981.9 um2
-================================  =================  ===============================
+==========================  ====================  =================================
+Figure                      ``signoff_16_views``  ``signoff_15_base`` (release 3.0)
+==========================  ====================  =================================
+setup at SS, func           +26.69 ps             +26.69 ps
+hold at FF, func and shift  +8.84, +11.74 ps      +8.84, +11.74 ps
+power, workload at SS       41.97 mW              41.97 mW
+static drop                 0.79%                 0.79%
+cell area                   9,981.9 um2           9,981.9 um2
+==========================  ====================  =================================
 
 Every own check passed (trunk report, clock slew, shares, SRAM hold, scan shift, worst paths, four-state,
 numbered flops, revision pairs). The base check did not compare anything::
