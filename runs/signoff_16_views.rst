@@ -26,8 +26,9 @@ numbered flops, revision pairs). The base check did not compare anything::
 
   base: no checksum in the run record runs/signoff_15_base.rst
 
-``scripts/base_check.py`` reads a run record's checksums in the forms ``final.odb: equal, identical bytes
-(sha256 ...)`` and ````final.odb`` sha256 ...``, and release 3.0's record quotes them as ``make base-sums``
+``scripts/base_check.py`` reads a run record's checksums in two forms, a view named with
+``: equal, identical bytes (sha256 ...)`` after it, or a view's name as a literal followed by ``sha256``
+and the digest, as release 2.0's record gives them. Release 3.0's record quotes them as ``make base-sums``
 prints them (``base sums: final.odb sha256 903578ff80a5e7c6``). Compared by hand, ``final.def`` and
 ``final.v`` have release 3.0's SHA-256 and ``final.odb`` does not. 558 bytes differ, between offsets
 1,259,707 and 100,669,630, in lists of object numbers. The routing guides (734,554) and every pin's
