@@ -34,8 +34,19 @@ prints them (``base sums: final.odb sha256 903578ff80a5e7c6``). Compared by hand
 1,259,707 and 100,669,630, in lists of object numbers. The routing guides (734,554) and every pin's
 preferred access points (257,278) read back from the two databases are the same in content and order. The
 stage databases are equal up to ``7_cts.odb`` and ``7_shift.odb``, and differ from ``8_1_grt.odb`` on,
-where the stage runs pin access and global routing on six threads. The cause inside that stage is not
-found.
+where the stage runs pin access and global routing on six threads. Written alone, the technology and
+library part of the two final databases (1,406,984 bytes each) differs in 28 bytes at the same first
+offset, so the difference starts in what the database keeps on the library masters, which pin access
+fills. The other 530 bytes lie in the block. Which objects they are was not read out.
+
+With the base check able to read release 3.0's record (a fix after this run), it gives for this build::
+
+  base: final.def: equal (sha256 f91a4ecc87737b4c, listed and in the run record)
+  base: final.odb: DIFFERS (sha256 3f938ae8c7ed9549, release 3.0 903578ff80a5e7c6)
+  base: final.v: equal (sha256 5e35aa2da823ec9c, listed and in the run record)
+  base: release 3.0 layout DIFFER (2 of 3 files)
+
+and for release 3.0's own build ``signoff_15_base`` EQUAL, 3 of 3.
 
 While the revision trials ran, the disk of this machine filled up with old build folders, and the trial
 script stopped on an empty sign-off report after the set trials of bits 0 to 3 had passed (routes of 593

@@ -3,8 +3,8 @@
 
 Each file named in the checksum list must exist in the flow folder and have that sha256. Where the run
 record gives a file's checksum (lines such as 'database final.odb: equal, identical bytes (sha256
-b1b098b50a209bd8)' or '``final.odb`` sha256 1a79a50cc884'), its digits must begin the listed one, and the
-record must give at least one. Writes the verdict to --out only when every file is equal; exits 1 otherwise.
+b1b098b50a209bd8)', '``final.odb`` sha256 1a79a50cc884' or make base-sums' own 'base sums: final.odb sha256
+903578ff80a5e7c6'), its digits must begin the listed one, and the record must give at least one. Writes the verdict to --out only when every file is equal; exits 1 otherwise.
 """
 import argparse
 import hashlib
@@ -51,6 +51,8 @@ def main():
             for match in re.finditer(r"(\S+): equal, identical bytes \(sha256 ([0-9a-f]{12,64})\)", line):
                 recorded[match.group(1)] = match.group(2)
             for match in re.finditer(r"``([^`]+)`` (?:sha256 )?([0-9a-f]{12,64})\b", line):
+                recorded[match.group(1)] = match.group(2)
+            for match in re.finditer(r"^\s*base sums: (\S+) sha256 ([0-9a-f]{12,64})\b", line):
                 recorded[match.group(1)] = match.group(2)
     if not recorded:
         print(f"base: no checksum in the run record {args.record}")
