@@ -1635,3 +1635,29 @@ release 3.0.1's record build:
 - R17.8, resolved in part: the own gate bench catches the SDP gate held open on the RTL, and passes on
   both netlists. Sign-off's mutant run still counts it as a survivor, since its bench cannot reach inside
   the design.
+
+One row comes from reading release 3.0.1's first record build, ``signoff_16_views``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17.9
+     - The base check requires the final database's bytes to repeat, but
+       they carry the object numbering of parallel pin access and differ
+       from the global route stage on, while the DEF and the netlist are
+       the same. It also read no checksum from release 3.0's run record.
+     - serious
+     - The check reads ``make base-sums``' line form, and compares the
+       database by a sorted text of its content (``final.odb.canon``),
+       reporting its bytes without requiring them.
+     - ``make base-check`` and ``make base-check-case`` on
+       ``signoff_16_views``' layout
+
+- R17.9, resolved in part: the check gives EQUAL for ``signoff_16_views`` and ``signoff_15_base`` and
+  fails on both planted lists; no record build has run with it yet.

@@ -48,10 +48,25 @@ With the base check able to read release 3.0's record (a fix after this run), it
 
 and for release 3.0's own build ``signoff_15_base`` EQUAL, 3 of 3.
 
+A later commit compares the database by its content. ``scripts/odb_canon.py`` writes every instance's
+master, place, orientation, placement status and dont_touch flag, every net's types, flag and rule, each
+pin's preferred access points, the ports' access points, the guides, blockages, regions and groups, each
+section sorted. Its text of this build's ``final.odb`` and of ``signoff_15_base``'s is the same (sha256
+dcf4b9351c8dfd0d, 404,062 instances, 70,948 nets, 734,554 guides, 257,278 preferred access points), and a
+copy of this build's database with bit 3's buffer moved by one site gives a text that differs on that
+instance's line. ``flow/base_3_0.sha256`` gains that digest as ``final.odb.canon``, the base check requires
+it with ``final.def`` and ``final.v``, and it reports the database's own bytes without requiring them::
+
+  base: final.odb: bytes differ (sha256 3f938ae8c7ed9549, release 3.0 903578ff80a5e7c6), not required
+  base: final.odb.canon: equal (sha256 dcf4b9351c8dfd0d, listed, not in the run record)
+  base: release 3.0 layout EQUAL (3 of 3 required files equal)
+
+``make base-check-case`` fails on release 2.0's list and on release 3.0's list with the canonical digest
+changed.
+
 While the revision trials ran, the disk of this machine filled up with old build folders, and the trial
 script stopped on an empty sign-off report after the set trials of bits 0 to 3 had passed (routes of 593
 to 776 s). The folders were removed, and the test views went on.
 
-By the plan, release 3.0.1 stops at this base check. Open for the next record build: the base check's
-reading of the run record, a comparison of the database that its object numbering does not defeat, and
-free disk before the run.
+By the plan, release 3.0.1 stops at this base check. The next record build runs with the base check
+above and with free disk.

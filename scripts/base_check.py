@@ -4,7 +4,10 @@
 Each file named in the checksum list must exist in the flow folder and have that sha256. Where the run
 record gives a file's checksum (lines such as 'database final.odb: equal, identical bytes (sha256
 b1b098b50a209bd8)', '``final.odb`` sha256 1a79a50cc884' or make base-sums' own 'base sums: final.odb sha256
-903578ff80a5e7c6'), its digits must begin the listed one, and the record must give at least one. Writes the verdict to --out only when every file is equal; exits 1 otherwise.
+903578ff80a5e7c6'), its digits must begin the listed one, and the record must give at least one. A file
+named by --bytes-only is compared and reported but need not be equal: the final database's bytes carry the
+object numbering of parallel pin access, which does not repeat from run to run, so its content is compared
+through final.odb.canon (scripts/odb_canon.py) instead. Writes the verdict to --out only when every file is equal; exits 1 otherwise.
 """
 import argparse
 import hashlib
@@ -28,6 +31,8 @@ def main():
     parser.add_argument("--record", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--release", default="release 1.2")
+    parser.add_argument("--bytes-only", action="append", default=[],
+                        help="a listed file whose bytes are reported but not required to be equal")
     args = parser.parse_args()
 
     listed = {}
@@ -71,14 +76,24 @@ def main():
             failures += 1
             continue
         found = sha256(path)
-        if found != expected:
+        if found != expected and name in args.bytes_only:
+            lines.append(f"base: {name}: bytes differ (sha256 {found[:16]}, {args.release} {expected[:16]}), "
+                         f"not required")
+        elif found != expected:
             lines.append(f"base: {name}: DIFFERS (sha256 {found[:16]}, {args.release} {expected[:16]})")
             failures += 1
         else:
             source = "listed and in the run record" if name in recorded else "listed, not in the run record"
             lines.append(f"base: {name}: equal (sha256 {found[:16]}, {source})")
     verdict = "EQUAL" if failures == 0 else "DIFFER"
-    lines.append(f"base: {args.release} layout {verdict} ({len(listed) - failures} of {len(listed)} files)")
+    required = [name for name in listed if name not in args.bytes_only]
+    if not required:
+        lines.append(f"base: every file of {args.sums} is bytes-only")
+        failures += 1
+        verdict = "DIFFER"
+    equal = sum(1 for line in lines if re.match(r"base: (\S+): equal ", line)
+                and re.match(r"base: (\S+):", line)[1] in required)
+    lines.append(f"base: {args.release} layout {verdict} ({equal} of {len(required)} required files equal)")
     print("\n".join(lines))
     if failures:
         if os.path.exists(args.out):

@@ -188,11 +188,12 @@ Release 3.0.1 so far:
   numbers, from the global route stage on). Then the disk filled up with
   old build folders of this machine while the revision trials ran, and the
   trial script stopped on an empty sign-off report after four set trials
-  had passed. By the plan, release 3.0.1 stops at the base check. The
-  check now reads that form (commit after this run) and gives `final.odb`
-  DIFFERS for this build and EQUAL for release 3.0's. Open: a comparison
-  of the database that its object numbering does not defeat, and a new
-  record build.
+  had passed. By the plan, release 3.0.1 stops at the base check. Since
+  that run the check reads that form, and it compares the database by its
+  content (`scripts/odb_canon.py`, digest `final.odb.canon` in
+  `flow/base_3_0.sha256`), which is the same for this build and release
+  3.0's, while it reports the database's own bytes without requiring them.
+  Open: a new record build.
 - `.ci/run` passed on a clean clone of commit 118f23c with an empty HOME
   (18 parts, 972 s); the commits after it change only this README, the
   documents and the run records in `runs/`.
