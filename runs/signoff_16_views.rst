@@ -66,7 +66,12 @@ changed.
 
 While the revision trials ran, the disk of this machine filled up with old build folders, and the trial
 script stopped on an empty sign-off report after the set trials of bits 0 to 3 had passed (routes of 593
-to 776 s). The folders were removed, and the test views went on.
+to 776 s). The folders were removed, and the test views went on. In them the generator gave the development run's
+figures (test coverage 96.88%, fault coverage 94.93%, 3,047 patterns, 0.11% aborted), and the gate bench
+passed on the RTL and both netlists and failed on its planted cases. The pattern simulation, which
+started at 17:28 while the disk was full, matched every compared bit and saw all 523 sampled faults as
+classed, but one of its fault-free runs wrote no result (``FAIL: fault-free run 4 ended after 0 of 2
+patterns``), so it failed.
 
 By the plan, release 3.0.1 stops at this base check. The next record build runs with the base check
 above and with free disk.

@@ -194,9 +194,10 @@ Release 3.0.1 so far:
   `flow/base_3_0.sha256`), which is the same for this build and release
   3.0's, while it reports the database's own bytes without requiring them.
   Open: a new record build.
-- `.ci/run` passed on a clean clone of commit 118f23c with an empty HOME
-  (18 parts, 972 s); the commits after it change only this README, the
-  documents and the run records in `runs/`.
+- `.ci/run` passed on a clean clone of commit af52212 with an empty HOME
+  (18 parts, 762 s), and before at 118f23c (972 s); the commits after
+  af52212 change only this README, the documents and the run records in
+  `runs/`.
 
 Open in release 3.0.1, as measured in `views_16_dev`:
 
