@@ -89,8 +89,12 @@ def frozen(config, out):
     failures = []
     report = os.path.join(out, "report.json")
     if os.path.exists(report):
-        with open(report) as stream:
-            check = json.load(stream).get("checks", {}).get("frozen", {})
+        # An empty or cut report, as a full disk leaves it, is a failed check and not a crash of every trial
+        try:
+            with open(report) as stream:
+                check = json.load(stream).get("checks", {}).get("frozen", {})
+        except ValueError as error:
+            return "unreadable", verdict, ["%s: %s" % (report, error)], seconds
         status = check.get("status", "not run")
         failures = ["%s: %s" % (item["name"], item["text"]) for item in check.get("items", []) if item.get("status") != "pass"]
     return status, verdict, failures, seconds
