@@ -196,8 +196,8 @@ Release 3.0.1 so far:
   Open: a new record build.
 - `.ci/run` passed on a clean clone of commit af52212 with an empty HOME
   (18 parts, 762 s), and before at 118f23c (972 s); the commits after
-  af52212 change only this README, the documents and the run records in
-  `runs/`.
+  af52212 change this README, the run records in `runs/` and the revision
+  trial script's handling of an unreadable report, which CI does not run.
 
 Open in release 3.0.1, as measured in `views_16_dev`:
 
