@@ -34,8 +34,10 @@ chip test needs: stuck-at patterns from the project's own test generator
 (`atpg/`), their fault classes and coverage, and a gate-level simulation that
 shows both on the netlist. It also strengthens the testbench where release
 3.0 left it weak. Every part has landed and has run on release 3.0's layout
-(development run `views_16_dev`, below), but its record build, release run
-and hand-off have not yet run, so release 3.0 stays the signed-off release.
+(development run `views_16_dev`, below). Its first record build passed
+sign-off but stopped at the check that its layout is release 3.0's (see
+*Closed and open*), and no record build has yet passed that check, so
+release 3.0 stays the signed-off release.
 
 ## Targets and results
 
@@ -170,8 +172,8 @@ Release 3.0.1 so far:
   is the project's own. It only gains against release 3.0's: an exact
   QSTATUS check, reads at high water in the run `test=gates`, and SRAM models
   that fail a run on a clock edge without their enable.
-- Open: the record build (one `make signoff SIGNOFF_FLAGS=--record` in an
-  export of one commit, whose final views must equal
+- Open: a record build (one `make signoff SIGNOFF_FLAGS=--record` in an
+  export of one commit, whose final views must pass the base check against
   `flow/base_3_0.sha256`), the release run, the hand-off with the pattern
   file and its read-back, and the release notes' section. Until then no
   figure of release 3.0.1 is a record's.
@@ -210,7 +212,7 @@ Open in release 3.0.1, as measured in `views_16_dev`:
 - The generator's redundancy proofs (145 faults) rest on its own complete
   search, with no independent check.
 - The pattern simulation runs 16 capture patterns and the chain test
-  through the shift, and 462 of its 523 sampled faults by parallel load and
+  through the shift, and 460 of its 523 sampled faults by parallel load and
   unload, chosen by a structural check of what can disturb the shift.
 - Sign-off's mutant count stays 27 of 30: the SDP gate held open changes no
   port or SRAM pin, so only the own gate bench, which reaches inside the
