@@ -54,8 +54,8 @@ check-floorplan-case: $(FLOW_OUT)/4_global_place.odb
 ci-flow: early check-floorplan
 
 # The whole run: the layout from an empty build folder, then side by side its sign-off with the own checks
-# on it, the final views against release 3.0's checksums and then the test views, the revision trials in both
-# directions, and the hold gap table. Every part always runs, and the target fails if any does.
+# on it, the checksums of its final views for the next metal-only fix and then the test views, the revision
+# trials in both directions, and the hold gap table. Every part always runs, and the target fails if any does.
 # SIGNOFF_FLAGS=--record renews the row of mstg in runs/signoff.csv from this run.
 .PHONY: signoff signoff-layout signoff-views test-views
 SIGNOFF_FLAGS ?=
@@ -65,7 +65,7 @@ signoff: $(FLOW_OUT)/final.gds
 signoff-layout: $(FLOW_OUT)/final.gds
 	@status=0; \
 	signoff run signoff/mstg.toml -D flow_out=$(FLOW_OUT) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) base-check || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) base-sums || status=1; \
 	exit $$status
 
 # The hold classes read sign-off's parasitics, so the test views follow sign-off

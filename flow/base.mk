@@ -6,12 +6,13 @@
 
 .PHONY: base base-check base-sums base-check-case
 
-BASE_SUMS := flow/base_3_0.sha256
-BASE_RECORD := runs/signoff_15_base.rst
+BASE_SUMS := flow/base_4_0.sha256
+BASE_RECORD := runs/signoff_17_base.rst
+BASE_RELEASE := release 4.0
 BASE_OK := $(FLOW_OUT)/base.ok
 BASE_VIEWS := final.odb final.def final.v final.odb.canon
 base_check = python3 scripts/base_check.py --flow $(FLOW_OUT) --sums $(BASE_SUMS) --record $(BASE_RECORD) \
-  --release "release 3.0" --bytes-only final.odb --out $(BASE_OK)
+  --release "$(BASE_RELEASE)" --bytes-only final.odb --out $(BASE_OK)
 
 # The database's content in a form that its object numbering does not change
 $(FLOW_OUT)/final.odb.canon: $(FLOW_OUT)/final.odb scripts/odb_canon.py
@@ -38,12 +39,12 @@ base-sums: $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.odb.canon
 
 # The check against a list whose final.odb digest was changed must stop with that view named
 base-check-case: $(FLOW_OUT)/final.odb.canon
-	@if python3 scripts/base_check.py --flow $(FLOW_OUT) --sums tests/cases/base_sums_wrong_odb.sha256 --record $(BASE_RECORD) \
+	@if python3 scripts/base_check.py --flow $(FLOW_OUT) --sums tests/cases/base_sums_wrong_odb.sha256 --record runs/signoff_15_base.rst \
 	    --release "release 3.0" --bytes-only final.odb --out $(FLOW_OUT)/base_case.ok > $(FLOW_OUT)/base_case.log 2>&1; then \
 	  echo "base check passed a list with a changed digest"; exit 1; fi
 	@grep -E "^base: final.odb: (DIFFERS|listed)" $(FLOW_OUT)/base_case.log
 	@test ! -e $(FLOW_OUT)/base_case.ok || { echo "base check wrote a verdict for the changed list"; exit 1; }
-	@if python3 scripts/base_check.py --flow $(FLOW_OUT) --sums tests/cases/base_sums_wrong_canon.sha256 --record $(BASE_RECORD) \
+	@if python3 scripts/base_check.py --flow $(FLOW_OUT) --sums tests/cases/base_sums_wrong_canon.sha256 --record runs/signoff_15_base.rst \
 	    --release "release 3.0" --bytes-only final.odb --out $(FLOW_OUT)/base_case.ok > $(FLOW_OUT)/base_case_canon.log 2>&1; then \
 	  echo "base check passed a list with a changed canonical digest"; exit 1; fi
 	@grep -E "^base: final.odb.canon: DIFFERS" $(FLOW_OUT)/base_case_canon.log

@@ -9,7 +9,7 @@ package mstg_model_pkg;
   localparam int SLOTS = 64;
   localparam logic [63:0] STUFFING = 64'hF7F7_F7F7_F7F7_F7F7;
   localparam logic [31:0] ID_VALUE = 32'h4D53_5447;
-  localparam logic [31:0] REVISION_VALUE = 32'h0000_3000;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_4000;
   localparam logic [2:0] FREE_ENTRY = 3'd7;
 
   // Queue word kinds

@@ -77,7 +77,7 @@ module mstg_cfg #(
     localparam logic [11:0] ADDR_SB_COUNT0        = 12'h700;
     localparam logic [11:0] ADDR_SB_COUNT1        = 12'h701;
     localparam logic [31:0] ID_VALUE              = 32'h4D535447;
-    localparam logic [7:0]  BASE_REVISION         = 8'h30;
+    localparam logic [7:0]  BASE_REVISION         = 8'h40;
 
     typedef enum logic [2:0] {
         S_HEAD,
@@ -241,8 +241,10 @@ module mstg_cfg #(
         event_refused   = 1'b0;
 
         case (state)
+            // A header waits while a read is under way, so that no count or
+            // error flag moves before the read samples it.
             S_HEAD: begin
-                if (beat_valid && !engine_busy) begin
+                if (beat_valid && !engine_busy && !read_active) begin
                     case (beat_op)
                         OP_WRITE, OP_TABLE, OP_SDP, OP_TOPO: begin
                             consume = 1'b1;
@@ -260,7 +262,7 @@ module mstg_cfg #(
                                 consume         = 1'b1;
                                 event_malformed = 1'b1;
                                 next_state      = drop_state;
-                            end else if (bus_free && !read_active) begin
+                            end else if (bus_free) begin
                                 consume     = 1'b1;
                                 commit_read = 1'b1;
                             end

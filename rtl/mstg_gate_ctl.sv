@@ -55,6 +55,7 @@ module mstg_gate_ctl #(
   logic [STREAMS-1:0]       below_down;
   logic [STREAMS-1:0]       below_next;
   logic [STREAMS-1:0]       run_gate;
+  logic [STREAMS-1:0]       write_tail;
   logic [STREAMS-1:0][31:0] qstatus_rdata;
   logic                     cfg_busy_copy;
   logic                     in_valid_copy;
@@ -83,13 +84,17 @@ module mstg_gate_ctl #(
     stream_on <= stream_on_next;
   end
 
+  // A stream's gate passes the edge after each write as well, so that a stopped stream moves its rate terms to a
+  // written M or N and commits a queue word that it finished in the cycle of a stop.
   always_ff @(posedge clk) begin
     if (rst_l) begin
       wr_take <= '0;
       wr_take_sdp <= 1'b0;
+      write_tail <= '0;
     end else begin
       wr_take <= {STREAMS{reg_wr}} & group_hit;
       wr_take_sdp <= reg_wr && reg_addr[11:8] == SDP_GROUP;
+      write_tail <= wr_take;
     end
   end
 
@@ -147,7 +152,7 @@ module mstg_gate_ctl #(
 
   // Regional clock gates
   for (genvar s = 0; s < STREAMS; s++) begin : g_gate
-    assign gate_en[s] = run_gate[s] | wr_take[s] | load_open[s] | rst_l;
+    assign gate_en[s] = run_gate[s] | wr_take[s] | write_tail[s] | load_open[s] | rst_l;
 
     mstg_clock_gate u_gate (
       .clk     (clk),

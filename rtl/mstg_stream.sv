@@ -80,42 +80,19 @@ module mstg_stream #(
   end
 
   // Stream registers
-  // The rate terms (M - N and 2M - N) and the last position of a line and of a frame are derived when their registers
-  // are written, which keeps those subtractions out of the accumulator and counter loops.
   logic        ctrl_on;
   logic [4:0]  ctrl_bpc;
   logic [23:0] rate_m;
   logic [23:0] rate_n;
-  logic [25:0] rate_step;
-  logic [26:0] rate_ahead;
   logic [11:0] htotal;
   logic [11:0] hactive;
   logic [11:0] vtotal;
   logic [11:0] vactive;
   logic [11:0] h_last;
   logic [11:0] v_last;
-  logic        rate_written;
-  logic [25:0] rate_new_step;
   logic        stop;
 
   assign stop = wr_take && reg_addr[7:0] == CTRL_OFFSET && !reg_wdata[0];
-  assign rate_new_step = 26'(rate_m) - 26'(rate_n);
-
-  // The rate terms follow M and N one cycle after a write, from the registers themselves, so that the write's
-  // address decode and the subtractions do not stand in one cycle.
-  always_ff @(posedge clk) begin
-    if (rst_l) begin
-      rate_written <= 1'b0;
-      rate_step <= '0;
-      rate_ahead <= '0;
-    end else begin
-      rate_written <= wr_take && (reg_addr[7:0] == M_OFFSET || reg_addr[7:0] == N_OFFSET);
-      if (rate_written) begin
-        rate_step <= rate_new_step;
-        rate_ahead <= (27'(rate_m) << 1) - 27'(rate_n);
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (rst_l) begin
@@ -152,6 +129,49 @@ module mstg_stream #(
     end
   end
 
+  // Rate terms
+  // The step of a rate write (M - N with the written value) is formed on the ungated clock at the edge before
+  // the stream takes the write, from the bus that holds the write from its strobe on. The terms of the
+  // accumulator then follow M and N with no subtraction behind the write's address decode. Gate control passes
+  // the edge after every write, which moves m_now and step_now to the new terms even in a stopped stream.
+  logic        rate_address;
+  logic [25:0] written_step;
+  logic        rate_take;
+  logic [25:0] rate_step;
+  logic [25:0] next_step;
+  logic [23:0] m_now;
+  logic [25:0] step_now;
+  logic [25:0] ahead_m;
+  logic [25:0] ahead_step;
+
+  always_ff @(posedge rclk) begin
+    rate_address <= reg_addr[7:0] == M_OFFSET || reg_addr[7:0] == N_OFFSET;
+    if (reg_addr[7:0] == M_OFFSET) begin
+      written_step <= 26'(reg_wdata[23:0]) - 26'(rate_n);
+    end else begin
+      written_step <= 26'(rate_m) - 26'(reg_wdata[23:0]);
+    end
+  end
+
+  assign rate_take = wr_take && rate_address;
+  assign next_step = rate_take ? written_step : rate_step;
+
+  always_ff @(posedge clk) begin
+    if (rst_l) begin
+      rate_step <= '0;
+      m_now <= '0;
+      step_now <= '0;
+      ahead_m <= '0;
+      ahead_step <= '0;
+    end else begin
+      rate_step <= next_step;
+      m_now <= rate_m;
+      step_now <= rate_step;
+      ahead_m <= 26'(rate_m) + next_step;
+      ahead_step <= rate_step + next_step;
+    end
+  end
+
   // Register read data
   always_comb begin
     reg_rdata = '0;
@@ -170,40 +190,36 @@ module mstg_stream #(
   end
 
   // Rate accumulator
-  // pixel_due holds the decision (acc + M >= N) for the present acc. Both possible updates and the decision after
-  // each are summed in parallel and pixel_due only selects, which keeps the compare out of the accumulator loop.
-  // A write of M or N to a running stream reaches the decision one cycle after the sum, so acc is signed and may
-  // leave [0, N) for a few cycles. A cleared stream takes its first decision from M - N as last written.
-  logic [25:0] acc;
-  logic        acc_cleared;
+  // In a running cycle acc takes acc + step_now with a pixel, or acc + m_now without one. pixel_due holds the
+  // decision (acc + M - N >= 0) for the present acc and the present terms, and each next decision is summed from
+  // acc in parallel with the update (ahead_m and ahead_step add the next step), so the compare stays out of the
+  // accumulator loop. A stream that does not run keeps acc and judges it against the next step at every edge.
+  logic [23:0] acc;
   logic        pixel_due;
-  logic [25:0] acc_plus_m;
-  logic [25:0] acc_plus_step;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [26:0] ahead_plus_m;
-  logic [26:0] ahead_plus_step;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [23:0] acc_plus_m;
+  logic [23:0] acc_plus_step;
+  logic [25:0] held_sum;
+  logic [25:0] after_m_sum;
+  logic [25:0] after_pixel_sum;
 
-  assign acc_plus_m = acc + 26'(rate_m);
-  assign acc_plus_step = acc + rate_step;
-  assign ahead_plus_m = {acc[25], acc} + rate_ahead;
-  assign ahead_plus_step = {acc[25], acc} + {rate_step, 1'b0};
+  assign acc_plus_m = acc + m_now;
+  assign acc_plus_step = acc + step_now[23:0];
+  assign held_sum = 26'(acc) + rate_step;
+  assign after_m_sum = 26'(acc) + ahead_m;
+  assign after_pixel_sum = 26'(acc) + ahead_step;
 
   always_ff @(posedge clk) begin
     if (rst_l) begin
       acc <= '0;
-      acc_cleared <= 1'b1;
       pixel_due <= 1'b1;
     end else if (stop) begin
       acc <= '0;
-      acc_cleared <= 1'b1;
       pixel_due <= !rate_step[25];
     end else if (run_copy[RUN_RATE]) begin
       acc <= pixel_due ? acc_plus_step : acc_plus_m;
-      acc_cleared <= 1'b0;
-      pixel_due <= pixel_due ? !ahead_plus_step[26] : !ahead_plus_m[26];
-    end else if (acc_cleared && rate_written) begin
-      pixel_due <= !rate_new_step[25];
+      pixel_due <= pixel_due ? !after_pixel_sum[25] : !after_m_sum[25];
+    end else begin
+      pixel_due <= !held_sum[25];
     end
   end
 
@@ -585,7 +601,8 @@ module mstg_stream #(
 
   // Queue write
   // A word loaded here is committed at the next edge of the gated clock, whichever it is, and the write pointer
-  // moves at that same edge, so the level counts exactly the words that the SRAM has taken.
+  // moves at that same edge, so the level counts exactly the words that the SRAM has taken. A word finished in the
+  // cycle of a stop is committed at the edge that gate control passes after the write.
   logic        queue_we;
   logic [63:0] queue_wdata;
   logic [1:0]  queue_wtag;

@@ -65,7 +65,7 @@ reason = "The handshakes' request and acknowledge are levels of a four-phase han
 
 [[crossing]]
 scheme = "reset"
-from = ["u_ingress_fifo.rlive_reg", "u_response_fifo.rlive_reg", "u_response_fifo.wlive_reg", "u_count_handshake.dlive_reg", "u_count_handshake.slive_reg"]
+from = ["u_ingress_fifo.wlive_reg", "u_ingress_fifo.rlive_reg", "u_response_fifo.wlive_reg", "u_response_fifo.rlive_reg", "u_topo_handshake.dlive_reg", "u_count_handshake.dlive_reg"]
 reason = "Each half's out-of-reset flag reaches the other half only through an mstg_sync, and that half holds its port idle until the flag arrives, so both halves leave reset before a transfer starts."
 
 [[crossing]]

@@ -17,8 +17,8 @@ synth = "$flow_out/synth/mstg.v"
 odb = "$flow_out/final.odb"
 gds = "$flow_out/final.gds"
 
-# Release 3.0's margins: setup at SS in func mode of at least 20 ps after the last stage, hold of at least 5 ps
-# at FF in both modes, and REVISION read as 0x00003000 by the bench (its workload run prints the value read)
+# Release 4.0's margins: setup at SS in func mode of at least 20 ps after the last stage, hold of at least 5 ps
+# at FF in both modes, and REVISION read as 0x00004000 by the bench (its workload run prints the value read)
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.020
@@ -29,5 +29,5 @@ min = 0.005
 
 [[goal]]
 figure = "bench_revision"
-min = 12288
-max = 12288
+min = 16384
+max = 16384

@@ -11,17 +11,6 @@ module fakeram_256x64 (
 
   logic [63:0] mem [256];
 
-  // Clock gate check
-  // The SRAM gate passes an edge only with ce_in high. As in the queue model, the first two edges are not judged
-  // and +sram_gates_open turns the check off for the scan-shift run.
-  int edges = 0;
-
-  always @(posedge clk) begin
-    edges <= edges + 1;
-    if (edges >= 2 && ce_in === 1'b0 && !$test$plusargs("sram_gates_open"))
-      $error("%m: clock edge with ce_in low");
-  end
-
   always_ff @(posedge clk) begin
     if (ce_in && we_in) begin
       mem[addr_in] <= wd_in;

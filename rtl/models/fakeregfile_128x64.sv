@@ -14,25 +14,6 @@ module fakeregfile_128x64 (
 
   logic [63:0] mem [128];
 
-  // Clock gate check
-  // Each port's SRAM gate passes an edge only with the port's enable high. The first two edges are not
-  // judged, since a gate latch can start open from a random state before reset. The scan-shift run holds
-  // every gate open and turns the check off with +sram_gates_open.
-  int write_edges = 0;
-  int read_edges = 0;
-
-  always @(posedge wclk) begin
-    write_edges <= write_edges + 1;
-    if (write_edges >= 2 && wen_in === 1'b0 && !$test$plusargs("sram_gates_open"))
-      $error("%m: write clock edge with wen_in low");
-  end
-
-  always @(posedge rclk) begin
-    read_edges <= read_edges + 1;
-    if (read_edges >= 2 && ren_in === 1'b0 && !$test$plusargs("sram_gates_open"))
-      $error("%m: read clock edge with ren_in low");
-  end
-
   always_ff @(posedge wclk) begin
     if (wen_in) begin
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);

@@ -407,13 +407,14 @@ module mstg_gates_tb;
     // Idle: every gate closed
     wait_lclk(200);
 
-    // Register writes to an off stream pass one edge each, and no other stream's gate moves
+    // Register writes to an off stream pass two edges each (the write's and the next), and no other stream's gate
+    // moves
     mark();
     reg_write(stream_reg(0, 1), 1);
     reg_write(stream_reg(0, 2), 1);
     reg_write(stream_reg(0, 3), 19);
     wait_quiet();
-    expect_region(0, 3, 3, "three register writes");
+    expect_region(0, 6, 6, "three register writes");
     for (int g = 1; g < STREAMS; g++) expect_region(g, 0, 0, "writes to stream 0");
     expect_region(SDP_REGION, 0, 0, "writes to stream 0");
     expect_region(LOAD_REGION, 6, 1000, "three register writes");

@@ -16,7 +16,8 @@ module mstg_gate_probe (
     assign region_clock[s] = mstg_gates_tb.dut.u_gate_ctl.g_gate[s].u_gate.u_icg.GCLK;
     assign region_enable[s] = mstg_gates_tb.dut.u_gate_ctl.g_gate[s].u_gate.u_icg.ENA;
     assign expected_enable[s] = mstg_gates_tb.dut.u_gate_ctl.run_gate[s] | mstg_gates_tb.dut.u_gate_ctl.wr_take[s] |
-                                mstg_gates_tb.dut.u_gate_ctl.load_open[s] | mstg_gates_tb.dut.u_gate_ctl.rst_l;
+                                mstg_gates_tb.dut.u_gate_ctl.write_tail[s] | mstg_gates_tb.dut.u_gate_ctl.load_open[s] |
+                                mstg_gates_tb.dut.u_gate_ctl.rst_l;
   end
 
   assign region_clock[4] = mstg_gates_tb.dut.u_gate_ctl.u_gate_sdp.u_icg.GCLK;

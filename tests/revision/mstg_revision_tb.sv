@@ -44,7 +44,7 @@ module mstg_revision_tb #(
   always #5 auxclk = ~auxclk;
 
   localparam logic [11:0] REVISION_ADDRESS = 12'h009;
-  localparam logic [7:0] BASE_REVISION = 8'h30;
+  localparam logic [7:0] BASE_REVISION = 8'h40;
 
   int errors = 0;
 
