@@ -31,15 +31,15 @@ Ports
 PHY interface (lclk)
 ~~~~~~~~~~~~~~~~~~~~
 
-===================== === ================================================================
+===================== === =================================================================================================
 Port                  Dir Function
-===================== === ================================================================
-``phy_tx_data[63:0]`` out beat; lane n on bits 16n+15:16n; 0 while ``phy_tx_valid`` is low
+===================== === =================================================================================================
+``phy_tx_data[63:0]`` out beat; lane n on bits 16n+15:16n; 0 while ``phy_tx_valid`` is low, except in the first cycle of an lclk reset
 ``phy_tx_valid``      out a beat of an open block is on ``phy_tx_data``
 ``phy_tx_first``      out the beat is the first of its block
 ``phy_lane_en[3:0]``  out lane enables, from the ``LANES`` register
 ``phy_blk_start``     in  block-start strobe from the PCS, one cycle high
-===================== === ================================================================
+===================== === =================================================================================================
 
 Every PHY port is registered at the port. The PHY times the interface from the
 edge at its own ``lclk`` pin: inputs are sampled 536 ps after that edge and
@@ -212,11 +212,15 @@ Address  Name                    Type Fields
 0x010+s  ``SHARE[s]``            RW   [13:0] stream s's share in slots per MTP, 6.8 fixed point
 ======== ======================= ==== ==========================================================
 
+``phy_lane_en`` shows a write of ``LANES`` before a read queued behind that
+write is carried out.
+
 ``REVISION`` tells software which layout it talks to. The base revision is
 set in the RTL, and the metal revision changes only with a metal-only fix.
-Release 3.0 reads 32'h00003000 (base 8'h30, metal 8'h00). Releases 2.0 and
-2.1 read 32'h00002000 and 32'h00002001, so any value with a base revision of
-8'h30 comes from the release 3.0 layout or a metal-only fix on it. The value is
+Release 4.0 reads 32'h00004000 (base 8'h40, metal 8'h00). Releases 2.0, 2.1
+and 3.0 read 32'h00002000, 32'h00002001 and 32'h00003000, so any value with a
+base revision of 8'h40 comes from the release 4.0 layout or a metal-only fix
+on it. The value is
 also the register's reset value. It is a constant, so a read in the first
 cycle after any reset ends returns the same value.
 
@@ -253,7 +257,7 @@ Address  Name             Type Fields
 ======== ================ ==== ===========================================================
 
 The sideband counters count modulo 256 in the AUX domain. Their copy in the
-link domain follows within about 1 us. ``auxclk_rst_n`` or ``lclk_rst_n``
+link domain follows within 1 us. ``auxclk_rst_n`` or ``lclk_rst_n``
 clears the copy.
 
 A value of ``CTRL.bpc`` below 6 is used as 6 and a value above 16 as 16; the
@@ -295,18 +299,27 @@ horizontal marker ``64'hB5B5_B5B5_0000_0000`` plus ``v`` in bits 11:0           
 vertical marker   ``64'hB6B6_B6B6_0000_0000`` plus the frame count in bits 15:0 2
 ================= ============================================================= ===
 
-The frame count counts vertical markers from 0 modulo 65,536. So a frame of a
+The frame count counts vertical markers modulo 65,536, and the first
+vertical marker after a start carries 0. So a frame of a
 stream is, in its queue, for each active line ``v``: the line's
 ``ceil(3b x HACTIVE / 64)`` data words, then the horizontal marker; and after
 the last line's marker, the vertical marker.
 
 Writing ``CTRL`` with ``on`` = 0 stops the stream at once and clears its
-timing, accumulator, frame count and partly filled word. Words already in the
-queue are still sent. Setting ``on`` to 1 starts the stream at ``h = 0``,
+timing, accumulator, frame count and partly filled word. Every word completed
+by positions made before the stream's last four running cycles ahead of the
+stop is still written into the queue, the last one in the cycle after the
+stop. The positions of those four cycles are dropped with the partly filled
+word. This is over before a read queued behind the write samples
+``QSTATUS``, so once ``QSTATUS`` shows the queue empty no word of the stopped
+run is left. Words in the queue are still sent. Setting ``on`` to 1 starts the stream at ``h = 0``,
 ``v = 0`` with ``acc = 0``; writing ``CTRL`` with ``on`` = 1 to a stream that
 is already on changes only its bpc and does not restart it. Other register writes take effect at once and
 never disturb a pixel already read. The bpc is taken at the first position of
 each line (``h = 0``), so a change applies from the next line that starts.
+A write of ``HTOTAL`` at or below the present ``h`` of a running stream ends
+the line at its next position, and a write of ``VTOTAL`` at or below the
+present ``v`` ends the frame at the end of that line.
 
 Link output
 -----------
@@ -381,7 +394,11 @@ Beat   Content
 x^8 + x^2 + x + 1, an initial value of 0 and no reflection, so HB = 8'h01
 gives PB = 8'h07 and HB = 8'h80 gives PB = 8'h89. An SDP whose descriptor has
 ``repeat`` = 0 clears its ``enable`` once it has been sent, and one with
-``repeat`` = 1 is sent after every vertical marker. While SDPs of stream s are
+``repeat`` = 1 is sent after every vertical marker. When the descriptor of an
+SDP that is due or being sent is written (by ``SDP_DESC`` or an SDP load), a
+write that comes after the SDP's fetch has begun is kept as written, so a new
+``enable`` survives the send. Otherwise the clear takes the ``repeat`` that
+the descriptor has when the SDP has been sent. While SDPs of stream s are
 due, no queue word of stream s is sent. The header and data of one SDP are
 read together, so an SDP that is loaded while it is being sent leaves wholly
 old or wholly new. An SDP load that arrives while SDPs are due is stored at
@@ -391,8 +408,10 @@ for the next marker, and one disabled after that is still sent. SDPs are
 fetched one at a time for the whole block, so when SDPs of several streams are
 due they are sent one after another, lowest stream first, and an SDP whose
 stream has no slots in the active table holds back the SDPs of the other
-streams until it is sent. SDP beats start a few slots after the marker, with
-stuffing in the stream's slots meanwhile.
+streams until it is sent. With no other SDP being fetched or sent, the header beat is ready 7 lclk
+cycles after the marker's slot, so the first slot of the stream 7 or more
+cycles after the marker carries it. The stream's slots before that carry
+stuffing.
 
 Sideband responder
 ------------------
@@ -429,7 +448,9 @@ byte and ``LCR`` are not checked.
 
 A well-formed message whose request is 8'h01 (LINK_ADDRESS) or 8'h10
 (ENUM_PATH_RESOURCES) is answered when it ends with no reply pending or being
-sent. LINK_ADDRESS takes ``body_length`` 2 and ENUM_PATH_RESOURCES 3, and the
+sent. A reply is being sent up to the edge at which its last byte is taken,
+so a request whose last byte is sampled at that edge or later is answered,
+and one that ends earlier is dropped. LINK_ADDRESS takes ``body_length`` 2 and ENUM_PATH_RESOURCES 3, and the
 low nibble of the port byte is ignored. A request with another
 ``body_length`` is refused with the one-message NAK body ``{8'h80 | request,
 GUID[0..15], 04, 00}``, that is ``81`` for LINK_ADDRESS and ``90`` for
@@ -469,7 +490,7 @@ otherwise well formed, no reply pending or sent                      (reason 03)
 any other request                                                    none                           ``SB_COUNT0[23:16]``
 ``body_length`` 0                                                    none                           ``SB_COUNT0[23:16]``
 ``body_length`` 1 (the body is the CRC8 alone, 8'h00)                none                           ``SB_COUNT0[23:16]``
-more than 64 bytes (``body_length`` above 61)                        none                           ``SB_COUNT0[23:16]``
+more than 64 bytes (``body_length`` above 61), body CRC8 right       none                           ``SB_COUNT0[23:16]``
 a well-formed request while a reply is pending or sent               none                           ``SB_COUNT0[23:16]``
 header CRC4 wrong                                                    none                           ``SB_COUNT0[7:0]``
 body CRC8 wrong, header right, in any other case                     none                           ``SB_COUNT0[15:8]``
@@ -551,12 +572,12 @@ between the pin falling and the reset reaching the host interface is lost.
      - ``host_tready`` and ``host_rsp_tvalid`` low; both FIFOs cleared. The host must start again with a header beat after this reset
    * - ``auxclk_rst_n``
      - registers, streams and PHY output unchanged; the sideband counter copy cleared
-     - ``aux_tx_valid`` low; message state, reply and counters cleared; topology table kept; a topology packet cut by the reset may leave its record partly written, and replies wait for the next packet's last write or for ``lclk_rst_n``
+     - ``aux_tx_valid`` low; message state, reply and counters cleared; topology table kept; a topology packet cut by the reset may leave its record partly written, and replies wait for the last write of that packet, which still lands
 
 After a reset that clears either side of the ingress FIFO in the middle of a
 packet, the parser starts again at a header. A tile load cut by a reset is
 not counted as a length error. A strobe sampled at the fifth lclk edge after
-``lclk_rst_n`` rises, or later, opens a block. Where the host was still sending
+``lclk_rst_n`` rises, or later, opens a block, and an earlier one is ignored. Where the host was still sending
 that packet (``lclk_rst_n`` alone), the beats up to and including its
 ``host_tlast`` are taken and discarded.
 

@@ -63,7 +63,10 @@ the shadow payload table in ``u_slot_mux``, tile loads to one stream's tile
 SRAM, SDP loads to ``u_sdp``, and topology writes through the topology
 handshake to ``u_sideband``. Every packet but a tile load is checked up to
 its last beat before anything of it is carried out, so a malformed one is
-dropped whole. A tile load is much longer than the FIFO, so it is written as it
+dropped whole. The parser takes no header while a read is under way, from
+the read's commit to the edge at which it samples ``reg_rdata``, so no count
+or error flag that a packet moves can change before a read ahead of it has
+sampled it. A tile load is much longer than the FIFO, so it is written as it
 arrives, and an early or late ``tlast`` leaves the tile partly written.
 
 ``u_host_if`` keeps an ``in_packet`` flag that says whether the host is in the
@@ -90,8 +93,27 @@ While the stream does not run, the tile SRAM output is held. An edge that
 the gate lets through for a register write therefore cannot replace a pixel
 that the formatter has not taken yet.
 
-A register write to a stream opens its gate for the write without letting the
-stream run, so the write never waits on the queue. A tile load opens the gate
+The accumulator is a loop of one adder and a select. In a running cycle
+``acc`` takes ``acc + step_now`` when ``pixel_due`` is set and ``acc +
+m_now`` otherwise, where ``m_now`` and ``step_now`` (M - N) are the terms of
+that cycle. The next decision is summed from ``acc`` beside the update, with
+``ahead_m`` (M plus the next step) and ``ahead_step`` (the step plus the next
+step) registered one edge earlier, so the compare never follows the adder. The
+step of a write of M or N (``written_step``) is formed on the ungated clock
+at the edge before the stream takes the write, from the bus, which holds the
+write from its strobe on. At the edge that takes the write, ``rate_step`` and
+the two look-ahead terms change to the new step, and at the next edge
+``m_now`` and ``step_now`` follow. So the first cycle after the write still
+runs on the old terms and the second on the new ones. A stream that does not
+run keeps ``acc`` and judges it against ``rate_step`` at every edge that it
+sees, so its decision is right for whichever cycle it runs next, and a stop
+judges 0 against it.
+
+A register write to a stream opens its gate for the write's edge and the next
+without letting the stream run, so the write never waits on the queue. The
+second edge (``write_tail`` in gate control) moves the terms of a stopped
+stream to a written M or N, and commits a queue word that the stream
+finished in the cycle of a stop. A tile load opens the gate
 of its stream (which must be off) for the load.
 
 Slot multiplexer and PHY port
@@ -172,8 +194,8 @@ Ungated units take a write at edge k+1. Streams and the SDP inserter take it
 at edge k+2, when ``wr_take`` is high, because their gate can only pass an
 edge after gate control has seen the write. For example, a write to ``M`` of
 stream 2 at edge k sets ``wr_take[2]`` at k+1. The gate of stream 2 then
-passes edge k+2 even if the stream is stopped at high water, and stream 2
-takes the value at that edge. The next write can come at edge k+4.
+passes edges k+2 and k+3 even if the stream is stopped at high water, and stream 2
+takes the value at k+2. The next write can come at edge k+4.
 
 A stream's start is cycle-exact, and the testbench checks it through
 ``QSTATUS``. When the write that turns stream s on is at edge k, the stream
@@ -183,8 +205,8 @@ the position made in running cycle j (j = 0 at k+3) is counted in
 behind the write takes the bus at k+4 and reads the registers as they are
 after k+5, and each further read comes four edges later. With no slot and no
 strobe, the multiplexer reads ahead one word an edge until three words are in
-hand or in flight, and the level counts a word as read when its read is
-issued. For example,
+hand or in flight, and it issues the read of a counted word at the next edge.
+The level counts a word as read when its read is issued. For example,
 stream 0 of the workload run (8 bpc, M/N 7/8) reads 0, 0, 0, 0, 1, 2, 3, 5,
 6, 6, 8 and 9 in twelve such reads.
 
@@ -295,7 +317,11 @@ read synchronously: ``rd_out`` takes the addressed word at an edge with
 ``rd_out`` unchanged. The queue SRAM writes on ``wclk`` when ``wen_in`` is high
 and reads on ``rclk`` when ``ren_in`` is high. The kit ships no usable simulation model, so the
 project has its own models in ``rtl/models``, with the Liberty's pin names,
-used by the testbench and sign-off's simulations but never synthesized.
+used by the testbench and sign-off's simulations but never synthesized. An
+edge with the enable low does nothing in a model. Each SRAM wrapper asserts
+that the macro's clock rises only with its enable high while ``scan_en`` is
+0, so a gate held open in functional mode fails a simulation of the RTL, and
+the shift, which holds every gate open, simulates without an option.
 
 Clocks, resets and modes
 ------------------------
@@ -506,7 +532,7 @@ under their RTL names (``u_gate_ctl.run_gate[0]_reg``,
 ====  ===============================================================================================  =====
 Copy  Registers that the copy enables                                                                  Flops
 ====  ===============================================================================================  =====
-0     ``acc``, ``acc_cleared``, ``pixel_due``, ``position_valid``                                       29
+0     ``acc``, ``pixel_due``, ``position_valid``                                                        26
 1     ``h``, ``v``, ``position_column``, ``position_pixel``, ``position_flush``, ``position_hmark``,    32
       ``position_vmark``
 2     ``position_v``, ``position_bpc_step``, ``line_step``, ``issue_valid``, ``issue_kind``,            24

@@ -26,5 +26,21 @@ xcheck-case:
 CI_TEST_VIEWS := atpg-cases pattern-sim-case gate-check-rtl gate-check-case sram-gate-cases survivor-proofs survivor-proofs-case
 
 ci: bench xcheck xcheck-case prove prove-case revision-sim revision-sim-case numbered-flops-case ci-flow check-floorplan-case \
-    $(CI_TEST_VIEWS)
-	@echo "ci: 18 passed, 0 failed"
+    rate-check rate-check-case $(CI_TEST_VIEWS)
+	@echo "ci: 20 passed, 0 failed"
+
+# Rate accumulator of one stream against its definition, and the same on two planted wrong forms
+.PHONY: rate-check rate-check-case
+rate-check:
+	bash tests/rate/run.sh
+
+RATE_CASES := rate_m_at_once rate_held_decision
+rate-check-case:
+	@mkdir -p build/rate_case
+	@for case in $(RATE_CASES); do \
+	  sed -f tests/cases/$$case.sed rtl/mstg_stream.sv > build/rate_case/$$case.sv; \
+	  if cmp -s rtl/mstg_stream.sv build/rate_case/$$case.sv; then echo "rate case $$case: the sed changed nothing"; exit 1; fi; \
+	  if RATE_STREAM=build/rate_case/$$case.sv RATE_OUT=build/rate_case/$$case bash tests/rate/run.sh > build/rate_case/$$case.log 2>&1; then \
+	    echo "rate check passed the planted form $$case"; exit 1; fi; \
+	  grep -m 1 "^RATE FAIL" build/rate_case/$$case.log | sed "s/^/$$case: /"; \
+	done
