@@ -297,6 +297,8 @@ proc revision_place {pairs} {
       lappend candidates [list [expr {abs($dx) * $site_width + abs($dy) * $row_height}] $dx $dy]
     }
   }
+  # A slot keeps its padding clear as well, since a fixed cell (a tap) inside it fails the placement check
+  set pad_width [expr {$::env(PLACE_PAD) * $site_width}]
   set best ""
   foreach candidate [lsort -integer -index 0 $candidates] {
     lassign $candidate cost dx dy
@@ -320,7 +322,7 @@ proc revision_place {pairs} {
       if {$orient eq ""} break
       foreach obstacle $obstacles {
         lassign $obstacle left bottom obstacle_right top
-        if {$x < $obstacle_right && $right > $left && $y < $top && $y + $row_height > $bottom} {
+        if {$x - $pad_width < $obstacle_right && $right + $pad_width > $left && $y < $top && $y + $row_height > $bottom} {
           set orient ""
           break
         }

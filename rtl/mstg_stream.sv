@@ -130,31 +130,29 @@ module mstg_stream #(
   end
 
   // Rate terms
-  // The step of a rate write (M - N with the written value) is formed on the ungated clock at the edge before
-  // the stream takes the write, from the bus that holds the write from its strobe on. The terms of the
-  // accumulator then follow M and N with no subtraction behind the write's address decode. Gate control passes
-  // the edge after every write, which moves m_now and step_now to the new terms even in a stopped stream.
-  logic        rate_address;
-  logic [25:0] written_step;
-  logic        rate_take;
+  // The value and the offset of a rate write are registered on the ungated clock at the edge before the stream
+  // takes the write, from the bus that holds the write from its strobe on. At the edge that takes it, rate_step and
+  // both look-ahead terms are summed from M and N as the write leaves them, and at the next edge m_now and step_now
+  // follow. Gate control passes that next edge after every write, even to a stopped stream.
+  logic        written_m;
+  logic        written_n;
+  logic [23:0] written_value;
+  logic [23:0] m_after;
+  logic [23:0] n_after;
   logic [25:0] rate_step;
-  logic [25:0] next_step;
   logic [23:0] m_now;
   logic [25:0] step_now;
   logic [25:0] ahead_m;
   logic [25:0] ahead_step;
 
   always_ff @(posedge rclk) begin
-    rate_address <= reg_addr[7:0] == M_OFFSET || reg_addr[7:0] == N_OFFSET;
-    if (reg_addr[7:0] == M_OFFSET) begin
-      written_step <= 26'(reg_wdata[23:0]) - 26'(rate_n);
-    end else begin
-      written_step <= 26'(rate_m) - 26'(reg_wdata[23:0]);
-    end
+    written_m <= reg_addr[7:0] == M_OFFSET;
+    written_n <= reg_addr[7:0] == N_OFFSET;
+    written_value <= reg_wdata[23:0];
   end
 
-  assign rate_take = wr_take && rate_address;
-  assign next_step = rate_take ? written_step : rate_step;
+  assign m_after = (wr_take && written_m) ? written_value : rate_m;
+  assign n_after = (wr_take && written_n) ? written_value : rate_n;
 
   always_ff @(posedge clk) begin
     if (rst_l) begin
@@ -164,11 +162,11 @@ module mstg_stream #(
       ahead_m <= '0;
       ahead_step <= '0;
     end else begin
-      rate_step <= next_step;
+      rate_step <= 26'(m_after) - 26'(n_after);
       m_now <= rate_m;
       step_now <= rate_step;
-      ahead_m <= 26'(rate_m) + next_step;
-      ahead_step <= rate_step + next_step;
+      ahead_m <= 26'(rate_m) + 26'(m_after) - 26'(n_after);
+      ahead_step <= rate_step + 26'(m_after) - 26'(n_after);
     end
   end
 

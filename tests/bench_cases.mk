@@ -37,8 +37,8 @@ gate-check-case:
 	  echo "gate check: the enable terms did not fail on the SDP gate"; exit 1; }
 	@grep -hE "^GATES FAIL: " $(GATE_CHECK_OUT)/case/run.log $(GATE_CHECK_OUT)/case/terms.log
 
-# A tile or SDP SRAM gate held open, or an SRAM gate's test enable tied high, must fail the wrapper's check of the
-# macro's clock edges in functional mode
+# A tile or SDP SRAM gate held open, or an SRAM gate's test enable tied high, must fail the SRAM model's check of
+# its clock edges in functional mode
 SRAM_GATE_CASES := tests/cases/gate_tile_sram_open.sed:rtl/mstg_tile_ram.sv tests/cases/gate_sdp_sram_open.sed:rtl/mstg_sdp_ram.sv \
   tests/cases/gate_tile_sram_test_enable.sed:rtl/mstg_tile_ram.sv tests/cases/gate_queue_sram_test_enable.sed:rtl/mstg_queue_ram.sv
 
@@ -48,8 +48,8 @@ sram-gate-cases:
 	  if GATE_CHECK_JOBS=$(GATE_CHECK_JOBS) bash tests/gates/run.sh rtl $(GATE_CHECK_OUT)/$$name $$case_file $${pair#*:} \
 	      > $(GATE_CHECK_OUT)/$$name/case.log 2>&1; then \
 	    echo "gate check passed $$name"; exit 1; fi; \
-	  grep -m1 "clock edge with [a-z]* low in functional mode" $(GATE_CHECK_OUT)/$$name/run.log || { \
-	    echo "$$name: the SRAM wrapper's check did not fail"; exit 1; }; \
+	  grep -m1 "clock edge with [a-z_]* low in functional mode" $(GATE_CHECK_OUT)/$$name/run.log || { \
+	    echo "$$name: the SRAM model did not fail"; exit 1; }; \
 	done
 
 # Proofs that two survivors change nothing at the ports, and their planted cases: a reset synchronizer that
