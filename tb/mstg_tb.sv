@@ -272,6 +272,8 @@ module mstg_tb;
   int words_sent[STREAMS];
   int vmarks_seen[STREAMS];
   int vmark_cycle[STREAMS][16];
+  // Set once QSTATUS has shown the queue of a stream that is off empty, until the stream's next word
+  bit queue_drained[STREAMS];
 
   // Pacing estimate, a lower bound of the words that each stream has written
   bit rate_on[STREAMS];
@@ -281,6 +283,7 @@ module mstg_tb;
   int rate_v[STREAMS];
   int rate_bits[STREAMS];
   int words_made[STREAMS];
+  int short_slots[STREAMS];
   int made_history[STREAMS][64];
 
   // SDPs due after a vertical marker
@@ -334,6 +337,7 @@ module mstg_tb;
       restart_open[s] = 1'b0;
       bpc_window_open[s] = 0;
       stop_bound[s] = -1;
+      queue_drained[s] = 1'b0;
       words_sent[s] = 0;
       rate_on[s] = 1'b0;
       rate_hold[s] = 1'b0;
@@ -557,6 +561,7 @@ module mstg_tb;
     if (credit[s] > 0) begin
       if (data === STUFFING) begin
         if (measuring) measure_short[s]++;
+        short_slots[s]++;
         if (queued_estimate(s) >= 32)
           fail($sformatf("stream %0d: stuffing in slot %0d with credit %0d left and at least %0d words queued",
                          s, slot, credit[s], queued_estimate(s)));
@@ -594,6 +599,22 @@ module mstg_tb;
     bit new_matched = 1'b0;
     logic [63:0] expected = 64'h0;
     bit have_expected = 1'b0;
+    // The old run has left the queue, so the next word can only be line 0 word 0 of a new run
+    if (queue_drained[s]) begin
+      queue_drained[s] = 1'b0;
+      if (candidates[s].size() == 0) begin
+        words_sent[s]++;
+        fail($sformatf("stream %0d: word %h in slot %0d while the stream is off, after QSTATUS showed its queue empty",
+                       s, data, slot));
+        return;
+      end
+      if (data !== candidates[s][0].peek()) begin
+        words_sent[s]++;
+        fail($sformatf("stream %0d: first word after the restart is %h, expected %h, line 0 word 0 of the new run at %0d bpc",
+                       s, data, candidates[s][0].peek(), candidates[s][0].bpc));
+        return;
+      end
+    end
     expand_bpc(s);
     foreach (candidates[s][i]) begin
       stream_gen candidate = candidates[s][i];
@@ -865,6 +886,9 @@ module mstg_tb;
     int kind;
     int arg;
     int most;
+    int capture;
+    int drain;
+    string label;
   } expect_t;
 
   expect_t rsp_expect[$];
@@ -883,6 +907,11 @@ module mstg_tb;
   bit sb_zero_of[int];
   int qstatus_max_of[int];
   bit qstatus_exact_of[int];
+  // Reads whose level a rate case judges itself, reads that confirm a stopped stream's queue empty, and reads
+  // named in their failure messages
+  int capture_of[int];
+  int drain_of[int];
+  string read_label_of[int];
 
   always @(negedge hclk) begin
     case (rsp_ready_mode)
@@ -996,11 +1025,16 @@ module mstg_tb;
       else if (item.kind == CHECK_QSTATUS_EXACT)
         fail($sformatf("QSTATUS response %h: level %0d running %b, expected level %0d to %0d and running %b", data,
                        data[7:0], data[8], item.arg, item.most, item.alt[0] && data[7:0] < HIGH_WATER));
+      else if (item.label != "")
+        fail($sformatf("%s: data %h, expected %h (response %h)", item.label, data[31:0], item.value[31:0], data));
       else if (item.has_alt)
         fail($sformatf("response %h, expected %h or %h (mask %h)", data, item.value, item.alt, item.mask));
       else
         fail($sformatf("response %h, expected %h (mask %h)", data, item.value, item.mask));
+    end else if (item.drain >= 0) begin
+      queue_empty_seen(item.drain);
     end
+    if (item.capture >= 0) rate_seen[item.capture] = data[7:0];
     if (item.seq > landed_seq) begin
       landed_seq = item.seq;
       process_actions();
@@ -1034,7 +1068,11 @@ module mstg_tb;
           lane_deadline_cycle = l_cycle + 8;
         end
         ACT_BPC: bpc_close_sent[item.arg] = words_sent[item.arg] + QUEUE_DEPTH + 80;
-        ACT_STOP: stop_bound[item.arg] = words_sent[item.arg] + 140;
+        // A start that lands together with the stop after it leaves the estimate stopped
+        ACT_STOP: begin
+          stop_bound[item.arg] = words_sent[item.arg] + 140;
+          rate_on[item.arg] = 1'b0;
+        end
         ACT_DESC: begin
           desc_uncertain[item.arg] = 1'b0;
           reg_desc_old[item.arg] = reg_desc[item.arg];
@@ -1254,6 +1292,9 @@ module mstg_tb;
     item.kind = CHECK_EXACT;
     item.arg = 0;
     item.most = 0;
+    item.capture = capture_of.exists(tx_done) ? capture_of[tx_done] : -1;
+    item.drain = drain_of.exists(tx_done) ? drain_of[tx_done] : -1;
+    item.label = read_label_of.exists(tx_done) ? read_label_of[tx_done] : "";
     if (!register_mapped(address)) begin
       item.value = read_response(4'h1, tag, address, 32'h0);
     end else begin
@@ -1336,6 +1377,7 @@ module mstg_tb;
   localparam int CMD_SDP = 4;
   localparam int CMD_TOPOLOGY = 5;
   localparam int CMD_RAW = 6;
+  localparam int CMD_HEADER = 7;
 
   localparam int TILE_RANDOM = 0;
   localparam int TILE_SAME = 1;
@@ -1379,7 +1421,7 @@ module mstg_tb;
     topology table_value = null;
     logic [63:0] header = random64();
     logic [63:0] beat;
-    if (kind == CMD_TABLE || kind == CMD_SDP) wide = cmd_wide.pop_front();
+    if (kind == CMD_TABLE || kind == CMD_SDP || kind == CMD_HEADER) wide = cmd_wide.pop_front();
     if (kind == CMD_TOPOLOGY) table_value = cmd_topology.pop_front();
     data = {};
     keep = {};
@@ -1460,6 +1502,14 @@ module mstg_tb;
             else beat[8*i +: 8] = table_value.record[a][8*b8 + i];
           end
           data.push_back(beat);
+        end
+      end
+      CMD_HEADER: begin
+        header = wide[63:0];
+        data = {header};
+        for (int i = 1; i < c; i++) begin
+          /*verilator unroll_disable*/
+          data.push_back(random64());
         end
       end
       default: begin
@@ -1610,6 +1660,12 @@ module mstg_tb;
     command(CMD_RAW, opcode, low, beats, 32'h10000 | (bad_beat << 8) | keep_value);
   endfunction
 
+  // A packet with the whole header given and random data beats
+  function automatic void send_header(input logic [63:0] header, input int beats);
+    cmd_wide.push_back(256'(header));
+    command(CMD_HEADER, 0, 0, beats, 0);
+  endfunction
+
   task automatic host_wait(input int id);
     int waited = 0;
     while (tx_done < id && waited < 40000) begin
@@ -1618,6 +1674,15 @@ module mstg_tb;
     end
     if (tx_done < id) fail("host packets not taken");
   endtask
+
+  // A read has shown the queue of stream s empty while the stream is off, so no word of its old run is left to send
+  function automatic void queue_empty_seen(input int s);
+    if (reg_ctrl[s][0]) return;
+    queue_drained[s] = 1'b1;
+    candidates[s].delete();
+    fresh[s] = null;
+    restart_open[s] = 1'b0;
+  endfunction
 
   // Waits until the response to packet id shows that every packet before it was carried out
   task automatic wait_landed(input int id);
@@ -1808,6 +1873,13 @@ module mstg_tb;
   function automatic void read_qstatus_held(input int s, input int minimum);
     read_qstatus(s, minimum);
     qstatus_max_of[tx_queued] = HIGH_WATER;
+  endfunction
+
+  // A read of a stream that is off, whose queue must be empty
+  function automatic void read_qstatus_empty(input int s);
+    read_qstatus(s, 0);
+    qstatus_max_of[tx_queued] = 0;
+    drain_of[tx_queued] = s;
   endfunction
 
   // A read whose run bit must be exactly on && level < 120, with the level at most 121
@@ -2685,6 +2757,7 @@ module mstg_tb;
     read_error_counts();
     wait_responses();
     high_water_steps();
+    stop_restart_steps();
   endtask
 
   // Run decisions at high water
@@ -2734,6 +2807,51 @@ module mstg_tb;
       wait_lclk(13 * i);
     end
     high_water_reads(HIGH_WATER_BATCHES / 3, 4'b0111);
+    wait_responses();
+  endtask
+
+  // A stop at every stage of the pipeline
+  // Stream 3 runs on 48 slots and is stopped 60 + 7i cycles after each start. Once QSTATUS has shown its queue
+  // empty, no word of the old run may leave, not even when a register write or a tile load opens its gate, and the
+  // first word after the restart, at the other bpc, is line 0 word 0 of the new run.
+  localparam int STOPS = 16;
+
+  task automatic stop_restart_steps();
+    table_t entries = free_table();
+    int shares[STREAMS] = '{32'h0500, 32'h0500, 32'h0500, 32'h3000};
+    watchdog_us = now_ns() / 1000.0 + 80.0;
+    entries = allocate(entries, 3, 1, 48);
+    entries = allocate(entries, 0, 49, 5);
+    entries = allocate(entries, 1, 54, 5);
+    entries = allocate(entries, 2, 59, 5);
+    tile_load(3, 257, TILE_RANDOM);
+    stream_setup(3, 8, 1, 1, 24, 20, 5, 4);
+    allocate_streams(entries, shares, STROBE_EVERY8);
+    for (int i = 0; i < STOPS; i++) begin
+      stream_on(3);
+      host_wait(tx_queued);
+      wait_lclk(60 + 7 * i);
+      stream_off(3);
+      host_wait(tx_queued);
+      wait_lclk(3030);
+      read_qstatus_empty(3);
+      wait_responses();
+
+      // A gate edge for the stopped stream
+      if (i % 4 != 0) begin
+        if (i % 4 == 1) reg_write(stream_reg(3, OFS_HTOTAL), 24);
+        else if (i % 4 == 2) reg_write(stream_reg(3, OFS_M), 1);
+        else tile_load(3, 257, TILE_RANDOM);
+        fence();
+        wait_lclk(200);
+        read_qstatus_empty(3);
+        wait_responses();
+      end
+      stream_bpc_sent[3] = stream_bpc_sent[3] == 8 ? 12 : 8;
+    end
+    stream_on(3);
+    fence();
+    wait_words(3, 40);
     wait_responses();
   endtask
 
@@ -2938,6 +3056,9 @@ module mstg_tb;
     read_error_counts();
     wait_responses();
 
+    // A read right before a malformed, cut or refused packet returns the registers as they were before it
+    reads_before_bad_packets();
+
     // The four error counters saturate at 16'hFFFF, with one-beat packets sent back to back:
     // malformed opcodes, tile loads with tlast on the header, and tile loads for stream 5
     host_back_to_back = 1'b1;
@@ -2961,6 +3082,93 @@ module mstg_tb;
     phy_run(STROBE_EVERY8);
     wait_swap();
     wait_responses();
+  endtask
+
+  // Reads of the counts and of ERRORS, each with a packet right behind it that changes what it read. Packets are
+  // carried out in order, so every read returns the value from before its packet.
+  localparam int BAD_FORMS = 13;
+
+  function automatic string bad_form_name(input int form);
+    case (form)
+      0: return "a packet of opcode 7";
+      1: return "a packet of opcode 12";
+      2: return "a write header with tlast";
+      3: return "a table header with tlast";
+      4: return "an SDP header with tlast";
+      5: return "a topology header with tlast";
+      6: return "a GUID header with tlast";
+      7: return "a topology header of record 10";
+      8: return "a read without tlast";
+      9: return "a read with host_tkeep 8'h00";
+      10: return "a write header with host_tkeep 8'h7F";
+      11: return "a write whose data beat has host_tkeep 8'h0F";
+      default: return "a table write with tlast on its third beat";
+    endcase
+  endfunction
+
+  function automatic void send_bad_form(input int form);
+    case (form)
+      0: send_raw(4'h7, REG_LANES, 1);
+      1: send_raw(4'hC, REG_LANES, 2);
+      2: send_raw(OP_REG_WRITE, REG_LANES, 1);
+      3: send_raw(OP_TABLE_WRITE, 12'h0, 1);
+      4: send_raw(OP_SDP_LOAD, 12'h100, 1);
+      5: send_raw(OP_TOPOLOGY, 12'h3, 1);
+      6: send_raw(OP_TOPOLOGY, 12'h8, 1);
+      7: send_raw(OP_TOPOLOGY, 12'hA, 5);
+      8: send_raw(OP_REG_READ, REG_ID, 2);
+      9: send_raw_keep(OP_REG_READ, REG_ID, 1, 0, 8'h00);
+      10: send_raw_keep(OP_REG_WRITE, REG_LANES, 2, 0, 8'h7F);
+      11: send_raw_keep(OP_REG_WRITE, REG_LANES, 2, 1, 8'h0F);
+      default: send_raw(OP_TABLE_WRITE, 12'h0, 3);
+    endcase
+  endfunction
+
+  function automatic void labeled_read(input logic [11:0] address, input string label);
+    reg_read(address);
+    read_label_of[tx_queued] = label;
+  endfunction
+
+  task automatic reads_before_bad_packets();
+    bit saved = host_back_to_back;
+    host_back_to_back = 1'b1;
+
+    // Opcode 0 with one data beat, behind a count read and behind a read of ERRORS just cleared
+    labeled_read(REG_MALFORMED_COUNT, "MALFORMED_COUNT read right before a packet of opcode 0");
+    send_header(64'h0EB3_507B_9A01_C88C, 2);
+    reg_write(REG_ERRORS, 32'hF);
+    labeled_read(REG_ERRORS, "ERRORS read right before a packet of opcode 0");
+    send_header(64'h0EB3_507B_9A01_C88C, 2);
+    wait_responses();
+
+    // The parser's other malformed forms
+    for (int form = 0; form < BAD_FORMS; form++) begin
+      labeled_read(REG_MALFORMED_COUNT, {"MALFORMED_COUNT read right before ", bad_form_name(form)});
+      send_bad_form(form);
+      reg_write(REG_ERRORS, 32'hF);
+      labeled_read(REG_ERRORS, {"ERRORS read right before ", bad_form_name(form)});
+      send_bad_form(form);
+      wait_responses();
+    end
+
+    // Tile loads cut or refused, stream 3 being off and stream 0 on
+    labeled_read(REG_LENGTH_ERR_COUNT, "LENGTH_ERR_COUNT read right before a tile load with tlast on its header");
+    send_raw(OP_TILE_LOAD, 12'h3, 1);
+    reg_write(REG_ERRORS, 32'hF);
+    labeled_read(REG_ERRORS, "ERRORS read right before a tile load with tlast on its header");
+    send_raw(OP_TILE_LOAD, 12'h3, 1);
+    labeled_read(REG_LENGTH_ERR_COUNT, "LENGTH_ERR_COUNT read right before a tile load cut after 9 pixels");
+    tile_load(3, 10, TILE_RANDOM);
+    labeled_read(REG_LOAD_REFUSED_COUNT, "LOAD_REFUSED_COUNT read right before a tile load for stream 5");
+    send_raw(OP_TILE_LOAD, 12'h5, 1);
+    reg_write(REG_ERRORS, 32'hF);
+    labeled_read(REG_ERRORS, "ERRORS read right before a tile load for stream 5");
+    send_raw(OP_TILE_LOAD, 12'h5, 1);
+    labeled_read(REG_LOAD_REFUSED_COUNT, "LOAD_REFUSED_COUNT read right before a tile load for stream 0, which is on");
+    send_raw(OP_TILE_LOAD, 12'h0, 1);
+    read_error_counts();
+    wait_responses();
+    host_back_to_back = saved;
   endtask
 
   // Packets in bulk, handed to the driver a few at a time
@@ -3613,6 +3821,253 @@ module mstg_tb;
     stream_setup_on(0, 8, 1, 1, 5, 2, 2, 1);
     fence();
     wait_words(0, 12);
+    wait_responses();
+
+    // The rate accumulator against its definition, on streams that start from reset
+    bringup(1'b0);
+    rate_cases();
+  endtask
+
+  // Rate cases
+  //
+  // A rate case follows one run of a stream with no slot and no strobe, from the CTRL write that starts it (write 0)
+  // through the M and N writes after it, with RATE_READS reads of QSTATUS right behind each write. When write w is
+  // at edge e_w, its reads sample the registers after edges e_w + 5 + 4i, the run's first step is at e_0 + 3, and
+  // the word of the step at edge e is counted at e + 6 (specification, Signals between units). With no slot the
+  // multiplexer only prefetches three words, so the level is the words written less min(3, those of the edge
+  // before). The bench sees the writes only at the host port, so it takes each e_w - e_(w-1) within RATE_SLACK
+  // cycles of the gap seen there. A write of M or N reaches the accumulator "from the second cycle after the
+  // write", which we take as the step at e_w + 3 or at e_w + 4. The levels read must be exactly those of one such
+  // choice.
+  localparam int RATE_WRITES = 3;
+  localparam int RATE_READS = 12;
+  localparam int RATE_SLACK = 4;
+  localparam int RATE_POSITIONS = 1000;
+
+  int rate_count = 0;
+  longint rate_m_after[RATE_WRITES];
+  longint rate_n_after[RATE_WRITES];
+  int rate_cycle[RATE_WRITES];
+  int rate_seen[RATE_WRITES * RATE_READS];
+
+  // Words made by the first p positions of a run from h = v = 0
+  function automatic void rate_word_table(input int s, output int words[RATE_POSITIONS + 1]);
+    int depth = clamp_bpc(stream_bpc_sent[s]);
+    int h = 0;
+    int v = 0;
+    int bits = 0;
+    words[0] = 0;
+    for (int p = 1; p <= RATE_POSITIONS; p++) begin
+      words[p] = words[p-1];
+      if (v < reg_vactive[s]) begin
+        if (h < reg_hactive[s]) begin
+          int held_bits = bits;
+          bits += 3 * depth;
+          words[p] += bits / 64 - held_bits / 64;
+        end else if (h == reg_hactive[s]) begin
+          if (bits % 64 != 0) words[p]++;
+        end else if (h == reg_hactive[s] + 1) begin
+          words[p]++;
+        end else if (h == reg_hactive[s] + 2 && v == reg_vactive[s] - 1) begin
+          words[p]++;
+        end
+      end
+      h++;
+      if (h >= reg_htotal[s]) begin
+        h = 0;
+        bits = 0;
+        v++;
+        if (v >= reg_vtotal[s]) v = 0;
+      end
+    end
+  endfunction
+
+  // Reference accumulator: levels of every read for the write edges edge_of and the first steps reach_of that take
+  // each write's terms, steps counted from the run's first
+  function automatic void rate_predict(input int words[RATE_POSITIONS + 1], input int edge_of[RATE_WRITES],
+                                       input int reach_of[RATE_WRITES], output int levels[RATE_WRITES * RATE_READS]);
+    int steps = edge_of[rate_count - 1] + 4 * RATE_READS;
+    int positions[$];
+    longint acc = 0;
+    int w = 0;
+    positions.push_back(0);
+    for (int t = 0; t < steps; t++) begin
+      int made = positions[t];
+      while (w + 1 < rate_count && reach_of[w + 1] <= t) w++;
+      acc += rate_m_after[w];
+      if (acc >= rate_n_after[w]) begin
+        acc -= rate_n_after[w];
+        made++;
+      end
+      positions.push_back(made > RATE_POSITIONS ? RATE_POSITIONS : made);
+    end
+    for (int write = 0; write < rate_count; write++) begin
+      for (int i = 0; i < RATE_READS; i++) begin
+        int counted = edge_of[write] + 4 * i - 3;
+        int written = counted <= 0 ? 0 : words[positions[counted]];
+        int prefetched = counted <= 1 ? 0 : words[positions[counted - 1]];
+        if (prefetched > PREFETCH_WORDS) prefetched = PREFETCH_WORDS;
+        levels[RATE_READS * write + i] = written - prefetched;
+      end
+    end
+  endfunction
+
+  function automatic string rate_text(input int levels[RATE_WRITES * RATE_READS]);
+    string text = "";
+    for (int write = 0; write < rate_count; write++) begin
+      if (write > 0) text = {text, " |"};
+      for (int i = 0; i < RATE_READS; i++) text = $sformatf("%s %0d", text, levels[RATE_READS * write + i]);
+    end
+    return text;
+  endfunction
+
+  // The levels read against every choice of the edges that the host port leaves open
+  function automatic void rate_judge(input int s, input string name);
+    int words[RATE_POSITIONS + 1];
+    int best_levels[RATE_WRITES * RATE_READS];
+    int best_misses = RATE_WRITES * RATE_READS + 1;
+    int choices = 1;
+    for (int w = 1; w < rate_count; w++) choices *= 2 * (2 * RATE_SLACK + 1);
+    rate_word_table(s, words);
+    for (int choice = 0; choice < choices; choice++) begin
+      int edge_of[RATE_WRITES];
+      int reach_of[RATE_WRITES];
+      int levels[RATE_WRITES * RATE_READS];
+      int code = choice;
+      int misses = 0;
+      edge_of[0] = 0;
+      reach_of[0] = 0;
+      for (int w = 1; w < rate_count; w++) begin
+        edge_of[w] = edge_of[w-1] + rate_cycle[w] - rate_cycle[w-1] - RATE_SLACK + code % (2 * RATE_SLACK + 1);
+        code /= 2 * RATE_SLACK + 1;
+        reach_of[w] = edge_of[w] + code % 2;
+        code /= 2;
+      end
+      rate_predict(words, edge_of, reach_of, levels);
+      for (int i = 0; i < rate_count * RATE_READS; i++) if (levels[i] != rate_seen[i]) misses++;
+      if (misses < best_misses) begin
+        best_misses = misses;
+        best_levels = levels;
+        if (verbose) for (int w = 1; w < rate_count; w++)
+          $display("  write %0d: host gap %0d, edge %0d, reach %0d, misses %0d", w, rate_cycle[w] - rate_cycle[w-1],
+                   edge_of[w], reach_of[w] - edge_of[w] + 3, misses);
+      end
+      if (misses == 0) break;
+    end
+    if (verbose) $display("%t: stream %0d, %s: levels%s, nearest%s", $realtime, s, name, rate_text(rate_seen),
+                          rate_text(best_levels));
+    if (best_misses > 0)
+      fail($sformatf("stream %0d, %s: QSTATUS levels%s, expected%s", s, name, rate_text(rate_seen), rate_text(best_levels)));
+    else if (best_levels.max()[0] >= HIGH_WATER - 3)
+      bench_error($sformatf("stream %0d, %s: the case reaches high water", s, name));
+  endfunction
+
+  // A write to stream s with the case's reads right behind it
+  task automatic rate_write(input int s, input int offset, input int value);
+    bit saved = host_back_to_back;
+    int id;
+    wait_responses();
+    host_back_to_back = 1'b1;
+    reg_write(stream_reg(s, offset), value);
+    id = tx_queued;
+    for (int i = 0; i < RATE_READS; i++) begin
+      reg_read(stream_reg(s, OFS_QSTATUS));
+      capture_of[tx_queued] = RATE_READS * rate_count + i;
+    end
+    host_wait(id);
+    rate_cycle[rate_count] = l_cycle;
+    rate_m_after[rate_count] = reg_m[s];
+    rate_n_after[rate_count] = reg_n[s];
+    rate_count++;
+    host_wait(tx_queued);
+    host_back_to_back = saved;
+    wait_responses();
+  endtask
+
+  // M and N and the timing of the cases, a CTRL write with on = 0, then the start and its reads. With rates_last
+  // the CTRL write follows right after M and N.
+  task automatic rate_start(input int s, input int m, input int n, input bit rates_last);
+    rate_count = 0;
+    foreach (rate_seen[i]) rate_seen[i] = -1;
+    if (!rates_last) begin
+      reg_write(stream_reg(s, OFS_M), m);
+      reg_write(stream_reg(s, OFS_N), n);
+    end
+    reg_write(stream_reg(s, OFS_HTOTAL), 25);
+    reg_write(stream_reg(s, OFS_HACTIVE), 20);
+    reg_write(stream_reg(s, OFS_VTOTAL), 5);
+    reg_write(stream_reg(s, OFS_VACTIVE), 4);
+    if (rates_last) begin
+      reg_write(stream_reg(s, OFS_M), m);
+      reg_write(stream_reg(s, OFS_N), n);
+    end
+    reg_write(stream_reg(s, OFS_CTRL), 32'h0800);
+    stream_bpc_sent[s] = 8;
+    fence();
+    rate_write(s, OFS_CTRL, 32'h0801);
+  endtask
+
+  // Every slot of stream s with credit left carries a word over the next MTPs
+  task automatic full_credit(input int s, input int mtps, input string after);
+    int short_before = short_slots[s];
+    int words_before = words_sent[s];
+    int last_mtp = mtp_count + mtps;
+    while (mtp_count < last_mtp && short_slots[s] == short_before) @(posedge lclk);
+    if (short_slots[s] != short_before)
+      fail($sformatf("stream %0d: stuffing in a slot with credit left %0d MTPs after %s, expected a word in every such slot (%0d words sent)",
+                     s, mtps - (last_mtp - mtp_count), after, words_sent[s] - words_before));
+  endtask
+
+  task automatic rate_cases();
+    table_t entries;
+
+    // Rate writes to a stream that is off: M/N 1/1000 from the start, so no pixel in 200 steps, then a pixel in
+    // every step once N = 1 has reached it
+    rate_start(0, 1, 1000, 1'b1);
+    wait_lclk(150);
+    rate_write(0, OFS_N, 1);
+    rate_judge(0, "M/N 1/1000 from its start, then N = 1");
+
+    // No pixel at M = 0, in the first step or any other, until M = N = 1
+    rate_start(1, 0, 5000, 1'b1);
+    wait_lclk(60);
+    rate_write(1, OFS_N, 1);
+    wait_lclk(60);
+    rate_write(1, OFS_M, 1);
+    rate_judge(1, "M/N 0/5000 from its start, then N = 1 and M = 1");
+
+    // N raised and lowered while the stream runs
+    rate_start(2, 1, 1, 1'b1);
+    rate_write(2, OFS_N, 24'hFF_FFFF);
+    wait_lclk(120);
+    rate_write(2, OFS_N, 1);
+    rate_judge(2, "M/N 1/1 from its start, then N = 0xFFFFFF and N = 1");
+
+    // M raised at M/N 0/4: a pixel in every step from the one that takes the new M
+    rate_start(3, 0, 4, 1'b0);
+    wait_lclk(60);
+    rate_write(3, OFS_M, 4);
+    rate_judge(3, "M/N 0/4 from its start, then M = 4");
+
+    // Rate writes to a stream stopped at high water. On 12 slots with a share of 12 its queue drains 12 words an
+    // MTP, and a pixel in every step makes about 18, so no slot with credit left may carry stuffing.
+    wait_level(0, HIGH_WATER);
+    reg_write(stream_reg(0, OFS_N), 24'hFF_FFFF);
+    fence();
+    reg_write(stream_reg(0, OFS_N), 1);
+    read_qstatus(0, HIGH_WATER);
+    fence();
+    entries = allocate(free_table(), 0, 1, 12);
+    allocate_streams(entries, '{32'h0C00, 32'h0, 32'h0, 32'h0}, STROBE_EVERY8);
+    full_credit(0, 40, "N = 0xFFFFFF and N = 1 written at high water");
+
+    // The same while the stream moves about high water, where the queue only drains for a few MTPs while N is large
+    reg_write(stream_reg(0, OFS_N), 24'hFF_FFFF);
+    fence();
+    wait_lclk(150);
+    reg_write(stream_reg(0, OFS_N), 1);
+    fence();
+    full_credit(0, 40, "N = 0xFFFFFF and N = 1 written about high water");
     wait_responses();
   endtask
 
