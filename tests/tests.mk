@@ -1,6 +1,6 @@
 # Project checks outside the physical flow
 
-.PHONY: ci bench xcheck xcheck-case
+.PHONY: ci bench xcheck xcheck-case shift-models
 
 # The testbench through the sign-off command, as CI runs it, with its mutants and coverage
 SIGNOFF_CONFIG := signoff/mstg.toml
@@ -22,9 +22,14 @@ xcheck-case:
 	  echo "xcheck passed with lclk_rst_n withheld"; exit 1; fi
 	@grep -E "^XCHECK FAIL" build/xcheck/case.log
 
+# A scan shift on the RTL with the SRAM and clock gate models, which fails on any error that a model reports
+SHIFT_OUT ?= build/shift
+shift-models:
+	SHIFT_OUT=$(SHIFT_OUT) bash tests/shift/run.sh
+
 # The test views' planted cases and the gate bench on the RTL, which need no layout
 CI_TEST_VIEWS := atpg-cases pattern-sim-case gate-check-rtl gate-check-case sram-gate-cases survivor-proofs survivor-proofs-case
 
-ci: bench xcheck xcheck-case prove prove-case revision-sim revision-sim-case numbered-flops-case ci-flow check-floorplan-case \
-    $(CI_TEST_VIEWS)
-	@echo "ci: 18 passed, 0 failed"
+ci: bench xcheck xcheck-case shift-models prove prove-case revision-sim revision-sim-case numbered-flops-case ci-flow \
+    check-floorplan-case $(CI_TEST_VIEWS)
+	@echo "ci: 19 passed, 0 failed"

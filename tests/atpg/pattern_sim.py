@@ -815,7 +815,7 @@ def run_jobs(jobs, stimulus, chain_count, vvp, out, threads, tag, closing, no_ho
             handle.write("0\n")
         log_path = os.path.join(out, f"worker{tag}_{worker}.log")
         log = open(log_path, "w")
-        command = ["vvp", "-n", vvp, f"+jobs={path}", "+sram_gates_open"] + (["+no_hold"] if no_hold else [])
+        command = ["vvp", "-n", vvp, f"+jobs={path}"] + (["+no_hold"] if no_hold else [])
         processes.append((subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT), log, log_path))
     for process, log, _ in processes:
         _, status, usage = os.wait4(process.pid, 0)

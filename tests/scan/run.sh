@@ -32,7 +32,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVE
   "$out/cells.v" $icg_models rtl/models/fake*.sv "$netlist" tests/scan/scan_tb.sv \
   > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; echo "SCAN FAIL: Verilator build"; exit 1; }
 
-timeout 600 "$out/obj/Vscan_tb" $(cat "$out/plusargs.txt") +sram_gates_open > "$out/run.log" 2>&1 || status=1
+timeout 600 "$out/obj/Vscan_tb" $(cat "$out/plusargs.txt") > "$out/run.log" 2>&1 || status=1
 grep -E "^(scan|SCAN)" "$out/run.log"
 grep -q "^SCAN PASS" "$out/run.log" || status=1
 exit $status
