@@ -1,6 +1,6 @@
 # Project checks outside the physical flow
 
-.PHONY: ci bench xcheck xcheck-case
+.PHONY: ci bench xcheck xcheck-case shift-models
 
 # The testbench through the sign-off command, as CI runs it, with its mutants and coverage
 SIGNOFF_CONFIG := signoff/mstg.toml
@@ -22,12 +22,17 @@ xcheck-case:
 	  echo "xcheck passed with lclk_rst_n withheld"; exit 1; fi
 	@grep -E "^XCHECK FAIL" build/xcheck/case.log
 
+# A scan shift on the RTL with the SRAM and clock gate models, which fails on any error that a model reports
+SHIFT_OUT ?= build/shift
+shift-models:
+	SHIFT_OUT=$(SHIFT_OUT) bash tests/shift/run.sh
+
 # The test views' planted cases and the gate bench on the RTL, which need no layout
 CI_TEST_VIEWS := atpg-cases pattern-sim-case gate-check-rtl gate-check-case sram-gate-cases survivor-proofs survivor-proofs-case
 
-ci: bench xcheck xcheck-case prove prove-case revision-sim revision-sim-case numbered-flops-case ci-flow check-floorplan-case \
-    rate-check rate-check-case $(CI_TEST_VIEWS)
-	@echo "ci: 20 passed, 0 failed"
+ci: bench xcheck xcheck-case shift-models prove prove-case revision-sim revision-sim-case numbered-flops-case ci-flow \
+    check-floorplan-case rate-check rate-check-case $(CI_TEST_VIEWS)
+	@echo "ci: 21 passed, 0 failed"
 
 # Rate accumulator of one stream against its definition, and the same on two planted wrong forms
 .PHONY: rate-check rate-check-case
