@@ -1172,8 +1172,8 @@ three mutants that survived in release 1.4, the one that holds the SE pin of
 stream 3's queue write gate at 1 is now caught: the project's model of the
 queue SRAM fails a run when a clock edge reaches ``wclk`` with ``wen_in``
 low, or ``rclk`` with ``ren_in`` low, after its first two edges (a gate latch
-may start open before reset). The scan-shift run holds every gate open and
-turns that check off with ``+sram_gates_open``. The other two stay survivors
+may start open before reset), in functional mode only (row R18.4). The other
+two stay survivors
 with their reasons. ``~wlive`` stuck at 0 in the ingress FIFO's ``wfull``
 changes nothing that a port can see, since the reset synchronizer holds the
 FIFO's reset for at least two hclk cycles, so ``wlive`` is never low in a
@@ -1661,3 +1661,103 @@ One row comes from reading release 3.0.1's first record build, ``signoff_16_view
 
 - R17.9, resolved in part: the check gives EQUAL for ``signoff_16_views`` and ``signoff_15_base`` and
   fails on both planted lists; no record build has run with it yet.
+
+Release 4.0
+-----------
+
+Release 4.0 mends five defects of release 3.0 that were shown at the ports,
+and the first attempts at its layout added three rows. The change of the
+accumulator, of the stream gates and of the parser was reviewed again by
+working cases through it (rows R18.9 onward).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18.1
+     - Stream 0 is off. M = 1, N = 1000, CTRL = 0x0800 and CTRL = 0x0801
+       are written, and 200 cycles later N = 1. The first step already
+       makes a pixel and leaves ``acc`` at 1 - 1000, and no pixel follows
+       for some 800 steps after N = 1. A stopped stream's rate terms
+       followed a write only at the next gated edge, and for two steps
+       after a write to a running stream the sum took the new M while the
+       look-ahead decision used the old terms, so ``acc`` could leave
+       [0, N) for up to 2^24 steps.
+     - serious
+     - The terms of a running cycle (``m_now``, ``step_now``) are one edge
+       behind M and N, the next decision is summed from ``acc`` with
+       registered look-ahead terms that a write sets at the edge that
+       takes it, a stream that does not run judges ``acc`` against the
+       next step at every edge, and gate control passes the edge after
+       each write.
+     - ``test=bpc`` (twelve reads after each rate write, from a reference
+       accumulator), ``make rate-check`` and ``make rate-check-case``
+   * - R18.2
+     - Stream 3 is stopped 60 + 7i cycles after a start. In about half of
+       the stops the word that the stream finished in the cycle of the
+       stop stays in the queue write register until the next write, tile
+       load or restart, and then leaves ahead of the new run's first word,
+       or at once while the stream is off.
+     - serious
+     - The gate passes the edge after the stop's write, which commits that
+       word, so it is in the queue before a read behind the write.
+     - ``test=gates`` (16 stops, restarts at another bpc, HTOTAL, M and
+       tile writes to the stopped stream)
+   * - R18.3
+     - A read of ``MALFORMED_COUNT`` followed at once by a packet of
+       opcode 0 returns the count with that packet in it, because the
+       parser judged the next header before the read sampled.
+     - moderate
+     - The parser takes no header while a read is under way.
+     - ``test=malformed`` (every malformed form, the length and refused
+       tile counts, each right behind a read)
+   * - R18.4
+     - With ``scan_en`` at 1 the SRAM models stop the simulation at the
+       first shift edge with "clock edge with ce_in low", since the shift
+       holds every SRAM gate open. Only a simulator option that no
+       document named turned the check off.
+     - moderate
+     - Each model judges its clock edges only while the block's
+       ``scan_en`` (``mstg.scan_en``, read by an upward name) is 0.
+     - ``make shift-models`` (fails on release 3.0's models with 3,327
+       errors), ``make sram-gate-cases`` (gates held open and test
+       enables tied high), and sign-off's mutant run
+   * - R18.5
+     - The crossing entry of the live flags listed
+       ``u_count_handshake.slive_reg``, which stays in its own domain, and
+       left out ``u_topo_handshake.dlive_reg`` and
+       ``u_ingress_fifo.wlive_reg``, which reach an ``mstg_sync``.
+     - minor
+     - The entry names exactly the six flags that cross.
+     - sign-off's ``crossings`` check on the record build
+   * - R18.6
+     - In the first attempt at the layout, the step of a rate write was
+       subtracted from the bus into flops on the ungated branch. The path
+       launches in the late ``u_cfg`` region and is captured early, and
+       placement ended at -31 ps (-224 ps before repair) at
+       ``written_step[23]``.
+     - serious
+     - Only the written value and its offset cross on the ungated clock,
+       unchanged, and the sums are captured in the stream's own region.
+     - the place stage of the record build
+   * - R18.7
+     - The same attempt stopped at the placement check (padding of the tie
+       cells of bits 0, 1, 4 and 5): a tap cell sat in the two-site gap
+       between two cells of the revision group.
+     - moderate
+     - The group's search treats a fixed cell inside a slot's padding as
+       an obstacle.
+     - the place stage of the record build
+   * - R18.8
+     - With the functional-mode check as an assertion in the SRAM wrappers,
+       sign-off's mutant run, which reads the RTL without assertions, let
+       the queue write gate's test enable stuck at 1 survive (26 of 30).
+     - moderate
+     - The check stays in the models, which the mutant runs simulate as
+       written.
+     - sign-off's mutant run (27 of 30 on the tree)
