@@ -1761,3 +1761,56 @@ working cases through it (rows R18.9 onward).
      - The check stays in the models, which the mutant runs simulate as
        written.
      - sign-off's mutant run (27 of 30 on the tree)
+   * - R18.9
+     - A reading of the rate terms as first written put the bus
+       subtraction into ``written_step`` on the multiplexer branch at some
+       619 ps of logic against about 584 ps at the planned arrivals, and
+       the path from ``wr_take`` through the term select and a
+       three-operand sum into ``ahead_step`` at some 716 ps against about
+       644 ps at release 3.0's built arrivals.
+     - moderate
+     - The first is R18.6. The second stays as written: the tree stage of
+       the record build ends at +20.1 ps with ``phy_lane_en[2]`` as the
+       worst endpoint, ahead of the rate terms.
+     - the record build's stage reports and ``make worst-paths``
+   * - R18.10
+     - The new stop paragraph said that words completed before the last
+       four running cycles are written. For a stream stalled at high water
+       when the stop comes, the word in the last formatter stage is not
+       loaded at the stop's edge (36 of 113 stalled stops in a sweep of
+       stop times differ), and a pending word is written at the stop's
+       own edge.
+     - moderate
+     - The interface drops the positions of the last five cycles in which
+       the stream ran, counting the cycle that takes the stop, and has
+       every word before them written by the edge after the stop.
+     - ``make rate-check`` (no queue write pending from the second edge
+       after a stop) and ``make rate-check-case`` (the edge after a
+       write kept for M and N alone)
+   * - R18.11
+     - The new sentence on the end of a reply was one edge late: a
+       request whose last byte is sampled at the edge before the reply's
+       last byte is taken is answered, since the verdict comes one edge
+       after sampling and ``aux_tx_valid`` falls at the taking edge.
+     - minor
+     - The interface gives the edge before.
+     - reading of ``mstg_sideband``
+   * - R18.12
+     - The specification's table of gate enables left out
+       ``write_tail[s]``.
+     - minor
+     - Added.
+     - reading
+   * - R18.13
+     - A functional-mode check in the SRAM wrapper reads the wrapper's own
+       ``scan_en``, so it cannot see that input tied high by its parent.
+     - minor
+     - The models read the block's ``scan_en`` (R18.8).
+     - ``make sram-gate-cases`` (the tile wrapper's ``scan_en`` tied high
+       in the stream)
+   * - R18.14
+     - At the commit under review, CI's ``sram-gate-cases`` still looked
+       for the models' old message.
+     - minor
+     - The cases look for the functional-mode message.
+     - CI

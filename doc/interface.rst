@@ -306,13 +306,12 @@ stream is, in its queue, for each active line ``v``: the line's
 the last line's marker, the vertical marker.
 
 Writing ``CTRL`` with ``on`` = 0 stops the stream at once and clears its
-timing, accumulator, frame count and partly filled word. Every word completed
-by positions made before the stream's last four running cycles ahead of the
-stop is still written into the queue, the last one in the cycle after the
-stop. The positions of those four cycles are dropped with the partly filled
-word. This is over before a read queued behind the write samples
-``QSTATUS``, so once ``QSTATUS`` shows the queue empty no word of the stopped
-run is left. Words in the queue are still sent. Setting ``on`` to 1 starts the stream at ``h = 0``,
+timing, accumulator, frame count and partly filled word. The positions made
+in the last five cycles in which the stream ran, counting the cycle that
+takes the stop, are dropped with the partly filled word. Every word
+completed before them is written into the queue by the edge after the stop.
+This is over before a read queued behind the write samples ``QSTATUS``, so
+once ``QSTATUS`` shows the queue empty no word of the stopped run is left. Words in the queue are still sent. Setting ``on`` to 1 starts the stream at ``h = 0``,
 ``v = 0`` with ``acc = 0``; writing ``CTRL`` with ``on`` = 1 to a stream that
 is already on changes only its bpc and does not restart it. Other register writes take effect at once and
 never disturb a pixel already read. The bpc is taken at the first position of
@@ -449,8 +448,8 @@ byte and ``LCR`` are not checked.
 A well-formed message whose request is 8'h01 (LINK_ADDRESS) or 8'h10
 (ENUM_PATH_RESOURCES) is answered when it ends with no reply pending or being
 sent. A reply is being sent up to the edge at which its last byte is taken,
-so a request whose last byte is sampled at that edge or later is answered,
-and one that ends earlier is dropped. LINK_ADDRESS takes ``body_length`` 2 and ENUM_PATH_RESOURCES 3, and the
+and a request whose last byte is sampled at the edge before that one, or
+later, is answered. One that ends earlier is dropped. LINK_ADDRESS takes ``body_length`` 2 and ENUM_PATH_RESOURCES 3, and the
 low nibble of the port byte is ignored. A request with another
 ``body_length`` is refused with the one-message NAK body ``{8'h80 | request,
 GUID[0..15], 04, 00}``, that is ``81`` for LINK_ADDRESS and ``90`` for

@@ -483,13 +483,13 @@ enable too late.
 =========  ==============================================================
 Gate       Enable
 =========  ==============================================================
-stream s   ``run_gate[s] | wr_take[s] | load_open[s] | rst_l``
+stream s   ``run_gate[s] | wr_take[s] | write_tail[s] | load_open[s] | rst_l``
 SDP        ``sdp_gate_req | wr_take_sdp | sdp_load_pending_copy | rst_l``
 tile load  ``in_valid | in_valid_copy | cfg_busy_copy | rst_l | rst_h_l``
 =========  ==============================================================
 
-``load_open[s]`` is gate control's registered copy of
-``tile_load_active[s]``. ``in_valid_copy`` holds the ingress FIFO's valid
+``write_tail[s]`` is ``wr_take[s]`` one edge later, and ``load_open[s]`` is
+gate control's registered copy of ``tile_load_active[s]``. ``in_valid_copy`` holds the ingress FIFO's valid
 for one more edge, because the parser can pop the last word at the edge at
 which it raises ``busy``, and ``cfg_busy_copy`` follows one edge later. The level is the difference of two registers, so it
 counts only writes that a clock edge let through, and the stream gate closes

@@ -40,7 +40,8 @@ gate-check-case:
 # A tile or SDP SRAM gate held open, or an SRAM gate's test enable tied high, must fail the SRAM model's check of
 # its clock edges in functional mode
 SRAM_GATE_CASES := tests/cases/gate_tile_sram_open.sed:rtl/mstg_tile_ram.sv tests/cases/gate_sdp_sram_open.sed:rtl/mstg_sdp_ram.sv \
-  tests/cases/gate_tile_sram_test_enable.sed:rtl/mstg_tile_ram.sv tests/cases/gate_queue_sram_test_enable.sed:rtl/mstg_queue_ram.sv
+  tests/cases/gate_tile_sram_test_enable.sed:rtl/mstg_tile_ram.sv tests/cases/gate_queue_sram_test_enable.sed:rtl/mstg_queue_ram.sv \
+  tests/cases/gate_tile_scan_enable.sed:rtl/mstg_stream.sv
 
 sram-gate-cases:
 	@for pair in $(SRAM_GATE_CASES); do \

@@ -34,7 +34,8 @@ ci: bench xcheck xcheck-case shift-models prove prove-case revision-sim revision
     check-floorplan-case rate-check rate-check-case $(CI_TEST_VIEWS)
 	@echo "ci: 21 passed, 0 failed"
 
-# Rate accumulator of one stream against its definition, and the same on two planted wrong forms
+# Rate accumulator and stop of one stream against their definitions, and the same on two planted wrong forms of the
+# stream and with gate control's edge after a write kept for M and N alone, which leaves a stop's word pending
 .PHONY: rate-check rate-check-case
 rate-check:
 	bash tests/rate/run.sh
@@ -49,3 +50,6 @@ rate-check-case:
 	    echo "rate check passed the planted form $$case"; exit 1; fi; \
 	  grep -m 1 "^RATE FAIL" build/rate_case/$$case.log | sed "s/^/$$case: /"; \
 	done
+	@if RATE_PLUSARGS=+rate_tail_only RATE_OUT=build/rate_case/tail bash tests/rate/run.sh > build/rate_case/tail.log 2>&1; then \
+	  echo "rate check passed a stop with no edge after it"; exit 1; fi
+	@grep -m 1 "^RATE FAIL.*queue write pending" build/rate_case/tail.log | sed "s/^/rate_tail_only: /"

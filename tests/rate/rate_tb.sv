@@ -7,6 +7,9 @@ module rate_tb;
   localparam logic [11:0] RATE_M = 12'h101;
   localparam logic [11:0] RATE_N = 12'h102;
   localparam logic [11:0] HTOTAL = 12'h103;
+  localparam logic [11:0] HACTIVE = 12'h104;
+  localparam logic [11:0] VTOTAL = 12'h105;
+  localparam logic [11:0] VACTIVE = 12'h106;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -72,6 +75,9 @@ module rate_tb;
   int steps = 0;
   int pixels = 0;
   int cycle = 0;
+  int stop_cycle = -1;
+  int stops = 0;
+  int words = 0;
 
   function automatic void fail(input string message);
     errors++;
@@ -80,6 +86,12 @@ module rate_tb;
 
   always @(posedge clk) begin
     cycle++;
+    if (q_we) words++;
+
+    // A word finished in the cycle of a stop is written at the edge after it, and none follows
+    if (stop_cycle >= 0 && cycle >= stop_cycle + 2 && q_we)
+      fail($sformatf("queue write pending %0d cycles after a stop", cycle - stop_cycle));
+
     if (!rst && run_gate) begin
       bit due;
       due = acc + m_term - n_term >= 0;
@@ -99,8 +111,14 @@ module rate_tb;
     if (wr_take) begin
       case (reg_addr)
         CTRL: begin
+          if (!reg_wdata[0]) begin
+            acc = 0;
+            stop_cycle = cycle;
+            stops++;
+          end else if (!on) begin
+            stop_cycle = -1;
+          end
           on = reg_wdata[0];
-          if (!reg_wdata[0]) acc = 0;
         end
         RATE_M: m_reg = reg_wdata[23:0];
         RATE_N: n_reg = reg_wdata[23:0];
@@ -121,6 +139,9 @@ module rate_tb;
   // A write holds its address and data for at least four edges, as the bus does. Between writes the address and
   // data change as reads and other units' writes would. M never exceeds N while the stream is on.
   int hold = 0;
+  int setup = 0;
+  localparam logic [11:0] SETUP_ADDRESS [4] = '{HTOTAL, HACTIVE, VTOTAL, VACTIVE};
+  localparam logic [31:0] SETUP_VALUE [4] = '{32'd12, 32'd8, 32'd4, 32'd3};
   longint next_m = 0;
   longint next_n = 0;
   bit next_on = 1'b0;
@@ -143,14 +164,30 @@ module rate_tb;
     endcase
   endfunction
 
+  // +no_write_tail drops the edge after each write, +rate_tail_only keeps it for M and N alone
+  bit tail_off;
+  bit tail_rate_only;
+
+  initial begin
+    tail_off = $test$plusargs("no_write_tail");
+    tail_rate_only = $test$plusargs("rate_tail_only");
+  end
+
   always @(posedge clk) begin
-    write_tail <= wr_take;
+    write_tail <= wr_take && !tail_off && (!tail_rate_only || reg_addr == RATE_M || reg_addr == RATE_N);
     wr_take <= reg_wr && reg_addr[11:8] == 4'h1;
     run_gate <= run_next;
     run_next <= (on || (wr_take && reg_addr == CTRL && reg_wdata[0])) && $urandom % 8 != 0;
     reg_wr <= 1'b0;
     if (hold > 0) begin
       hold <= hold - 1;
+    end else if (!rst && setup < 4) begin
+      // Short lines and frames, so that words reach the queue
+      reg_wr <= 1'b1;
+      hold <= 3;
+      reg_addr <= SETUP_ADDRESS[setup];
+      reg_wdata <= SETUP_VALUE[setup];
+      setup <= setup + 1;
     end else if (!rst && $urandom % 6 == 0) begin
       longint value;
       reg_wr <= 1'b1;
@@ -176,8 +213,8 @@ module rate_tb;
           reg_wdata <= {31'd0, next_on};
         end
         default: begin
-          reg_addr <= HTOTAL;
-          reg_wdata <= 32'd30;
+          reg_addr <= HACTIVE;
+          reg_wdata <= 32'd8;
         end
       endcase
     end else if ($urandom % 3 == 0) begin
@@ -194,8 +231,8 @@ module rate_tb;
     repeat (5) @(posedge clk);
     rst <= 1'b0;
     repeat (300000) @(posedge clk);
-    $display("rate: seed %0d, %0d steps, %0d pixels", seed, steps, pixels);
-    if (steps < 50000 || pixels < 10000) fail("too few steps or pixels");
+    $display("rate: seed %0d, %0d steps, %0d pixels, %0d stops, %0d queue words", seed, steps, pixels, stops, words);
+    if (steps < 50000 || pixels < 10000 || stops < 100 || words < 1000) fail("too few steps, pixels, stops or words");
     if (errors == 0) $display("RATE PASS");
     else $display("RATE FAIL: %0d errors", errors);
     $finish;
