@@ -8,6 +8,13 @@ proc fail {message} {
   incr ::failures
 }
 
+# A miss that the README lists with its figure, reported without failing the check
+set misses 0
+proc miss {message} {
+  puts "check_floorplan: MISS $message"
+  incr ::misses
+}
+
 # A section passes when it added no failure since the last one
 set section_failures 0
 proc pass {message} {
@@ -62,11 +69,22 @@ proc utilization {block} {
   set core [$block getCoreArea]
   return [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
 }
+# The outline froze at the target with release 1.0's RTL, and a later RTL keeps it. A starting utilization above
+# the target's band but not above FP_UTILIZATION_LISTED is the listed miss of release 4.0's rate terms.
+lassign [setting FP_CORE_SIZE] frozen_width frozen_height
+if {abs([$core dx] / double($dbu) - $frozen_width) > 0.001 || abs([$core dy] / double($dbu) - $frozen_height) > 0.001} {
+  fail [format "core %.3f x %.3f um, not the frozen outline's %s x %s um" [expr {[$core dx] / double($dbu)}] \
+    [expr {[$core dy] / double($dbu)}] $frozen_width $frozen_height]
+}
 set start_db [odb::dbDatabase_create]
 odb::read_db $start_db $out/3_scan.odb
 set start [utilization [[$start_db getChip] getBlock]]
-if {abs($start - $utilization_target) > 0.5} {
+set listed [setting FP_UTILIZATION_LISTED]
+if {$start < $utilization_target - 0.5 || $start > $listed} {
   fail [format "starting utilization %.2f%%, target %.0f%%" $start $utilization_target]
+} elseif {$start > $utilization_target + 0.5} {
+  miss [format "starting utilization %.2f%% at the frozen outline, target %.0f%%, listed up to %.1f%%" $start \
+    $utilization_target $listed]
 } else {
   pass [format "starting utilization %.2f%% after scan swap, %.2f%% in the placed design" $start [utilization $block]]
 }
@@ -345,4 +363,4 @@ if {$failures} {
   puts "check_floorplan: $failures failures"
   exit 1
 }
-puts "check_floorplan: PASS"
+puts [expr {$misses ? "check_floorplan: PASS with $misses listed miss" : "check_floorplan: PASS"}]
