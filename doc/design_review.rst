@@ -1814,3 +1814,14 @@ working cases through it (rows R18.9 onward).
      - minor
      - The cases look for the functional-mode message.
      - CI
+   * - R18.15
+     - The outline froze with release 1.0's RTL at 53% starting
+       utilization. Release 4.0's rate terms (some 400 flops and eight
+       adders over the four streams) bring the cells after the scan swap
+       to 54.21% of that outline, outside the floorplan check's band of
+       53 +/- 0.5%.
+     - minor
+     - None in the outline, which stays frozen within the specification's
+       die area. The floorplan check holds the core to the frozen size and
+       lists the utilization as a miss up to 54.3%.
+     - ``make check-floorplan`` in CI
