@@ -244,6 +244,20 @@ lines and no FAIL, every timing figure equal to sign-off's within 0.1 ps and
 metal revision 8'h00, and ``make handoff-check-cases`` caught 23 of 23
 planted faults.
 
+Simulation models
+-----------------
+
+The kit has no usable simulation model of the SRAM macros, so the block's
+own models in ``rtl/models`` (with the Liberty's pin names) go with the scan
+netlist for chip simulations, beside ``tb/models/ICGx2_ASAP7_75t_L.sv`` for
+the clock gates. An edge with the enable low does nothing in a model, and
+in functional mode it also stops the simulation with an error, so that an
+SRAM gate that passes edges it should hold back is seen. A macro has no scan
+pin, so each model reads the block's scan enable by the upward name
+``mstg.scan_en`` and leaves the scan shift unjudged. The models must
+therefore sit below an instance of the module ``mstg``, as they do in the
+netlist and in the RTL.
+
 Physical integration
 --------------------
 
