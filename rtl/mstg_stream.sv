@@ -2,7 +2,8 @@
 // Each pixel enable of the M/N accumulator advances the video timing by one position, and that position becomes a
 // token (pixel, line flush, horizontal or vertical marker) that travels through the tile SRAM read and the pixel
 // formatter into the queue. The stream moves only in cycles in which run is high. Other edges of its gated clock
-// (register writes, tile loads) only complete the SRAM read and the queue write that are already under way.
+// (register writes and the edge after each, tile loads) only complete the SRAM read and the queue write that are
+// already under way and move the rate terms to M and N as written.
 // Run is held in copies on the ungated clock, each driving one group of loads, and every copy equals gate
 // control's own run register.
 
