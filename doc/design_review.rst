@@ -1169,11 +1169,11 @@ each row.
 
 The survivors of review row R7.9 were taken up again for release 2.0. Of the
 three mutants that survived in release 1.4, the one that holds the SE pin of
-stream 3's queue write gate at 1 is now caught: the project's model of the
-queue SRAM fails a run when a clock edge reaches ``wclk`` with ``wen_in``
-low, or ``rclk`` with ``ren_in`` low, after its first two edges (a gate latch
-may start open before reset), in functional mode only (row R18.4). The other
-two stay survivors
+stream 3's queue write gate at 1 was caught from release 2.0 to release
+3.0 by the project's model of the queue SRAM, which failed a run on a clock
+edge with its enable low. From release 4.0 that check is an assertion in the
+SRAM wrappers, which sign-off's mutant run drops, so the mutant survives
+there again (rows R18.4 and R18.8). The other two stay survivors
 with their reasons. ``~wlive`` stuck at 0 in the ingress FIFO's ``wfull``
 changes nothing that a port can see, since the reset synchronizer holds the
 FIFO's reset for at least two hclk cycles, so ``wlive`` is never low in a
@@ -1722,19 +1722,27 @@ working cases through it (rows R18.9 onward).
        holds every SRAM gate open. Only a simulator option that no
        document named turned the check off.
      - moderate
-     - Each model judges its clock edges only while the block's
-       ``scan_en`` (``mstg.scan_en``, read by an upward name) is 0.
+     - The models carry no check. Each SRAM wrapper asserts that the
+       macro's clock rises only with its enable high while its
+       ``scan_en`` is 0, and the gate bench checks every SRAM clock edge
+       on the RTL and both netlists.
      - ``make shift-models`` (fails on release 3.0's models with 3,327
-       errors), ``make sram-gate-cases`` (gates held open and test
-       enables tied high), and sign-off's mutant run
+       errors) and ``make sram-gate-cases`` (gates held open and test
+       enables tied high)
    * - R18.5
      - The crossing entry of the live flags listed
-       ``u_count_handshake.slive_reg``, which stays in its own domain, and
-       left out ``u_topo_handshake.dlive_reg`` and
-       ``u_ingress_fifo.wlive_reg``, which reach an ``mstg_sync``.
+       ``u_count_handshake.slive_reg``, which stays in its own domain in
+       the RTL, and left out ``u_topo_handshake.dlive_reg`` and
+       ``u_ingress_fifo.wlive_reg``, which reach an ``mstg_sync``. Its
+       reason was false for the first.
      - minor
-     - The entry names exactly the six flags that cross.
-     - sign-off's ``crossings`` check on the record build
+     - The entry judges the netlist, where synthesis merges the flags that
+       one clock loads from one reset: five flops carry the six flags that
+       cross, and the topology handshake's destination flag is
+       ``u_count_handshake.slive_reg``. The list stays, and its reason
+       names each merge. Naming the six RTL flags instead failed
+       sign-off's ``crossings`` check in the record build.
+     - sign-off's ``crossings`` check
    * - R18.6
      - In the first attempt at the layout, the step of a rate write was
        subtracted from the bus into flops on the ungated branch. The path
@@ -1755,12 +1763,18 @@ working cases through it (rows R18.9 onward).
      - the place stage of the record build
    * - R18.8
      - With the functional-mode check as an assertion in the SRAM wrappers,
-       sign-off's mutant run, which reads the RTL without assertions, let
+       sign-off's mutant run, which reads the RTL without assertions, lets
        the queue write gate's test enable stuck at 1 survive (26 of 30).
+       Keeping the check in the models, with the block's ``scan_en`` read
+       by the upward name ``mstg.scan_en``, caught it (27 of 30), but
+       sign-off's ``macros`` check builds each model alone and could not
+       read them, and Yosys' reading of the queue write proof stopped.
      - moderate
-     - The check stays in the models, which the mutant runs simulate as
-       written.
-     - sign-off's mutant run (27 of 30 on the tree)
+     - The check stays in the wrappers, and the mutant stays a survivor of
+       sign-off's count, caught by the wrappers' assertions on the RTL and
+       by the gate bench on the netlists.
+     - sign-off's ``macros`` and ``mutants`` checks, ``make
+       sram-gate-cases``
    * - R18.9
      - A reading of the rate terms as first written put the bus
        subtraction into ``written_step`` on the multiplexer branch at some
@@ -1805,7 +1819,8 @@ working cases through it (rows R18.9 onward).
      - A functional-mode check in the SRAM wrapper reads the wrapper's own
        ``scan_en``, so it cannot see that input tied high by its parent.
      - minor
-     - The models read the block's ``scan_en`` (R18.8).
+     - The gate bench, which compares every SRAM clock edge with its
+       region's and the enable, catches it.
      - ``make sram-gate-cases`` (the tile wrapper's ``scan_en`` tied high
        in the stream)
    * - R18.14

@@ -250,13 +250,11 @@ Simulation models
 The kit has no usable simulation model of the SRAM macros, so the block's
 own models in ``rtl/models`` (with the Liberty's pin names) go with the scan
 netlist for chip simulations, beside ``tb/models/ICGx2_ASAP7_75t_L.sv`` for
-the clock gates. An edge with the enable low does nothing in a model, and
-in functional mode it also stops the simulation with an error, so that an
-SRAM gate that passes edges it should hold back is seen. A macro has no scan
-pin, so each model reads the block's scan enable by the upward name
-``mstg.scan_en`` and leaves the scan shift unjudged. The models must
-therefore sit below an instance of the module ``mstg``, as they do in the
-netlist and in the RTL.
+the clock gates. An edge with the enable low does nothing in a model, so
+the models simulate the scan shift, which holds every SRAM gate open, as
+well as the functional mode. The check that an SRAM gate passes an edge only
+with its enable high is the RTL's (an assertion in each SRAM wrapper) and
+the gate bench's on the netlists, and the models carry none.
 
 Physical integration
 --------------------

@@ -318,12 +318,12 @@ read synchronously: ``rd_out`` takes the addressed word at an edge with
 and reads on ``rclk`` when ``ren_in`` is high. The kit ships no usable simulation model, so the
 project has its own models in ``rtl/models``, with the Liberty's pin names,
 used by the testbench and sign-off's simulations but never synthesized. An
-edge with the enable low does nothing in a model, and in functional mode it
-also fails the simulation, so an SRAM gate held open or with its test enable
-stuck at 1 is seen. The macros have no scan pin, so each model reads the
-block's ``scan_en`` by an upward name (``mstg.scan_en``) and leaves the shift,
-which holds every gate open, unjudged. The first two edges are not judged,
-since a gate latch can start open before reset.
+edge with the enable low does nothing in a model. Each SRAM wrapper asserts
+that the macro's clock rises only with its enable high while its
+``scan_en`` is 0, so a gate held open or with its test enable stuck at 1
+fails a simulation of the RTL in functional mode, and the shift, which holds
+every gate open, simulates with no option. On the netlists the gate bench
+(``make gate-check``) checks every SRAM clock edge against its enable.
 
 Clocks, resets and modes
 ------------------------

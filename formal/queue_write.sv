@@ -10,9 +10,8 @@ module mstg_queue_write_formal (
   input  logic [6:0]  raddr
 );
 
-  // Function mode only. With scan_en high the gate passes every edge, and the mutant then does write. The
-  // instance is named mstg, where the SRAM model finds the scan enable by its upward name.
-  mstg_queue_ram mstg (
+  // Function mode only. With scan_en high the gate passes every edge, and the mutant then does write.
+  mstg_queue_ram u_queue (
     .scan_en (1'b0),
     .wclk    (wclk),
     .we      (we),
@@ -29,9 +28,9 @@ module mstg_queue_write_formal (
   logic sampled = 1'b0;
   logic sampled_enable;
 
-  always_ff @(posedge mstg.wgclk) begin
+  always_ff @(posedge u_queue.wgclk) begin
     sampled <= 1'b1;
-    sampled_enable <= mstg.we;
+    sampled_enable <= u_queue.we;
   end
 
   always_comb begin

@@ -42,4 +42,16 @@ module mstg_queue_ram (
     .rdata_out (rdata)
   );
 
+  // Functional-mode gate check
+  // Outside the shift, which holds every SRAM gate open, the macro may see a clock edge only with we high.
+  always @(posedge wgclk) begin
+    assert (scan_en !== 1'b0 || we !== 1'b0) else $error("%m: write clock edge with we low in functional mode");
+  end
+
+  // Functional-mode gate check
+  // Outside the shift, which holds every SRAM gate open, the macro may see a clock edge only with re high.
+  always @(posedge rgclk) begin
+    assert (scan_en !== 1'b0 || re !== 1'b0) else $error("%m: read clock edge with re low in functional mode");
+  end
+
 endmodule

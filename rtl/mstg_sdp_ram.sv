@@ -29,4 +29,10 @@ module mstg_sdp_ram (
     .rd_out  (rdata)
   );
 
+  // Functional-mode gate check
+  // Outside the shift, which holds every SRAM gate open, the macro may see a clock edge only with ce high.
+  always @(posedge gclk) begin
+    assert (scan_en !== 1'b0 || ce !== 1'b0) else $error("%m: SRAM clock edge with ce low in functional mode");
+  end
+
 endmodule

@@ -65,8 +65,8 @@ reason = "The handshakes' request and acknowledge are levels of a four-phase han
 
 [[crossing]]
 scheme = "reset"
-from = ["u_ingress_fifo.wlive_reg", "u_ingress_fifo.rlive_reg", "u_response_fifo.wlive_reg", "u_response_fifo.rlive_reg", "u_topo_handshake.dlive_reg", "u_count_handshake.dlive_reg"]
-reason = "Each half's out-of-reset flag reaches the other half only through an mstg_sync, and that half holds its port idle until the flag arrives, so both halves leave reset before a transfer starts."
+from = ["u_ingress_fifo.rlive_reg", "u_response_fifo.rlive_reg", "u_response_fifo.wlive_reg", "u_count_handshake.dlive_reg", "u_count_handshake.slive_reg"]
+reason = "Each half's out-of-reset flag reaches the other half only through an mstg_sync, and that half holds its port idle until the flag arrives, so both halves leave reset before a transfer starts. Synthesis merges the flags that one clock loads from one reset, so five flops carry the six flags that cross: u_response_fifo.rlive_reg also carries the ingress FIFO's write flag (hclk), and u_count_handshake.slive_reg carries the topology handshake's destination flag (auxclk), which crosses, while the count handshake's own source flag in it does not. u_count_handshake.dlive_reg likewise also carries the topology handshake's source flag (lclk)."
 
 [[crossing]]
 scheme = "reset"

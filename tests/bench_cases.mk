@@ -37,8 +37,9 @@ gate-check-case:
 	  echo "gate check: the enable terms did not fail on the SDP gate"; exit 1; }
 	@grep -hE "^GATES FAIL: " $(GATE_CHECK_OUT)/case/run.log $(GATE_CHECK_OUT)/case/terms.log
 
-# A tile or SDP SRAM gate held open, or an SRAM gate's test enable tied high, must fail the SRAM model's check of
-# its clock edges in functional mode
+# A tile or SDP SRAM gate held open, or an SRAM gate's test enable tied high, must fail the SRAM wrapper's check of
+# the macro's clock edges in functional mode, and the tile wrapper's scan_en tied high, which that check reads as
+# the shift, the gate bench's own check of every SRAM clock edge
 SRAM_GATE_CASES := tests/cases/gate_tile_sram_open.sed:rtl/mstg_tile_ram.sv tests/cases/gate_sdp_sram_open.sed:rtl/mstg_sdp_ram.sv \
   tests/cases/gate_tile_sram_test_enable.sed:rtl/mstg_tile_ram.sv tests/cases/gate_queue_sram_test_enable.sed:rtl/mstg_queue_ram.sv \
   tests/cases/gate_tile_scan_enable.sed:rtl/mstg_stream.sv
@@ -49,13 +50,13 @@ sram-gate-cases:
 	  if GATE_CHECK_JOBS=$(GATE_CHECK_JOBS) bash tests/gates/run.sh rtl $(GATE_CHECK_OUT)/$$name $$case_file $${pair#*:} \
 	      > $(GATE_CHECK_OUT)/$$name/case.log 2>&1; then \
 	    echo "gate check passed $$name"; exit 1; fi; \
-	  grep -m1 "clock edge with [a-z_]* low in functional mode" $(GATE_CHECK_OUT)/$$name/run.log || { \
-	    echo "$$name: the SRAM model did not fail"; exit 1; }; \
+	  grep -m1 -E "clock edge with [a-z]* low in functional mode|SRAM clock +rose with its region .* access pin at 0" \
+	    $(GATE_CHECK_OUT)/$$name/run.log || { echo "$$name: no SRAM clock check failed"; exit 1; }; \
 	done
 
 # Proofs that two survivors change nothing at the ports, and their planted cases: a reset synchronizer that
 # clears only its first flop lets a one-cycle write reset through, and a queue write gate held open lets the
-# macro see edges with wen_in low
+# macro see edges with wen_in low, which the proof's own assertion or the wrapper's functional-mode check names
 SURVIVORS_OUT ?= build/survivors
 
 survivor-proofs:
@@ -71,7 +72,7 @@ survivor-proofs-case:
 	@if bash formal/survivors.sh $(SURVIVORS_OUT)/case_queue tests/cases/queue_write_gate_open.sed rtl/mstg_queue_ram.sv \
 	    queue_write > $(SURVIVORS_OUT)/case_queue/case.log 2>&1; then \
 	  cat $(SURVIVORS_OUT)/case_queue/case.log; echo "survivor proof passed a queue write gate held open"; exit 1; fi
-	@grep -q "^queue_write: FAIL, not proved: write_enable_high" $(SURVIVORS_OUT)/case_queue/case.log || { \
+	@grep -q -E "^queue_write: FAIL, not proved: (write_enable_high|.* at rtl/mstg_queue_ram.sv)" $(SURVIVORS_OUT)/case_queue/case.log || { \
 	  cat $(SURVIVORS_OUT)/case_queue/case.log; echo "survivor proof: no write edge with wen_in low"; exit 1; }
 	@grep -hE "^(fifo_full|queue_write):" $(SURVIVORS_OUT)/case_fifo/case.log $(SURVIVORS_OUT)/case_queue/case.log
 

@@ -39,8 +39,7 @@ module rate_tb;
   logic [63:0] q_rdata;
   logic [1:0]  q_tag;
 
-  // The SRAM models find the scan enable by the upward name mstg.scan_en, so the stream is instanced as mstg
-  mstg_stream #(.INDEX(0)) mstg (
+  mstg_stream #(.INDEX(0)) dut (
     .clk        (gated_clk),
     .rclk       (clk),
     .rst_l      (rst),
@@ -95,9 +94,9 @@ module rate_tb;
     if (!rst && run_gate) begin
       bit due;
       due = acc + m_term - n_term >= 0;
-      if (mstg.pixel_due !== due || mstg.acc !== 24'(acc))
+      if (dut.pixel_due !== due || dut.acc !== 24'(acc))
         fail($sformatf("acc %0d and decision %b for M %0d, N %0d; the stream has acc %0d and decision %b", acc,
-                       due, m_term, n_term, mstg.acc, mstg.pixel_due));
+                       due, m_term, n_term, dut.acc, dut.pixel_due));
       steps++;
       if (due) begin
         acc = acc + m_term - n_term;
