@@ -359,7 +359,7 @@ if {![info exists ::env(REVISION_CELLS)] || ![info exists ::env(REVISION_BITS)] 
     set registers [read_registers $net]
     set outside [lsearch -all -inline -not -glob $registers $owner.*]
     if {![llength $registers]} {
-      fail "bit net [plain [$net getName]] of revision bit $bit reaches no register within 12 gates"
+      fail "bit net [plain [$net getName]] of revision bit $bit reaches no register within 20 gates"
     } elseif {[llength $outside]} {
       fail "bit net [plain [$net getName]] of revision bit $bit reaches [join $outside {, }], outside $owner"
     } elseif {[llength [lsearch -all -inline -glob [output_loads [lindex $loaded 0]] {port *}]]} {

@@ -161,12 +161,14 @@ proc output_loads {inst} {
   return $loads
 }
 
-# Registers that a net reaches forward through logic, at most 12 gates deep
+# Registers that a net reaches forward through logic, at most 20 gates deep. A bit's read path crosses the read
+# select, the OR of the units' read data and the response register's input logic, 13 cells for bit 6 of
+# release 4.0's layout.
 proc read_registers {net} {
   set frontier [list $net]
   set seen [dict create]
   set registers {}
-  for {set depth 0} {$depth < 12 && [llength $frontier]} {incr depth} {
+  for {set depth 0} {$depth < 20 && [llength $frontier]} {incr depth} {
     set next {}
     foreach current $frontier {
       foreach iterm [$current getITerms] {
