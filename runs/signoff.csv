@@ -1,21 +1,21 @@
 name,figure,value
 mstg,bench_link_gbps,77.576
-mstg,bench_revision,12288
+mstg,bench_revision,16384
 mstg,bench_workload_end_ns,10535.7
 mstg,bench_workload_start_ns,5466.9
-mstg,cell_area_um2,9981.92
+mstg,cell_area_um2,10408.7
 mstg,core_area_um2,27630
 mstg,die_area_um2,29090.8
 mstg,excepted_endpoints,572
 mstg,exceptions,19
-mstg,hold_slack_ns,0.00884
+mstg,hold_slack_ns,0.008333
 mstg,max_delays_ns,12.075
 mstg,period_ns,0.825
-mstg,power_mw,41.9709
-mstg,setup_slack_ns,0.02669
-mstg,synth_cells,64332
-mstg,timed_endpoints,48568
-mstg,wire_length_um,417507
+mstg,power_mw,43.1765
+mstg,setup_slack_ns,0.031824
+mstg,synth_cells,66751
+mstg,timed_endpoints,49808
+mstg,wire_length_um,438704
 mstg_crcnak,bench_link_gbps,77.576
 mstg_crcnak,bench_revision,8193
 mstg_crcnak,bench_workload_end_ns,10535.7
