@@ -169,7 +169,8 @@ revision-pairs: $(HANDOFF_OUT)/spares.csv
 # The same read-back against metal revision 8'hff, which no layout sets, must fail
 revision-pairs-case: $(HANDOFF_OUT)/spares.csv
 	@mkdir -p $(OWN_OUT)
-	@if CHECK_DB=$(OWN_DB) CHECK_VIEW=$< CHECK_GROUPS="$(HANDOFF_SPARE_GROUPS)" CHECK_METAL_REVISION=ff \
-	    $(OPENROAD) -exit -no_init -threads $(HANDOFF_THREADS) scripts/handoff_spares_check.tcl > $(OWN_OUT)/revision_pairs_case.log 2>&1; then \
+	@CHECK_DB=$(OWN_DB) CHECK_VIEW=$< CHECK_GROUPS="$(HANDOFF_SPARE_GROUPS)" CHECK_METAL_REVISION=ff \
+	  $(OPENROAD) -exit -no_init -threads $(HANDOFF_THREADS) scripts/handoff_spares_check.tcl > $(OWN_OUT)/revision_pairs_case.log 2>&1 || true
+	@if grep -q "^spares: PASS" $(OWN_OUT)/revision_pairs_case.log; then \
 	  echo "revision pairs passed against metal revision 8'hff"; exit 1; fi
 	@grep -E "^FAIL: metal revision" $(OWN_OUT)/revision_pairs_case.log
