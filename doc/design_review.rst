@@ -1840,3 +1840,22 @@ working cases through it (rows R18.9 onward).
        die area. The floorplan check holds the core to the frozen size and
        lists the utilization as a miss up to 54.3%.
      - ``make check-floorplan`` in CI
+
+Each row as it stands after release 4.0's record build ``signoff_17_base``:
+
+- R18.1, resolved: the bench's rate checks in ``test=bpc`` pass on the RTL and on both netlists (sign-off's
+  ``bench`` 17 of 17 and ``gatesim`` 24 of 24), and ``make rate-check`` passes six seeds of some 100,000
+  steps each, failing on both planted forms.
+- R18.2, resolved: ``test=gates`` passes its 16 stops; ``make rate-check`` sees no queue write pending from the
+  second edge after some 4,000 stops and fails with the edge after a write kept for M and N alone.
+- R18.3, resolved: ``test=malformed`` passes every malformed form behind a read.
+- R18.4, resolved: ``make shift-models`` passes; ``make sram-gate-cases`` fails 5 of 5 planted gates.
+- R18.5, resolved: sign-off's ``crossings`` check passes 9 of 9 in the record build.
+- R18.6, resolved: the rate terms end below the top of the list (+31.8 ps at SS, set by
+  ``u_slot_mux.sdp_vmark[1]``).
+- R18.7, resolved: the place stage passes the placement check, and all eight revision pairs are whole.
+- R18.8, open: sign-off's count is 26 of 30 with the queue write gate's test enable a survivor; the RTL's
+  assertions and the gate bench catch it.
+- R18.9, resolved: see R18.6.
+- R18.10 to R18.14, resolved as the rows give.
+- R18.15, open: 54.21% starting utilization, listed by the floorplan check.

@@ -8,23 +8,27 @@ chains, and nine SRAM macros. What the block does at its ports is given in
 *Bingley-MSTG interface*, and its structure in *Bingley-MSTG specification*.
 These notes cover what the chip needs to place, connect, time and verify it.
 
-The layout described is release 3.0's, a new base that the tree builds with
+The layout described is release 4.0's, a new base that the tree builds with
 no metal fix on it. Its RTL answers a sideband request whose body CRC8 is wrong
-with the NAK of reason 03, as release 2.1's fix did, and each stream's run
-decision is a register. Its revision pairs are placed and routed so that a
-metal-only fix can change a bit by one wire, and ``REVISION`` reads
-32'h00003000. The README states whether each layout has been signed off and
-what of its release is still open.
+with the NAK of reason 03, each stream's run decision is a register, and its
+rate accumulator follows its definition after every write of M or N. Its
+revision pairs are placed and routed so that a metal-only fix can change a
+bit by one wire, and ``REVISION`` reads 32'h00004000. The README states
+whether each layout has been signed off and what of its release is still
+open.
 
-The scan chain lengths and the figure tables of the power grid, the PHY
-interface, the timing models and the clock tree are release 3.0's (run
-``signoff_15_base`` and its hand-off). A sentence that names a release gives
-that release's figures.
+The figure tables below of the power grid, the PHY interface, the timing
+models and the clock tree, and the scan chain lengths, are release 3.0's (run
+``signoff_15_base`` and its hand-off). Release 4.0's are in its run record
+``runs/signoff_17_base.rst`` and in the files of its hand-off that ``runs/``
+keeps (``signoff_17_base_phy_timing.rst``, ``signoff_17_base_trunk_report.txt``
+and ``signoff_17_base_handoff_check.txt``). A sentence that names a release
+gives that release's figures.
 
 Hand-off views
 --------------
 
-The views of release 3.0 are built from the tree's final database in
+The views of release 4.0 are built from the tree's final database in
 ``build/flow``, and read back, with
 
 ::
@@ -41,7 +45,7 @@ metal-only fix hands off its own flow folder, and the variables then select
 it:
 
 ========================  ========================  ========================================================================
-Variable                  Release 3.0 (default)     Meaning, and the value that release 2.1 gave as a fix on release 2.0
+Variable                  Release 4.0 (default)     Meaning, and the value that release 2.1 gave as a fix on release 2.0
 ========================  ========================  ========================================================================
 ``HANDOFF_FLOW``          ``build/flow``            flow folder whose final views are handed off (``build/eco/crcnak/flow``)
 ``HANDOFF_FINAL_SCRIPT``  ``flow/final.tcl``        script that wrote the GDS and netlist, as ``MANIFEST`` names it
@@ -55,7 +59,7 @@ Variable                  Release 3.0 (default)     Meaning, and the value that 
 
 The same variables go to ``make handoff-check-cases`` and ``make
 handoff-record``. The views land in ``$(HANDOFF_FLOW)/handoff``, which is
-``build/flow/handoff`` for release 3.0. ``make handoff`` runs no flow stage
+``build/flow/handoff`` for release 4.0. ``make handoff`` runs no flow stage
 of its own. It reads ``final.odb``, ``final.gds``, ``final.v`` and
 ``scan/mstg.scan_chains.txt`` as the flow left them, and rebuilds a view when
 that database or the view's script is newer than the view, so the layout
@@ -622,10 +626,10 @@ The decap cells beside the clock trees and the PHY row are fill to OpenROAD,
 so a fix script must never call ``remove_fillers``, which would delete them
 and change the base layers.
 
-Release 3.0 carries no fix, so all 988 spares are tied and unloaded and
-every revision bit is on its ``TIELO``. A fix on release 3.0 is kept as an
+Release 4.0 carries no fix, so all 988 spares are tied and unloaded and
+every revision bit is on its ``TIELO``. A fix on release 4.0 is kept as an
 ECO in a folder of its own, ``eco/<name>/``, in the form that release 2.1
-set up, so that the tree stays release 3.0 and ``make final`` still builds
+set up, so that the tree stays release 4.0 and ``make final`` still builds
 its layout. Release 2.1's folder ``eco/crcnak/`` and its configuration
 ``signoff/mstg_crcnak.toml`` are no longer in the tree. They stay at commit
 100eb39, and their ``fix.tcl``, ``fix_report.tcl``, ``fix_final.tcl``,
@@ -634,12 +638,16 @@ the fix's own name in place of ``crcnak``. *Release 2.1 metal-only fix* is
 the worked example of a fix plan. A fix takes these steps from an empty
 build folder:
 
-#. ``make final`` builds release 3.0's routed database from the tree, and
-   ``make base`` compares its ``final.odb``, ``final.def`` and ``final.v``
-   with ``flow/base_3_0.sha256``, the checksums that ``make base-sums``
-   wrote in run ``signoff_15_base``. A base that differs in any of the three
-   stops the fix before any edit, and the check names the views that
-   differ.
+#. ``make final`` builds release 4.0's routed database from the tree, and
+   ``make base`` compares its ``final.def``, ``final.v`` and the canonical
+   text of its ``final.odb`` (``final.odb.canon``) with
+   ``flow/base_4_0.sha256``, the checksums that ``make base-sums`` wrote in
+   run ``signoff_17_base``. A base that differs in any of the three stops
+   the fix before any edit, and the check names the views that differ. The
+   database's own bytes are reported and not required, since parallel pin
+   access numbers its objects differently from run to run.
+   ``flow/base_3_0.sha256`` is release 3.0's list, for a fix on release 3.0
+   at commit 9e20445.
 #. The folder's patches of the RTL, model, testbench and specification are
    applied without fuzz to a copy of ``rtl/``, ``model/``, ``tb/`` and
    ``doc/`` under ``build/eco/<name>/src``. The synthesis of that copy is
@@ -678,7 +686,7 @@ core. Sign-off holds the listed layers unchanged but for the nets under
 again stay as they were. The fix's own targets are goals of the
 configuration. Release 2.1's goals allowed no cell to be added, removed,
 resized or moved and at most 38 nets to be routed again, and required the
-testbench to read ``REVISION`` as 32'h00002001. A fix on release 3.0 sets
+testbench to read ``REVISION`` as 32'h00002001. A fix on release 4.0 sets
 its goals the same way, with its own count of nets and its own
 ``REVISION``.
 
@@ -698,11 +706,12 @@ fix stage listed such nets in ``fix/moved.txt``, and sign-off's ``except``
 named both beside the 36 nets that the fix routed again. Release 3.0 has the
 CRC NAK in its RTL, with ``reply_crc`` an ordinary register on a scan chain.
 
-A fix on release 3.0 should move no such wire. Each bit net ends on its own
+A fix on release 4.0 should move no such wire. Each bit net ends on its own
 buffer between the pair's cells, and the path from the unused cell to that
 buffer is kept free, so that moving a bit changes only that bit's own nets,
 which ``make revision-trial`` checks bit by bit (see *Revision pairs*). On
-the layout of run ``signoff_15_base`` it holds for all eight bits. On the
+the layouts of runs ``signoff_15_base`` and ``signoff_17_base`` it holds for
+all eight bits set. On the
 first layout of release 3.0 (run ``signoff_14_base``), whose bit nets ran on
 to the read logic, moving bit 7 laid an M2 patch on another net beside the
 bit's load.
@@ -717,12 +726,12 @@ Revision pairs
 ~~~~~~~~~~~~~~
 
 ``REVISION`` (0x009) gives the base revision from the RTL in bits [15:8],
-8'h30 for release 3.0, and the metal revision in bits [7:0]. Each
+8'h40 for release 4.0, and the metal revision in bits [7:0]. Each
 metal-revision bit b comes from its own pair of tie cells in ``u_cfg``,
 ``u_cfg.g_revision[b].u_bit.u_tiehi`` (``TIEHIx1_ASAP7_75t_L``) and
 ``u_cfg.g_revision[b].u_bit.u_tielo`` (``TIELOx1_ASAP7_75t_L``). The bit net
 ``u_cfg.g_revision[b].u_bit.level`` runs from one of the two to the bit's
-buffer, and the other cell is left unloaded. Release 3.0 ships
+buffer, and the other cell is left unloaded. Release 4.0 ships
 metal revision 8'h00, so every bit net is on its ``TIELO``, and each
 ``TIEHI`` drives only a net of its own with no load
 (``u_cfg.g_revision[b].u_bit.tie_high``).
@@ -776,24 +785,25 @@ excepted. On the layout of run ``signoff_15_base`` all eight trials passed.
 
 Each fix sets the metal revision to a value that no earlier layout of its
 base has read, so that software can tell every layout apart. The base
-revision tells the base: any value with a base revision of 8'h30 is release
-3.0 or a metal-only fix on it.
+revision tells the base: any value with a base revision of 8'h40 is release
+4.0 or a metal-only fix on it.
 
 ================  ==================================================================
 ``REVISION``      Layout
 ================  ==================================================================
-32'h00003000      release 3.0, the base layers as built
-32'h000030nn      a metal-only fix on release 3.0 (nn not 00)
+32'h00004000      release 4.0, the base layers as built
+32'h000040nn      a metal-only fix on release 4.0 (nn not 00)
+32'h00003000      release 3.0
 32'h00002000      release 2.0
 32'h00002001      release 2.1, the CRC8 NAK fix on release 2.0 (bit 0 on its ``TIEHI``)
 unmapped          releases 1.0 to 1.4, which answer a read of 0x009 with status 1 and data 0
 ================  ==================================================================
 
-Software can also tell releases 2.1 and 3.0 from release 2.0 by their
+Software can also tell releases 2.1, 3.0 and 4.0 from release 2.0 by their
 behaviour. A LINK_ADDRESS with ``body_length`` 2 and a wrong body CRC8 gets
-the NAK ``81`` with reason 03 from releases 2.1 and 3.0 and no reply from
-release 2.0. All three count it as a CRC8 error in ``SB_COUNT0[15:8]``, and
-releases 2.1 and 3.0 also count the NAK message in ``SB_COUNT0[31:24]``
+the NAK ``81`` with reason 03 from releases 2.1, 3.0 and 4.0 and no reply
+from release 2.0. All of them count it as a CRC8 error in ``SB_COUNT0[15:8]``,
+and releases 2.1, 3.0 and 4.0 also count the NAK message in ``SB_COUNT0[31:24]``
 when its last byte is taken. *Bingley-MSTG interface*, section *Sideband
 responder*, lists every case.
 
@@ -829,7 +839,6 @@ What is open
   fix is wired, not that it is wired as the fix plan says. The function of a
   fix rests on sign-off's ``equiv`` and ``rtl`` and on the fix plan's check
   (``make fix-plan``), as it did for release 2.1.
-- No test-coverage figure is computed for the block. In release 3.0 every
-  functional flop but the 14 of the reset synchronizers is on a chain,
-  ``reply_crc`` among them, while release 2.1's ``reply_crc`` flop was not
-  scanned.
+- The stuck-at coverage figures are the project's own generator's (see
+  *Scan test*), with no independent fault simulator behind them. Every
+  functional flop but the 14 of the reset synchronizers is on a chain.

@@ -22,11 +22,91 @@ Release  Commit   Record run               Change                               
 2.0      dfb0025  ``signoff_11_base``      new base with the NAK and ``REVISION``              +7.3         +8.0, +1.7   41.51
 2.1      100eb39  ``signoff_12_crcnak``    NAK of reason 03 for a bad CRC8, metal fix          +7.3         +8.0, +1.8   41.51
 3.0      dcb3160  ``signoff_15_base``      new base with the CRC NAK, registered run decision  +26.7        +8.8, +11.7  41.97
+4.0      5405ab2  ``signoff_17_base``      new base mending the accumulator, stop and parser   +31.8        +8.3, +11.1  43.18
 =======  =======  =======================  ==================================================  ===========  ===========  =======
 
 Power is sign-off's figure at the workload at SS. The commit is the one that
-the record build was made from; release 3.0 itself is the later commit whose
-message begins "Release 3.0", which adds the record's figures and documents.
+the record build was made from; each release itself is the later commit whose
+message begins with its name, which adds the record's figures and documents.
+Release 4.0's layout was built from 5405ab2 and signed off from 7540d28 on the
+same build (see below).
+
+Release 4.0
+-----------
+
+Release 4.0 is a new base of the same block, in every layer. It mends five
+defects of release 3.0 that were shown at the ports, and carries release
+3.0.1's test views, which were never released on their own:
+
+- The rate accumulator follows its definition at every step. A running
+  cycle adds ``m_now`` or ``step_now``, the terms of that cycle one edge
+  behind M and N, and the next decision is summed from ``acc`` with
+  look-ahead terms that a write of M or N sets at the edge that takes it,
+  from the written value that the ungated clock registered from the bus one
+  edge before. A stream that does not run judges ``acc`` against the next
+  step at every edge. In release 3.0 a stopped stream's terms waited for the
+  next gated edge, and for two steps after a write to a running stream the
+  sum and the decision used different terms, so a start after rate writes
+  or a raised N could leave ``acc`` outside [0, N) for up to 2^24 steps.
+- Gate control passes the edge after every write to a stream
+  (``write_tail``). It moves a stopped stream's terms to a written M or N,
+  and it commits a queue word that the stream finished in the cycle of a
+  stop, which release 3.0 held until the next write, tile load or restart
+  and then sent, at times while the stream was off.
+- The parser takes no header while a read is under way, so a count or an
+  ``ERRORS`` bit never moves before a read ahead of it samples.
+- The SRAM models carry no clock gate check, so the scan shift simulates
+  with no option. Each SRAM wrapper asserts that the macro's clock rises
+  only with its enable high while ``scan_en`` is 0, so an SRAM gate held
+  open or with its test enable stuck at 1 fails a simulation of the RTL in
+  functional mode, and the gate bench checks every SRAM clock edge on the
+  netlists.
+- The crossing entry of the live flags gives a true reason for each flop:
+  synthesis merges the flags that one clock loads from one reset, so five
+  flops carry the six flags that cross.
+- ``REVISION`` reads 0x00004000 (base revision 8'h40, metal revision 8'h00).
+- The interface settles thirteen open or wrong statements: the words that
+  reach the queue at a stop, ``phy_tx_data`` in the first cycle of an lclk
+  reset, the end of a reply, an SDP descriptor written while its SDP is due,
+  ``LANES``, the sideband copy's 1 us, the first frame count, an early
+  strobe, the AUX reset's replies, ``HTOTAL`` and ``VTOTAL`` written below
+  the position, the SDP start (7 lclk cycles), and the row of a long
+  sideband message.
+
+Its record, ``signoff_17_base``, came in two steps on one build folder
+(``runs/signoff_17_base.rst``). One ``make signoff SIGNOFF_FLAGS=--record`` at
+six threads from an empty build folder, in an export of commit 5405ab2, built
+the layout. Its sign-off failed on the crossing entry and the SRAM models,
+which no stage reads, and it was stopped. ``make signoff
+SIGNOFF_FLAGS=--record`` in an export of commit 7540d28 on the same build
+folder got the same netlist from synthesis, ran no other stage, and gave
+SIGNOFF PASS for ``mstg`` with 28 checks, the goals on ``setup_slack_ns``
+(+31.8 ps), ``hold_slack_ns`` (+8.3 ps) and ``bench_revision`` (16384) among
+them. Every own check passed but the revision pair read-back, whose search
+stopped one cell short of bit 6's read register; with a deeper search it
+passed on the same layout. The eight set trials passed, the hand-off was
+read back 18 of 18 with 25 of 25 planted faults caught, and the clears of
+bits 0 to 3 passed. Its release run failed on the ``rtl`` check, whose first
+reading of the RTL ended with no output under load, while the same check
+alone passed 7 of 7, so a passing release run is still open.
+
+Release 4.0 against release 3.0, from runs ``signoff_17_base`` and
+``signoff_15_base``:
+
+============================  ===================================  ===================================
+Figure                        Release 4.0                          Release 3.0
+============================  ===================================  ===================================
+Sign-off                      PASS, ``mstg`` 28 checks             PASS, ``mstg`` 28 checks
+Setup slack, func, SS         +31.8 ps                             +26.7 ps
+Hold slack, func, FF          +8.3 ps                              +8.8 ps
+Hold slack, shift, FF         +11.1 ps                             +11.7 ps
+Power, workload at SS         43.18 mW                             41.97 mW
+Logic cells after synthesis   60,928                               58,519
+Starting utilization          54.21%                               within 53 +/- 0.5%
+Mutants                       26 of 30, 19 of 20                   27 of 30, 20 of 20
+Test coverage, stuck-at       97.04%                               96.88% (``views_16_dev``)
+Cells added post-route        32, 53 nets routed again             17, 30 nets routed again
+============================  ===================================  ===================================
 
 Release 3.0
 -----------

@@ -39,3 +39,5 @@ drc_base_14,drc,,,,,0,,,sign-off's DRC on 10 further draws (--seed 1 to 10) of t
 signoff_15_base,signoff,26.7,0.0,8.8,0,0,9981.9,58519,release 3.0: one make signoff in an empty folder from an export of dcb3160 (bit buffers and the spare table): SIGNOFF PASS mstg (28 checks with lock and goals); every own check passes; revision trials 8 of 8; 17 buffers and 30 nets after routing; 772 SRAM-input buffers
 drc_base_15,drc,,,,,0,,,sign-off's DRC on 10 further draws (--seed 1 to 10) of the layout of run signoff_15_base: each PASS; with the record's draw 232 of 304 windows checked; the 72 unchecked hold 84% of the SRAM area and 4% of the standard-cell area
 views_16_dev,views,,,,,,,,release 3.0.1 development run of commit 118f23c on the final views of signoff_15_base: test coverage 96.88% and fault coverage 94.93% of 308336 collapsed faults with 3047 patterns and 0.11% aborted; pattern simulation PASS (17 patterns through the shift, 304 detected and 219 other sampled faults as classed); gate bench PASS on RTL and both netlists; 7 of 7 wrong run decisions caught; 8 of 8 clears; 5800 hold buffers classed
+place_17_written,place,-31.2,-12741.1,,,,,60346,release 4.0 first attempt (export of cea1c3c): repair ended at -31.2 ps on written_step (the rate write's step subtracted from the bus into the early multiplexer branch); the place stage then stopped at the placement check (padding of 4 revision tie cells beside a tap)
+signoff_17_base,signoff,31.8,0.0,8.3,0,0,10408.7,60928,release 4.0: layout from make signoff in an export of 5405ab2 (its sign-off failed on crossings and macros; stopped); make signoff --record in an export of 7540d28 on that build (same netlist; no stage after synthesis ran): SIGNOFF PASS mstg (28 checks; goals 6 of 6); 32 cells and 53 nets after routing; 797 SRAM-input buffers

@@ -9,90 +9,72 @@ beat per link clock (825 ps, 77.6 Gb/s). A sideband responder on the AUX
 clock answers LINK_ADDRESS and ENUM_PATH_RESOURCES queries from a programmed
 topology table. The block is one flat ASAP7 level, `mstg`, with nine SRAMs.
 
-![mstg, release 3.0](runs/mstg_layout.png)
+![mstg, release 4.0](runs/mstg_layout.png)
 
-This is **release 3.0**, a new base of the block in every layer: commit
-2aebf0d, whose message begins "Release 3.0", with the layout built from
-commit dcb3160 in run `signoff_15_base`. That record build gave SIGNOFF PASS with
-every own check passing, all eight revision trials passed, and the release
-run and the hand-off's read-back passed on it. Release 3.0 carries release
-2.1's CRC8 NAK in the RTL, so `REVISION` reads 0x00003000. Each stream's run
-decision is a register (`run_gate` and 18 copies in each stream, 76 flops),
-whose equality with the old combinational decision in every cycle `make
-prove` proves. Hold is repaired before detailed routing, with each gated
-SRAM clock pin held as if already padded into its band, so the post-route
-rounds added 17 cells and routed 30 nets again, where release 2.0's added
-849 and routed every net. Each metal-revision bit net runs from its tie cell
-to a buffer of its own between the pair's two cells, the keep-outs hold the
-path from the unused cell free, and `make revision-trial` moves each bit
-alone on a copy of the layout and judges it with sign-off's `frozen` check.
-Earlier releases are described in *Bingley-MSTG release notes*.
-
-Release 3.0.1 is in development. It is the same silicon as release 3.0 (the
-RTL, the layout, the GDS and `REVISION` do not change) with the views that
-chip test needs: stuck-at patterns from the project's own test generator
-(`atpg/`), their fault classes and coverage, and a gate-level simulation that
-shows both on the netlist. It also strengthens the testbench where release
-3.0 left it weak. Every part has landed and has run on release 3.0's layout
-(development run `views_16_dev`, below). Its first record build passed
-sign-off but stopped at the check that its layout is release 3.0's (see
-*Closed and open*), and no record build has yet passed that check, so
-release 3.0 stays the signed-off release.
+This is **release 4.0**, a new base of the block in every layer, with
+`REVISION` at 0x00004000. It mends five defects of release 3.0: the rate
+accumulator now follows its definition after every write of M or N and at
+every start, a stop leaves no word behind in its stream, no parser count
+moves before a read queued ahead of the packet, the SRAM models simulate the
+scan shift, and the crossing entry of the live flags gives a true reason for
+each flop. It also carries release 3.0.1's test views (stuck-at patterns
+from the project's own generator, their fault classes and a gate-level
+pattern simulation), which were never released on their own. Its layout was
+built from commit 5405ab2 and signed off by `make signoff
+SIGNOFF_FLAGS=--record` in an export of commit 7540d28 on that build folder
+(run `signoff_17_base`, see *Closed and open*). Earlier releases are
+described in *Bingley-MSTG release notes*.
 
 ## Targets and results
 
-Release 3.0's figures are from run `signoff_15_base` (an export of commit
-dcb3160) and its hand-off, and release 2.1's from run `signoff_12_crcnak`
-(an export of commit 45b3539), released at commit 100eb39. The SRAMs have
-typical-only Liberty, timed with a 10% derate, so every figure that involves
-them is an estimate.
+Release 4.0's figures are from run `signoff_17_base` and its hand-off, and
+release 3.0's from run `signoff_15_base` (an export of commit dcb3160). The
+SRAMs have typical-only Liberty, timed with a 10% derate, so every figure
+that involves them is an estimate.
 
-| Target | Specification | Release 3.0 (`signoff_15_base`) | Release 2.1 (`signoff_12_crcnak`) |
+| Target | Specification | Release 4.0 (`signoff_17_base`) | Release 3.0 (`signoff_15_base`) |
 |---|---|---|---|
-| Sign-off, both modes, SS and FF | SIGNOFF PASS | PASS, 28 checks, nothing pending; release run PASS | PASS, 29 checks, nothing pending |
-| Goals: setup at SS, hold at FF, `REVISION` | release 3.0's goals: at least 20 ps, at least 5 ps, 12288 | +26.7 ps, +8.8 ps, 12288 | not set |
-| `REVISION`, revision pairs | 0x00003000, 8 pairs whole, each bit moved by its own net alone | 0x00003000, 8 of 8 (metal 8'h00); trials 8 of 8 | 0x00002001, 8 of 8 (metal 8'h01) |
-| Setup slack, func | at least 0 | +26.7 ps at SS, +109.1 ps at FF | +7.3 ps at SS, +118.2 ps at FF |
-| Hold slack, func and shift | at least 0 | +8.8 ps func and +11.7 ps shift at FF | +8.0 ps func and +1.8 ps shift at FF |
-| PHY interface, 536 ps | met | setup +26.7 ps SS, hold +21.2 ps FF | setup +27.9 ps SS, hold +17.6 ps FF |
-| lclk insertion | at most 350 ps | 318.6 ps | 319.4 ps |
-| PHY port registers | 60 to 140 ps | 62.7 to 92.7 ps | 65.4 to 94.0 ps |
-| Skew under each regional gate | at most 80 ps | 35.6 to 70.7 ps | 40.7 to 68.9 ps |
-| SRAM clock lead, tile and queue write | 10 to 30 ps | 10.4 to 17.8 ps (SDP pin 12.0 ps, at least 0) | 11.6 to 19.5 ps |
-| SRAM input hold at FF | at least 10 ps | 22.6 ps, 772 buffers (1 after routing) | 16.5 ps, 987 buffers |
-| Buffers after routing | release 3.0's target: about 100 at most | 17 (1 shift round, 16 main round), 30 nets routed again | 849 (release 2.0), every net routed again |
-| Clock slew, SS and FF | at most 50 ps | 44.4 and 36.0 ps | 43.3 and 42.7 ps |
-| Gated share of lclk flops | at least 70% | 76.7% | 77.4% |
-| SLVT share of instances | at most 28% | 2.9% | 3.2% |
-| Static IR drop | at most 3% a rail | 0.79% | 0.93% |
+| Sign-off, both modes, SS and FF | SIGNOFF PASS | PASS, 28 checks, nothing pending | PASS, 28 checks, nothing pending; release run PASS |
+| Goals: setup at SS, hold at FF, `REVISION` | at least 20 ps, at least 5 ps, the release's value | +31.8 ps, +8.3 ps, 16384 | +26.7 ps, +8.8 ps, 12288 |
+| `REVISION`, revision pairs | the base revision and 8 pairs whole | 0x00004000, 8 of 8 (metal 8'h00) | 0x00003000, 8 of 8 (metal 8'h00) |
+| Setup slack, func | at least 0 | +31.8 ps at SS (`sdp_vmark[1]` to `sdp_more[1]`), +205.8 ps at FF | +26.7 ps at SS, +109.1 ps at FF |
+| Hold slack, func and shift | at least 0 | +8.3 ps func and +11.1 ps shift at FF | +8.8 ps func and +11.7 ps shift at FF |
+| PHY interface, 536 ps | met | setup +39.7 ps SS, hold +17.4 ps FF | setup +26.7 ps SS, hold +21.2 ps FF |
+| lclk insertion | at most 350 ps | 328.9 ps | 318.6 ps |
+| PHY port registers | 60 to 140 ps | 63.2 to 90.6 ps | 62.7 to 92.7 ps |
+| Skew under each regional gate | at most 80 ps | 26.0 to 75.0 ps | 35.6 to 70.7 ps |
+| SRAM clock lead, tile and queue write | 10 to 30 ps | 11.0 to 20.6 ps (SDP pin 0.3 ps, at least 0) | 10.4 to 17.8 ps (SDP pin 12.0 ps) |
+| SRAM input hold at FF | at least 10 ps | 17.7 ps, 797 buffers | 22.6 ps, 772 buffers |
+| Buffers after routing | about 100 at most | 10 delay cells (4 shift round, 6 main round), 32 cells added or resized, 53 nets routed again | 17 (1 shift round, 16 main round), 30 nets routed again |
+| Clock slew, SS and FF | at most 50 ps | 44.5 and 38.0 ps | 44.4 and 36.0 ps |
+| Gated share of lclk flops | at least 70% | 77.2% | 76.7% |
+| SLVT share of instances | at most 28% | 3.9% | 2.9% |
+| Static IR drop | at most 3% a rail | 0.52% | 0.79% |
 | DRC, routing, LVS | no error class beyond a stock block's | pass, LVS 7 of 7 | pass, LVS 7 of 7 |
-| Power, workload at SS | at most 53 mW | 41.97 mW | 41.51 mW |
-| Cells | | 58,519 logic cells after synthesis, 70,960 placed | 57,885 logic cells after synthesis |
-| Scan | 8 chains, none mixing clocks | 8 chains, longest 1,581 flops | 8 chains, longest 1,566 flops |
+| Power, workload at SS | at most 53 mW | 43.18 mW | 41.97 mW |
+| Cells | | 60,928 logic cells after synthesis, 74,543 placed | 58,519 logic cells after synthesis, 70,960 placed |
+| Starting utilization | 53% at the outline frozen with the RTL | 54.21% at that outline (listed miss) | within 53 +/- 0.5% |
+| Scan | 8 chains, none mixing clocks | 8 chains, longest 1,643 flops | 8 chains, longest 1,581 flops |
 | Four-state check | no control output unknown | pass | pass |
 | Link rate | at least 77.5 Gb/s | 77.576 Gb/s | 77.576 Gb/s |
 | Testbench, RTL and netlists | every run passes | 12 of 12 runs, 24 of 24 gate runs | 12 of 12 runs, 24 of 24 gate runs |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 27 of 30, 20 of 20 |
 | Coverage, lines and branches | 90% | 100% and 100% | 100% and 100% |
-| Proof of the run decision | proved, not bounded | PASS (k-induction), cover reached | no registered decision |
+| Proof of the run decision | proved, not bounded | PASS (k-induction), cover reached | PASS |
 
-Release 3.0.1's test views and testbench on release 3.0's layout, from the
-development run `views_16_dev` (the tree at commit 118f23c on the final
-views of `signoff_15_base`). These are not yet a record build's figures.
+Test views of release 4.0's netlist, from the same run:
 
-| Target | Plan | Release 3.0.1 (`views_16_dev`) |
+| Target | Plan | Release 4.0 (`signoff_17_base`) |
 |---|---|---|
-| Test coverage, stuck-at | measured, no target | 96.88% (collapsed faults), 95.56% uncollapsed |
-| Fault coverage, stuck-at | measured, no target | 94.93%, 94.07% uncollapsed |
-| Faults | every pin of every cell | 520,158, 308,336 after collapsing |
-| Patterns | one capture clock each | 3,047: the chain test, 1,445 on lclk, 109 on hclk, 1,492 on auxclk |
-| Aborted faults | at most 1% | 0.11% (326) |
-| Pattern simulation on the netlist | every unmasked bit equal, each sampled fault as classed | PASS: 17 patterns through the shift and 77 by parallel load, 0 mismatches; 304 of 304 sampled detected faults differ, 219 of 219 others match; a second run of 65 patterns through the shift, 0 mismatches |
-| Mutants | the SDP survivor caught, the other two caught or proved | sign-off's count 27 of 30 and 20 of 20 (the bench cannot reach the SDP gate); the own gate bench catches the SDP survivor; the other two proved equal at the ports |
-| Run decision's wrong forms | each caught by the bench | 7 of 7 planted forms fail the bench (3 passed release 3.0's) |
-| Gate bench, RTL and both netlists | every gate closes and reopens as specified | PASS on all three |
-| Revision trials, clear after set | 8 | 8 of 8 on release 3.0's set trials |
-| Hold buffers by class | a table | 5,800: 2,752 scan inputs within a tree, 2,007 SRAM inputs, 656 crossings (426 to 645 of them serve no test), 162 within one clock, 223 others |
+| Test coverage, stuck-at | measured, no target | 97.04% (collapsed faults) |
+| Fault coverage, stuck-at | measured, no target | 95.17% |
+| Patterns | one capture clock each | 3,032 |
+| Aborted faults | at most 1% | 0.09% |
+| Pattern simulation on the netlist | every unmasked bit equal, each sampled fault as classed | PASS: 17 patterns through the shift, 0 mismatches; 315 of 315 sampled detected faults differ, 216 of 216 others match |
+| Gate bench, RTL and both netlists | every gate closes and reopens as specified | PASS on all three; planted SDP and SRAM gate cases fail |
+| Run decision's wrong forms | each caught by the bench | 7 of 7 planted forms fail the bench |
+| Survivor proofs | the two survivors equal at the ports | PASS, each failing on its planted fault |
+| Revision trials | each bit moved alone, and back | 8 of 8 set; clears 0 to 3 passed, 4 to 7 without a result |
 
 ## Building and signing off
 
@@ -106,21 +88,25 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs sign-off's lock, design, bench, mutants and coverage checks, the
-four-state check, the proof of the run decision, the `REVISION` read at two
-other metal revisions, the flow through global placement with the early
-and floorplan checks, the test generator and the pattern simulation on their
-planted netlists, the gate bench on the RTL and the proofs of the bench's two
-survivors, each own check also on its planted failing case.
+four-state check, a scan shift of the RTL with its SRAM models, the proof of
+the run decision, the `REVISION` read at two other metal revisions, the flow
+through global placement with the early and floorplan checks, the rate
+accumulator of one stream against its definition, the test generator and
+the pattern simulation on their planted netlists, the gate bench on the RTL
+and the proofs of the bench's two survivors, each own check also on its
+planted failing case (21 parts).
 
 | Command | What it does |
 |---|---|
-| `make signoff SIGNOFF_FLAGS=--record` | builds the layout from an empty build folder, signs it off, runs the own checks, compares the final views with `flow/base_3_0.sha256`, then runs the test views (`make test-views`), and beside them the revision trials in both directions and the hold gap table, and renews `runs/signoff.csv` |
+| `make signoff SIGNOFF_FLAGS=--record` | builds the layout from an empty build folder, signs it off, runs the own checks, writes the final views' checksums to `flow/base_4_0.sha256` for the next metal-only fix, then runs the test views (`make test-views`), and beside them the revision trials in both directions and the hold gap table, and renews `runs/signoff.csv` |
 | `make atpg` | stuck-at patterns, the fault report and the fault sample of the final netlist, in `build/flow/atpg` |
 | `make pattern-sim` | the gate-level simulation of a sample of the patterns and of the fault sample on the final netlist |
 | `make atpg-cases pattern-sim-case` | the generator on its planted netlists, and the simulation with a flipped expected bit and misclassed faults |
 | `make gate-check`, `make gate-check-case`, `make sram-gate-cases` | the gate bench on the RTL and both netlists, and on a held-open SDP gate and SRAM gates |
 | `make survivor-proofs`, `make survivor-proofs-case` | the proofs that the ingress FIFO and queue write survivors change no port, and each on its planted fault |
 | `make run-decision-cases` | the bench on each planted wrong form of the run decision (each must fail) |
+| `make rate-check`, `make rate-check-case` | one stream's rate accumulator and stop against their definitions with random rate writes, stops, starts and stalls, and the same on planted wrong forms |
+| `make shift-models` | a scan shift of the RTL with the SRAM and clock gate models, failing on any model error |
 | `make hold-classes` | the final database's hold buffers by the path that each serves and the stage that added it |
 | `signoff run signoff/mstg.toml --release` | the release run |
 | `make prove` | the proof of the registered run decision |
@@ -139,109 +125,82 @@ figure comes from that count.
 
 ## Closed and open
 
-Release 3.0 is complete. Its record build, run `signoff_15_base`, one `make
-signoff SIGNOFF_FLAGS=--record` from an empty build folder in an export of
-commit dcb3160, gave SIGNOFF PASS for `mstg` (28 checks, the lock of limits
-and bench compared, `signoff/pending` empty, the three goals among the
-passed checks), every own check passed, the eight revision trials passed
-with no other wire moved, and `make signoff` ended with exit status 0 after
-2 h 30 min. Its record is `runs/signoff_15_base.rst`, and its
-`runs/signoff.csv` and `flow/base_3_0.sha256` are in commit c84b0b1. The
-release run on that build passed (29 checks, `record` among them), the
-hand-off was read back 16 of 16 with 23 of 23 planted faults caught, ten further DRC draws passed,
-and the pictures in `runs/` are of that layout. No limit was found to misstate the
-requirements, and nothing is pending. `.ci/run` passed on a clean clone of
-commit 53e0603 with an empty HOME (11 parts, 1,125 s); the commits after it
-change only this README, the release notes and the run records in `runs/`.
+Release 4.0 is signed off, and its release run is open. Its record, run `signoff_17_base`
+(`runs/signoff_17_base.rst`), came in two steps on one build folder:
 
-The record build before it, `signoff_14_base` (export of fc21321), passed
-sign-off but failed bit 7's revision trial: the bit net ran out to a
-load in the read logic, and routing it again moved a wire of another net
-there. Commit dcb3160 ends each bit net on its own buffer between the
-pair's cells, and fixes the spare groups by unit as a table (52).
+- The layout was built by one `make signoff SIGNOFF_FLAGS=--record` at six
+  threads from an empty build folder, in an export of commit 5405ab2. That
+  run's sign-off failed on the crossing entry of the live flags and on the
+  SRAM models, neither of which is an input of any stage, and it was
+  stopped during its revision trials.
+- `make signoff SIGNOFF_FLAGS=--record` in an export of commit 7540d28,
+  which mends both, on the same build folder ran synthesis again, got the
+  same netlist byte for byte, ran no other stage, and gave SIGNOFF PASS for
+  `mstg` (28 checks, the lock of limits compared, `signoff/pending` empty,
+  the three goals among the passed checks). It renewed `runs/signoff.csv`
+  and wrote `flow/base_4_0.sha256` (commit 6e25219).
+- Own checks of that run: every one passed but the revision pair read-back,
+  whose search for each bit's read register stopped at 12 cells while bit 6
+  reaches `u_cfg.rsp_value[6]` through 13. With the search at 20 cells
+  (commit 3bb8c7f) it passed 8 of 8 pairs on the same layout.
+- Test views of that run: the generator (test coverage 97.04%, fault
+  coverage 95.17%, 3,032 patterns, 0.09% aborted), the pattern simulation,
+  the gate bench on the RTL and both netlists, the survivor proofs, the run
+  decision's seven planted forms and every planted case passed or failed as
+  required. The revision trials moved each of the eight bits alone with
+  every other wire in place; the clear trials of bits 0 to 3 passed against their set trials, and those of bits 4 to 7 have no result, since the run was stopped before they ended.
+- The hand-off (`make handoff`, commit 6e25219) was read back 18 of 18
+  views (`make handoff-check`, every timing figure within 0.1 ps of
+  sign-off's) and caught 25 of 25 planted faults (`make
+  handoff-check-cases`); its PHY table, trunk report and read-back are in
+  `runs/signoff_17_base_*`, and the pictures of `runs/` are of this layout.
+  These ran on a copy of the record's build folder, in an export of 6e25219.
+- The release run (`signoff run signoff/mstg.toml --release` in the same
+  export) gave SIGNOFF FAIL with 28 checks passed, `record` 19 of 19 among
+  them, and `rtl` failed. Twice its first reading of the RTL ended with no
+  output under the load of the trials, test views and hand-off beside it,
+  and the fallback reading differed from the netlist in 1,446 registers, as
+  release 1.2's release run once did. The same check alone (`signoff run
+  signoff/mstg.toml --only rtl`) in that export passed 7 of 7 in 310 s. A
+  release run that passes whole is still open.
+- The RTL of the release commit differs from 5405ab2's in assertions and
+  comments alone; sign-off's `rtl` and `equiv` checks passed on it.
+- `.ci/run` passed on a clean clone of commit 4a50e86 with an empty HOME
+  (21 parts, 20 min 43 s). A run on a clean clone of 5609eac, the last
+  commit that changes code or checks, was under way when these figures were
+  written; the commits after it change documents and `runs/` alone.
 
-Release 3.0.1 so far:
+Open in release 4.0:
 
-- Landed: the test generator, the pattern simulation, the gate bench, the
-  survivor proofs, the run decision's planted forms with the bench's new
-  checks, the hold classes, the clear trials, the test views in the hand-off
-  and its read-back, the specification's *Scan test* and corrected
-  *Shift-mode timing*, and the integration notes' *Scan test*. Each ran on
-  release 3.0's layout in `views_16_dev` (record `runs/views_16_dev.rst`).
-- The lock holds the specification's limits alone again, so the testbench
-  is the project's own. It only gains against release 3.0's: an exact
-  QSTATUS check, reads at high water in the run `test=gates`, and SRAM models
-  that fail a run on a clock edge without their enable.
-- Open: a record build (one `make signoff SIGNOFF_FLAGS=--record` in an
-  export of one commit, whose final views must pass the base check against
-  `flow/base_3_0.sha256`), the release run, the hand-off with the pattern
-  file and its read-back, and the release notes' section. Until then no
-  figure of release 3.0.1 is a record's.
-- Release 3.0.1's first record build, run `signoff_16_views` (one `make
-  signoff SIGNOFF_FLAGS=--record` in an empty build folder, from an export
-  of commit 118f23c, record `runs/signoff_16_views.rst`), cannot release.
-  Its sign-off gave SIGNOFF PASS for `mstg` (28 checks, the lock of limits
-  compared 2 of 2, the goals among them) with release 3.0's figures, and
-  every own check passed. But its base check stopped on release 3.0's run
-  record, which quotes the checksums in the form that `make base-sums`
-  prints and not in a form that `scripts/base_check.py` reads, so it
-  compared nothing. By hand, `final.def` and `final.v` have release 3.0's
-  SHA-256 and `final.odb` does not (558 bytes differ, in lists of object
-  numbers, from the global route stage on). Then the disk filled up with
-  old build folders of this machine while the revision trials ran, and the
-  trial script stopped on an empty sign-off report after four set trials
-  had passed. By the plan, release 3.0.1 stops at the base check. Since
-  that run the check reads that form, and it compares the database by its
-  content (`scripts/odb_canon.py`, digest `final.odb.canon` in
-  `flow/base_3_0.sha256`), which is the same for this build and release
-  3.0's, while it reports the database's own bytes without requiring them.
-  Open: a new record build.
-- `.ci/run` passed on a clean clone of commit af52212 with an empty HOME
-  (18 parts, 762 s), and before at 118f23c (972 s); the commits after
-  af52212 change this README, the run records in `runs/` and the revision
-  trial script's handling of an unreadable report, which CI does not run.
-
-Open in release 3.0.1, as measured in `views_16_dev`:
-
-- No coverage target is set. The undetected faults lie mostly around the
-  SRAMs: 6,656 faults need a value at an SRAM output and 2,099 an
-  observation of an SRAM input, since the SRAMs are black boxes with unknown
-  contents in capture. 344 are not detected for other reasons (179 that
-  change the shift and pass the chain test, 70 reset faults), and 326 were
-  aborted at 1,000 backtracks.
-- The generator's redundancy proofs (145 faults) rest on its own complete
-  search, with no independent check.
-- The pattern simulation runs 16 capture patterns and the chain test
-  through the shift, and 460 of its 523 sampled faults by parallel load and
-  unload, chosen by a structural check of what can disturb the shift.
-- Sign-off's mutant count stays 27 of 30: the SDP gate held open changes no
-  port or SRAM pin, so only the own gate bench, which reaches inside the
-  design, catches it. The queue write and ingress FIFO survivors are proved
-  equal at the ports. The queue proof covers the functional mode only.
-- The bench's high-water reads catch three wrong forms by sampling at
-  varied phases, not by prediction, and `stream_on` at the old value is
-  caught only by the start-latency and frame-rate checks.
-- The SRAM-input buffer count of the SRAM hold report and `make
-  buffer-stages` (772) stops at the inverter behind each flop, while 2,007
-  hold buffers serve SRAM inputs by the class table.
-- DRC is sampled: the record's draw and ten further draws (`make
-  drc-seeds`, each PASS) cover 232 of the die's 304 windows; the 72
-  unchecked hold 84% of the SRAM area, 4% of the standard-cell area and 8%
-  of the signal wire, which the router alone checked.
-- The clear trials start from release 3.0's set trials; a real fix that
-  routes other nets over the buffer between setting and clearing is not
-  tried (review row R16.5).
-- The spare stage does not check that each table entry is two or more, and
-  two comments of `flow/revision.tcl` still describe a pair without its
-  buffer; both wait for the next base, since the stage scripts stay those
-  of the record (review rows R16.7 and R16.8).
-- The run decision takes 76 copies (each of at most 32 flops), three times
-  the plan's two dozen, since each stream's run enables some 500 flops.
-- The shift-hold stage's 16 ps margin added 3,035 delay buffers, 2,253 of
-  them on scan inputs within one regional tree and 655 on crossings' D paths,
-  which one capture clock a pattern makes needless for test.
-- The queue write pin of stream 3 leads its region by 10.4 ps, 0.4 ps inside
-  its band.
+- A release run that passes whole (see above), and the clear trials of bits
+  4 to 7.
+- The starting utilization is 54.21% of the outline that froze at 53% with
+  release 1.0's RTL. The rate terms (some 400 flops and eight adders over
+  the four streams) added it. The floorplan check lists it as a miss up to
+  54.3% (review row R18.15); the die area stays within the specification's
+  29,091 um2.
+- Sign-off's mutant count is 26 of 30 (the bar) and 19 of 20 in control.
+  The queue write gate's test enable stuck at 1 survives again, since the
+  functional-mode check is an assertion in the SRAM wrappers, which the
+  mutant run drops; the RTL's bench runs and the gate bench catch it (review
+  row R18.8). The other survivors are release 3.0's two (proved equal at
+  the ports) and the SDP gate held open, and in control one prefetch
+  condition of the slot multiplexer.
+- The SDP SRAM's clock pin leads its region by 0.3 ps, inside its band of
+  at least 0 but below release 3.0's 12.0 ps; the SDP gate's skew is
+  75.0 ps of the 80 ps allowed.
+- The bench accepts a word at a stop either written or dropped; the exact
+  rule of the interface is checked by `make rate-check` at one stream's
+  ports, not at the block's.
+- No coverage target is set for the stuck-at patterns. The undetected
+  faults lie mostly around the SRAMs, which are black boxes with unknown
+  contents in capture, and the generator's redundancy proofs rest on its
+  own search.
+- DRC is sampled: sign-off's deck ran on 61 of the die's 304 windows, and
+  no further draws (`make drc-seeds`) were run for release 4.0.
+- The run decision takes 76 copies, three times the plan's two dozen; the
+  shift-hold stage's margin adds some 3,000 delay buffers that one capture
+  clock a pattern makes needless for test.
 
 Other open items, from release 2.1 and earlier:
 
