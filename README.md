@@ -165,10 +165,10 @@ Release 4.0 is signed off, and its release run is open. Its record, run `signoff
   release run that passes whole is still open.
 - The RTL of the release commit differs from 5405ab2's in assertions and
   comments alone; sign-off's `rtl` and `equiv` checks passed on it.
-- `.ci/run` passed on a clean clone of commit 4a50e86 with an empty HOME
-  (21 parts, 20 min 43 s). A run on a clean clone of 5609eac, the last
-  commit that changes code or checks, was under way when these figures were
-  written; the commits after it change documents and `runs/` alone.
+- `.ci/run` passed on a clean clone of commit 5609eac, the last commit that
+  changes code or checks, with an empty HOME (21 parts, 32 min 32 s beside
+  the trials, and 20 min 43 s at 4a50e86 on a quieter machine). The commits
+  after it change documents and `runs/` alone.
 
 Open in release 4.0:
 
