@@ -273,7 +273,9 @@ reach 121. In each cycle
 in which it runs, its rate accumulator ``acc`` (25 bits) takes ``acc + M``;
 when ``acc + M >= N`` it takes ``acc + M - N`` instead and the stream produces
 one pixel. ``M`` must not exceed ``N``, and ``N`` must not be 0. A write of
-``M`` or ``N`` reaches the accumulator from the second cycle after the write.
+``M`` or ``N`` reaches the accumulator from the second cycle after the stream
+takes the write, so for a write at edge k the step at k+4 is the first to use
+the new value (a start written at edge k makes its first step at k+3).
 
 Each pixel advances the video timing by one position: ``h`` counts 0 to
 ``HTOTAL``-1 and then ``v`` advances, counting 0 to ``VTOTAL``-1. A position
@@ -407,10 +409,11 @@ for the next marker, and one disabled after that is still sent. SDPs are
 fetched one at a time for the whole block, so when SDPs of several streams are
 due they are sent one after another, lowest stream first, and an SDP whose
 stream has no slots in the active table holds back the SDPs of the other
-streams until it is sent. With no other SDP being fetched or sent, the header beat is ready 7 lclk
-cycles after the marker's slot, so the first slot of the stream 7 or more
-cycles after the marker carries it. The stream's slots before that carry
-stuffing.
+streams until it is sent. With no other SDP being fetched or sent and no SDP
+load being stored, the header beat is ready 7 lclk cycles after the marker's
+slot, so the first slot of the stream 7 or more cycles after the marker
+carries it. An SDP load being stored delays the header by up to 2 cycles. The
+stream's slots before the header carry stuffing.
 
 Sideband responder
 ------------------

@@ -99,15 +99,16 @@ m_now`` otherwise, where ``m_now`` and ``step_now`` (M - N) are the terms of
 that cycle. The next decision is summed from ``acc`` beside the update, with
 ``ahead_m`` (M plus the next step) and ``ahead_step`` (the step plus the next
 step) registered one edge earlier, so the compare never follows the adder. The
-step of a write of M or N (``written_step``) is formed on the ungated clock
-at the edge before the stream takes the write, from the bus, which holds the
-write from its strobe on. At the edge that takes the write, ``rate_step`` and
-the two look-ahead terms change to the new step, and at the next edge
-``m_now`` and ``step_now`` follow. So the first cycle after the write still
-runs on the old terms and the second on the new ones. A stream that does not
-run keeps ``acc`` and judges it against ``rate_step`` at every edge that it
-sees, so its decision is right for whichever cycle it runs next, and a stop
-judges 0 against it.
+value of a write of M or N (``written_value``) and the register it is for
+(``written_m``, ``written_n``) are registered on the ungated clock at the edge
+before the stream takes the write, from the bus, which holds the write from
+its strobe on. At the edge that takes the write, ``rate_step`` and the two
+look-ahead terms are summed from M and N as the write leaves them, and at the
+next edge ``m_now`` and ``step_now`` follow. So the first cycle after the edge
+that takes the write still runs on the old terms and the second on the new
+ones. A stream that does not run keeps ``acc`` and judges it against
+``rate_step`` at every edge that it sees, so its decision is right for
+whichever cycle it runs next, and a stop judges 0 against it.
 
 A register write to a stream opens its gate for the write's edge and the next
 without letting the stream run, so the write never waits on the queue. The
