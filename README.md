@@ -168,7 +168,8 @@ Release 4.0 is signed off, and its release run is open. Its record, run `signoff
 - `.ci/run` passed on a clean clone of commit 5609eac, the last commit that
   changes code or checks, with an empty HOME (21 parts, 32 min 32 s beside
   the trials, and 20 min 43 s at 4a50e86 on a quieter machine). The commits
-  after it change documents and `runs/` alone.
+  after it change documents and `runs/` alone; `.ci/run` passed again on a
+  clean clone of a3d08eb with an empty HOME (21 parts, 20 min 7 s).
 
 Open in release 4.0:
 
