@@ -117,7 +117,10 @@ against metal revision 8'hff as it must. The trunk report passed in both modes a
 SDP pin 0.3 ps at SS), as did the clock slew (44.5 ps SS, 38.0 ps FF), the shares (77.2% gated, 3.9% SLVT),
 the SRAM input hold (17.7 ps at FF), the scan shift, the four-state check and the numbered flops.
 
-The test views passed::
+The test views passed but for the hold classes' planted case, which failed, so that ``make signoff`` failed:
+the case named the hold buffer ``hold10302``, which this layout does not have (a rebuild of the same layout
+from commit cf4bf33, equal in ``final.def`` and ``final.v``, numbers its hold buffers from ``hold12224``, and
+the case stopped there with ``case: no hold10302 in the database``). The other test views::
 
   atpg: PASS, test coverage 97.04%, fault coverage 95.17%, 3032 patterns, aborted 0.09%
   pattern sim: PASS, 17 patterns, 0 mismatches; 531 faults, 315 detected seen failing (28 from known starts

@@ -147,7 +147,12 @@ Release 4.0 is signed off, and its release run is open. Its record, run `signoff
   coverage 95.17%, 3,032 patterns, 0.09% aborted), the pattern simulation,
   the gate bench on the RTL and both netlists, the survivor proofs, the run
   decision's seven planted forms and every planted case passed or failed as
-  required. The revision trials moved each of the eight bits alone with
+  required but one: the hold classes' planted case (`make
+  hold-classes-case`) failed, and so `make signoff` failed, since the case
+  named the hold buffer `hold10302`, which release 4.0's layout does not
+  have (its hold buffers are numbered from `hold12224`). The case now
+  swaps the first hold buffer of the database by name for an inverter; see
+  *Hold classes' case* below. The revision trials moved each of the eight bits alone with
   every other wire in place; the clear trials of bits 0 to 3 passed against their set trials, and those of bits 4 to 7 have no result, since the run was stopped before they ended.
 - The hand-off (`make handoff`, commit 6e25219) was read back 18 of 18
   views (`make handoff-check`, every timing figure within 0.1 ps of
@@ -171,10 +176,28 @@ Release 4.0 is signed off, and its release run is open. Its record, run `signoff
   after it change documents and `runs/` alone; `.ci/run` passed again on a
   clean clone of a3d08eb with an empty HOME (21 parts, 20 min 7 s).
 
+Hold classes' case:
+
+- A rebuild of the layout by `make signoff` (no record) from a clean export
+  of commit cf4bf33 at six threads on this machine gave the record's
+  `final.def` and `final.v` byte for byte (their sha256 equal to
+  `flow/base_4_0.sha256`) and SIGNOFF PASS for `mstg` (28 checks). On its
+  final database the case as it stood at cf4bf33 stopped with `case: no
+  hold10302 in the database`, and `make hold-classes-case` failed; with the
+  case as it is now, the planted buffer `eco_hold_118109` (a
+  `BUFx2_ASAP7_75t_R`) became an `INVx2_ASAP7_75t_R`, the hold classes
+  failed on it as they must, and `make hold-classes-case` passed. Both ran
+  on the functional round's extraction (`9_eco.spef`), before sign-off's
+  parasitics were written.
+- The rest of that rebuild's `make signoff` (test views, revision trials,
+  hold gap table) had not ended when these figures were taken, so a whole
+  `make signoff` that exits 0 is not yet shown.
+
 Open in release 4.0:
 
 - A release run that passes whole (see above), and the clear trials of bits
   4 to 7.
+- A whole `make signoff` that exits 0 with the mended hold classes' case.
 - The starting utilization is 54.21% of the outline that froze at 53% with
   release 1.0's RTL. The rate terms (some 400 flops and eight adders over
   the four streams) added it. The floorplan check lists it as a miss up to
