@@ -174,7 +174,10 @@ Release 4.0 is signed off, and its release run is open. Its record, run `signoff
   changes code or checks, with an empty HOME (21 parts, 32 min 32 s beside
   the trials, and 20 min 43 s at 4a50e86 on a quieter machine). The commits
   after it change documents and `runs/` alone; `.ci/run` passed again on a
-  clean clone of a3d08eb with an empty HOME (21 parts, 20 min 7 s).
+  clean clone of a3d08eb with an empty HOME (21 parts, 20 min 7 s), and on
+  a clean clone of ee8e0f4, which mends the hold classes' planted case,
+  with an empty HOME (21 parts, 0 failed, 33 min 13 s beside a rebuild of
+  the layout).
 
 Hold classes' case:
 
